@@ -1,0 +1,211 @@
+Design review
+=============
+
+The plan of ``rag_guard`` was reviewed before design work by working concrete
+cases through it, and reviewed again after it had changed. Rows P1 to P14 and
+the open risk come from the first review, rows S1 to S6 from the second. Every
+fix stands in the Specification. A cover marked planned has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 33 8 24 16
+
+   * - Row
+     - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Pending-buffer read
+     - A continuation's entry, sampled at edge 1, arrived 5.56 ns later with
+       derate. About 0.8 ns was left in S2 for the wire, the merge and two
+       walk steps, some 2 ns short.
+     - serious
+     - The entry is registered at edge 2 in its own stage. S2 decodes every
+       eight-byte position, and the walk runs in S3 to S5. Latency stays 16.
+     - Placed slow-corner timing, planned. test=chains and test=pending,
+       planned.
+   * - P2
+     - First-fragment record timing
+     - A first fragment dropped for ROLE wrote its record at edge 13. A
+       non-first fragment three windows behind read at its own edge 9, before
+       that write, and passed.
+     - serious
+     - Records are written and read in one stage (S12). The record of the
+       packet directly ahead is taken by write-through.
+     - test=fragments (1 to 8 windows behind), planned
+   * - P3
+     - Resume offset
+     - A VLAN-tagged RA held at L3 offset 104 was re-presented from packet
+       byte 104, which is L3 byte 86, and dropped as malformed. A second hold
+       had no base to add to.
+     - serious
+     - ``vd_resume`` counts from L3 byte 0, and each entry keeps its resume
+       base.
+     - test=options (RA held twice, offsets checked), planned
+   * - P4
+     - Source check across a chain hold
+     - An RA behind a 96-byte Destination Options header was not classified
+       by S5, so it made no source lookup, and its continuation has neither
+       addresses nor hop limit. Saving them took 117 bits.
+     - serious
+     - Every IPv6 packet with an open walk makes its source lookup in the
+       first pass. Hits, hop-limit and link-local flags go in a 64-bit chain
+       entry.
+     - test=chains, planned
+   * - P5
+     - Held first fragment
+     - A first fragment held on tag 5 recorded a hold. A later fragment one
+       window behind took that hold with no tag of its own, and its
+       re-presentation freed or misread entry 5.
+     - serious
+     - Only final verdicts are recorded. A held first fragment records when
+       its continuation decides, and later fragments pass meanwhile.
+     - test=fragments, planned
+   * - P6
+     - Stale continuation state
+     - Ageing freed the tag of packet A and packet B reused it. A's late
+       continuation then merged B's state and could pass. A continuation five
+       cycles after its hold read the macro before the queued write.
+     - serious
+     - Tags carry a 4-bit generation. A claimed entry is never aged. Reads are
+       served from the write queue.
+     - test=pending, planned
+   * - P7
+     - APB reset alone
+     - ``presetn`` pulsed while a table write waited for a free cycle. Its
+       late acknowledge completed the next transfer, which was never carried
+       out.
+     - serious
+     - ``presetn``, synchronized into ``clk``, resets the core half.
+       ``apb_ready`` stays low after the reset until the core half is idle.
+     - test=reset_apb, planned
+   * - P8
+     - APB counter read
+     - Drops to one counter at cycles c and c+1. The waiting APB read took
+       port A at c+16 on the address that port B was writing, and returned
+       undefined data.
+     - serious
+     - APB counter reads go through the update pipeline and its forwarding.
+     - test=counters, planned
+   * - P9
+     - Table-write wait
+     - With two slots, RAs needing continuations made a lookup in every
+       cycle, and ``apb_ready`` stayed low for the whole flood.
+     - minor
+     - After 32 waiting cycles the access takes the cycle. The displaced
+       packet is dropped with BUSY and counted.
+     - test=tables, planned
+   * - P10
+     - Test mode
+     - Reset synchronizers on the chains drove asynchronous resets, so
+       shifting cleared flip-flops.
+     - minor
+     - In ``test_mode`` the synchronizers are bypassed and every SRAM's MEN is
+       held low.
+     - Scan shift simulation through every chain, planned
+   * - P11
+     - Reset of SRAM input registers
+     - A reset during a write moved WEN and the address inside the macro's
+       setup and hold window.
+     - minor
+     - Those registers have no asynchronous reset, and MEN is low in reset.
+       Row S2 completes the fix.
+     - test=reset_core and test=reset_apb, planned
+   * - P12
+     - SRAM column height
+     - 1,544 um of macros in pairs, with 60 to 80 um channels and 40 um
+       halos, came to 2,264 to 2,664 um against a 2,550 um core, with no room
+       for the back-end logic.
+     - serious
+     - Two groups: the nine table macros down from the north-east corner, the
+       four back-end macros in the south-east corner, back-end and verdict
+       logic between them.
+     - Floorplan height check and first placement density, planned
+   * - P13
+     - Density after the kit-update ECO
+     - The groups blocked about 1.9 mm2, so 1.9 mm2 of cells started at 61%
+       of the free area and reached 76 to 80% after tree, repair and the ECO,
+       with 9 um2 assumed per scan flop.
+     - serious
+     - Density is budgeted, starting utilization counts cells after the scan
+       swap, and ``OPTION_SLOTS`` stays within what routes. The LEF gives
+       1.81 um2 per ``sdfrbpq`` flop, not 9.
+     - First placement density, planned
+   * - P14
+     - Walk steps per stage
+     - One step took 0.85 ns of select, 0.36 ns of fan-out and 1.0 ns of add
+       and checks (0.45 ns more for headers). Two steps came to 5.2 to 6.1 ns
+       before wire at the slow corner.
+     - serious
+     - Per-position decode in S2, and both walks by precomputed jumps.
+     - Placed slow-corner timing, planned
+   * - P-risk
+     - Gated-branch skew
+     - Window stages are register to register across differently gated
+       branches. Their hold at the fast corner tolerates only about 0.17 ns
+       of skew.
+     - open risk
+     - None in the logic. The gated branches are balanced to that skew, and
+       hold repair takes what remains within the hold-buffer budget.
+     - First clock tree skew measurement, planned
+   * - S1
+     - Rogue DHCP server
+     - A rogue DHCPv6 server answered from another source port to client
+       port 546 (DHCPv4: to port 68). The packet was classed as other and
+       passed.
+     - serious
+     - Server messages are recognized by source port 547 or destination port
+       546, and by source port 67 or destination port 68.
+     - test=dhcp, planned
+   * - S2
+     - Asynchronous reset assertion
+     - ``rst_n`` fell at an arbitrary phase while a table write was issued.
+       MEN and WEN changed inside the macro's setup window, and a source or
+       prefix row, which no reset restores, was left corrupt.
+     - serious
+     - The assertion of ``rst_n``, and of ``presetn`` for the core half, is
+       synchronized into ``clk``. Every MEN comes from a synchronously
+       cleared register.
+     - test=reset_core and test=reset_apb, planned
+   * - S3
+     - Valid RA behind a long chain
+     - An authorized RA behind a long extension chain had options that also
+       ran past its continuation's window. It was dropped (CHAIN) instead of
+       held again, so the router's RA never passed.
+     - serious
+     - The continuation gets an option hold with a new tag. Resume bases are
+       kept in 64 x 11 flip-flops.
+     - test=chains, planned
+   * - S4
+     - 61-bit source key
+     - The ways compared the low 61 bits of the interface identifier, so one
+       entry authorized eight identifiers that differ in the top three bits.
+     - serious
+     - The way holds all 64 bits. Its valid and kind bits moved to spare bits
+       of the same profile's prefix entry, which is read with every lookup.
+     - test=ra_policy (top three bits differ) and test=tables, planned
+   * - S5
+     - Prefix options in a later fragment
+     - A fragmented RA carried its prefix-information options in a
+       non-first fragment, which is never walked. The first fragment passed,
+       the later one passed on its record, and a rogue prefix got through.
+     - serious
+     - An RA in a first fragment is dropped with FRAGMENT, and the drop is
+       recorded, so its later fragments are dropped too.
+     - test=fragments, planned
+   * - S6
+     - Counter forwarding
+     - A counter read samples at edge 16 and its write lands at edge 19. With
+       two updates forwarded, drops three cycles apart to one counter met on
+       one address on both ports, drops four apart read before the write was
+       usable, and counts were lost.
+     - serious
+     - Forwarding covers the four updates ahead, for updates and APB reads.
+     - test=counters, planned
+
+Neither review checked power beyond a rough estimate, current density in the
+grid, or the fast-corner SRAM views, which are characterized at -55 C while
+the cells are at -40 C. The Specification, sections Power and Clock tree,
+marks those figures as estimates.

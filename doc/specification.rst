@@ -1,0 +1,849 @@
+Specification
+=============
+
+``rag_guard`` is the IPv6 router-advertisement guard and rogue-DHCP-server
+filter of a campus access switch with 48 x 1 GbE ports and four 10 GbE
+uplinks. The switch's parser presents one 128-byte header window per ``clk``
+cycle, aligned at the L3 header, and the block returns a pass, drop or hold
+verdict with a reason code for it 16 cycles later. Every window takes the same
+16 cycles, continuations included, and neither side can stall the other. At
+155 MHz the block accepts 155 million windows a second, against the switch's
+131 Mpps at minimum frame size.
+
+The block is one flat level on IHP SG13G2 with 13 SRAM macros and about
+105,000 cells (an estimate until the first synthesis). Its ports, registers,
+tables, reason codes and the outcome wherever two requests meet are given in
+the Interface document, which is binding and is not repeated here.
+
+Operation
+---------
+
+A window is registered at the port with no logic in front of the register.
+The next two stages decode the L3 header and, once for each of the 16
+eight-byte positions of the window, the type, length and next offset of an
+extension header or RA option starting there. The header walk then follows
+at most six extension headers. Each step is a 16-way select of a precomputed
+next position, so no walk steps through the window byte by byte. The
+upper-layer header gives the class: RA, DHCPv6 server, DHCPv4 server,
+non-first fragment or other.
+
+A guarded packet, and an IPv6 packet whose walk is still open at the window's
+end, reads the row of its VLAN profile from all nine table memories. The four
+source ways are compared with the full 64-bit source key. The RA option walk
+places up to ``OPTION_SLOTS`` options in slots, and every slot checks its
+prefix-information option against the four allowed prefixes of the profile.
+The policy stage turns role, hop limit, source, fragment state, option errors
+and prefix results into the verdict and the first failed check.
+
+A first fragment records its final verdict under its fragment key, and a
+non-first fragment takes the verdict of the latest record with its key. Every
+drop updates the counter of its port and class. Software loads the tables,
+port roles and the enable bit over APB, and reads the counters.
+
+An RA whose options outrun the slots or the window is held, and so is a packet
+whose extension chain runs past the window. The hold verdict returns a tag
+and the L3 offset from which the switch re-presents the packet. The
+continuation carries the tag in ``hdr_tag`` and follows the same pipeline.
+Its saved state is read from the pending buffer at edge 1 and registered at
+edge 2, one stage ahead of the walk.
+
+``OPTION_SLOTS`` is 8, as the Interface document states. Its accepted range
+is 2 to 8, and the value is lowered only if the first synthesis and placement
+show that 8 slots do not fit and route.
+
+Pipeline
+--------
+
+A window is sampled at edge 0 and its verdict is launched from the output
+register at edge 16. Stage *k* ends at edge *k*. The window itself is carried
+to S9, the last stage that reads it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - S0
+     - Input register, with no logic in front.
+   * - S1
+     - L3 decode: IPv4 header, IPv6 fixed header, addresses, hop limit and
+       lengths. A continuation's tag is checked against the valid bit and
+       generation of its entry, and at edge 1 the entry is claimed and the
+       pending buffer samples it.
+   * - S2
+     - Per-position decode at each of the 16 eight-byte positions, and the
+       IPv4 upper-layer fields at IHL x 4. The pending entry is registered,
+       from the macro or from the write queue.
+   * - S3 to S5
+     - Header walk, six headers at most. A chain continuation's stored next
+       header and header count enter in S3. Fragment header and chain errors.
+   * - S6
+     - Upper-layer classification, fragment key hash, lookup request and table
+       arbitration. The SRAM pin registers of the nine table macros are loaded.
+   * - S7
+     - Table macros sample. First half of the option walk.
+   * - S8
+     - Table read data registered with no logic in front. Option walk ends
+       with the slot positions, overrun and resume offset.
+   * - S9
+     - Source compare over four ways. Each slot extracts 16 bytes at one of 16
+       positions. The prefix row is registered again for the slots.
+   * - S10
+     - Prefix compare in each slot against the profile's four entries.
+   * - S11
+     - Policy: verdict, reason, counter class, fragment record or lookup, hold
+       entry and resume offset.
+   * - S12
+     - Fragment ways sample. A record writes port B of one way, a lookup reads
+       port A of both.
+   * - S13
+     - Fragment read data registered.
+   * - S14
+     - Fragment tag compare and select, with write-through of the record made
+       at the previous edge. Pending entry allocated for a hold and queued.
+       Final verdict, tag and resume offset. Counter request registered.
+   * - S15
+     - Verdict carried. Counter read address registered.
+   * - S16
+     - Output register drives ``vd_*``.
+
+The counter update runs on after the verdict has left. Port A of ``u_cnt``
+samples at edge 16, its data is registered at edge 17 and incremented with
+forwarding, the write registers are loaded at edge 18 and port B writes at
+edge 19.
+
+If placed timing needs it, a walk may jump two steps at once (precomputed
+next-of-next positions) and the split between S3 and S8 may move. The
+latency stays 16.
+
+Stage interfaces
+----------------
+
+Signals between units carry the stage in their prefix. ``sK_`` is registered
+at edge *K*. ``cK_`` is combinational in the cycle that ends at edge *K*.
+``p2_`` is the pending read data registered at edge 2, which belongs to the
+window then in S2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Boundary
+     - From, to
+     - Signals
+   * - edge 0
+     - ``rag_ingress``, ``rag_pending``
+     - ``s0_valid``, ``s0_cont``, ``s0_tag``
+   * - edge 2
+     - ``rag_pending``, front end
+     - ``p2_tag_ok``, ``p2_entry[63:0]``, ``p2_base[10:0]``
+   * - edge 5
+     - front end, tables
+     - ``s5_profile``, the row address of the lookup
+   * - S6
+     - front end, ``rag_config``
+     - ``c6_lookup``, answered by ``c6_lookup_go``, ``tbl_grant`` and the
+       table access fields, and registered as ``s6_busy``
+   * - edge 6
+     - front end, option walk, tables, policy
+     - ``s6_valid``, ``s6_window``, ``s6_handle``, ``s6_port``,
+       ``s6_class``, ``s6_src_key``, header flags, fragment key, option
+       position, base, packet end, hold fields and error flags
+   * - edge 8
+     - tables, ``rag_config``
+     - ``s8_src_data[255:0]``, ``s8_pfx_row[319:0]``
+   * - edge 8
+     - ``rag_optwalk``, slots and policy
+     - ``s8_window``, ``s8_slot_valid``, ``s8_slot_pos``,
+       ``s8_opt_malformed``, ``s8_overrun``, ``s8_opt_resume``
+   * - edge 9
+     - tables, slots and policy
+     - ``s9_src_hit[2:0]``, ``s9_pfx_row``
+   * - edge 10
+     - slots, policy
+     - ``s10_slot_malformed``, ``s10_slot_prefix_bad``
+   * - edge 11
+     - policy, back end
+     - ``s11_valid``, ``s11_verdict``, ``s11_reason``, ``s11_class``,
+       fragment record and lookup fields, ``s11_hold_entry``, ``s11_resume``
+   * - S14
+     - ``rag_fragtrack`` and ``rag_pending``, top
+     - ``c14_hit``, ``c14_drop``, ``c14_reason``, ``c14_alloc_ok``,
+       ``c14_tag``
+   * - edge 14
+     - top, ``rag_counters``
+     - ``s14_count``, ``s14_count_addr``
+   * - APB
+     - ``rag_apb``, ``rag_config``
+     - ``req_valid``, ``req_write``, ``req_addr``, ``req_wdata``,
+       ``req_done``, ``req_rdata``, ``req_error``
+   * - configuration
+     - ``rag_config``, units
+     - ``cfg_enable``, ``cfg_age``, ``cfg_roles``, ``pend_in_use``,
+       ``cnt_rd_*``, ``cnt_clear``
+
+``s6_class`` is 0 for other, 1 for RA, 2 for a DHCPv6 server message, 3 for a
+DHCPv4 server message and 4 for a non-first fragment. An option continuation
+has class 1 and a continuation with a bad tag class 0. ``s11_class`` is the
+counter class of the Interface document, section Counters.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Module
+     - Stages
+     - Job
+   * - ``rag_guard``
+     - all
+     - Top: ports, reset synchronizers, S12 to S16 registers, final verdict
+   * - ``rag_ingress``
+     - S0 to S2
+     - Input register, L3 decode, per-position decode
+   * - ``rag_walker``
+     - S3 to S5
+     - Extension-header walk, fragment header, chain errors
+   * - ``rag_classify``
+     - S6
+     - Upper-layer class, ports, RA type and code, lookup request, fragment
+       key
+   * - ``rag_optwalk``
+     - S7, S8
+     - RA option walk, slot positions, overrun and resume offset
+   * - ``rag_optslot``
+     - S9, S10
+     - One per slot: extraction and prefix-information check
+   * - ``rag_srctable``
+     - S6 to S9
+     - Source ways, 64-bit compare with the valid and kind bits of the
+       prefix row, table writes
+   * - ``rag_pfxtable``
+     - S6 to S9
+     - Prefix banks, row registers, table writes
+   * - ``rag_policy``
+     - S7 to S11
+     - Port roles (64 ports), hop limit 255, verdict, reason and hold entry
+   * - ``rag_fragtrack``
+     - S12 to S14
+     - Fragment ways, valid and round-robin bits, write-through select
+   * - ``rag_pending``
+     - S0 to S2, S14
+     - Pending buffer, tag check and claim, allocation, ageing, write queue,
+       resume base flip-flops
+   * - ``rag_counters``
+     - S15 to edge 19
+     - Drop counters, read-modify-write with forwarding, APB counter reads
+   * - ``rag_apb``
+     - ``pclk`` and ``clk``
+     - APB3 slave and the request and acknowledge crossing
+   * - ``rag_config``
+     - S6
+     - Registers, table access arbitration and table clear
+   * - ``rag_sram_sp256x64``, ``rag_sram_tp256x32``, ``rag_sram_sp64x64``
+     -
+     - SRAM wrappers. ``*_DLY`` tied to 1, BIST inputs tied off, MEN gated by
+       ``test_mode``
+   * - ``rag_clock_gate``, ``rag_sync``, ``rag_reset_sync``
+     -
+     - Cell wrappers: ``sg13g2_slgcp_1``, two-flop synchronizer, reset
+       synchronizer
+
+Memories
+--------
+
+Sizes are those of the kit's LEF views. Every macro has its signal pins on
+Metal2 along one long edge (the south edge in R0), its supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) on Metal4, and obstructions on Metal1 to Metal4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 16 22 20
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Contents
+     - Access
+   * - ``u_src_way0`` to ``u_src_way3``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 64-bit key of source way *e*, one row per profile
+     - Read at edge 7 for every lookup. An APB write changes one 32-bit half
+       by bit mask.
+   * - ``u_pfx_bank0`` to ``u_pfx_bank4``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 320-bit row per profile: four 80-bit entries with prefix, length,
+       prefix valid, and source way valid and kind
+     - As the source ways
+   * - ``u_frag_way0``, ``u_frag_way1``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - First-fragment records: [31:8] tag, [7] drop, [6:3] reason
+     - Port A reads for a lookup, port B writes a record, both at edge 12
+   * - ``u_cnt``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - Drop counters at ``{class[1:0], port[5:0]}``
+     - Port A reads at edge 16, port B writes at edge 19
+   * - ``u_pend``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - One pending entry per tag index
+     - Read for a continuation at edge 1. Writes from a two-entry queue in
+       cycles with no read.
+
+The macros cover 9 x 93,180.53 + 3 x 96,266.63 + 50,489.13 = 1,177,914 um2
+(1.178 mm2), above the earlier estimate of 0.96 mm2.
+
+The following state is in flip-flops, so a core reset clears it at once: the
+valid bits (2 x 256) and round-robin bits (256) of the fragment ways, the
+valid bits of the 256 counters, and the valid bit, 4-bit generation, age and
+11-bit resume base of each of the 64 pending entries, with the two-entry
+write queue. The source and prefix tables are not reset. They hold random
+data after power-up, and software clears or writes them before it sets
+``CTRL.enable`` (the Interface document, section Tables).
+
+A table lookup is made only for a packet that needs one. An APB table access
+takes the first cycle with no lookup and, after 32 waiting cycles, the next
+cycle, whose packet is then dropped with BUSY. A table clear writes one row of
+all nine macros in each of 256 cycles.
+
+The two-port macros have no collision handling, and their datasheet gives no
+write-to-read timing across the ports. The design therefore never presents one
+address on both ports at one edge. Fragment records are written and read in
+S12, and the record of the packet directly ahead is taken by write-through in
+S14. A counter read, for an update or for APB, takes every update that is one
+to four cycles ahead of it from the forwarding registers. Counting edges from
+the first update's window, an update *k* cycles behind it to the same counter
+reads at edge 16 + *k*, while the first write reaches the macro at edge 19. A
+write is read back from the macro no sooner than two edges after it, so the
+macro alone serves *k* = 5 and beyond. An APB counter read waits for a cycle
+with no update and, after 32 waiting cycles, defers that update by one
+register to the next free cycle.
+
+Pending entries
+---------------
+
+A pending entry is 64 bits and holds one of two layouts. The resume base of
+each entry (the L3 offset of the continuation's window byte 0, which is the
+hold's ``vd_resume``) is kept in 64 x 11 flip-flops beside the macro, so it
+needs no room in either layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Layout
+     - Bits
+     - Field
+   * - chain hold
+     - 63
+     - 0
+   * -
+     - 62:55
+     - next header of the header not reached
+   * -
+     - 54:52
+     - extension headers walked so far
+   * -
+     - 51:40
+     - packet end *E*
+   * -
+     - 39
+     - hop limit is 255
+   * -
+     - 38
+     - source is link-local
+   * -
+     - 37, 36
+     - source table hit as router, as DHCPv6 server
+   * -
+     - 35
+     - first fragment
+   * -
+     - 34:27
+     - fragment set ``H[7:0]``
+   * -
+     - 26:3
+     - fragment tag ``H[31:8]``
+   * -
+     - 2:0
+     - 0
+   * - option hold
+     - 63
+     - 1
+   * -
+     - 51:40
+     - packet end *E*
+   * -
+     - others
+     - 0
+
+An option hold needs no earlier results, because an RA is held for its
+options only when it has failed no check, and an RA in a first fragment is
+dropped before it can be held. A chain hold of an IPv6 packet carries the
+source lookup of its first pass, since the continuation holds neither the
+addresses nor the hop limit. IPv4 packets are never held.
+
+Policy and reasons
+------------------
+
+The checks of each class and their order, the reason codes and the counter
+class of each drop are given in the Interface document, sections Policy,
+Reason codes and Counters. The policy stage applies them in S11 from these
+inputs:
+
+* BUSY from the arbiter in S6, whatever the class.
+* TAG and CHAIN from the front end. A continuation with a bad tag is not
+  examined further.
+* DISABLED from ``CTRL.enable`` and ROLE from the port role registers.
+* HOPLIMIT and the link-local source from the front end and the source hits
+  from S9, or all three from the pending entry for a chain continuation.
+* FRAGMENT from the first-fragment flag of the walk or of the entry.
+* MALFORMED from the RA header check in S6, the option walk in S8 and the
+  slots in S10. PREFIX from the slots.
+
+An option continuation checks only DISABLED, MALFORMED (its own options) and
+PREFIX. A packet that fails nothing and has an overrun or an open walk is
+held, unless it is a chain continuation with an open walk (CHAIN) or its
+resume offset is above 2,047 (PENDING). A hold that finds no free entry or a
+full write queue in S14 becomes a PENDING drop.
+
+Changes after the second review
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Subject
+     - Design now
+     - Replaces
+   * - DHCP server class
+     - A server message is recognized by UDP source port 547 or destination
+       port 546 (DHCPv6), and source port 67 or destination port 68
+       (DHCPv4).
+     - Source port only
+   * - Reset assertion
+     - The assertion of ``rst_n``, and of ``presetn`` for the core half of
+       the crossing, is synchronized into ``clk``. Every MEN comes from a
+       register without asynchronous reset whose input is forced to 0 in
+       reset.
+     - Asynchronous assertion
+   * - Chain continuation with overrunning options
+     - Gets an option hold with a new tag. The resume base of every entry is
+       kept in 64 x 11 flip-flops.
+     - Dropped with CHAIN
+   * - Source key
+     - All 64 bits of the interface identifier (or ``{32'h0, address}``) are
+       stored and compared. The way's valid and kind bits are in the spare
+       bits 72 to 74 of entry *e* of the same profile's prefix row, which is
+       read with every lookup.
+     - 61-bit key with valid and kind in the same word
+   * - RA in a first fragment
+     - Dropped with FRAGMENT, and the drop is recorded, so its non-first
+       fragments are dropped too.
+     - Checked like any RA, leaving options in later fragments unchecked
+   * - Counter forwarding
+     - Covers the four updates ahead of a read.
+     - Two updates
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 24 44
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Sinks
+   * - ``clk``
+     - 6.45 ns in ``func``, 40 ns in ``shift``
+     - 0.19 ns, 0.05 ns
+     - Datapath, tables, configuration, every SRAM, core half of the crossing
+   * - ``pclk``
+     - 20 ns in ``func``, 40 ns in ``shift``
+     - 0.6 ns, 0.05 ns
+     - APB slave and its half of the crossing
+
+The two clocks are asynchronous. Every crossing is a request and acknowledge
+handshake through ``rag_sync``, and the address and data are held while the
+request passes the synchronizer. The constraints bound each crossing, and the
+reset inputs, to one core period with no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 15 15
+
+   * - Reset
+     - Logic reset
+     - Assertion
+     - Release
+   * - ``rst_n``
+     - Pipeline, pending entries and queue, fragment valid and round-robin
+       bits, counter valid bits, port roles, ``CTRL``, ``AGE``, table
+       arbitration, core half of the crossing
+     - two ``clk`` stages
+     - two ``clk`` stages
+   * - ``presetn``, ``pclk`` half
+     - APB slave
+     - at once
+     - two ``pclk`` stages
+   * - ``presetn``, core half
+     - Core half of the crossing, apart from its in-flight flag
+     - two ``clk`` stages
+     - two ``clk`` stages
+
+A core reset alone (``rst_n``) empties the pipeline, so windows in flight get
+no verdict, and it frees every pending entry, sets every generation to 0,
+drops every fragment record and clears every counter. Port roles, ``CTRL``
+and ``AGE`` return to their reset values. The source and prefix tables keep
+their contents. Because the assertion is synchronized, the core enters reset
+on a clock edge, and a table write under way completes. ``clk`` must run
+while ``rst_n`` is low. The APB slave is not reset, and the core's in-reset
+state reaches it through a two-stage synchronizer in ``pclk``.
+
+An APB reset alone (``presetn``) resets the slave at once and, synchronized
+into ``clk``, the core half of the crossing. A table access that the core half
+has taken is completed, and one that it has not seen is abandoned. The
+in-flight flag of the core half survives ``presetn`` and is cleared only by
+``rst_n``, so the slave starts no new transfer until an access that the core
+half has taken is complete. Registers, tables, counters and traffic are
+untouched.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* Windows are ignored while the core is in reset and until the third rising
+  edge of ``clk`` after ``rst_n`` rises. The window sampled at that edge is
+  taken.
+* An APB access phase that begins while the core is seen in reset completes
+  at once with ``apb_slverr`` and no effect. A transfer already handed to the
+  core when the reset arrives completes with ``apb_slverr``.
+* While ``presetn`` is low the slave is in reset and completes no transfer.
+  After ``presetn`` rises, ``apb_ready`` stays low until the core half is
+  idle, so the first transfer waits and then completes normally.
+
+The SRAM address, data, mask and write-enable registers have no asynchronous
+reset, and every MEN register is cleared synchronously, so no reset cuts an
+access short and none starts in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks and use
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 155 MHz, ``pclk`` at 50 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - Both clocks at 25 MHz. Reset synchronizers bypassed, every SRAM
+       disabled, clock gates open.
+
+Scan
+----
+
+Every flip-flop is on one of 17 chains. Chains 0 to 15 hold the ``clk``
+flip-flops and chain 16 the ``pclk`` flip-flops, so no chain mixes clocks. No
+chain ends on the first stage of a synchronizer. The chains are stitched in
+the layout by location after global placement, and in the RTL ``scan_out`` is
+0. The test enable of every clock gate is ``scan_en``, and in ``test_mode``
+the reset synchronizers pass the reset ports straight through and the SRAM
+wrappers hold MEN low. The constraints give the tester a quarter of the
+shift period at each end of a chain.
+
+The length of chains 0 to 15 is the ``clk`` flip-flop count divided by 16,
+and one load takes the longest chain times 40 ns. Both are to be set from the
+first synthesis.
+
+Floorplan and clocking
+----------------------
+
+Figures below that rest on the SRAMs' Liberty views or datasheets are
+estimates until the placed and routed runs measure them. Figures that need
+the cell area are to be set from the first synthesis. Where the estimate of
+1.9 mm2 of cells for about 105,000 cells is used for scale, this is said.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+Every SRAM's read data is registered with no logic in front of the register,
+apart from the pending buffer's select between the macro and its write queue.
+The read path is therefore clock to DOUT, the wire to the capture flop and its
+setup, within 6.45 - 0.19 = 6.26 ns. The table takes clock to DOUT from the
+slow Liberty (1.08 V, 125 C) for a clock slew of 0.19 to 0.35 ns at the macro
+pin and a DOUT load of 10 to 34 fF (a capture flop of 2.6 fF and the channel
+wire). The rising edge is the slower one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - ns
+     - 1P 256x64
+     - 2P 256x32
+     - 1P 64x64
+   * - Clock to DOUT
+     - 5.24 to 5.34
+     - 5.34 to 5.44
+     - 5.24 to 5.34
+   * - With 5% late derate
+     - 5.50 to 5.61
+     - 5.61 to 5.71
+     - 5.50 to 5.61
+   * - Left of 6.26 ns, worst case
+     - 0.65
+     - 0.55
+     - 0.65
+   * - Left with the SRAM clock 0.4 to 0.6 ns early
+     - 1.05 to 1.25
+     - 0.95 to 1.15
+     - 1.05 to 1.25
+   * - Left after capture setup (about 0.3 ns, ``sdfrbpq_1``)
+     - 0.75 to 0.95
+     - 0.65 to 0.85
+     - 0.75 to 0.95
+
+Without the early branch the two-port macros would leave about 0.25 ns for
+the wire, the clock-path derate and the extra capacitance of the kit-update
+ECO, which is too thin. The SRAM clock pins are therefore on a short branch of
+the tree that arrives 0.4 to 0.6 ns ahead of the mean register arrival at the
+slow corner. The advance costs the SRAM inputs little. Their setup is at most
+0.97 ns (MEN and WEN), which still leaves more than 4.6 ns for the pin
+registers, and their hold (0.84 to 1.10 ns on address and data at the slow
+corner for these slews) gains the advance. The 5% derate on the clock paths
+beyond their common point also comes out of this margin.
+The advance, and the slack that remains, come from the first clock tree skew
+measurement and placed slow-corner timing.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers, and every
+window input and verdict output is registered at the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 50
+
+   * - Ports
+     - External
+     - Left inside
+     - Taken by
+   * - ``hdr_*``
+     - 2.6 ns in
+     - 3.66 ns
+     - Input buffer, wire and the setup of the input register (about
+       0.3 ns at the slow corner)
+   * - ``vd_*``
+     - 2.9 ns out
+     - 3.36 ns
+     - Clock to Q of the output register (0.35 to 0.54 ns at the slow
+       corner, by its load), output buffer and wire into 40 fF
+   * - ``apb_*``
+     - 9 ns in and out
+     - 10.4 ns
+     - Slave logic on ``pclk``
+
+Both core budgets leave ample time. What binds at the ports is the skew of
+the port registers against the mean clock arrival, which sign-off bounds, and
+the hold against input and output delays of 0. Port registers are therefore
+placed next to their pins on the main tree.
+
+Outline
+~~~~~~~
+
+The die is a rectangle 1.3 times as tall as wide. Its starting utilization is
+62%, counted as the cells after the scan swap (before the clock tree and
+repair) plus the macros, over the core. The swap widens ``sg13g2_dfrbpq_1``
+(12.96 um) to ``sg13g2_sdfrbpq_1`` (16.80 um) and ``sg13g2_dfrbp_1``
+(13.92 um) to ``sg13g2_sdfrbp_1`` (18.24 um), on rows 3.78 um tall:
+
+* A_cells = A_synth + 14.52 um2 x N_dfrbpq + 16.33 um2 x N_dfrbp
+* A_core = (A_cells + 1,177,914 um2) / 0.62
+* die width W = (4.6 m + sqrt(0.36 m\ :sup:`2` + 5.2 A_core)) / 2.6 and
+  height 1.3 W, where m is the core margin on each side
+
+A_synth, N_dfrbpq and N_dfrbp are to be set from the first synthesis, and the
+outline with them. The die stays within 7 mm2 for A_cells up to 3.16 mm2 with
+no margin, and about 0.07 mm2 less for each 10 um of margin. For scale, the
+estimate of 1.9 mm2 gives a core of 4.96 mm2, about 1,954 x 2,540 um
+(estimate).
+
+SRAM columns
+~~~~~~~~~~~~
+
+The macros stand in two groups on the east side of the core, in face-to-face
+pairs (R0 above MX) that share one pin channel of width c, about 60 um. Backs
+of neighbouring pairs are b apart, with a placement blockage between. The
+nine table macros (prefix banks, then source ways) form a column from the
+north-east corner down, in four pairs and a last R0 macro whose pins face the
+region below it. The back-end macros form a column from the south-east corner
+up, in the pairs ``u_frag_way0`` with ``u_frag_way1`` and ``u_cnt`` with
+``u_pend``.
+
+* H_table = 9 x 118.78 + 4c + 3b = 1,069.02 + 4c + 3b
+* H_back = 3 x 136.97 + 64.36 + 2c + b = 475.27 + 2c + b
+
+With c = 60 um and b between 0 and 40 um, H_table is 1,309 to 1,429 um and
+H_back 595 to 635 um. The core must hold both and at least one channel
+between them, 1,964 to 2,124 um. That height comes with any cell area above
+0.66 to 0.97 mm2, so the columns fit any plausible synthesis. With the
+1.9 mm2 estimate the region between the groups is 476 to 636 um tall. It
+holds the fragment, pending, counter and verdict logic, where the ``vd_*``
+pins leave the east edge. A 60 um channel holds 15 rows (56.7 um) along
+784 um, about 44,500 um2, of which the 128 capture flops of a pair take
+8,100 um2. The pin registers of the write side can therefore sit at the
+channel's west mouth.
+
+The west region, W_core - 784.48 um less the halo west of the groups, holds
+the window registers, the walks and the slots. The compare logic sits at the
+west mouths of the table channels and the configuration logic in the north
+of the west region. The macros block Metal1 to Metal4, so no signal crosses a
+group except on Metal5, and the floorplan needs none to. The floorplan height
+check recomputes the columns against the real core height before the first
+placement and fails when less than one channel is left between the groups.
+
+Pins
+~~~~
+
+The west edge carries 1,067 pins: ``hdr_data`` (1,024), ``hdr_handle`` (16),
+``hdr_tag`` (10), ``hdr_profile`` (8), ``hdr_port`` (6), ``hdr_valid``,
+``hdr_ipv4`` and ``hdr_cont``. They are on Metal3 in the parser's bit order,
+sideband at the north end, then ``hdr_data[1023]`` down to ``hdr_data[0]``,
+spread evenly over the die height. The Metal3 tracks are 0.48 um apart, so
+1,067 pins at one pin every second track need 1,024 um. The SRAM
+columns alone make the core at least 1,964 um tall, which gives at least
+1.84 um a pin. With the 1.9 mm2 estimate the pitch is about 2.4 um, five
+tracks (estimate).
+
+The east edge carries the 44 ``vd_*`` pins, between the SRAM groups. The
+north edge carries ``clk`` and ``rst_n`` at its middle, APB with ``pclk`` and
+``presetn`` in its east half, and the 36 scan and test pins in its west half.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree has the short SRAM branch described above and one clock
+gate (``sg13g2_slgcp_1``) for the window register of each pipeline stage and
+for each table. The window stages are register to register with no logic
+between, across differently gated branches. At the fast corner a
+``sg13g2_sdfrbpq_1`` launches in 0.15 ns at clock slews near 0.1 ns and
+light loads, less 5% early derate, and its hold is about -0.09 ns. With the
+0.05 ns hold uncertainty, those paths tolerate about 0.17 ns of skew before
+wire delay (estimate). The gated branches are balanced to that, and the first
+clock tree skew measurement gives the real figure. The fast SRAM views are
+characterized at -55 C and the cells at -40 C, so fast-corner SRAM hold
+figures are estimates.
+
+Power
+~~~~~
+
+The grid has Metal1 followpin rails along the rows, Metal5 horizontal straps
+and TopMetal1 vertical straps, which are the block's supply pins. Metal5
+straps cross every SRAM over its Metal4 supply pins, and ``VDDARRAY!`` is
+joined to ``VDD``. TopMetal2 is left to the chip.
+
+The static drop is held within 2% per rail, 24 mV at 1.20 V, measured from
+the TopMetal1 pins at the typical corner, where power is analysed. The chip's
+own grid adds its drop to the block's. Currents per grid segment from the
+same analysis are checked against the kit's DC electromigration limits.
+
+The SRAMs draw at most about 94 mW at the typical corner, if every macro made
+its largest access in every cycle: nine table reads at 49.6 pJ (69.2 mW), two
+fragment reads at 26.0 pJ (8.1 mW), a counter read and write at 26.0 and
+33.4 pJ (9.2 mW) and a pending write at 50.5 pJ (7.8 mW), all at 155 MHz.
+This bound is an estimate from the typical Liberty energies. Real table
+activity follows the share of guarded packets. The logic power, the total
+and the strap pitch and width that follow from it are to be set from the
+workload run on the final netlist, and the drop from the static IR analysis
+at that activity.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold buffers stay under 2% of the cell area in the frozen and in the ECO
+database, 20,000 um2 for each mm2 of cells. That is about 1,225
+``sg13g2_dlygate4sd3_1`` (16.33 um2) in the frozen database, or about 2,205
+``sg13g2_buf_2`` (9.07 um2) in the ECO database, where delay cells are
+banned. The main candidates are the SRAM inputs. About 1,640 SRAM data, mask,
+address and control pins are driven from registers (139 on each table macro,
+137 on ``u_pend``, about 83 on each two-port macro). One delay cell on each
+would take 26,700 um2, 1.4% of the 1.9 mm2 estimate. At the slow corner,
+clock to Q of the pin register (0.33 to 0.45 ns derated) plus the SRAM clock
+advance, against the SRAM hold and the uncertainty, leaves -0.4 to +0.2 ns
+before wire delay, so only part of those pins will need a buffer. The count
+is to be set from the first clock tree.
+
+Kit-update ECO
+~~~~~~~~~~~~~~
+
+After the frozen design signs off, the updated kit is built by script from
+the installed kit: capacitance (area and edge) x 1.12 on Metal1 to Metal5 and
+x 1.08 on TopMetal1, in the technology LEF and the extraction rules alike.
+The banned cells are ``sg13g2_dlygate4sd1_1``, ``sd2_1`` and ``sd3_1``, the
+drive-1 flip-flops that have a drive-2 version (``sg13g2_dfrbp_1``,
+``dfrbpq_1``, ``sdfrbp_1`` and ``sdfrbpq_1``), and ``sg13g2_buf_1`` and
+``sg13g2_inv_1``, since the kit has no separate clock cells. The ECO swaps
+them, repairs on the new parasitics and reroutes what changed, keeping the
+outline, the pins and the SRAM placement.
+
+From the LEF, ``sg13g2_sdfrbpq_2`` is 17.28 um wide against 16.80 um for
+``sg13g2_sdfrbpq_1``, one site of 0.48 um, so each scan flop grows by
+1.81 um2 (2.9%). ``sg13g2_sdfrbp_2`` is 0.96 um wider than ``sdfrbp_1``
+(3.63 um2), and ``buf_2`` and ``inv_2`` are one site wider than their drive-1
+versions (1.81 um2). The ECO therefore adds 1.81 um2 x (N_sdfrbpq + N_buf_1 +
+N_inv_1) + 3.63 um2 x N_sdfrbp, plus the change in hold buffers, about
+0.018 mm2 for each 10,000 ``sdfrbpq`` flops. The counts are to be set from
+the first synthesis and the frozen database, and the ECO's own area and hold
+from the ECO run.
+
+Density
+~~~~~~~
+
+Density in the free core, A_cells over the core less the SRAM groups with
+their channels and halos, is the area budget that binds. With the 1.9 mm2
+estimate, c = 60 um, b = 0 to 40 um and a 40 um halo west of the groups, it
+starts at 56 to 58%. The clock tree and repair add 15 to 20% of the cell
+area, which brings it to 64 to 70%, and the ECO adds about half a point for
+each 10,000 scan flops (all estimates). The first placement density measures
+it, and ``OPTION_SLOTS`` stays within what routes. A conflict between the two
+is reported.
+
+Figures to come
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Source
+   * - Cell area, flip-flop counts, outline, chain lengths
+     - First synthesis
+   * - Column heights against the core height
+     - Floorplan height check
+   * - Density after placement, tree and repair
+     - First placement density
+   * - SRAM clock advance, gated-branch skew, SRAM hold buffers
+     - First clock tree skew measurement
+   * - Read path, walk and pending read slack at the slow corner
+     - Placed slow-corner timing
+   * - Power, strap pitch and width, IR drop, grid current density
+     - Workload run on the final netlist, static IR analysis
+   * - ECO area and hold buffers
+     - ECO run
+   * - Throughput and latency
+     - Testbench run ``test=workload``
