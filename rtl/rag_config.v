@@ -3,7 +3,6 @@ module rag_config #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         scan_en,
 
     input  wire         req_valid,
     input  wire         req_write,

@@ -1,0 +1,47 @@
+{
+  "top": "rag_guard",
+  "files": [
+    "rtl/rag_clock_gate.v",
+    "rtl/rag_sync.v",
+    "rtl/rag_reset_sync.v",
+    "rtl/rag_sram_sp256x64.v",
+    "rtl/rag_sram_tp256x32.v",
+    "rtl/rag_sram_sp64x64.v",
+    "rtl/rag_apb.v",
+    "rtl/rag_config.v",
+    "rtl/rag_ingress.v",
+    "rtl/rag_walker.v",
+    "rtl/rag_classify.v",
+    "rtl/rag_optwalk.v",
+    "rtl/rag_optslot.v",
+    "rtl/rag_srctable.v",
+    "rtl/rag_pfxtable.v",
+    "rtl/rag_policy.v",
+    "rtl/rag_fragtrack.v",
+    "rtl/rag_pending.v",
+    "rtl/rag_counters.v",
+    "rtl/rag_guard.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 6.45, "target_ns": 6.45},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rag_guard_tb",
+    "files": ["tb/rag_guard_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rag_model.sv",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
