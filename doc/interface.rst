@@ -68,8 +68,9 @@ apb_slverr       1     PSLVERR, valid in the cycle that apb_ready is high
 ================ ===== =========================================================
 
 The slave follows APB3 without PPROT or PSTRB. Every access, register or
-table, crosses into the ``clk`` domain, so ``apb_ready`` is low for at least
-four ``pclk`` cycles of the access phase. Outside the last cycle of an access
+table, crosses into the ``clk`` domain, so ``apb_ready`` is low for the first
+few ``pclk`` cycles of every access phase; the number depends on the phase of
+the two clocks and is not specified. Outside the last cycle of an access
 phase ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are 0.
 
 Clock, reset and test
@@ -115,7 +116,8 @@ Value      Header                 Length in bytes
 ========== ====================== ===========================================
 
 Any other value is the upper-layer protocol. A seventh extension header is a
-chain error. Every header starts at a multiple of 8 bytes. The packet end *E*
+chain error, wherever it starts, since the sixth header's next-header field
+already names it. Every header starts at a multiple of 8 bytes. The packet end *E*
 is 40 plus the payload length (bytes 4 and 5), or 4,095 when the payload
 length is 0, and every length is saturated at 4,095. The window covers L3
 bytes *B* to *B* + 127, where *B* is 0 for a first window and the resume
@@ -371,7 +373,8 @@ count that includes every drop whose verdict left the block before the
 read's setup phase, and no drop whose window entered after the read
 completed. A read takes a cycle in which no drop enters the counter
 pipeline. After 32 cycles of waiting it takes the next one, and that drop is
-counted in the next cycle without a drop.
+counted in the next cycle without a drop. While such a drop waits, a further
+counter read waits for it, without a bound, so that it cannot miss it.
 
 Where requests meet
 -------------------
