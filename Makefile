@@ -1,0 +1,26 @@
+include tools/tools.mk
+include flow/flow.mk
+
+# checks of every landing (the README's test command is `make check`)
+SIGNOFF_CONFIG = signoff/rag_guard.toml
+SIGNOFF_THREADS = 8
+
+.PHONY: check check-equiv-synth check-function check-synth check-place check-floorplan-check check-floorplan-check-bad check-early
+
+check:
+	scripts/check.sh
+
+check-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/function
+
+check-synth: synth
+
+check-place: place
+
+check-floorplan-check: check-floorplan
+
+check-floorplan-check-bad: check-floorplan-bad
+
+check-early: signoff-early
+
+check-equiv-synth: equiv-synth

@@ -1,0 +1,99 @@
+FLOW_WORK = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/base
+FLOW_DEF = $(FLOW_WORK)/def
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(OPENROAD_EXE)
+
+RTL_FILES = $(sort $(wildcard rtl/*.v))
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/rag_guard.v
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+
+.PHONY: synth synth-modules floorplan place cts route gds picture timing ir signoff-early check-floorplan check-floorplan-bad
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) $@ $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "Warning|FLOW-04" $(SYNTH_DIR)/synth.log || true
+
+# cells and area by module, from a build that keeps every module
+synth-modules: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)/modules
+	SYNTH_BY_MODULE=1 $(SYNTH_CMD) $(SYNTH_DIR)/modules/rag_guard.v $(SYNTH_DIR)/modules constraints/func.sdc $(RTL_FILES) \
+	    > $(SYNTH_DIR)/modules/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/modules/synth.log; exit 1)
+	cat $(SYNTH_DIR)/modules/synth_cells.txt
+
+# stages of the flow, each redone only when its inputs change
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/rag_guard.sdc flow/config.mk
+	$(FLOW) do-yosys do-1_synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl flow/tracks.tcl \
+        flow/routing.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+	$(FLOW) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(FLOW) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/post_cts.tcl constraints/rag_guard.sdc
+	$(FLOW) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/routing.tcl
+	$(FLOW) do-route
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW) do-finish do-gds
+
+# layouts as DEF, for the open tools and the floorplan check
+$(FLOW_DEF)/%.def: $(FLOW_RESULTS)/%.odb
+	mkdir -p $(FLOW_DEF)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_def_$* ODB_FILE=$< DEF_FILE=$@
+
+# picture of the latest layout
+LAYOUT_STAGE = $(lastword $(foreach stage,2_floorplan 3_place 4_cts 5_route 6_final,\
+    $(if $(wildcard $(FLOW_RESULTS)/$(stage).odb),$(stage))))
+picture: $(FLOW_DEF)/$(LAYOUT_STAGE).def
+	$(FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	    RUN_LOG_NAME_STEM=picture DEF_FILE=$(FLOW_DEF)/$(LAYOUT_STAGE).def IMAGE_FILE=$(FLOW_WORK)/rag_guard.png
+	@echo $(FLOW_WORK)/rag_guard.png
+
+# slack and worst paths of the latest stage, or of TIMING_STAGE
+TIMING_STAGE = $(LAYOUT_STAGE)
+timing:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE) \
+	    TIMING_STAGE=$(TIMING_STAGE)
+
+# static drop on each rail of the final layout
+ir: $(FLOW_RESULTS)/6_final.gds
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_ir.tcl RUN_LOG_NAME_STEM=ir
+
+# constraints and the placed layout against the limits, before routing
+signoff-early: $(FLOW_DEF)/3_place.def
+	signoff run signoff/rag_guard.toml --early $<
+
+# floorplan targets: utilization on the floorplan, the rest on the placement
+CHECK_FLOORPLAN = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl
+check-floorplan: $(FLOW_DEF)/2_floorplan.def $(FLOW_DEF)/3_place.def
+	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan CHECK_DEF=$(FLOW_DEF)/2_floorplan.def CHECK_UTILIZATION=1
+	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_place CHECK_DEF=$(FLOW_DEF)/3_place.def CHECK_UTILIZATION=0
+
+# the check must fail on a layout with known faults
+check-floorplan-bad: $(FLOW_DEF)/3_place.def
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/bad_floorplan.tcl RUN_LOG_NAME_STEM=bad_floorplan \
+	    CHECK_DEF=$(FLOW_DEF)/3_place.def BAD_DEF=$(FLOW_DEF)/bad_floorplan.def
+	! $(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_bad CHECK_DEF=$(FLOW_DEF)/bad_floorplan.def CHECK_UTILIZATION=0 \
+	    > $(FLOW_DEF)/check_bad.log 2>&1
+	grep -c "^FAIL" $(FLOW_DEF)/check_bad.log
+	grep -q "hdr_data\[0\] is on the north edge" $(FLOW_DEF)/check_bad.log
+	grep -q "out of order on the west edge" $(FLOW_DEF)/check_bad.log
+	grep -q "u_pend is in R0, not MX" $(FLOW_DEF)/check_bad.log
+	grep -q "no keep-out around" $(FLOW_DEF)/check_bad.log
+	grep -q "die aspect" $(FLOW_DEF)/check_bad.log
+	@echo "the floorplan check fails on tests/cases/bad_floorplan.tcl, as it must"
