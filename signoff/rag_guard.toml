@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/rag_guard.v"
-def = "build/flow/results/ihp-sg13g2/rag_guard/base/6_final.def"
+def = "build/flow/def/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/rag_guard/base/6_final.gds"
 
 [[mode]]
@@ -17,12 +17,18 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+# the kit's views: the flow platform's copies give DOUT a capacitance limit that no cell meets
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+# the kit's views: the flow platform's copies give DOUT a capacitance limit that no cell meets
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+# the kit's views: the flow platform's copies give DOUT a capacitance limit that no cell meets
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -32,3 +38,48 @@ reason = "the scan chains are stitched in the layout, and the scan ports are tie
 
 [decks]
 extra_rules = false
+
+# budgets of the shift mode; the functional ones are the locked limits
+[[timing.port]]
+name = "hdr_*"
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "vd_*"
+modes = ["shift"]
+output_ns = [0.0, 2.9]
+load_ff = 40
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 25.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 25.0]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_en"
+input_pct = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
