@@ -1,0 +1,48 @@
+# testbench, built with Verilator into build/bench/
+
+BENCH_DIR = build/bench
+BENCH_TOP = rag_guard_tb
+BENCH_SOURCES = model/rag_model.sv tb/rag_packet_pkg.sv tb/rag_bench_if.sv tb/rag_bench_pkg.sv \
+                tb/rag_guard_tests.sv tb/rag_guard_tb.sv
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_PERIOD_NS = 6.45
+BENCH_JOBS = 4
+
+# kit models of the macros and of the clock gate cell
+SRAM_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_MODELS = $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+               $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+               $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+               $(CELL_MODEL_DIR)/sg13g2_stdcell.v \
+               $(CELL_MODEL_DIR)/sg13g2_udp.v
+
+# one line per run, as the sign-off configuration lists them
+BENCH_RUNS = "+test=workload" "+test=ra_policy" "+test=dhcp" "+test=chains" "+test=options" "+test=fragments" \
+             "+test=pending" "+test=tables" "+test=counters" "+test=core_reset" "+test=apb_reset" "+test=random +seed=7"
+
+BENCH_BINARY = $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+.PHONY: bench bench-build bench-run bench-fourstate
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_RTL) design.json
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
+	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+# every run, or BENCH_RUN="+test=pending"
+bench: $(BENCH_BINARY)
+	tb/run_bench.sh $(BENCH_BINARY) $(BENCH_DIR)/logs $(BENCH_PERIOD_NS) $(if $(BENCH_RUN),"$(BENCH_RUN)",$(BENCH_RUNS))
+
+# the same runs in the four-state simulator; its command comes from the tools include
+bench-fourstate:
+	@test -n "$(FOURSTATE_SIM)" || (echo "FOURSTATE_SIM is not set; include tools/bench_sim.mk"; exit 1)
+	mkdir -p $(BENCH_DIR)/fourstate
+	printf '%s\n' $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/fourstate/files.f
+	tb/run_bench.sh "$(FOURSTATE_SIM) -f $(BENCH_DIR)/fourstate/files.f +define+FUNCTIONAL $(FOURSTATE_FLAGS) --top $(BENCH_TOP)" \
+	  $(BENCH_DIR)/fourstate/logs $(BENCH_PERIOD_NS) $(if $(BENCH_RUN),"$(BENCH_RUN)",$(BENCH_RUNS))
