@@ -383,7 +383,7 @@ module rag_walker (
         s3_linklocal     <= s2_cont ? p2_entry[38] : s2_linklocal;
         s3_hit_router    <= p2_entry[37];
         s3_hit_dhcp6     <= p2_entry[36];
-        s3_hash          <= s2_cont ? p2_entry[34:3] : s2_hash;
+        s3_hash          <= s2_cont ? {p2_entry[26:3], p2_entry[34:27]} : s2_hash;
         s3_v4_dhcp       <= s2_v4_dhcp;
         s3_v4_non_first  <= s2_v4_non_first;
         s3_v4_first_frag <= s2_v4_first_frag;
