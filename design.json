@@ -24,24 +24,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.45, "target_ns": 6.45},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 6.45,
+      "target_ns": 6.45
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rag_guard_tb",
-    "files": ["tb/rag_guard_tb.sv"],
+    "files": [
+      "model/rag_model.sv",
+      "tb/rag_packet_pkg.sv",
+      "tb/rag_bench_if.sv",
+      "tb/rag_bench_pkg.sv",
+      "tb/rag_guard_tests.sv",
+      "tb/rag_guard_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ra_policy",
+      "+test=dhcp",
+      "+test=chains",
+      "+test=options",
+      "+test=fragments",
+      "+test=pending",
+      "+test=tables",
+      "+test=counters",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=random +seed=7"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rag_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rag_guard.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rag_guard.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
