@@ -238,6 +238,12 @@ word first):
 * IPv4: source, destination, ``{identification, protocol, 8'h04}``. *H* is
   *W*\ :sub:`0` XOR (*W*\ :sub:`1` rotated left by 1) XOR (*W*\ :sub:`2` rotated left by 2).
 
+A chain hold keeps the address part of the key (the words without the
+identification) when the packet is not yet a first fragment, so that a
+Fragment header met in its continuation completes the same key as the
+datagram's other fragments compute. Such a continuation is then a first or a
+non-first fragment by the same rules as a first window.
+
 ``H[7:0]`` selects one of 256 sets of two ways and ``H[31:8]`` is the stored
 tag. A record goes to the way that the set's round-robin bit names, and the
 bit then turns over. A lookup takes the matching way written last. Records
