@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# the checks that every landing runs; prints one line a step and a closing count
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/check
+passed=0
+failed=0
+failed_steps=""
+
+run_step() {
+    local name=$1
+    shift
+    local log=build/check/$name.log
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failed_steps="$failed_steps $name"
+        echo "FAIL  $name  ($((SECONDS - start)) s, log $log)"
+        tail -25 "$log" | sed 's/^/      /'
+    fi
+}
+
+for step in ${CHECK_STEPS:-function synth equiv-synth place floorplan-check floorplan-check-bad early}; do
+    run_step "$step" make --no-print-directory "check-$step"
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
