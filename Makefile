@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include checks/checks.mk
 
 # checks of every landing (the README's test command is `make check`)
 SIGNOFF_CONFIG = signoff/rag_guard.toml

@@ -1,0 +1,133 @@
+# the project's own checks beside sign-off, each with a bad input that it must catch
+checks_default_goal := $(.DEFAULT_GOAL)
+include tools/xprop.mk
+
+CHECKS_WORK = build/checks
+CHECKS_THREADS = 4
+CHECKS_LAYOUT = $(or $(FLOW_RESULTS),build/flow/results/ihp-sg13g2/rag_guard/base)
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+CHECKS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECKS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECKS_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+CHECKS_LEFS = $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(CHECKS_MACROS),$(CHECKS_SRAM)/lef/$(macro).lef)
+CHECKS_OPENROAD = openroad -exit -no_init -threads $(CHECKS_THREADS)
+
+.PHONY: own-checks own-checks-bad
+.PHONY: scan-shift scan-shift-bad scan-shift-bad-caught xprop xprop-bad xprop-bad-caught
+.PHONY: hold-share hold-share-bad hold-share-bad-caught grid-current grid-current-bad grid-current-bad-caught
+
+own-checks: scan-shift xprop hold-share grid-current
+
+own-checks-bad: scan-shift-bad-caught xprop-bad-caught hold-share-bad-caught grid-current-bad-caught
+
+# scan shift through every chain of a layout netlist
+SCAN_NETLIST = $(CHECKS_LAYOUT)/6_final.v
+SCAN_BAD = $(CHECKS_WORK)/scan_bad
+
+scan-shift:
+	@test -f $(SCAN_NETLIST) || (echo "no netlist $(SCAN_NETLIST): give SCAN_NETLIST=FILE"; exit 1)
+	CHECK_THREADS=$(CHECKS_THREADS) checks/scan_shift.sh $(SCAN_NETLIST) $(CHECKS_WORK)/scan
+
+scan-shift-bad:
+	mkdir -p $(SCAN_BAD)
+	tclsh checks/scan_chains.tcl $(SCAN_NETLIST) $(SCAN_BAD)/good.svh $(SCAN_BAD)/members.txt > $(SCAN_BAD)/good.log
+	tclsh tests/cases/bad_scan_netlist.tcl $(SCAN_NETLIST) $(SCAN_BAD)/members.txt $(SCAN_BAD)/rag_guard.v
+	CHECK_THREADS=$(CHECKS_THREADS) checks/scan_shift.sh $(SCAN_BAD)/rag_guard.v $(SCAN_BAD)
+
+scan-shift-bad-caught:
+	mkdir -p $(CHECKS_WORK)
+	! $(CHECKS_MAKE) scan-shift-bad > $(CHECKS_WORK)/scan_shift_bad.log 2>&1
+	cd $(CHECKS_WORK) && grep "^FAIL" scan_shift_bad.log
+	cd $(CHECKS_WORK) && grep -q "^FAIL chain 3: stops after 500 flops" scan_shift_bad.log
+	cd $(CHECKS_WORK) && grep -q "^FAIL chain 3 (both clocks): pattern never emerges" scan_shift_bad.log
+	cd $(CHECKS_WORK) && grep -q "^FAIL chain 5: branches" scan_shift_bad.log
+	cd $(CHECKS_WORK) && grep -q "^FAIL chain 5 (both clocks): pattern emerges after" scan_shift_bad.log
+	cd $(CHECKS_WORK) && grep -q "^FAIL chain 7: ends on scan_out\[8\]" scan_shift_bad.log
+	cd $(CHECKS_WORK) && grep -q "^FAIL chain 8 (both clocks): pattern never emerges" scan_shift_bad.log
+	cd $(CHECKS_WORK) && grep -q "^FAIL chain 9 (clk alone): pattern never emerges" scan_shift_bad.log
+	cd $(CHECKS_WORK) && ! grep -E "^FAIL chain (0|1|2|4|6|1[0-6])[: ]" scan_shift_bad.log
+	@echo "the scan shift check fails on tests/cases/bad_scan_netlist.tcl, as it must"
+
+# four-state reset check of the RTL
+XPROP_WORK = $(CHECKS_WORK)/xprop
+XPROP_BAD = $(CHECKS_WORK)/xprop_bad
+XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XPROP_MODELS = $(addprefix $(CHECKS_SRAM)/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(addsuffix .v,$(CHECKS_MACROS))) \
+    $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
+
+# XPROP_RUN WORK RTL...
+define XPROP_RUN
+mkdir -p $(1)
+printf '%s\n' $(XPROP_MODELS) $(2) checks/xprop_tb.sv > $(1)/files.f
+$(call xprop_sim,$(1)/files.f,xprop_tb) > $(1)/xprop.log 2>&1; status=$$?; \
+    grep -v "warning: .* has no time unit" $(1)/xprop.log | tail -25; \
+    test $$status -eq 0 && grep -q "^XPROP PASS" $(1)/xprop.log
+endef
+
+xprop:
+	$(call XPROP_RUN,$(XPROP_WORK),$(XPROP_RTL))
+
+xprop-bad:
+	mkdir -p $(XPROP_BAD)
+	sed -f tests/cases/bad_apb_reset.sed rtl/rag_apb.v > $(XPROP_BAD)/rag_apb.v
+	! cmp -s rtl/rag_apb.v $(XPROP_BAD)/rag_apb.v
+	$(call XPROP_RUN,$(XPROP_BAD),$(filter-out rtl/rag_apb.v,$(XPROP_RTL)) $(XPROP_BAD)/rag_apb.v)
+
+xprop-bad-caught:
+	mkdir -p $(CHECKS_WORK)
+	! $(CHECKS_MAKE) xprop-bad > $(CHECKS_WORK)/xprop_bad.log 2>&1
+	grep -q "apb_ready is" $(CHECKS_WORK)/xprop_bad.log
+	grep "XPROP FAIL" $(CHECKS_WORK)/xprop_bad.log
+	@echo "the four-state check fails on tests/cases/bad_apb_reset.sed, as it must"
+
+# hold buffers in a routed layout
+HOLD_DEF = $(CHECKS_LAYOUT)/6_final.def
+HOLD_SHARE = $(CHECKS_OPENROAD) checks/hold_share.tcl
+
+hold-share:
+	@test -f $(HOLD_DEF) || (echo "no layout $(HOLD_DEF): give HOLD_DEF=FILE"; exit 1)
+	mkdir -p $(CHECKS_WORK)
+	CHECK_DEF=$(HOLD_DEF) CHECK_LEFS="$(CHECKS_LEFS)" $(HOLD_SHARE) > $(CHECKS_WORK)/hold_share.log 2>&1; status=$$?; \
+	    grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(CHECKS_WORK)/hold_share.log; exit $$status
+
+hold-share-bad:
+	CHECK_DEF=tests/cases/hold_heavy.def CHECK_LEFS="$(CHECKS_LEFS)" $(HOLD_SHARE)
+
+hold-share-bad-caught:
+	mkdir -p $(CHECKS_WORK)
+	CHECK_DEF=tests/cases/hold_light.def CHECK_LEFS="$(CHECKS_LEFS)" $(HOLD_SHARE) > $(CHECKS_WORK)/hold_share_good.log 2>&1
+	! $(CHECKS_MAKE) hold-share-bad > $(CHECKS_WORK)/hold_share_bad.log 2>&1
+	grep "hold share\|^FAIL" $(CHECKS_WORK)/hold_share_bad.log
+	grep -q "^hold buffers      4," $(CHECKS_WORK)/hold_share_bad.log
+	@echo "the hold share check passes tests/cases/hold_light.def and fails hold_heavy.def, as it must"
+
+# power grid current against the kit's limits, from the IR step of a sign-off run
+GRID_DEF = $(CHECKS_LAYOUT)/6_final.def
+GRID_IR = build/signoff/rag_guard/ir
+GRID_CURRENT = $(CHECKS_OPENROAD) checks/grid_current.tcl
+
+grid-current:
+	@test -n "$(wildcard $(GRID_IR)/*.current.csv)" || (echo "no $(GRID_IR)/*.current.csv: run sign-off, or give GRID_IR=DIR"; exit 1)
+	mkdir -p $(CHECKS_WORK)
+	CHECK_DEF=$(GRID_DEF) CHECK_LEFS="$(CHECKS_LEFS)" IR_DIR=$(GRID_IR) $(GRID_CURRENT) > $(CHECKS_WORK)/grid_current.log 2>&1; \
+	    status=$$?; grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(CHECKS_WORK)/grid_current.log; \
+	    exit $$status
+
+grid-current-bad:
+	CHECK_DEF=tests/cases/grid_case.def CHECK_LEFS="$(CHECKS_LEFS)" IR_DIR=tests/cases/grid_bad $(GRID_CURRENT)
+
+grid-current-bad-caught:
+	mkdir -p $(CHECKS_WORK)
+	CHECK_DEF=tests/cases/grid_case.def CHECK_LEFS="$(CHECKS_LEFS)" IR_DIR=tests/cases/grid_good $(GRID_CURRENT) \
+	    > $(CHECKS_WORK)/grid_current_good.log 2>&1
+	! $(CHECKS_MAKE) grid-current-bad > $(CHECKS_WORK)/grid_current_bad.log 2>&1
+	grep "^FAIL" $(CHECKS_WORK)/grid_current_bad.log
+	grep -q "^FAIL VDD Metal1: 1.14 mA/um" $(CHECKS_WORK)/grid_current_bad.log
+	grep -q "^FAIL VDD Metal5: 2.5 mA/um" $(CHECKS_WORK)/grid_current_bad.log
+	grep -q "^FAIL VDD TopVia1: 1.5 mA/cut" $(CHECKS_WORK)/grid_current_bad.log
+	@echo "the grid current check passes tests/cases/grid_good and fails grid_bad, as it must"
+
+.DEFAULT_GOAL := $(checks_default_goal)

@@ -1,0 +1,61 @@
+# Run in openroad with CHECK_DEF and CHECK_LEFS (technology LEF first).
+
+# the specification's limit, in percent of the cell area
+set limit 2.0
+
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Repair names each hold buffer holdN. Fill and decap are no logic, and the
+# SRAMs are counted apart.
+set cell_area 0.0
+set macro_area 0.0
+set hold_area 0.0
+set holds 0
+set cells 0
+set hold_masters {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[$master isFiller] || [regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        incr holds
+        set hold_area [expr {$hold_area + $area}]
+        dict incr hold_masters [$master getName]
+    }
+}
+
+if {$cells == 0} {
+    puts "FAIL no standard cells in $::env(CHECK_DEF)"
+    exit 1
+}
+set share [expr {100.0 * $hold_area / $cell_area}]
+set share_with_macros [expr {100.0 * $hold_area / ($cell_area + $macro_area)}]
+puts [format "layout            %s" $::env(CHECK_DEF)]
+puts [format "cells             %d, %.0f um2 (no fill or decap)" $cells $cell_area]
+puts [format "macros            %.0f um2" $macro_area]
+puts [format "hold buffers      %d, %.0f um2" $holds $hold_area]
+dict for {name count} $hold_masters {
+    puts [format "  %-24s %d" $name $count]
+}
+puts [format "hold share        %.2f%% of cell area (%.2f%% with the macros), limit %.1f%%" \
+    $share $share_with_macros $limit]
+if {$share >= $limit} {
+    puts [format "FAIL hold buffers take %.2f%% of the cell area" $share]
+    exit 1
+}
+puts "PASS hold share"
+exit 0
