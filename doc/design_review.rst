@@ -4,7 +4,9 @@ Design review
 The plan of ``rag_guard`` was reviewed before design work by working concrete
 cases through it, and reviewed again after it had changed. Rows P1 to P14 and
 the open risk come from the first review, rows S1 to S6 from the second. Every
-fix stands in the Specification. A cover marked planned has not run yet.
+fix stands in the Specification. A bench run marked as passing passed in the
+sign-off command's bench check of the RTL with the fragment-key fix (commit
+4f03d1a, twelve runs). A cover marked planned has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +26,7 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - serious
      - The entry is registered at edge 2 in its own stage. S2 decodes every
        eight-byte position, and the walk runs in S3 to S5. Latency stays 16.
-     - Placed slow-corner timing, planned. test=chains and test=pending,
-       planned.
+     - Placed slow-corner timing, planned. test=chains and test=pending; pass.
    * - P2
      - First-fragment record timing
      - A first fragment dropped for ROLE wrote its record at edge 13. A
@@ -34,7 +35,7 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - serious
      - Records are written and read in one stage (S12). The record of the
        packet directly ahead is taken by write-through.
-     - test=fragments (1 to 8 windows behind), planned
+     - test=fragments (1 to 8 windows behind); passes
    * - P3
      - Resume offset
      - A VLAN-tagged RA held at L3 offset 104 was re-presented from packet
@@ -43,7 +44,7 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - serious
      - ``vd_resume`` counts from L3 byte 0, and each entry keeps its resume
        base.
-     - test=options (RA held twice, offsets checked), planned
+     - test=options (RA held twice, offsets checked); passes
    * - P4
      - Source check across a chain hold
      - An RA behind a 96-byte Destination Options header was not classified
@@ -53,7 +54,7 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - Every IPv6 packet with an open walk makes its source lookup in the
        first pass. Hits, hop-limit and link-local flags go in a 64-bit chain
        entry.
-     - test=chains, planned
+     - test=chains; passes
    * - P5
      - Held first fragment
      - A first fragment held on tag 5 recorded a hold. A later fragment one
@@ -62,7 +63,7 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - serious
      - Only final verdicts are recorded. A held first fragment records when
        its continuation decides, and later fragments pass meanwhile.
-     - test=fragments, planned
+     - test=fragments; passes
    * - P6
      - Stale continuation state
      - Ageing freed the tag of packet A and packet B reused it. A's late
@@ -71,7 +72,7 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - serious
      - Tags carry a 4-bit generation. A claimed entry is never aged. Reads are
        served from the write queue.
-     - test=pending, planned
+     - test=pending; passes
    * - P7
      - APB reset alone
      - ``presetn`` pulsed while a table write waited for a free cycle. Its
@@ -80,7 +81,7 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - serious
      - ``presetn``, synchronized into ``clk``, resets the core half.
        ``apb_ready`` stays low after the reset until the core half is idle.
-     - test=reset_apb, planned
+     - test=apb_reset; passes
    * - P8
      - APB counter read
      - Drops to one counter at cycles c and c+1. The waiting APB read took
@@ -88,7 +89,7 @@ fix stands in the Specification. A cover marked planned has not run yet.
        undefined data.
      - serious
      - APB counter reads go through the update pipeline and its forwarding.
-     - test=counters, planned
+     - test=counters; passes
    * - P9
      - Table-write wait
      - With two slots, RAs needing continuations made a lookup in every
@@ -96,7 +97,7 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - minor
      - After 32 waiting cycles the access takes the cycle. The displaced
        packet is dropped with BUSY and counted.
-     - test=tables, planned
+     - test=tables; passes
    * - P10
      - Test mode
      - Reset synchronizers on the chains drove asynchronous resets, so
@@ -104,7 +105,7 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - minor
      - In ``test_mode`` the synchronizers are bypassed and every SRAM's MEN is
        held low.
-     - Scan shift simulation through every chain, planned
+     - Scan shift simulation through every chain (all 17 chains shift correctly on the routed netlist of the first layout)
    * - P11
      - Reset of SRAM input registers
      - A reset during a write moved WEN and the address inside the macro's
@@ -112,7 +113,7 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - minor
      - Those registers have no asynchronous reset, and MEN is low in reset.
        Row S2 completes the fix.
-     - test=reset_core and test=reset_apb, planned
+     - test=core_reset and test=apb_reset; passes
    * - P12
      - SRAM column height
      - 1,544 um of macros in pairs, with 60 to 80 um channels and 40 um
@@ -122,7 +123,8 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - Two groups: the nine table macros down from the north-east corner, the
        four back-end macros in the south-east corner, back-end and verdict
        logic between them.
-     - Floorplan height check and first placement density, planned
+     - Floorplan height check: columns of 1,349 and 605 um in a 2,385 um
+       core, first placement at 62.3% (Run record, First layout at full size)
    * - P13
      - Density after the kit-update ECO
      - The groups blocked about 1.9 mm2, so 1.9 mm2 of cells started at 61%
@@ -132,7 +134,8 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - Density is budgeted, starting utilization counts cells after the scan
        swap, and ``OPTION_SLOTS`` stays within what routes. The LEF gives
        1.81 um2 per ``sdfrbpq`` flop, not 9.
-     - First placement density, planned
+     - First placement at 62.3% of the core and routed without overflow
+       (Run record, First layout at full size); ECO trial placement, planned
    * - P14
      - Walk steps per stage
      - One step took 0.85 ns of select, 0.36 ns of fan-out and 1.0 ns of add
@@ -158,7 +161,7 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - serious
      - Server messages are recognized by source port 547 or destination port
        546, and by source port 67 or destination port 68.
-     - test=dhcp, planned
+     - test=dhcp; passes
    * - S2
      - Asynchronous reset assertion
      - ``rst_n`` fell at an arbitrary phase while a table write was issued.
@@ -168,7 +171,9 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - The assertion of ``rst_n``, and of ``presetn`` for the core half, is
        synchronized into ``clk``. Every MEN comes from a synchronously
        cleared register.
-     - test=reset_core and test=reset_apb, planned
+     - The reset synchronizers assert on a clock edge (structure), and the
+       recovery and removal checks of sign-off timing, planned. test=core_reset
+       (tables kept through a reset in mid-traffic); passes
    * - S3
      - Valid RA behind a long chain
      - An authorized RA behind a long extension chain had options that also
@@ -177,7 +182,7 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - serious
      - The continuation gets an option hold with a new tag. Resume bases are
        kept in 64 x 11 flip-flops.
-     - test=chains, planned
+     - test=chains; passes
    * - S4
      - 61-bit source key
      - The ways compared the low 61 bits of the interface identifier, so one
@@ -185,7 +190,7 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - serious
      - The way holds all 64 bits. Its valid and kind bits moved to spare bits
        of the same profile's prefix entry, which is read with every lookup.
-     - test=ra_policy (top three bits differ) and test=tables, planned
+     - test=ra_policy (top three bits differ) and test=tables; passes
    * - S5
      - Prefix options in a later fragment
      - A fragmented RA carried its prefix-information options in a
@@ -194,7 +199,7 @@ fix stands in the Specification. A cover marked planned has not run yet.
      - serious
      - An RA in a first fragment is dropped with FRAGMENT, and the drop is
        recorded, so its later fragments are dropped too.
-     - test=fragments, planned
+     - test=fragments; passes
    * - S6
      - Counter forwarding
      - A counter read samples at edge 16 and its write lands at edge 19. With
@@ -203,7 +208,7 @@ fix stands in the Specification. A cover marked planned has not run yet.
        usable, and counts were lost.
      - serious
      - Forwarding covers the four updates ahead, for updates and APB reads.
-     - test=counters, planned
+     - test=counters; passes
 
 Neither review checked power beyond a rough estimate, current density in the
 grid, or the fast-corner SRAM views, which are characterized at -55 C while

@@ -10,10 +10,11 @@ verdict with a reason code for it 16 cycles later. Every window takes the same
 155 MHz the block accepts 155 million windows a second, against the switch's
 131 Mpps at minimum frame size.
 
-The block is one flat level on IHP SG13G2 with 13 SRAM macros and about
-105,000 cells (an estimate until the first synthesis). Its ports, registers,
-tables, reason codes and the outcome wherever two requests meet are given in
-the Interface document, which is binding and is not repeated here.
+The block is one flat level on IHP SG13G2 with 13 SRAM macros and 53,378
+cells at trial synthesis (the run record Trial synthesis at OPTION_SLOTS = 8).
+Its ports, registers, tables, reason codes and the outcome wherever two
+requests meet are given in the Interface document, which is binding and is
+not repeated here.
 
 Operation
 ---------
@@ -47,9 +48,13 @@ continuation carries the tag in ``hdr_tag`` and follows the same pipeline.
 Its saved state is read from the pending buffer at edge 1 and registered at
 edge 2, one stage ahead of the walk.
 
-``OPTION_SLOTS`` is 8, as the Interface document states. Its accepted range
-is 2 to 8, and the value is lowered only if the first synthesis and placement
-show that 8 slots do not fit and route.
+``OPTION_SLOTS`` is 8, as the Interface document states, which is the top of
+its accepted range of 2 to 8. At 8 the trial synthesis gave 53,378 cells and
+the first layout routed at 155 MHz (the run records Trial synthesis at
+OPTION_SLOTS = 8 and First layout at full size), so the value stays. The
+requirements' size of about 105,000 cells (1.9 mm2) was an estimate made
+before the RTL. No value of ``OPTION_SLOTS`` comes nearer to it, and no logic
+is added to reach it.
 
 Pipeline
 --------
@@ -564,17 +569,38 @@ the reset synchronizers pass the reset ports straight through and the SRAM
 wrappers hold MEN low. The constraints give the tester a quarter of the
 shift period at each end of a chain.
 
-The length of chains 0 to 15 is the ``clk`` flip-flop count divided by 16,
-and one load takes the longest chain times 40 ns. Both are to be set from the
-first synthesis.
+Chains 0 to 15 share the ``clk`` flip-flops evenly, to within a few
+flip-flops since they are stitched by location, and one load takes the
+longest chain times 40 ns. The scan shift check traced the chains in the
+routed netlist of the first layout and found all 17,023 flip-flops of the
+trial synthesis on them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chains
+     - Clock
+     - Flip-flops
+   * - 0 to 15
+     - ``clk``
+     - 1,057 to 1,059 each, 16,932 in all
+   * - 16
+     - ``pclk``
+     - 91
+   * - One load
+     -
+     - 1,059 x 40 ns = 42.4 us
 
 Floorplan and clocking
 ----------------------
 
-Figures below that rest on the SRAMs' Liberty views or datasheets are
-estimates until the placed and routed runs measure them. Figures that need
-the cell area are to be set from the first synthesis. Where the estimate of
-1.9 mm2 of cells for about 105,000 cells is used for scale, this is said.
+Sizes below are computed from the trial synthesis, and the first layout
+measured them at full size. Each measured figure names its run record, and
+the table at the end of this section gives the source of every figure,
+including those that later runs will give. Figures that rest on the SRAMs'
+Liberty views or datasheets, on typical energies or on vectorless activity
+are estimates and are marked as such.
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -625,8 +651,32 @@ slow corner. The advance costs the SRAM inputs little. Their setup is at most
 registers, and their hold (0.84 to 1.10 ns on address and data at the slow
 corner for these slews) gains the advance. The 5% derate on the clock paths
 beyond their common point also comes out of this margin.
-The advance, and the slack that remains, come from the first clock tree skew
-measurement and placed slow-corner timing.
+
+The first layout bears this out (the run record First layout at full size).
+Placed with ideal clocks, and so with no advance, two SRAM read paths missed
+at the slow corner. In the tree of that layout the SRAM clock pins arrive at
+the early end of the latency, and the routed design meets setup everywhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Slow-corner setup slack (ns)
+     - Placed, ideal clocks
+     - Routed, with the tree
+   * - Pending read data (``p2_entry``)
+     - -0.13
+     - 0.21 or more
+   * - Fragment way words (``s13_way0_word``)
+     - -0.09
+     - 0.21 or more
+   * - Worst path of the design
+     - -0.54 (recovery through the test-mode reset bypass, timed because
+       ``test_mode`` is free in the layout's constraints)
+     - 0.21
+
+The advance that the designed tree gives the SRAM clock pins, and the read
+slack that remains with it, come from the clock tree run.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -667,54 +717,111 @@ Outline
 
 The die is a rectangle 1.3 times as tall as wide. Its starting utilization is
 62%, counted as the cells after the scan swap (before the clock tree and
-repair) plus the macros, over the core. The swap widens ``sg13g2_dfrbpq_1``
-(12.96 um) to ``sg13g2_sdfrbpq_1`` (16.80 um) and ``sg13g2_dfrbp_1``
-(13.92 um) to ``sg13g2_sdfrbp_1`` (18.24 um), on rows 3.78 um tall:
+repair) plus the macros, over the core. Those cells are the synthesized
+cells without the synthesis buffers, which the floorplan removes, with one
+tie cell for each tied pin, as the floorplan's tie repair makes them, and
+with every flip-flop widened to its scan version. The swap widens
+``sg13g2_dfrbpq_1`` (12.96 um) to ``sg13g2_sdfrbpq_1`` (16.80 um) and
+``sg13g2_dfrbp_1`` (13.92 um) to ``sg13g2_sdfrbp_1`` (18.24 um), on rows
+3.78 um tall:
 
-* A_cells = A_synth + 14.52 um2 x N_dfrbpq + 16.33 um2 x N_dfrbp
+* A_cells = A_synth - A_buffers + A_ties + 14.52 um2 x N_dfrbpq + 16.33 um2 x
+  N_dfrbp
 * A_core = (A_cells + 1,177,914 um2) / 0.62
 * die width W = (4.6 m + sqrt(0.36 m\ :sup:`2` + 5.2 A_core)) / 2.6 and
-  height 1.3 W, where m is the core margin on each side
+  height 1.3 W, where m is the core margin on each side, about 10 um, which
+  the outline rounds to whole sites (10.08 um) and rows (11.34 um)
 
-A_synth, N_dfrbpq and N_dfrbp are to be set from the first synthesis, and the
-outline with them. The die stays within 7 mm2 for A_cells up to 3.16 mm2 with
-no margin, and about 0.07 mm2 less for each 10 um of margin. For scale, the
-estimate of 1.9 mm2 gives a core of 4.96 mm2, about 1,954 x 2,540 um
-(estimate).
+The outline step computed it from the trial synthesis, and the floorplan
+check measured it (the run record First layout at full size):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Cells without buffers, with their ties
+     - 1,281,257 um2
+   * - Scan growth (17,023 flip-flops)
+     - 247,092 um2
+   * - A_cells, after the scan swap
+     - 1,528,349 um2
+   * - Macros
+     - 1,177,914 um2
+   * - Core
+     - 1,831.20 x 2,385.18 um (4.368 mm2)
+   * - Die
+     - 1,851.36 x 2,407.86 um (4.458 mm2), aspect 1.301
+   * - Utilization after the scan swap
+     - 62.0%
+   * - Utilization placed (ties shared, repair buffers in)
+     - 62.3%
+
+The die stays within 7 mm2 for A_cells up to 3.16 mm2 with no margin, and
+about 0.07 mm2 less for each 10 um of margin, so the outline has room for
+about twice the cells of the trial synthesis.
 
 SRAM columns
 ~~~~~~~~~~~~
 
 The macros stand in two groups on the east side of the core, in face-to-face
-pairs (R0 above MX) that share one pin channel of width c, about 60 um. Backs
-of neighbouring pairs are b apart, with a placement blockage between. The
-nine table macros (prefix banks, then source ways) form a column from the
-north-east corner down, in four pairs and a last R0 macro whose pins face the
-region below it. The back-end macros form a column from the south-east corner
-up, in the pairs ``u_frag_way0`` with ``u_frag_way1`` and ``u_cnt`` with
-``u_pend``.
+pairs (R0 above MX) that share one pin channel of width c = 60 um. Backs of
+neighbouring pairs stand b = 10 um apart. A keep-out of 5 um surrounds every
+macro and also fills the gaps between backs. The nine table macros form a
+column from the north-east corner down, ``u_pfx_bank0`` at the top, then the
+other prefix banks and the source ways. They stand in four pairs and a last
+R0 macro (``u_src_way3``) whose pins face the region below it. The back-end
+macros form a column from the south-east corner up, in the pairs ``u_pend``
+(MX) with ``u_cnt`` and ``u_frag_way1`` (MX) with ``u_frag_way0``.
 
-* H_table = 9 x 118.78 + 4c + 3b = 1,069.02 + 4c + 3b
+* H_table = 9 x 118.78 + 4c + 4b = 1,069.02 + 4c + 4b
 * H_back = 3 x 136.97 + 64.36 + 2c + b = 475.27 + 2c + b
 
-With c = 60 um and b between 0 and 40 um, H_table is 1,309 to 1,429 um and
-H_back 595 to 635 um. The core must hold both and at least one channel
-between them, 1,964 to 2,124 um. That height comes with any cell area above
-0.66 to 0.97 mm2, so the columns fit any plausible synthesis. With the
-1.9 mm2 estimate the region between the groups is 476 to 636 um tall. It
-holds the fragment, pending, counter and verdict logic, where the ``vd_*``
-pins leave the east edge. A 60 um channel holds 15 rows (56.7 um) along
-784 um, about 44,500 um2, of which the 128 capture flops of a pair take
-8,100 um2. The pin registers of the write side can therefore sit at the
-channel's west mouth.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-The west region, W_core - 784.48 um less the halo west of the groups, holds
-the window registers, the walks and the slots. The compare logic sits at the
-west mouths of the table channels and the configuration logic in the north
-of the west region. The macros block Metal1 to Metal4, so no signal crosses a
-group except on Metal5, and the floorplan needs none to. The floorplan height
-check recomputes the columns against the real core height before the first
-placement and fails when less than one channel is left between the groups.
+   * - Height (um)
+     - First layout
+   * - Table column, H_table
+     - 1,349.0
+   * - Back-end column, H_back
+     - 605.3
+   * - Between the groups
+     - 430.9
+   * - Core
+     - 2,385.2
+
+The floorplan's height check gave these figures (the run record First layout
+at full size). It fails when less than one channel is left between the
+groups, which would take a core under 2,014.3 um tall, or A_cells under
+about 0.75 mm2. The region between the groups holds the fragment, pending,
+counter and verdict logic, where the ``vd_*`` pins leave the east edge.
+
+Every net of a channel between two macros leaves through the channel's west
+end, and on the horizontal layers (Metal3 and Metal5) alone. Filled with
+logic by the placer, the channel of ``u_pfx_bank4`` and ``u_src_way0`` asked
+for 442 nets across a west end of 248 tracks, or 278 with the global-route
+adjustments of 0.5 on Metal2 and 0.3 on Metal3, and global routing failed. A
+fence for the capture flops and a channel for each macro failed too, as the
+run record First layout at full size shows. A placement blockage therefore
+covers the middle of each of the six channels between two macros, and cells
+stand only in a strip of 12 um along each row of pins, beyond the 5 um
+keep-out. The capture flops of the read data stand there, and so do the tie
+cells of the tied SRAM pins, which are not shared between pins so that no
+tie net leaves the channel. The blocked middle is 60 - 2 x (5 + 12) = 26 um
+tall. The channel below ``u_src_way3`` opens onto the region between the
+groups and is not blocked. With these channels global routing cleared its
+overflow and detailed routing ended with no violations.
+
+The groups with their keep-outs and blocked channel middles cover 1.398 mm2
+of the core. The west region, 1,041.7 um wide (the core width less 784.48 um
+of macro and 5 um of keep-out), holds the window registers, the walks and
+the slots. The compare logic sits at the west mouths of the table channels
+and the configuration logic in the north of the west region. The macros
+block Metal1 to Metal4, so no signal crosses a group except on Metal5, and
+the floorplan needs none to.
 
 Pins
 ~~~~
@@ -723,38 +830,72 @@ The west edge carries 1,067 pins: ``hdr_data`` (1,024), ``hdr_handle`` (16),
 ``hdr_tag`` (10), ``hdr_profile`` (8), ``hdr_port`` (6), ``hdr_valid``,
 ``hdr_ipv4`` and ``hdr_cont``. They are on Metal3 in the parser's bit order,
 sideband at the north end, then ``hdr_data[1023]`` down to ``hdr_data[0]``,
-spread evenly over the die height. The Metal3 tracks are 0.48 um apart, so
-1,067 pins at one pin every second track need 1,024 um. The SRAM
-columns alone make the core at least 1,964 um tall, which gives at least
-1.84 um a pin. With the 1.9 mm2 estimate the pitch is about 2.4 um, five
-tracks (estimate).
+spread evenly from 5 um below the top of the core to 5 um above its bottom.
+The Metal3 tracks are 0.42 um apart, and the pin placement fails if pins come
+closer than two tracks, so 1,067 pins need at least 895 um. The SRAM columns
+alone make the core at least 2,014 um tall, which gives at least 1.88 um a
+pin. In the core of the first layout, 2,385.18 um tall, the pins stand
+2.23 um apart, about five tracks.
 
-The east edge carries the 44 ``vd_*`` pins, between the SRAM groups. The
-north edge carries ``clk`` and ``rst_n`` at its middle, APB with ``pclk`` and
-``presetn`` in its east half, and the 36 scan and test pins in its west half.
+The east edge carries the 44 ``vd_*`` pins in the middle 60% of the 430.9 um
+between the SRAM groups, 6.0 um apart. The north edge carries ``clk`` and
+``rst_n`` at its middle, APB with ``pclk`` and ``presetn`` east of the middle
+and short of the table column, and the 36 scan and test pins in its west
+half.
 
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` tree has the short SRAM branch described above and one clock
-gate (``sg13g2_slgcp_1``) for the window register of each pipeline stage and
-for each table. The window stages are register to register with no logic
-between, across differently gated branches. At the fast corner a
+The ``clk`` tree has the short SRAM branch described above and 41 clock
+gates (``sg13g2_slgcp_1``), one for each wide stage register of a unit, eight
+of them in the slots. The window stages are register to register with no
+logic between, across differently gated branches. At the fast corner a
 ``sg13g2_sdfrbpq_1`` launches in 0.15 ns at clock slews near 0.1 ns and
 light loads, less 5% early derate, and its hold is about -0.09 ns. With the
 0.05 ns hold uncertainty, those paths tolerate about 0.17 ns of skew before
-wire delay (estimate). The gated branches are balanced to that, and the first
-clock tree skew measurement gives the real figure. The fast SRAM views are
+wire delay (estimate). The gated branches are balanced to that.
+
+The tree of the first layout was built with no bound on skew (the run record
+First layout at full size):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - First layout
+   * - ``clk`` sinks
+     - 16,948
+   * - Levels
+     - 17
+   * - Latency
+     - 0.88 to 1.85 ns, SRAM clock pins at the early end
+   * - Routed hold slack, worst
+     - 0.27 ns
+
+The skew between the gated branches of consecutive window stages, the hold
+that it leaves at the fast corner, and the tree's latency with the designed
+SRAM branch come from the clock tree run. The fast SRAM views are
 characterized at -55 C and the cells at -40 C, so fast-corner SRAM hold
 figures are estimates.
 
 Power
 ~~~~~
 
-The grid has Metal1 followpin rails along the rows, Metal5 horizontal straps
-and TopMetal1 vertical straps, which are the block's supply pins. Metal5
-straps cross every SRAM over its Metal4 supply pins, and ``VDDARRAY!`` is
-joined to ``VDD``. TopMetal2 is left to the chip.
+The grid has Metal1 followpin rails (0.44 um) along the rows and TopMetal1
+vertical straps, which are the block's supply pins. The straps are 4.0 um
+wide with 4.0 um between ``VDD`` and ``VSS``, and a pair repeats every
+100.8 um. The rails connect straight up to the straps. Metal5 carries supply
+only over the SRAMs, in horizontal straps 2.0 um wide at a 10 um pitch that
+cross each macro over its Metal4 supply pins and join TopMetal1 above.
+``VDDARRAY!`` is joined to ``VDD``. Metal5 is kept off the logic rows because
+straps there left some rails with no via to TopMetal1. TopMetal2 is left to
+the chip.
+
+The grid is sized for 150 mW at 155 MHz (estimate). The Metal1 rails then
+drop under 1 mV between TopMetal1 straps, and a TopMetal1 strap fed at its
+two ends alone carries about 7 mA, against a limit of 60 mA, and drops about
+11 mV.
 
 The static drop is held within 2% per rail, 24 mV at 1.20 V, measured from
 the TopMetal1 pins at the typical corner, where power is analysed. The chip's
@@ -766,26 +907,54 @@ its largest access in every cycle: nine table reads at 49.6 pJ (69.2 mW), two
 fragment reads at 26.0 pJ (8.1 mW), a counter read and write at 26.0 and
 33.4 pJ (9.2 mW) and a pending write at 50.5 pJ (7.8 mW), all at 155 MHz.
 This bound is an estimate from the typical Liberty energies. Real table
-activity follows the share of guarded packets. The logic power, the total
-and the strap pitch and width that follow from it are to be set from the
-workload run on the final netlist, and the drop from the static IR analysis
-at that activity.
+activity follows the share of guarded packets.
+
+The first layout gives a vectorless estimate at the slow corner, with the
+timer's default activity, fed over the TopMetal1 straps (the run record
+First layout at full size):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure (estimate)
+     - First layout
+   * - Power, slow corner
+     - 141 mW
+   * - Static drop on ``VDD``
+     - 7.4 mV, 0.69% of 1.08 V
+   * - Static drop on ``VSS``
+     - 8.2 mV, 0.75%
+
+The power with the workload's activity comes from the workload run on the
+final netlist, and the drop and the current in each grid segment from the
+static IR analysis at that activity, which also checks the strap pitch and
+width above.
 
 Hold buffers
 ~~~~~~~~~~~~
 
 Hold buffers stay under 2% of the cell area in the frozen and in the ECO
-database, 20,000 um2 for each mm2 of cells. That is about 1,225
-``sg13g2_dlygate4sd3_1`` (16.33 um2) in the frozen database, or about 2,205
+database, 20,000 um2 for each mm2 of cells. At the routed cell area of the
+first layout, 1.625 mm2, that is 32,500 um2, about 1,990
+``sg13g2_dlygate4sd3_1`` (16.33 um2) in the frozen database or about 3,580
 ``sg13g2_buf_2`` (9.07 um2) in the ECO database, where delay cells are
-banned. The main candidates are the SRAM inputs. About 1,640 SRAM data, mask,
-address and control pins are driven from registers (139 on each table macro,
-137 on ``u_pend``, about 83 on each two-port macro). One delay cell on each
-would take 26,700 um2, 1.4% of the 1.9 mm2 estimate. At the slow corner,
-clock to Q of the pin register (0.33 to 0.45 ns derated) plus the SRAM clock
-advance, against the SRAM hold and the uncertainty, leaves -0.4 to +0.2 ns
-before wire delay, so only part of those pins will need a buffer. The count
-is to be set from the first clock tree.
+banned.
+
+About 1,640 SRAM data, mask, address and control pins are driven from
+registers (139 on each table macro, 137 on ``u_pend``, about 83 on each
+two-port macro). One delay cell on each would take 26,800 um2, 1.65% of the
+routed cell area. At the slow corner, clock to Q of the pin register (0.33 to
+0.45 ns derated) plus the SRAM clock advance, against the SRAM hold and the
+uncertainty, leaves -0.4 to +0.2 ns before wire delay (estimate), so only
+part of those pins need a buffer.
+
+In the first layout, hold repair added 3,264 buffers of 33,497 um2, 2.06% of
+the cell area and over the limit (the run record First layout at full size).
+Only 44 stand on SRAM inputs, against 2,097 on other data pins and 990 on
+scan inputs. A bound on the tree's skew cut them to 1.27 to 1.46% of the cell
+area, but routed setup then failed by 0.12 to 0.36 ns. The count with the
+designed tree comes from the clock tree run.
 
 Kit-update ECO
 ~~~~~~~~~~~~~~
@@ -806,24 +975,49 @@ From the LEF, ``sg13g2_sdfrbpq_2`` is 17.28 um wide against 16.80 um for
 (3.63 um2), and ``buf_2`` and ``inv_2`` are one site wider than their drive-1
 versions (1.81 um2). The ECO therefore adds 1.81 um2 x (N_sdfrbpq + N_buf_1 +
 N_inv_1) + 3.63 um2 x N_sdfrbp, plus the change in hold buffers, about
-0.018 mm2 for each 10,000 ``sdfrbpq`` flops. The counts are to be set from
-the first synthesis and the frozen database, and the ECO's own area and hold
-from the ECO run.
+0.018 mm2 for each 10,000 ``sdfrbpq`` flops. The trial synthesis has 17,011
+``sg13g2_dfrbpq_1`` (the run record Trial synthesis at OPTION_SLOTS = 8),
+which become ``sdfrbpq_1`` in the swap, so the flip-flops add 0.031 mm2.
+N_buf_1 and N_inv_1 come from the frozen database, and the ECO's own area
+and hold buffers from the ECO run.
 
 Density
 ~~~~~~~
 
-Density in the free core, A_cells over the core less the SRAM groups with
-their channels and halos, is the area budget that binds. With the 1.9 mm2
-estimate, c = 60 um, b = 0 to 40 um and a 40 um halo west of the groups, it
-starts at 56 to 58%. The clock tree and repair add 15 to 20% of the cell
-area, which brings it to 64 to 70%, and the ECO adds about half a point for
-each 10,000 scan flops (all estimates). The first placement density measures
-it, and ``OPTION_SLOTS`` stays within what routes. A conflict between the two
-is reported.
+Density in the free core is the area budget that binds. It is A_cells over
+the core less what the SRAM groups block, which is the macros, their
+keep-outs and the blocked middles of the channels. In the first layout the
+groups block 1.398 mm2 of the core and leave 2.970 mm2 free. The placed and
+routed cell areas follow from the placed utilization and the hold share in
+the run record First layout at full size.
 
-Figures to come
-~~~~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Cells (mm2)
+     - Density
+   * - After the scan swap
+     - 1.528
+     - 51.5%
+   * - Placed
+     - 1.543
+     - 52.0%
+   * - Routed, fill left out
+     - 1.625
+     - 54.7%
+   * - After the ECO, flip-flops only (estimate)
+     - 1.656
+     - 55.8%
+
+The clock tree, repair and hold buffers added 6.3% to the cell area, where
+15 to 20% was planned. ``OPTION_SLOTS`` = 8 routes at this density, so the
+size and the routing do not conflict. The ECO trial placement before the
+freeze measures the last row with every drive-1 buffer and inverter swapped.
+
+Sources of the figures
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -831,19 +1025,21 @@ Figures to come
 
    * - Figure
      - Source
-   * - Cell area, flip-flop counts, outline, chain lengths
-     - First synthesis
-   * - Column heights against the core height
-     - Floorplan height check
-   * - Density after placement, tree and repair
-     - First placement density
-   * - SRAM clock advance, gated-branch skew, SRAM hold buffers
-     - First clock tree skew measurement
-   * - Read path, walk and pending read slack at the slow corner
-     - Placed slow-corner timing
-   * - Power, strap pitch and width, IR drop, grid current density
-     - Workload run on the final netlist, static IR analysis
-   * - ECO area and hold buffers
-     - ECO run
+   * - Cell count, registers, clock gates, cell area
+     - Run record Trial synthesis at OPTION_SLOTS = 8
+   * - Outline, utilization, column heights, pin channels, timing, tree and
+       hold buffers without a skew bound, vectorless power and drop
+     - Run record First layout at full size
+   * - Chain lengths
+     - Scan shift check on the routed netlist of the first layout
+   * - SRAM clock advance, gated-branch skew, read slack and hold buffers
+       with the designed tree
+     - Clock tree run, to come
+   * - Power, drop and grid current at the workload's activity
+     - Workload run on the final netlist and static IR analysis, to come
+   * - Port register skew, crossings
+     - Sign-off run, to come
+   * - ECO area, density and hold buffers
+     - ECO run, to come
    * - Throughput and latency
      - Testbench run ``test=workload``
