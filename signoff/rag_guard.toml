@@ -83,3 +83,52 @@ driver = "sg13g2_buf_2"
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_2"
+
+# the specification ignores address bits 1:0 (word accesses only)
+[[allow]]
+what = "unread_input"
+names = ["apb_addr"]
+reason = "APB addresses are word addresses, and bits 1:0 are ignored by the specification"
+
+# clock domain crossings: every one goes through the APB request/acknowledge handshake or a reset synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack", "u_apb.idle", "u_apb.request"]
+reason = "the handshake's request (pclk to clk), acknowledge and idle flag (clk to pclk) each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.sync_first"]
+reason = "rst_n is an outside pin; assertion and release are both synchronized into clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset.sync_first", "u_apb_reset.sync_second"]
+reason = "presetn is an outside pin; it asserts the APB slave's reset at once and is released through two pclk stages"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_core_reset.sync_first"]
+reason = "presetn also resets the core half of the crossing, synchronized into clk for assertion and release"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.sync_second"]
+reason = "the synchronized core reset is also passed to pclk as the core-in-reset flag, through the acknowledge synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_addr", "u_apb.held_write", "u_apb.held_wdata"]
+reason = "address, direction and write data are held in pclk while the request is up, and clk takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_rdata", "u_apb.core_error"]
+reason = "read data and error are held in clk while the acknowledge is up, and pclk takes them only after the synchronized acknowledge"
