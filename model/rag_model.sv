@@ -266,8 +266,6 @@ package rag_model_pkg;
     bit [31:0] key;
     bit took_drop;
     bit unknown;
-    bit unsupported;
-    string note;
   } outcome_t;
 
   typedef struct {
@@ -289,6 +287,7 @@ package rag_model_pkg;
     int next_header;
     int count;
     bit first_fragment;
+    bit keyed;
     bit [31:0] identification;
   } walk_t;
 
@@ -296,7 +295,6 @@ package rag_model_pkg;
   localparam int WALK_OPEN = 1;
   localparam int WALK_CHAIN = 2;
   localparam int WALK_NONFIRST = 3;
-  localparam int WALK_UNSUPPORTED = 4;
 
   typedef struct {
     int counter;
@@ -498,11 +496,14 @@ package rag_model_pkg;
     endfunction
 
     // extension header walk
-    function walk_t walk(rag_window w, int base, int offset, int next_header, int count, bit continuation);
+    // The identification is taken from the first Fragment header with an offset or the M flag
+    // met before the packet is a first fragment, because only that one completes the key.
+    function walk_t walk(rag_window w, int base, int offset, int next_header, int count, bit first_fragment);
       walk_t r;
       int length;
       bit [15:0] fragment;
-      r.first_fragment = 0;
+      r.first_fragment = first_fragment;
+      r.keyed = 0;
       r.identification = 0;
       forever begin
         // the sixth header already names a seventh, wherever that starts
@@ -519,12 +520,11 @@ package rag_model_pkg;
           break;
         end
         if (next_header == 44) begin
-          if (continuation) begin
-            r.status = WALK_UNSUPPORTED;
-            break;
-          end
           fragment = window_half(w, base, offset + 2);
-          r.identification = window_word(w, base, offset + 4);
+          if (!r.first_fragment && !r.keyed && (fragment[15:3] != 0 || fragment[0])) begin
+            r.keyed = 1;
+            r.identification = window_word(w, base, offset + 4);
+          end
           if (fragment[15:3] != 0) begin
             r.status = WALK_NONFIRST;
             break;
@@ -708,8 +708,6 @@ package rag_model_pkg;
       o.key = 0;
       o.took_drop = 0;
       o.unknown = 0;
-      o.unsupported = 0;
-      o.note = "";
       o.state.origin = w.handle;
 
       // continuation
@@ -747,14 +745,11 @@ package rag_model_pkg;
           end
           return o;
         end
-        o.first_fragment = state.first_fragment;
-        o.key = state.key;
-        r = walk(w, base, base, state.next_header, state.count, 1);
-        if (r.status == WALK_UNSUPPORTED) begin
-          o.unsupported = 1;
-          o.note = "fragment header in a continuation";
-          return o;
-        end
+        // the hold kept the address part of the key unless it was a first fragment already
+        r = walk(w, base, base, state.next_header, state.count, state.first_fragment);
+        o.key = r.keyed ? state.key ^ rotate_left(r.identification, 8) : state.key;
+        if (r.status == WALK_NONFIRST) return nonfirst(o, o.key);
+        o.first_fragment = r.first_fragment;
         if (r.status == WALK_OPEN || r.status == WALK_CHAIN) begin
           o.traffic = CLASS_CHAIN;
           o.lookup = LOOKUP_MAYBE;
@@ -765,7 +760,7 @@ package rag_model_pkg;
         upper = r.offset;
         if (r.next_header == 58 && window_byte(w, base, upper) == 134) begin
           return ra_policy(o, w, c, base, upper, packet_end, state.hop_ok, state.link_local,
-                           state.hit_router, state.hits_known, state.first_fragment);
+                           state.hit_router, state.hits_known, o.first_fragment);
         end
         if (r.next_header == 17) begin
           source_port = window_half(w, base, upper);
@@ -841,7 +836,7 @@ package rag_model_pkg;
         o.state.hit_dhcp6 = hits[KIND_DHCP6];
         o.state.hits_known = c.row_known(w.profile);
         o.state.first_fragment = o.first_fragment;
-        o.state.key = o.key;
+        o.state.key = hash_ipv6(source, destination, r.identification);
         if (r.offset > 2047) begin
           o.verdict = DROP;
           o.reason = R_PENDING;
@@ -1192,8 +1187,6 @@ package rag_model_pkg;
                  describe(verdict, reason, tag, resume), expected);
       if (chosen.outcome.unknown && !chosen.busy && !(chosen.reason == R_DISABLED))
         bench_fail($sformatf("handle %04h looked up table row %0d that was never written", w.handle, w.profile));
-      if (chosen.outcome.unsupported && !chosen.busy)
-        bench_fail($sformatf("handle %04h is a case the interface leaves open: %s", w.handle, chosen.outcome.note));
 
       // version floor
       if (!chosen.busy) begin

@@ -873,9 +873,78 @@ package rag_tests_pkg;
       check_reasons('{R_OK, R_HOLD_CHAIN, R_HOLD_OPTIONS, R_SOURCE, R_CHAIN, R_ROLE, R_HOPLIMIT, R_PREFIX, R_MALFORMED});
     endtask
 
+    // bytes of ones past the packet end, and an unknown option made of ones
+    function bytes_t ones(int count);
+      bytes_t b;
+      for (int i = 0; i < count; i++) b.push_back(8'hff);
+      return b;
+    endfunction
+
+    function bytes_t opt_ones(int units);
+      bytes_t b;
+      b = ones(8 * units);
+      b[1] = units;
+      return b;
+    endfunction
+
+    // One option for a slot and the verdict that it earns, or 0 where it does not fit. Each variant
+    // sets a bit of the type, length or prefix length that decides the verdict alone. Row 4 holds
+    // four /64 entries and row 5 one entry of length 1, so that every prefix length bit matters.
+    localparam int SLOT_PROBES = 23;
+
+    function bit slot_probe(int variant, int position, bit [63:0] allowed, bit [63:0] allowed_short, int bit_index,
+                            output bytes_t option, output int profile, output int verdict, output int reason, output string name);
+      int short_types[8] = '{1, 2, 7, 11, 19, 35, 67, 131};
+      int long_units[3] = '{5, 6, 12};
+      int units;
+      units = (position <= 13) ? 3 : 16 - position;
+      profile = 4;
+      verdict = DROP;
+      reason = R_MALFORMED;
+      if (variant < 11 && position > 12) return 0;
+      if (variant >= 11 && variant < 14 && position + long_units[variant - 11] > 16) return 0;
+      if (variant == 0) begin
+        option = opt_prefix(64, {allowed ^ (64'h1 << bit_index), 64'h0});
+        reason = R_PREFIX;
+        name = "prefix missing a bit";
+      end else if (variant == 1) begin
+        option = opt_prefix(129, {allowed, 64'h0});
+        name = "prefix length 129";
+      end else if (variant == 2) begin
+        option = opt_prefix(0, {allowed_short, 64'h0});
+        profile = 5;
+        reason = R_PREFIX;
+        name = "prefix length 0";
+      end else if (variant < 11) begin
+        option = opt_prefix(1 << (variant - 3), {allowed_short, 64'h0});
+        profile = 5;
+        verdict = PASS;
+        reason = R_OK;
+        name = $sformatf("prefix length %0d", 1 << (variant - 3));
+      end else if (variant < 14) begin
+        option = opt_prefix(64, {allowed, 64'h0}, long_units[variant - 11]);
+        name = $sformatf("prefix option of length %0d", long_units[variant - 11]);
+      end else if (variant == 14) begin
+        option = opt_prefix(64, {allowed, 64'h0}, units);
+        name = $sformatf("prefix option of length %0d", units);
+      end else begin
+        option = opt_raw(short_types[variant - 15], units, 8 * units);
+        verdict = PASS;
+        reason = R_OK;
+        name = $sformatf("option of type %0d", short_types[variant - 15]);
+      end
+      return 1;
+    endfunction
+
     // ra options
     task test_options();
       int slots;
+      int probe_profile;
+      int probe_verdict;
+      int probe_reason;
+      string probe_name;
+      int types[$];
+      int lengths[$];
       bit [63:0] allowed[4];
       rag_item a;
       rag_item b;
@@ -883,6 +952,7 @@ package rag_tests_pkg;
       rag_item d;
       rag_packet p;
       bytes_t options;
+      bytes_t probe;
       init();
       slots = model.slots;
 
@@ -1020,6 +1090,80 @@ package rag_tests_pkg;
         flush();
       end
 
+      // Every header bit in every slot at every position that the slot can reach. The window around
+      // the option is filled with ones, so that a position select that leaks changes the verdict.
+      set_entry(5, 0, allowed[0], 1, 1, IID_ROUTER1, KIND_ROUTER, 1);
+      for (int slot = 0; slot < slots; slot++) begin
+        for (int position = slot; position <= ((slot == 0) ? 0 : 15); position++) begin
+          for (int variant = 0; variant < SLOT_PROBES; variant++) begin
+            if (!slot_probe(variant, position, allowed[(slot + position) % 4], allowed[0], (7 * slot + position) % 64, probe,
+                            probe_profile, probe_verdict, probe_reason, probe_name)) continue;
+            options.delete();
+            for (int i = 0; i < slots; i++) append(options, opt_mtu(1280 + i));
+            for (int i = 0; i + 1 < slot; i++) append(options, opt_ones(1));
+            if (slot > 0) append(options, opt_ones(position - slot + 1));
+            append(options, probe);
+            p = ra_packet(link_local(IID_ROUTER1), options, 255, 0, position);
+            p.add_bytes(ones(128));
+            a = item_of(p, PORT_ROUTER, probe_profile, $sformatf("%s in slot %0d at position %0d", probe_name, slot, position),
+                        HOLD, R_HOLD_OPTIONS, 56 + 8 * slots);
+            a.expect_next_verdict = probe_verdict;
+            a.expect_next_reason = probe_reason;
+            a.follow = 1;
+            send(a);
+            send_idle(2);
+          end
+        end
+        flush();
+      end
+
+      // Slot 0 reaches positions 2 to 15 behind the RA header of a chain continuation. Byte 2 of
+      // that window (L3 offset 138) is ignored by the walk and is set to ones for the same reason.
+      for (int position = 2; position <= 15; position++) begin
+        for (int variant = 0; variant < SLOT_PROBES; variant++) begin
+          if (!slot_probe(variant, position, allowed[position % 4], allowed[0], position % 64, probe, probe_profile,
+                          probe_verdict, probe_reason, probe_name)) continue;
+          types = '{NH_DEST_OPTIONS};
+          lengths = '{96};
+          if (position > 2) begin
+            types.push_back(NH_DEST_OPTIONS);
+            lengths.push_back(8 * (position - 2));
+          end
+          p = chain_packet(link_local(IID_ROUTER1), ALL_NODES, 255, types, lengths, NH_ICMPV6, ra_bytes(probe), position);
+          p.add_bytes(ones(128));
+          p.data[138] = 8'hff;
+          a = item_of(p, PORT_ROUTER, probe_profile, $sformatf("%s in slot 0 at continuation position %0d", probe_name, position),
+                      HOLD, R_HOLD_CHAIN, 136);
+          a.expect_next_verdict = probe_verdict;
+          a.expect_next_reason = probe_reason;
+          a.follow = 1;
+          send(a);
+          send_idle(2);
+        end
+      end
+      flush();
+
+      // slot 0 in a first window, with traffic class and flow label of ones
+      for (int position = 7; position <= 15; position++) begin
+        for (int variant = 0; variant < SLOT_PROBES; variant++) begin
+          if (!slot_probe(variant, position, allowed[position % 4], allowed[0], (position + 5) % 64, probe, probe_profile,
+                          probe_verdict, probe_reason, probe_name)) continue;
+          types.delete();
+          lengths.delete();
+          if (position > 7) begin
+            types.push_back(NH_DEST_OPTIONS);
+            lengths.push_back(8 * (position - 7));
+          end
+          p = chain_packet(link_local(IID_ROUTER1), ALL_NODES, 255, types, lengths, NH_ICMPV6, ra_bytes(probe), position);
+          p.add_bytes(ones(128));
+          p.data[0] = 8'h6f;
+          for (int i = 1; i < 4; i++) p.data[i] = 8'hff;
+          send(item_of(p, PORT_ROUTER, probe_profile, $sformatf("%s in slot 0 at first window position %0d", probe_name, position),
+                       probe_verdict, probe_reason));
+        end
+      end
+      flush();
+
       // held at full rate and continued at once
       for (int i = 0; i < 30; i++) begin
         options = options_standard(i % 9);
@@ -1036,6 +1180,19 @@ package rag_tests_pkg;
                                                 int port, string label, int offset = 185);
       return item_of(fragment6_packet(source, destination, offset, 1, identification, NH_UDP, udp_header(9, 9, 9)),
                      port, 1, label);
+    endfunction
+
+    // a fragment header behind a destination options header that ends past the first window
+    function rag_packet fragment_after_chain(bit [127:0] source, bit [127:0] destination, int gap, int offset, bit more,
+                                             bit [31:0] identification, int upper, bytes_t upper_bytes, int salt = 0);
+      rag_packet p = new(salt);
+      p.start_ipv6(source, destination, 255);
+      p.add_header(NH_DEST_OPTIONS, ext_generic(96, salt));
+      if (gap > 0) p.add_header(NH_DEST_OPTIONS, ext_generic(gap, salt + 1));
+      p.add_header(NH_FRAGMENT, ext_fragment(offset, more, identification));
+      p.add_upper(upper, upper_bytes);
+      p.finish_ipv6();
+      return p;
     endfunction
 
     task test_fragments();
@@ -1140,6 +1297,78 @@ package rag_tests_pkg;
       send(later_fragment6(link_local(IID_DHCP6), destination, identification, PORT_SERVER, "later fragment during hold"));
       wait_final(a);
       send(later_fragment6(link_local(IID_DHCP6), destination, identification, PORT_SERVER, "later fragment after pass", 300));
+      flush();
+
+      // fragment header at byte 0 of a chain continuation, keyed like the datagram's other fragments
+      identification = 32'h5100_0001;
+      a = item_of(fragment_after_chain(source, destination, 0, 185, 0, identification, NH_UDP, udp_header(9, 9, 9)), PORT_SERVER, 1,
+                  "later fragment in a continuation before its first");
+      expect_item(a, HOLD, R_HOLD_CHAIN, 136);
+      continue_item(a, PASS, R_OK, -1, b);
+      a = item_of(fragment_after_chain(source, destination, 0, 0, 1, identification, NH_UDP, dhcp6_bytes(), 14), PORT_SERVER, 1,
+                  "rogue dhcp6 first fragment in a continuation", HOLD, R_HOLD_CHAIN, 136);
+      send(a);
+      for (int i = 0; i < 2; i++) begin
+        b = later_fragment6(source, destination, identification, PORT_SERVER, $sformatf("later fragment %0d before the continuation", i + 1),
+                            185 + i);
+        b.expect_verdict = PASS;
+        b.expect_reason = R_OK;
+        send(b);
+      end
+      wait_done(a);
+      b = a.continuation();
+      b.label = "continuation with a first fragment header";
+      b.expect_verdict = DROP;
+      b.expect_reason = R_SOURCE;
+      send(b);
+      for (int i = 0; i < 2; i++) begin
+        b = later_fragment6(source, destination, identification, PORT_SERVER, $sformatf("later fragment %0d after the continuation", i + 1),
+                            190 + i);
+        b.expect_verdict = DROP;
+        b.expect_reason = R_SOURCE;
+        send(b);
+      end
+      flush();
+      a = item_of(fragment_after_chain(source, destination, 0, 200, 1, identification, NH_UDP, udp_header(9, 9, 9)), PORT_SERVER, 1,
+                  "later fragment in a continuation after its first");
+      expect_item(a, HOLD, R_HOLD_CHAIN, 136);
+      continue_item(a, DROP, R_SOURCE, -1, b);
+      identification = 32'h5200_0001;
+      a = item_of(fragment_after_chain(link_local(IID_ROUTER1), ALL_NODES, 0, 0, 1, identification, NH_ICMPV6,
+                                       ra_bytes(options_standard(1)), 15), PORT_ROUTER, 1, "ra first fragment in a continuation");
+      expect_item(a, HOLD, R_HOLD_CHAIN, 136);
+      continue_item(a, DROP, R_FRAGMENT, -1, b);
+      expect_item(later_fragment6(link_local(IID_ROUTER1), ALL_NODES, identification, PORT_ROUTER, "later fragment of that ra"),
+                  DROP, R_FRAGMENT);
+      a = item_of(fragment_after_chain(link_local(IID_ROUTER1), ALL_NODES, 0, 0, 0, identification + 1, NH_ICMPV6,
+                                       ra_bytes(options_standard(1)), 16), PORT_ROUTER, 1, "ra atomic fragment in a continuation");
+      expect_item(a, HOLD, R_HOLD_CHAIN, 136);
+      continue_item(a, PASS, R_OK, -1, b);
+
+      // the same at every later position of the continuation
+      for (int position = 1; position <= 14; position++) begin
+        a = item_of(fragment_after_chain(source, destination, 8 * position, 0, 1, {position[7:0], 24'h53_0001}, NH_UDP, dhcp6_bytes(),
+                                         position), PORT_SERVER, 1, $sformatf("first fragment at continuation position %0d", position),
+                    HOLD, R_HOLD_CHAIN, 136);
+        a.expect_next_verdict = DROP;
+        a.expect_next_reason = R_SOURCE;
+        a.follow = 1;
+        send(a);
+        send_idle(2);
+      end
+      flush();
+      for (int position = 1; position <= 14; position++) begin
+        send(item_of(later_fragment6(source, destination, {position[7:0], 24'h53_0001}, PORT_SERVER, "").packet, PORT_SERVER, 1,
+                     $sformatf("later fragment of the first at continuation position %0d", position), DROP, R_SOURCE));
+        a = item_of(fragment_after_chain(source, destination, 8 * position, 220, 0, {position[7:0], 24'h53_0001}, NH_UDP,
+                                         udp_header(9, 9, 9), position), PORT_SERVER, 1,
+                    $sformatf("later fragment at continuation position %0d", position), HOLD, R_HOLD_CHAIN, 136);
+        a.expect_next_verdict = DROP;
+        a.expect_next_reason = R_SOURCE;
+        a.follow = 2;
+        send(a);
+        send_idle(2);
+      end
       flush();
 
       // the most recent record wins

@@ -286,6 +286,8 @@ package rag_packet_pkg;
     int expect_verdict;
     int expect_reason;
     int expect_resume;
+    int expect_next_verdict;
+    int expect_next_reason;
 
     bit sent;
     bit awaited;
@@ -312,6 +314,8 @@ package rag_packet_pkg;
       expect_verdict = -1;
       expect_reason = -1;
       expect_resume = -1;
+      expect_next_verdict = -1;
+      expect_next_reason = -1;
       sent = 0;
       awaited = 0;
       done = 0;
@@ -327,6 +331,8 @@ package rag_packet_pkg;
       c.tag = tag_out;
       c.follow = follow;
       c.first = first;
+      c.expect_verdict = expect_next_verdict;
+      c.expect_reason = expect_next_reason;
       next = c;
       return c;
     endfunction
