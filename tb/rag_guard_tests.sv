@@ -1932,9 +1932,10 @@ package rag_tests_pkg;
       // test mode with both resets low: resets come straight from the ports
       pin_test_mode = 1;
       repeat (6) @(negedge vif.clk);
-      if (vif.vd_valid !== 1'b0 || vif.apb_ready !== 1'b0 || vif.scan_out !== 17'h0)
-        fail($sformatf("outputs in test mode under reset: vd_valid %b apb_ready %b scan_out %h",
-                       vif.vd_valid, vif.apb_ready, vif.scan_out));
+      // scan_out is left out: the layout stitches the chains onto it
+      if (vif.vd_valid !== 1'b0 || vif.apb_ready !== 1'b0)
+        fail($sformatf("outputs in test mode under reset: vd_valid %b apb_ready %b",
+                       vif.vd_valid, vif.apb_ready));
       pin_test_mode = 0;
       init();
 
