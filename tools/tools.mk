@@ -15,5 +15,8 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -latency_as_skew
 # layout, against 301 with this option.
 export REPAIR_TIMING_ARGS = -hold_missed_only
 
+# timing repair on the extracted routes, after detailed routing
+export POST_DETAIL_ROUTE_TCL = $(CURDIR)/tools/post_route.tcl
+
 include tools/equiv.mk
 include tools/bench_sim.mk
