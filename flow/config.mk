@@ -3,7 +3,7 @@ export DESIGN_NAME = rag_guard
 export NUM_CORES = 8
 
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
-FLOW_SCRIPTS := $(PROJECT_DIR)/flow
+export FLOW_SCRIPTS := $(PROJECT_DIR)/flow
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/rag_guard.v
@@ -25,8 +25,10 @@ export ADDITIONAL_GDS = $(SRAM_KIT)/gds/$(TABLE_MACRO).gds \
                         $(SRAM_KIT)/gds/$(PENDING_MACRO).gds \
                         $(SRAM_KIT)/gds/$(COUNTER_MACRO).gds
 
-# corners
+# corners, with the factor on wire capacitance that sign-off gives each
 export CORNERS = slow fast
+export CORNER_CAPACITANCE = slow 1.12 fast 0.88
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_KIT)/lib/$(TABLE_MACRO)_slow_1p08V_125C.lib \
                         $(SRAM_KIT)/lib/$(PENDING_MACRO)_slow_1p08V_125C.lib \
@@ -72,20 +74,42 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# capture flops and scan chains after global placement, then buffer trees for
+# the scan enable and the resets
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/buffer_trees.tcl
 
 # clock tree
 # The cells' fanout limit of 8 binds the leaves. No buffer distance is set:
 # with 100 um the router's tree on clk grew from 17 to 40 levels and from 1.95
-# to 2.94 ns of latency, with a quarter more hold buffers.
+# to 2.94 ns of latency, with a quarter more hold buffers. The tree builder's
+# own options, which replace these, are in the tool settings.
 export CTS_CLUSTER_SIZE = 8
+# The SRAM clock pins are to arrive 0.4 to 0.6 ns ahead of the mean register
+# arrival at the slow corner. The tree is built on estimates, and the routed
+# advance came out up to 0.2 ns short of the one asked for.
+export SRAM_CLOCK_ADVANCE = 0.58
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-# hold into the SRAMs at the fast corner
-export HOLD_SLACK_MARGIN = 0.1
+# Hold margin: at 0.05 ns one scan path missed hold at sign-off by 0.7 ps.
+# The SRAM inputs get more, in the flow's own constraints (post_cts.tcl).
+export HOLD_SLACK_MARGIN = 0.07
+export SRAM_HOLD_UNCERTAINTY = 0.1
 
-# routing
+# Repairs keep room for what detailed routing adds to the estimates, and for
+# the kit-update ECO. With a setup margin of 0.05 ns the routed prefix compare
+# of the slots missed by up to 0.5 ns at the slow corner. Slews are held to
+# 40% of the cells' limit (2.5 ns at the slow corner), since weak drivers with
+# 1.5 ns edges on long wires read up to 0.5 ns slower at sign-off than here.
+export SLEW_MARGIN = 60
+export CAP_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0.15
+
+# routing; the repairs on the global routes are the hook's own
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 # no decap cells in the fill: they break rule M1.b beside some cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -9,7 +9,8 @@ SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/rag_guard.v
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
-.PHONY: synth synth-modules floorplan place cts route gds picture timing ir signoff-early check-floorplan check-floorplan-bad
+.PHONY: synth synth-modules floorplan place cts route gds picture timing clocks ir signoff-early check-floorplan \
+    check-floorplan-bad check-flow check-flow-bad
 
 synth: $(SYNTH_NETLIST)
 
@@ -36,38 +37,70 @@ $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/rag_guard.sdc flow/con
 	$(FLOW) do-yosys do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl flow/tracks.tcl \
-        flow/routing.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+        flow/routing.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/parasitics.tcl
 	$(FLOW) do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/capture_flops.tcl \
+        flow/scan_stitch.tcl flow/buffer_trees.tcl
 	$(FLOW) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/post_cts.tcl constraints/rag_guard.sdc
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/clock_measure.tcl \
+        constraints/rag_guard.sdc tools/tools.mk
 	$(FLOW) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/routing.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/routing.tcl flow/post_grt.tcl tools/tools.mk \
+        tools/post_route.tcl
 	$(FLOW) do-route
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW) do-finish do-gds
+
+# checks of the flow's results, and the same on a layout with known faults
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/rag_guard/base
+CHECK_FLOW = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl PENDING=$(CURDIR)/signoff/pending
+check-flow: $(FLOW_RESULTS)/6_final.gds
+	$(CHECK_FLOW) RUN_LOG_NAME_STEM=check_flow CHECK_ODB=$(FLOW_RESULTS)/6_final.odb \
+	    CHECK_SDC=$(CURDIR)/constraints/rag_guard.sdc CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    CHECK_DRC=$(FLOW_REPORTS)/5_route_drc.rpt
+
+check-flow-bad: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(FLOW_WORK)/bad
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/bad_flow.tcl RUN_LOG_NAME_STEM=bad_flow \
+	    CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/constraints/rag_guard.sdc \
+	    CHECK_DRC=$(FLOW_REPORTS)/5_route_drc.rpt BAD_DIR=$(FLOW_WORK)/bad
+	! $(CHECK_FLOW) RUN_LOG_NAME_STEM=check_flow_bad CHECK_ODB=$(FLOW_WORK)/bad/6_final.odb \
+	    CHECK_SDC=$(FLOW_WORK)/bad/rag_guard.sdc CHECK_DRC=$(FLOW_WORK)/bad/5_route_drc.rpt \
+	    > $(FLOW_WORK)/bad/check_flow.log 2>&1
+	grep "^FAIL" $(FLOW_WORK)/bad/check_flow.log
+	for check in sdc_match unconstrained macros supply unrouted drc setup; do \
+	    grep -q "^FAIL  $$check:" $(FLOW_WORK)/bad/check_flow.log || { echo "check_flow missed $$check"; exit 1; }; \
+	done
+	@echo "the flow check fails on tests/cases/bad_flow.tcl, as it must"
 
 # layouts as DEF, for the open tools and the floorplan check
 $(FLOW_DEF)/%.def: $(FLOW_RESULTS)/%.odb
 	mkdir -p $(FLOW_DEF)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_def_$* ODB_FILE=$< DEF_FILE=$@
 
-# picture of the latest layout
+# picture of the latest layout, and a copy a third of its size
 LAYOUT_STAGE = $(lastword $(foreach stage,2_floorplan 3_place 4_cts 5_route 6_final,\
     $(if $(wildcard $(FLOW_RESULTS)/$(stage).odb),$(stage))))
 picture: $(FLOW_DEF)/$(LAYOUT_STAGE).def
 	$(FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
 	    RUN_LOG_NAME_STEM=picture DEF_FILE=$(FLOW_DEF)/$(LAYOUT_STAGE).def IMAGE_FILE=$(FLOW_WORK)/rag_guard.png
-	@echo $(FLOW_WORK)/rag_guard.png
+	IMAGE_FILE=$(FLOW_WORK)/rag_guard.png SMALL_IMAGE_FILE=$(FLOW_WORK)/rag_guard_small.png FACTOR=3 \
+	    klayout -zz -r flow/shrink_picture.py
+	@echo $(FLOW_WORK)/rag_guard.png $(FLOW_WORK)/rag_guard_small.png
 
 # slack and worst paths of the latest stage, or of TIMING_STAGE
 TIMING_STAGE = $(LAYOUT_STAGE)
 timing:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE) \
+	    TIMING_STAGE=$(TIMING_STAGE)
+
+# clock tree figures of the latest stage, or of TIMING_STAGE
+clocks:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_$(TIMING_STAGE) \
 	    TIMING_STAGE=$(TIMING_STAGE)
 
 # static drop on each rail of the final layout

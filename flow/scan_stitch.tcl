@@ -179,6 +179,36 @@ foreach {clock chains first} {clk 16 0 pclk 1 16} {
     stitch $flops $chain
 }
 
+# A buffer at each scan port that meets a flop directly, as at every other
+# port. These ports had no load when placement buffered the ports.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {![regexp {^scan_(in|out)\[} $name] || $net eq "NULL" || ![llength [$net getITerms]]} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match sg13g2_buf* [cell_of [lindex $iterms 0]]]} {
+        continue
+    }
+    set base [string map {[ _ ] {}} $name]_port
+    set buffer [odb::dbInst_create $block $buffer_master $base]
+    set port_net [odb::dbNet_create $block $base]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm X] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $port_net
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+}
+
 set open 0
 dict for {inst clock} $domain {
     if {[[$inst findITerm SCD] getNet] eq "NULL"} {

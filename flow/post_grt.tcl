@@ -1,0 +1,17 @@
+# Repairs on the global routes, in place of the flow's own
+# (SKIP_INCREMENTAL_REPAIR): design rules, setup and hold, then the design
+# rules once more, since a hold buffer can end up driving a long wire (one
+# SRAM address pin saw 1.1 ns of slew).
+proc repair_on_routes {step} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    eval $step
+    detailed_placement
+    global_route -end_incremental
+}
+
+repair_on_routes repair_design_helper
+repair_on_routes {repair_timing_helper {*}[env_var_or_empty REPAIR_TIMING_ARGS]}
+repair_on_routes repair_design_helper
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide

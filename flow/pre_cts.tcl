@@ -1,0 +1,7 @@
+# SRAM clock pins ahead of the registers: the read path from clock to DOUT
+# takes most of the period, and the advance also covers most of the SRAM input
+# hold. It is given as a latency on the pins, which the tree builder builds as
+# skew and then removes.
+source $::env(FLOW_SCRIPTS)/clock_measure.tcl
+set_clock_latency -$::env(SRAM_CLOCK_ADVANCE) [sram_clock_pins]
+puts "SRAM clock pins: [llength [sram_clock_pins]], $::env(SRAM_CLOCK_ADVANCE) ns ahead"

@@ -1,0 +1,71 @@
+# Clock tree figures of a saved stage: register arrivals of each clock, the
+# SRAM clock pins against the mean, the port registers, and skew and hold
+# between the gated branches of consecutive window stages.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] clock_measure.tcl]
+load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
+set_propagated_clock [all_clocks]
+if {$::env(TIMING_STAGE) eq "6_final"} {
+    read_corner_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+    estimate_parasitics -placement
+}
+
+# registers of each clock
+foreach scene {slow fast} {
+    foreach clock {clk pclk} {
+        set times [dict values [register_arrivals $clock $scene]]
+        set mean($clock,$scene) [mean_of $times]
+        puts [format "%-4s %-5s %6d registers, arrival %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+            $clock $scene [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+            $mean($clock,$scene) [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    }
+}
+
+# SRAM clock pins, ahead of the mean register arrival
+foreach scene {slow fast} {
+    set advances {}
+    dict for {pin time} [macro_arrivals clk $scene] {
+        lappend advances [expr {$mean(clk,$scene) - $time}]
+        if {$scene eq "slow"} {
+            puts [format "  %-45s %.3f ns, %.3f ns ahead" $pin $time [lindex $advances end]]
+        }
+    }
+    puts [format "SRAM clock pins %-5s %d pins, %.3f to %.3f ns ahead of the mean" $scene [llength $advances] \
+        [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances]]
+}
+
+# registers on port paths, against the mean (sign-off allows 3% of the period
+# or 500 ps where there are macros)
+set port_registers {}
+foreach pin [get_fanout -from [get_ports {hdr_* scan_in*}] -endpoints_only] {
+    set inst [get_property $pin instance]
+    if {[get_property $pin direction] eq "input" && ![is_macro_pin $pin] && ![is_gate_pin $pin]} {
+        dict set port_registers [get_full_name $inst] 1
+    }
+}
+foreach pin [get_fanin -to [get_ports {vd_* scan_out*}] -startpoints_only] {
+    if {![get_property $pin is_port]} {
+        dict set port_registers [get_full_name [get_property $pin instance]] 1
+    }
+}
+foreach scene {slow fast} {
+    set worst 0.0
+    set worst_pin ""
+    foreach inst [dict keys $port_registers] {
+        set pin [get_pins -quiet "$inst/CLK"]
+        if {$pin eq ""} {
+            continue
+        }
+        set clock [get_name [lindex [get_property $pin clocks] 0]]
+        set time [clock_arrival $pin $scene]
+        if {$time ne "" && abs($time - $mean($clock,$scene)) > abs($worst)} {
+            set worst [expr {$time - $mean($clock,$scene)}]
+            set worst_pin $inst
+        }
+    }
+    puts [format "port registers %-5s %d, farthest %+.3f ns from the mean of their clock (%s)" $scene \
+        [dict size $port_registers] $worst $worst_pin]
+}
+
+report_window_stages
