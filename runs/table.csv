@@ -1,0 +1,13 @@
+run,record,stage reached,placed setup WNS ns,flow setup WNS ns,flow setup TNS ns,flow hold WNS ns,overflow after repair,router violations,cell area um2,hold buffer share,sign-off setup ns,sign-off hold ns,change
+02,02_first_layout,gds,-0.537,0.21,0,0.27,0,0,1624949,2.06%,not run,not run,first full-size layout
+03a,03_clock_tree_and_hold,gds,-0.212,0.04,0,0.057,0,0,1640132,1.55%,-0.083,0.018,reset and scan enable trees; skew bound 0.15 ns; SRAM clock pins 0.5 ns early
+03b,03_clock_tree_and_hold,gds,,0.30,0,,0,0,1645126,2.04%,not run,not run,slew and capacitance margins 20%; setup margin 0.15 ns; scan port buffers; design repair after hold repair
+03c,03_clock_tree_and_hold,gds,,0.10,0,,0,0,1649025,1.86%,0.026,0.043,hold margin 0.07 ns
+03d,03_clock_tree_and_hold,gds,,0.03,0,,0,0,1652496,1.45%,not run,not run,hold repair of missing ends only; own repairs on the global routes
+03e,03_clock_tree_and_hold,gds,,0.14,0,,0,0,1628159,1.34%,-0.062,,capture flops at the SRAM pins
+03f,03_clock_tree_and_hold,gds,-0.008,,,,0,0,1653704,1.04%,0.157,-0.0007,wire capacitance per corner; hold margin 0.05 ns; SRAM hold uncertainty 0.1 ns
+03g,03_clock_tree_and_hold,gds,,-0.205,,0.043,0,0,1639417,1.00%,-0.167,0.043,hold margin 0.07 ns
+03h,03_clock_tree_and_hold,gds,-1.979,-0.076,,-0.005,0,0,1655557,1.13%,not run,not run,no drive-1 buffer or inverter in repairs (dropped)
+03i,03_clock_tree_and_hold,gds,-0.016,0.267,0,0.027,0,0,1663126,0.92%,0.235,0.0037,timing repair on the routed extraction; slews at 40% of the limit
+03j,03_clock_tree_and_hold,gds,-0.016,0.065,0,0.032,0,0,1655511,1.09%,0.063,0.028,SRAM advance 0.58 ns; routed hold margin 0.05 ns
+03k,03_clock_tree_and_hold,gds,-0.016,0.276,0,0.045,0,0,1660953,1.08%,0.283,0.040,same settings; reset and scan enable loads collected in another order
