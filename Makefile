@@ -26,3 +26,17 @@ check-floorplan-check-bad: check-floorplan-bad
 check-early: signoff-early
 
 check-equiv-synth: equiv-synth
+
+# the whole sign-off of the routed design, then the project's own checks
+.PHONY: signoff
+signoff: $(SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.gds $(FLOW_DEF)/6_final.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory own-checks
+
+check-equiv-final: equiv-final
+
+check-scan-shift: scan-shift
+
+check-xprop: xprop
+
+check-own-bad: own-checks-bad
