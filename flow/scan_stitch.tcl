@@ -193,7 +193,8 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set base [string map {[ _ ] {}} $name]_port
-    set buffer [odb::dbInst_create $block $buffer_master $base]
+    # the buffer takes its own name: a cell named like its net stops the netlist readers
+    set buffer [odb::dbInst_create $block $buffer_master ${base}_buffer]
     set port_net [odb::dbNet_create $block $base]
     $bterm disconnect
     $bterm connect $port_net
