@@ -192,18 +192,21 @@ foreach bterm [$block getBTerms] {
     if {[llength $iterms] == 1 && [string match sg13g2_buf* [cell_of [lindex $iterms 0]]]} {
         continue
     }
+    # the port keeps its own net and the chain moves to a new one, so that
+    # netlist writers never name an inner net like a port
     set base [string map {[ _ ] {}} $name]_port
-    # the buffer takes its own name: a cell named like its net stops the netlist readers
     set buffer [odb::dbInst_create $block $buffer_master ${base}_buffer]
-    set port_net [odb::dbNet_create $block $base]
-    $bterm disconnect
-    $bterm connect $port_net
+    set inner_net [odb::dbNet_create $block ${base}_inner]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $port_net
-        [$buffer findITerm X] connect $net
-    } else {
         [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $port_net
+        [$buffer findITerm X] connect $inner_net
+    } else {
+        [$buffer findITerm A] connect $inner_net
+        [$buffer findITerm X] connect $net
     }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
