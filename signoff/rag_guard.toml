@@ -2,10 +2,14 @@ include = "signoff/rag_guard.limits.toml"
 design = "design.json"
 patience = 3
 
+# the layout judged: "eco" is the routed design after the hold fix on the sign-off extraction, "base" the flow's own result
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/synth/rag_guard.v"
-def = "build/flow/def/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/rag_guard/base/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/rag_guard/$variant/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/rag_guard/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
