@@ -121,3 +121,18 @@ of the SRAM macros (the kit's black boxes), glitch power, and density rules
 pin shapes of each rail, as a block's supply pins; the chip level adds its
 own share. The hold fix rests on sign-off's extraction of the layout before
 it, so a rebuild runs the parasitics check first.
+
+Own checks on the same layout
+-----------------------------
+
+``make own-checks`` on the hold-fixed layout, after the third run::
+
+   SCAN SHIFT PASS: 17 chains, 1316 shift cycles a pass
+   XPROP PASS: no unknown output in 787 clk samples, 23 verdicts
+   hold share        1.85% of cell area (1.08% with the macros), limit 2.0%
+   VDD  Metal1  25.3% of the limit (0.253 mA/um, a cell-pin stub judged at minimum width), every via and strap under 2%
+   VSS  Metal1  21.7% of the limit, every via and strap under 2%
+   PASS grid current
+
+The chains hold 1,057 to 1,060 flip-flops on ``clk`` and 91 on ``pclk``; all
+17,023 flip-flops are on a chain.
