@@ -26,7 +26,10 @@ sign-off command's bench check of the RTL with the fragment-key fix (commit
      - serious
      - The entry is registered at edge 2 in its own stage. S2 decodes every
        eight-byte position, and the walk runs in S3 to S5. Latency stays 16.
-     - Placed slow-corner timing, planned. test=chains and test=pending; pass.
+     - Placed slow-corner timing: worst -0.016 ns, and the pending read
+       path meets setup at sign-off (Run records, Clock tree, hold buffers
+       and the flow checks, and Whole sign-off of the frozen design).
+       test=chains and test=pending; pass.
    * - P2
      - First-fragment record timing
      - A first fragment dropped for ROLE wrote its record at edge 13. A
@@ -135,7 +138,8 @@ sign-off command's bench check of the RTL with the fragment-key fix (commit
        swap, and ``OPTION_SLOTS`` stays within what routes. The LEF gives
        1.81 um2 per ``sdfrbpq`` flop, not 9.
      - First placement at 62.3% of the core and routed without overflow
-       (Run record, First layout at full size); ECO trial placement, planned
+       (Run record, First layout at full size); the kit-update ECO trial
+       placement is planned
    * - P14
      - Walk steps per stage
      - One step took 0.85 ns of select, 0.36 ns of fan-out and 1.0 ns of add
@@ -143,7 +147,8 @@ sign-off command's bench check of the RTL with the fragment-key fix (commit
        before wire at the slow corner.
      - serious
      - Per-position decode in S2, and both walks by precomputed jumps.
-     - Placed slow-corner timing, planned
+     - Placed slow-corner timing: worst -0.016 ns; sign-off setup slack
+       +0.133 ns (Run record, Whole sign-off of the frozen design)
    * - P-risk
      - Gated-branch skew
      - Window stages are register to register across differently gated
@@ -152,7 +157,10 @@ sign-off command's bench check of the RTL with the fragment-key fix (commit
      - open risk
      - None in the logic. The gated branches are balanced to that skew, and
        hold repair takes what remains within the hold-buffer budget.
-     - First clock tree skew measurement, planned
+     - Clock tree measurement: mean skew between consecutive window stages
+       within 0.02 ns, worst window-stage hold 0.062 ns at the fast corner
+       before any hold buffer (Run record, Clock tree, hold buffers and the
+       flow checks)
    * - S1
      - Rogue DHCP server
      - A rogue DHCPv6 server answered from another source port to client
@@ -172,7 +180,7 @@ sign-off command's bench check of the RTL with the fragment-key fix (commit
        synchronized into ``clk``. Every MEN comes from a synchronously
        cleared register.
      - The reset synchronizers assert on a clock edge (structure), and the
-       recovery and removal checks of sign-off timing, planned. test=core_reset
+       recovery and removal checks of sign-off timing, which pass. test=core_reset
        (tables kept through a reset in mid-traffic); passes
    * - S3
      - Valid RA behind a long chain
