@@ -11,3 +11,5 @@ run,record,stage reached,placed setup WNS ns,flow setup WNS ns,flow setup TNS ns
 03i,03_clock_tree_and_hold,gds,-0.016,0.267,0,0.027,0,0,1663126,0.92%,0.235,0.0037,timing repair on the routed extraction; slews at 40% of the limit
 03j,03_clock_tree_and_hold,gds,-0.016,0.065,0,0.032,0,0,1655511,1.09%,0.063,0.028,SRAM advance 0.58 ns; routed hold margin 0.05 ns
 03k,03_clock_tree_and_hold,gds,-0.016,0.276,0,0.045,0,0,1660953,1.08%,0.283,0.040,same settings; reset and scan enable loads collected in another order
+04a,04_signoff,gds,-0.016,0.313,0,0.061,0,0,1651800,1.08%,0.133,-0.232,whole sign-off on a fresh build: hold misses on the capture branch's via resistance
+04b,04_signoff,gds,-0.016,,,,0,0,1664800,1.85%,0.133,0.073,hold fix on the sign-off extraction (make eco); SIGNOFF PASS
