@@ -27,34 +27,35 @@ check-early: signoff-early
 
 check-equiv-synth: equiv-synth
 
-# hold fix on the routed design with the sign-off extraction of the flow's result
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/eco
+# hold fix on the routed design with the sign-off extraction of the flow's
+# result; its database is the frozen one
+HOLD_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/hold
 SIGNOFF_RC = build/signoff/rc
-ECO_HOLD_MARGIN = 0.02
+HOLD_MARGIN = 0.02
 
-.PHONY: eco
-eco: $(ECO_RESULTS)/6_final.gds
+.PHONY: hold
+hold: $(HOLD_RESULTS)/6_final.gds
 
 $(SIGNOFF_RC)/parasitics/slow_1p08V_125C.spef: $(FLOW_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D variant=base --only parasitics --out $(SIGNOFF_RC)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds $(SIGNOFF_RC)/parasitics/slow_1p08V_125C.spef flow/eco_hold.tcl
-	mkdir -p $(ECO_RESULTS)
-	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold \
-	    ECO_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/constraints/rag_guard.sdc \
-	    ECO_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_RC)/parasitics/slow_1p08V_125C.spef \
-	    ECO_SPEF_FAST=$(CURDIR)/$(SIGNOFF_RC)/parasitics/fast_1p32V_m40C.spef \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_OUT_ODB=$@
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+$(HOLD_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds $(SIGNOFF_RC)/parasitics/slow_1p08V_125C.spef flow/hold_fix.tcl
+	mkdir -p $(HOLD_RESULTS)
+	$(FLOW) FLOW_VARIANT=hold run RUN_SCRIPT=$(CURDIR)/flow/hold_fix.tcl RUN_LOG_NAME_STEM=hold_fix \
+	    HOLD_ODB=$(FLOW_RESULTS)/6_final.odb HOLD_SDC=$(CURDIR)/constraints/rag_guard.sdc \
+	    HOLD_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_RC)/parasitics/slow_1p08V_125C.spef \
+	    HOLD_SPEF_FAST=$(CURDIR)/$(SIGNOFF_RC)/parasitics/fast_1p32V_m40C.spef \
+	    HOLD_MARGIN=$(HOLD_MARGIN) HOLD_OUT_ODB=$@
+	cp $(FLOW_RESULTS)/6_final.sdc $(HOLD_RESULTS)/6_1_fill.sdc
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds
+$(HOLD_RESULTS)/6_final.gds: $(HOLD_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=hold do-6_report do-gds
 
 # the whole sign-off of the routed design, then the project's own checks
 .PHONY: signoff
-signoff: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
+signoff: $(SYNTH_NETLIST) $(HOLD_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory own-checks CHECKS_LAYOUT=$(ECO_RESULTS)
+	$(MAKE) --no-print-directory own-checks CHECKS_LAYOUT=$(HOLD_RESULTS)
 
 check-equiv-final: equiv-final
 
@@ -65,7 +66,7 @@ check-xprop: xprop
 check-own-bad: own-checks-bad
 
 
-check-eco: eco
+check-hold: hold
 
-check-equiv-eco:
-	$(MAKE) --no-print-directory equiv-final NETLIST=$(ECO_RESULTS)/6_final.v
+check-equiv-hold:
+	$(MAKE) --no-print-directory equiv-final NETLIST=$(HOLD_RESULTS)/6_final.v

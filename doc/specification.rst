@@ -54,7 +54,10 @@ the first layout routed at 155 MHz (the run records Trial synthesis at
 OPTION_SLOTS = 8 and First layout at full size), so the value stays. The
 requirements' size of about 105,000 cells (1.9 mm2) was an estimate made
 before the RTL. No value of ``OPTION_SLOTS`` comes nearer to it, and no logic
-is added to reach it.
+is added to reach it. The corrected planned size is therefore 53,378 cells.
+The sign-off limits carry a ceiling of 210,000 cells, twice the estimate,
+because synthesis settings alone move the count by half, and the size check
+bounds the synthesized count by it.
 
 The RTL is frozen at commit 4f03d1a, the last change to rtl/ (the fragment
 key read back from a chain entry). Coverage at the freeze is 100% of lines
@@ -62,6 +65,7 @@ and 99.4% of branches over the twelve bench runs, and the coverage check runs
 at every landing from then on. A later RTL change needs a reason from a
 report, a review or a failing test. The outline at the freeze is a die of
 1,851.84 x 2,407.86 um (4.459 mm2) with a core of 1,831.68 x 2,385.18 um.
+From the freeze on, the sign-off limits bound the die area at 4,459,000 um2.
 
 Pipeline
 --------

@@ -23,7 +23,7 @@ run_step() {
     fi
 }
 
-for step in ${CHECK_STEPS:-function synth equiv-synth flow flow-bad floorplan-check floorplan-check-bad early equiv-final eco equiv-eco scan-shift xprop own-bad}; do
+for step in ${CHECK_STEPS:-function synth equiv-synth flow flow-bad floorplan-check floorplan-check-bad early equiv-final hold equiv-hold scan-shift xprop own-bad}; do
     run_step "$step" make --no-print-directory "check-$step"
 done
 

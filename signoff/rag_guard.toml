@@ -1,10 +1,11 @@
-include = "signoff/rag_guard.limits.toml"
+include = ["signoff/rag_guard.limits.toml", "signoff/supply_feed.toml"]
 design = "design.json"
 patience = 3
 
-# the layout judged: "eco" is the routed design after the hold fix on the sign-off extraction, "base" the flow's own result
+# the layout judged: "hold" is the routed design after the hold fix on the sign-off extraction (the frozen
+# database), "base" the flow's own result
 [vars]
-variant = "eco"
+variant = "hold"
 
 [files]
 synth = "build/synth/rag_guard.v"

@@ -6,12 +6,12 @@
 # repairs hold where it misses, and routes only what changed.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_ODB)
+read_db $::env(HOLD_ODB)
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+read_sdc $::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+read_spef -corner slow $::env(HOLD_SPEF_SLOW)
+read_spef -corner fast $::env(HOLD_SPEF_FAST)
 
 report_worst_slack -min
 report_worst_slack -max
@@ -20,14 +20,14 @@ report_tns -min
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -sequence unbuffer,buffer
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -sequence unbuffer,buffer
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer Metal1 \
+detailed_route -output_drc $::env(REPORTS_DIR)/hold_route_drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer Metal5 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-write_db $::env(ECO_OUT_ODB)
+write_db $::env(HOLD_OUT_ODB)

@@ -71,7 +71,7 @@ check (unmatched constraints, unconstrained endpoints, macros, supplies,
 unrouted nets, router violations, negative slack) with its rejection of a bad
 layout; the floorplan check and its rejection of a bad floorplan; the sign-off
 command's early check of the placed design; the equivalence of the final
-netlist with the RTL; the hold fix on the sign-off extraction (`make eco`)
+netlist with the RTL; the hold fix on the sign-off extraction (`make hold`)
 and the equivalence of its netlist; the scan shift simulation through all 17 chains; the
 four-state reset check; and each own check's rejection of its bad input.
 
@@ -80,7 +80,7 @@ four-state reset check; and each own check's rejection of its bad input.
 | `make check` | the checks of every landing |
 | `make synth` | synthesis to `build/synth/rag_guard.v` |
 | `make floorplan`, `place`, `cts`, `route`, `gds` | the layout flow, each stage redone only when its inputs change |
-| `make eco` | the hold fix of the routed design on the sign-off extraction |
+| `make hold` | the hold fix of the routed design on the sign-off extraction, which gives the frozen database |
 | `make picture` | the layout picture |
 | `make bench` | the testbench's twelve runs in the simulator |
 | `make signoff` | the whole sign-off run, then the own checks |
