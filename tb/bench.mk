@@ -8,14 +8,17 @@ BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 BENCH_PERIOD_NS = 6.45
 BENCH_JOBS = 4
 
-# kit models of the macros and of the clock gate cell
+# models of the macros and of the clock gate cell
+# The two-port macro takes its own model around the kit's core, because the
+# kit's is ideal and hides a read and a write of one address at one edge.
 SRAM_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+TWO_PORT_MODEL = tb/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 BENCH_MODELS = $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-               $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+               $(TWO_PORT_MODEL) \
                $(CELL_MODEL_DIR)/sg13g2_stdcell.v \
                $(CELL_MODEL_DIR)/sg13g2_udp.v
 
@@ -25,11 +28,11 @@ BENCH_RUNS = "+test=workload" "+test=ra_policy" "+test=dhcp" "+test=chains" "+te
 
 BENCH_BINARY = $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-run bench-fourstate
+.PHONY: bench bench-build bench-run bench-fourstate bench-bad
 
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_RTL) design.json
+$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_RTL) $(TWO_PORT_MODEL) design.json
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
@@ -46,3 +49,18 @@ bench-fourstate:
 	printf '%s\n' $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/fourstate/files.f
 	tb/run_bench.sh "$(FOURSTATE_SIM) -f $(BENCH_DIR)/fourstate/files.f +define+FUNCTIONAL $(FOURSTATE_FLAGS) --top $(BENCH_TOP)" \
 	  $(BENCH_DIR)/fourstate/logs $(BENCH_PERIOD_NS) $(if $(BENCH_RUN),"$(BENCH_RUN)",$(BENCH_RUNS))
+
+# bad input: the counter memory reads at every edge, so port a meets port b's
+# writes, which only the two-port model can see
+BENCH_BAD_DIR = $(BENCH_DIR)/bad
+BENCH_BAD_RTL = $(subst rtl/rag_counters.v,$(BENCH_BAD_DIR)/rag_counters.v,$(BENCH_RTL))
+
+bench-bad:
+	mkdir -p $(BENCH_BAD_DIR)
+	sed "s/(s15_rd_men)/(1'b1)/" rtl/rag_counters.v > $(BENCH_BAD_DIR)/rag_counters.v
+	! cmp -s rtl/rag_counters.v $(BENCH_BAD_DIR)/rag_counters.v
+	! $(MAKE) --no-print-directory bench BENCH_DIR=$(BENCH_BAD_DIR) BENCH_RTL="$(BENCH_BAD_RTL)" > $(BENCH_BAD_DIR)/bench.log 2>&1
+	grep "runs failed" $(BENCH_BAD_DIR)/bench.log
+	grep -l "both ports on address" $(BENCH_BAD_DIR)/logs/*.log
+	@echo "the bench fails with a counter read enable held high, as it must"
+
