@@ -94,6 +94,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Hold margin: at 0.05 ns one scan path missed hold at sign-off by 0.7 ps.
 # The SRAM inputs get more, in the flow's own constraints (post_cts.tcl).
+# With the fitted wire values, 0.03 ns and 0.05 ns left the global routes
+# with 9,500 tracks of overflow at the west mouths of the table SRAM
+# channels and the routed layout with shorts (run 05c).
 export HOLD_SLACK_MARGIN = 0.07
 export SRAM_HOLD_UNCERTAINTY = 0.1
 

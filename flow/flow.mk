@@ -9,7 +9,7 @@ SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/rag_guard.v
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
-.PHONY: synth synth-modules floorplan place cts route gds picture timing clocks ir signoff-early check-floorplan \
+.PHONY: synth synth-modules floorplan place cts route gds picture timing clocks clocks-signoff ir signoff-early check-floorplan \
     check-floorplan-bad check-flow check-flow-bad
 
 synth: $(SYNTH_NETLIST)
@@ -102,6 +102,13 @@ timing:
 clocks:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_$(TIMING_STAGE) \
 	    TIMING_STAGE=$(TIMING_STAGE)
+
+# the same on a final layout with sign-off's extraction of it:
+# make clocks-signoff CLOCK_VARIANT=hold CLOCK_SPEF_DIR=build/signoff/NAME/parasitics
+CLOCK_VARIANT = hold
+clocks-signoff:
+	$(FLOW) FLOW_VARIANT=$(CLOCK_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl \
+	    RUN_LOG_NAME_STEM=clocks_signoff TIMING_STAGE=6_final CLOCK_SPEF_DIR=$(abspath $(CLOCK_SPEF_DIR))
 
 # static drop on each rail of the final layout
 ir: $(FLOW_RESULTS)/6_final.gds

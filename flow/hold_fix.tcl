@@ -12,6 +12,7 @@ read_sdc $::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(HOLD_SPEF_SLOW)
 read_spef -corner fast $::env(HOLD_SPEF_FAST)
+set_dont_use [concat $::env(DONT_USE_CELLS) [env_var_or_empty HOLD_DONT_USE]]
 
 report_worst_slack -min
 report_worst_slack -max
@@ -20,7 +21,7 @@ report_tns -min
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -sequence unbuffer,buffer
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only -sequence unbuffer,buffer
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

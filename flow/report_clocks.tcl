@@ -5,7 +5,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_measure.tcl]
 load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
 set_propagated_clock [all_clocks]
-if {$::env(TIMING_STAGE) eq "6_final"} {
+if {[info exists ::env(CLOCK_SPEF_DIR)]} {
+    read_spef -corner slow $::env(CLOCK_SPEF_DIR)/slow_1p08V_125C.spef
+    read_spef -corner fast $::env(CLOCK_SPEF_DIR)/fast_1p32V_m40C.spef
+} elseif {$::env(TIMING_STAGE) eq "6_final"} {
     read_corner_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
     estimate_parasitics -placement
