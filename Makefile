@@ -2,6 +2,8 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include checks/checks.mk
+include eco/eco.mk
+include flow/handoff.mk
 
 # checks of every landing (the README's test command is `make check`)
 SIGNOFF_CONFIG = signoff/rag_guard.toml
@@ -50,6 +52,67 @@ $(HOLD_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds $(SIGNOFF_RC)/parasiti
 
 $(HOLD_RESULTS)/6_final.gds: $(HOLD_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=hold do-6_report do-gds
+
+# Kit-update ECO on the frozen database: the swap, repairs and routing on the
+# sign-off extraction of the frozen layout with the updated rules, then the
+# hold fix on the extraction of the routed ECO, with the banned cells out of
+# use in both.
+ECO_CONFIG = signoff/rag_guard_eco.toml
+ECO_ROUTED = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/eco_route
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/eco
+SIGNOFF_RC_KIT = build/signoff/rc_kit
+SIGNOFF_RC_ECO = build/signoff/rc_eco
+KIT_FILES = $(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/swap.txt $(KIT_DIR)/banned.txt
+ECO_SETUP_MARGIN = 0.05
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(KIT_FILES) &: eco/kit_update.tcl
+	tclsh eco/kit_update.tcl -out $(KIT_DIR)
+
+$(SIGNOFF_RC_KIT)/parasitics/slow_1p08V_125C.spef: $(HOLD_RESULTS)/6_final.gds $(KIT_FILES)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) -D variant=hold --only parasitics --out $(SIGNOFF_RC_KIT)
+
+$(ECO_ROUTED)/6_final.def: $(HOLD_RESULTS)/6_final.gds $(SIGNOFF_RC_KIT)/parasitics/slow_1p08V_125C.spef \
+        flow/kit_eco.tcl $(KIT_FILES)
+	mkdir -p $(ECO_ROUTED)
+	$(FLOW) FLOW_VARIANT=eco_route run RUN_SCRIPT=$(CURDIR)/flow/kit_eco.tcl RUN_LOG_NAME_STEM=kit_eco \
+	    ECO_ODB=$(HOLD_RESULTS)/6_final.odb ECO_TECH_LEF=$(CURDIR)/$(KIT_DIR)/sg13g2_tech.lef \
+	    ECO_SDC=$(CURDIR)/constraints/rag_guard.sdc ECO_SWAP=$(CURDIR)/$(KIT_DIR)/swap.txt \
+	    ECO_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_RC_KIT)/parasitics/slow_1p08V_125C.spef \
+	    ECO_SPEF_FAST=$(CURDIR)/$(SIGNOFF_RC_KIT)/parasitics/fast_1p32V_m40C.spef \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
+	    ECO_OUT_ODB=$(ECO_ROUTED)/6_final.odb ECO_OUT_DEF=$@
+
+$(SIGNOFF_RC_ECO)/parasitics/slow_1p08V_125C.spef: $(ECO_ROUTED)/6_final.def
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) -D variant=eco_route --only parasitics --out $(SIGNOFF_RC_ECO)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUTED)/6_final.def $(SIGNOFF_RC_ECO)/parasitics/slow_1p08V_125C.spef flow/hold_fix.tcl
+	mkdir -p $(ECO_RESULTS)
+	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/hold_fix.tcl RUN_LOG_NAME_STEM=hold_fix \
+	    HOLD_ODB=$(ECO_ROUTED)/6_final.odb HOLD_SDC=$(CURDIR)/constraints/rag_guard.sdc \
+	    HOLD_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_RC_ECO)/parasitics/slow_1p08V_125C.spef \
+	    HOLD_SPEF_FAST=$(CURDIR)/$(SIGNOFF_RC_ECO)/parasitics/fast_1p32V_m40C.spef \
+	    HOLD_MARGIN=$(HOLD_MARGIN) HOLD_DONT_USE="$$(cat $(KIT_DIR)/banned.txt)" HOLD_OUT_ODB=$@
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=eco RCX_RULES=$(CURDIR)/$(KIT_DIR)/rcx_patterns.rules do-6_report do-gds
+
+# the ECO's own targets: no banned cell, the SRAMs where they were frozen, and
+# the same function as the frozen netlist
+.PHONY: macro-placement macro-placement-bad-caught
+macro-placement: $(ECO_RESULTS)/6_final.gds
+	tclsh checks/macro_placement.tcl $(HOLD_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
+
+macro-placement-bad-caught: $(HOLD_RESULTS)/6_final.gds
+	mkdir -p $(KIT_BAD_DIR)
+	tclsh tests/cases/moved_macro.tcl $(HOLD_RESULTS)/6_final.def $(KIT_BAD_DIR)/moved_macro.def
+	! tclsh checks/macro_placement.tcl $(HOLD_RESULTS)/6_final.def $(KIT_BAD_DIR)/moved_macro.def \
+	    > $(KIT_BAD_DIR)/macro_placement.log 2>&1
+	grep -q "^FAIL macros: u_counters.u_cnt.u_macro is" $(KIT_BAD_DIR)/macro_placement.log
+	@echo "the SRAM placement check fails on tests/cases/moved_macro.tcl, as it must"
 
 # the whole sign-off of the routed design, then the project's own checks
 .PHONY: signoff
