@@ -35,6 +35,15 @@ HOLD_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/hold
 SIGNOFF_RC = build/signoff/rc
 HOLD_MARGIN = 0.02
 
+# The stage times the typical corner too, for the clock pins' slew, whose
+# limit of 0.15 ns holds there. Buffers that it adds are of drive 4.
+hold_fix_args = CORNERS="slow typ fast" TYP_LIB_FILES='$$(LIB_FILES)' \
+    CORNER_CAPACITANCE="slow 1.12 typ 1.0 fast 0.88" HOLD_SDC=$(CURDIR)/constraints/rag_guard.sdc \
+    HOLD_SPEF_SLOW=$(CURDIR)/$(1)/parasitics/slow_1p08V_125C.spef \
+    HOLD_SPEF_TYP=$(CURDIR)/$(1)/parasitics/typ_1p20V_25C.spef \
+    HOLD_SPEF_FAST=$(CURDIR)/$(1)/parasitics/fast_1p32V_m40C.spef \
+    HOLD_MARGIN=$(HOLD_MARGIN) HOLD_CLOCK_SLEW=0.14 HOLD_CLOCK_BUFFER=sg13g2_buf_4 HOLD_CAP_BUFFER=sg13g2_buf_4
+
 .PHONY: hold
 hold: $(HOLD_RESULTS)/6_final.gds
 
@@ -44,10 +53,7 @@ $(SIGNOFF_RC)/parasitics/slow_1p08V_125C.spef: $(FLOW_RESULTS)/6_final.gds
 $(HOLD_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds $(SIGNOFF_RC)/parasitics/slow_1p08V_125C.spef flow/hold_fix.tcl
 	mkdir -p $(HOLD_RESULTS)
 	$(FLOW) FLOW_VARIANT=hold run RUN_SCRIPT=$(CURDIR)/flow/hold_fix.tcl RUN_LOG_NAME_STEM=hold_fix \
-	    HOLD_ODB=$(FLOW_RESULTS)/6_final.odb HOLD_SDC=$(CURDIR)/constraints/rag_guard.sdc \
-	    HOLD_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_RC)/parasitics/slow_1p08V_125C.spef \
-	    HOLD_SPEF_FAST=$(CURDIR)/$(SIGNOFF_RC)/parasitics/fast_1p32V_m40C.spef \
-	    HOLD_MARGIN=$(HOLD_MARGIN) HOLD_OUT_ODB=$@
+	    HOLD_ODB=$(FLOW_RESULTS)/6_final.odb $(call hold_fix_args,$(SIGNOFF_RC)) HOLD_OUT_ODB=$@
 	cp $(FLOW_RESULTS)/6_final.sdc $(HOLD_RESULTS)/6_1_fill.sdc
 
 $(HOLD_RESULTS)/6_final.gds: $(HOLD_RESULTS)/6_1_fill.odb
@@ -91,10 +97,8 @@ $(SIGNOFF_RC_ECO)/parasitics/slow_1p08V_125C.spef: $(ECO_ROUTED)/6_final.def
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUTED)/6_final.def $(SIGNOFF_RC_ECO)/parasitics/slow_1p08V_125C.spef flow/hold_fix.tcl
 	mkdir -p $(ECO_RESULTS)
 	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/hold_fix.tcl RUN_LOG_NAME_STEM=hold_fix \
-	    HOLD_ODB=$(ECO_ROUTED)/6_final.odb HOLD_SDC=$(CURDIR)/constraints/rag_guard.sdc \
-	    HOLD_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_RC_ECO)/parasitics/slow_1p08V_125C.spef \
-	    HOLD_SPEF_FAST=$(CURDIR)/$(SIGNOFF_RC_ECO)/parasitics/fast_1p32V_m40C.spef \
-	    HOLD_MARGIN=$(HOLD_MARGIN) HOLD_DONT_USE="$$(cat $(KIT_DIR)/banned.txt)" HOLD_OUT_ODB=$@
+	    HOLD_ODB=$(ECO_ROUTED)/6_final.odb $(call hold_fix_args,$(SIGNOFF_RC_ECO)) \
+	    HOLD_DONT_USE="$$(cat $(KIT_DIR)/banned.txt)" HOLD_OUT_ODB=$@
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
@@ -114,11 +118,23 @@ macro-placement-bad-caught: $(HOLD_RESULTS)/6_final.gds
 	grep -q "^FAIL macros: u_counters.u_cnt.u_macro is" $(KIT_BAD_DIR)/macro_placement.log
 	@echo "the SRAM placement check fails on tests/cases/moved_macro.tcl, as it must"
 
-# the whole sign-off of the routed design, then the project's own checks
-.PHONY: signoff
-signoff: $(SYNTH_NETLIST) $(HOLD_RESULTS)/6_final.gds
+# the whole sign-off of both databases, one at a time, each followed by the
+# project's own checks; a failed run stops make only after both have run
+.PHONY: signoff signoff-frozen signoff-eco
+signoff: $(SYNTH_NETLIST) $(HOLD_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+	status=0; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-frozen: $(SYNTH_NETLIST) $(HOLD_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory own-checks CHECKS_LAYOUT=$(HOLD_RESULTS)
+
+signoff-eco: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory own-checks CHECKS_LAYOUT=$(ECO_RESULTS) GRID_IR=build/signoff/rag_guard_eco/ir
+	$(MAKE) --no-print-directory banned-cells macro-placement equiv-eco
 
 check-equiv-final: equiv-final
 
@@ -133,3 +149,23 @@ check-hold: hold
 
 check-equiv-hold:
 	$(MAKE) --no-print-directory equiv-final NETLIST=$(HOLD_RESULTS)/6_final.v
+
+# kit-update ECO
+check-kit: kit
+
+check-kit-bad: kit-bad-caught
+
+check-eco: eco
+
+check-banned-cells: banned-cells
+
+check-banned-cells-bad: banned-cells-bad-caught
+
+check-macro-placement: macro-placement
+
+check-macro-placement-bad: macro-placement-bad-caught
+
+check-equiv-eco: equiv-eco
+
+check-hold-share-eco:
+	$(MAKE) --no-print-directory hold-share CHECKS_LAYOUT=$(ECO_RESULTS)

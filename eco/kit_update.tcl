@@ -44,7 +44,15 @@ proc read_file {path} {
     return $text
 }
 
+# A file whose content is unchanged keeps its date, so that make does not
+# redo the stages that read it.
 proc write_file {path text} {
+    if {[file exists $path]} {
+        set channel [open $path]
+        set old [read $channel]
+        close $channel
+        if {$old eq $text} return
+    }
     set channel [open $path w]
     puts -nonewline $channel $text
     close $channel
@@ -54,11 +62,7 @@ proc scaled {value factor} {
     format %.8g [expr {$value * $factor}]
 }
 
-# stale outputs go first, so that a failed run leaves no kit behind
 file mkdir $out
-foreach name {sg13g2_tech.lef sg13g2_stdcell.lef rcx_patterns.rules banned.txt swap.txt} {
-    file delete -force $out/$name
-}
 
 # technology LEF
 set tech_lef [dict get $options -tech_lef]
@@ -277,14 +281,18 @@ puts "banned cells ([dict size $swap]), with replacements:"
 dict for {cell replacement} $swap {
     puts [format "  %-24s %s" $cell $replacement]
 }
+# a failed run leaves no kit behind
 if {[llength $failures] > 0} {
+    foreach name {sg13g2_tech.lef sg13g2_stdcell.lef rcx_patterns.rules banned.txt swap.txt} {
+        file delete -force $out/$name
+    }
     puts "FAIL kit: [llength $failures] faults, nothing written to $out"
     exit 1
 }
 
 # kit files
 write_file $out/sg13g2_tech.lef $tech_text
-file copy -force [dict get $options -cell_lef] $out/sg13g2_stdcell.lef
+write_file $out/sg13g2_stdcell.lef [read_file [dict get $options -cell_lef]]
 write_file $out/rcx_patterns.rules $rules_text
 write_file $out/banned.txt "[join [dict keys $swap] \n]\n"
 set pairs {}

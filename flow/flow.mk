@@ -137,3 +137,20 @@ check-floorplan-bad: $(FLOW_DEF)/3_place.def
 	grep -q "no keep-out around" $(FLOW_DEF)/check_bad.log
 	grep -q "die aspect" $(FLOW_DEF)/check_bad.log
 	@echo "the floorplan check fails on tests/cases/bad_floorplan.tcl, as it must"
+
+# worst slack of a final layout in each mode and corner on the flow's
+# extraction, or on sign-off's with CORRELATION_SPEF_DIR=build/signoff/NAME/parasitics,
+# beside sign-off's figures of the same layout
+CORRELATION_VARIANT = hold
+CORRELATION_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/rag_guard/$(CORRELATION_VARIANT)
+.PHONY: correlation
+correlation:
+	for mode in func shift; do \
+	    $(FLOW) FLOW_VARIANT=$(CORRELATION_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/correlation.tcl \
+	        RUN_LOG_NAME_STEM=correlation_$${mode}$(if $(CORRELATION_SPEF_DIR),_signoff) CORNERS="slow typ fast" \
+	        TYP_LIB_FILES='$$(LIB_FILES)' CORNER_CAPACITANCE="slow 1.12 typ 1.0 fast 0.88" \
+	        CORRELATION_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	        $(if $(CORRELATION_SPEF_DIR),CORRELATION_SPEF_DIR=$(abspath $(CORRELATION_SPEF_DIR))) \
+	        > /dev/null || exit 1; \
+	    grep "^\(flow\|signoff\) " $(CORRELATION_LOGS)/correlation_$${mode}$(if $(CORRELATION_SPEF_DIR),_signoff).log; \
+	done

@@ -3,7 +3,7 @@ Wire model against the sign-off extraction
 
 The layout that first passed sign-off needed 1,620 hold cells after routing,
 because a gated capture branch arrived 0.57 ns late at the fast corner
-(``04_signoff.rst``). The flow had seen that branch balanced. Its wire values
+(the run record Whole sign-off of the frozen design). The flow had seen that branch balanced. Its wire values
 came from the platform, which gives each via 2 ohm, while the kit's technology
 LEF gives 20 ohm a cut on Via1 to Via4, 4 on TopVia1 and 2.2 on TopVia2.
 Sign-off sets every cut layer to the LEF value before it extracts.
