@@ -58,6 +58,7 @@ $(HOLD_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds $(SIGNOFF_RC)/parasiti
 
 $(HOLD_RESULTS)/6_final.gds: $(HOLD_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=hold do-6_report do-gds
+	cp $(HOLD_RESULTS)/6_1_fill.sdc $(HOLD_RESULTS)/6_final.sdc
 
 # Kit-update ECO on the frozen database: the swap, repairs and routing on the
 # sign-off extraction of the frozen layout with the updated rules, then the
@@ -80,8 +81,10 @@ $(KIT_FILES) &: eco/kit_update.tcl
 $(SIGNOFF_RC_KIT)/parasitics/slow_1p08V_125C.spef: $(HOLD_RESULTS)/6_final.gds $(KIT_FILES)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) -D variant=hold --only parasitics --out $(SIGNOFF_RC_KIT)
 
+ECO_PATCHES = eco/clock_trunk.tcl
+
 $(ECO_ROUTED)/6_final.def: $(HOLD_RESULTS)/6_final.gds $(SIGNOFF_RC_KIT)/parasitics/slow_1p08V_125C.spef \
-        flow/kit_eco.tcl $(KIT_FILES)
+        flow/kit_eco.tcl $(KIT_FILES) $(ECO_PATCHES)
 	mkdir -p $(ECO_ROUTED)
 	$(FLOW) FLOW_VARIANT=eco_route run RUN_SCRIPT=$(CURDIR)/flow/kit_eco.tcl RUN_LOG_NAME_STEM=kit_eco \
 	    ECO_ODB=$(HOLD_RESULTS)/6_final.odb ECO_TECH_LEF=$(CURDIR)/$(KIT_DIR)/sg13g2_tech.lef \
@@ -89,7 +92,7 @@ $(ECO_ROUTED)/6_final.def: $(HOLD_RESULTS)/6_final.gds $(SIGNOFF_RC_KIT)/parasit
 	    ECO_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_RC_KIT)/parasitics/slow_1p08V_125C.spef \
 	    ECO_SPEF_FAST=$(CURDIR)/$(SIGNOFF_RC_KIT)/parasitics/fast_1p32V_m40C.spef \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
-	    ECO_OUT_ODB=$(ECO_ROUTED)/6_final.odb ECO_OUT_DEF=$@
+	    ECO_PATCHES="$(abspath $(ECO_PATCHES))" ECO_OUT_ODB=$(ECO_ROUTED)/6_final.odb ECO_OUT_DEF=$@
 
 $(SIGNOFF_RC_ECO)/parasitics/slow_1p08V_125C.spef: $(ECO_ROUTED)/6_final.def
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) -D variant=eco_route --only parasitics --out $(SIGNOFF_RC_ECO)
@@ -103,6 +106,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUTED)/6_final.def $(SIGNOFF_RC_ECO)/parasit
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=eco RCX_RULES=$(CURDIR)/$(KIT_DIR)/rcx_patterns.rules do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 # the ECO's own targets: no banned cell, the SRAMs where they were frozen, and
 # the same function as the frozen netlist

@@ -138,8 +138,15 @@ sign-off command's bench check of the RTL with the fragment-key fix (commit
        swap, and ``OPTION_SLOTS`` stays within what routes. The LEF gives
        1.81 um2 per ``sdfrbpq`` flop, not 9.
      - First placement at 62.3% of the core and routed without overflow
-       (Run record, First layout at full size); the kit-update ECO trial
-       placement is planned
+       (Run record, First layout at full size). ECO trial on the frozen
+       layout with the updated kit (Run record, Closure of the frozen
+       layout, ECO trial): every banned cell swapped, setup +0.300 ns, hold -0.106 ns
+       at the fast corner on 1,441 ends, 1,368 of them from S5 into S6,
+       whose gated branch arrives 0.15 ns late; a buffer-only hold fix
+       needed 1,982 buffers (18,000 um2, 2.66% hold share with the frozen
+       hold cells), over the limit. With one delay buffer removed from the
+       S6 trunk, 197 ends and 270 buffers; cell area +4.3%, utilization
+       68.0% after legalization
    * - P14
      - Walk steps per stage
      - One step took 0.85 ns of select, 0.36 ns of fan-out and 1.0 ns of add

@@ -899,9 +899,16 @@ wide with 4.0 um between ``VDD`` and ``VSS``, and a pair repeats every
 100.8 um. The rails connect straight up to the straps. Metal5 carries supply
 only over the SRAMs, in horizontal straps 2.0 um wide at a 10 um pitch that
 cross each macro over its Metal4 supply pins and join TopMetal1 above.
-``VDDARRAY!`` is joined to ``VDD``. Metal5 is kept off the logic rows because
-straps there left some rails with no via to TopMetal1. TopMetal2 is left to
-the chip.
+``VDDARRAY!`` is joined to ``VDD``. Metal5 is kept off the logic rows: with
+straps there, the grid generator left some Metal1 rails with no via stack up
+to TopMetal1 (PDN-0179), and the rails reach the straps directly without
+them. TopMetal2 is left to the chip.
+
+The chip feeds the block from TopMetal2 straps that cross its TopMetal1 pins,
+200 um apart on each rail, with vias down wherever a strap crosses a pin of
+its net. The static analysis takes those crossings as ideal sources, 216 a
+rail (18 pins by 12 straps), from the list that ``flow/supply_feed.tcl``
+writes from the frozen DEF.
 
 The grid is sized for 150 mW at 155 MHz (estimate). The Metal1 rails then
 drop under 1 mV between TopMetal1 straps, and a TopMetal1 strap fed at its
@@ -937,10 +944,30 @@ First layout at full size):
    * - Static drop on ``VSS``
      - 8.2 mV, 0.75%
 
-The power with the workload's activity comes from the workload run on the
-final netlist, and the drop and the current in each grid segment from the
-static IR analysis at that activity, which also checks the strap pitch and
-width above.
+The whole sign-off run of the frozen layout (run record Closure of the
+frozen layout, run 07b) gives the figures at the workload's activity, at the
+typical corner, with the sources above. They show the grid without Metal5
+straps over the logic to be sufficient:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Frozen layout
+   * - Power, workload, typical corner
+     - 93.07 mW (clock 19.6 mW, SRAMs 12.7 mW)
+   * - Static drop on ``VDD``
+     - 1.43 mV, 0.119% of 1.20 V
+   * - Static drop on ``VSS``
+     - 1.33 mV, 0.111%
+   * - Worst Metal1 rail current
+     - 0.339 mA/um, 34% of the kit's DC limit
+   * - Worst via and TopMetal1 current
+     - 2.0% and 1.1% of their limits
+
+The current figures are those of the project's grid current check on the
+same analysis.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -1045,12 +1072,12 @@ Sources of the figures
      - Scan shift check on the routed netlist of the first layout
    * - SRAM clock advance, gated-branch skew, read slack and hold buffers
        with the designed tree
-     - Clock tree run, to come
+     - Run record Clock tree, hold buffers and the flow checks
    * - Power, drop and grid current at the workload's activity
-     - Workload run on the final netlist and static IR analysis, to come
+     - Run record Closure of the frozen layout
    * - Port register skew, crossings
-     - Sign-off run, to come
+     - Run record Closure of the frozen layout
    * - ECO area, density and hold buffers
-     - ECO run, to come
+     - Run record Kit-update ECO
    * - Throughput and latency
      - Testbench run ``test=workload``

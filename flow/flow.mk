@@ -82,12 +82,15 @@ $(FLOW_DEF)/%.def: $(FLOW_RESULTS)/%.odb
 	mkdir -p $(FLOW_DEF)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_def_$* ODB_FILE=$< DEF_FILE=$@
 
-# picture of the latest layout, and a copy a third of its size
+# picture of the frozen layout once it is built, else of the latest stage,
+# and a copy a third of its size
 LAYOUT_STAGE = $(lastword $(foreach stage,2_floorplan 3_place 4_cts 5_route 6_final,\
     $(if $(wildcard $(FLOW_RESULTS)/$(stage).odb),$(stage))))
-picture: $(FLOW_DEF)/$(LAYOUT_STAGE).def
+PICTURE_FROZEN = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/hold/6_final.def
+PICTURE_DEF = $(if $(wildcard $(PICTURE_FROZEN)),$(PICTURE_FROZEN),$(FLOW_DEF)/$(LAYOUT_STAGE).def)
+picture: $(PICTURE_DEF)
 	$(FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
-	    RUN_LOG_NAME_STEM=picture DEF_FILE=$(FLOW_DEF)/$(LAYOUT_STAGE).def IMAGE_FILE=$(FLOW_WORK)/rag_guard.png
+	    RUN_LOG_NAME_STEM=picture DEF_FILE=$(PICTURE_DEF) IMAGE_FILE=$(FLOW_WORK)/rag_guard.png
 	IMAGE_FILE=$(FLOW_WORK)/rag_guard.png SMALL_IMAGE_FILE=$(FLOW_WORK)/rag_guard_small.png FACTOR=3 \
 	    klayout -zz -r flow/shrink_picture.py
 	@echo $(FLOW_WORK)/rag_guard.png $(FLOW_WORK)/rag_guard_small.png

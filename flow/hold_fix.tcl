@@ -58,7 +58,7 @@ set_max_transition $::env(HOLD_CLOCK_SLEW) -clock_path [all_clocks]
 set slow_sinks [dict create]
 foreach row [violators {-max_slew -corner typ}] {
     set pin [get_pins [lindex $row 0]]
-    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} continue
     set cell [get_cells -of_objects $pin]
     if {[get_property [get_lib_cells -of_objects $cell] is_buffer]
         || [get_property [get_lib_cells -of_objects $cell] is_inverter]} continue

@@ -73,10 +73,17 @@ set location [dict create]
 set frozen_master [dict create]
 set swapped [dict create]
 set swap_counts [dict create]
+set frozen_net [dict create]
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     dict set location [$inst getName] [$inst getLocation]
     dict set frozen_master [$inst getName] $name
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set frozen_net [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+        }
+    }
     if {[dict exists $swap $name]} {
         set old_pins [dict create]
         foreach mterm [[$inst getMaster] getMTerms] {
@@ -96,6 +103,76 @@ dict for {name count} $swap_counts {
     puts [format "swapped %-24s -> %-20s %6d" $name [[dict get $swap $name] getName] $count]
 }
 report_stage "after the swap"
+
+# changes of the clock tree that the ECO carries as a patch
+foreach patch [env_var_or_empty ECO_PATCHES] {
+    source $patch
+    report_stage "after [file tail $patch]"
+}
+
+# A swapped cell that grew keeps its place where the sites to its right are
+# free, or moves left by the growth where those are free. Only the rest is
+# left to the legalizer, which otherwise shifted 20,000 neighbours.
+set rows [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+set row_cells [dict create]
+proc occupy {y x0 x1 tag} {
+    upvar row_cells row_cells
+    dict lappend row_cells $y [list $x0 $x1 $tag]
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+        dict for {y extent} $rows {
+            if {[lindex $extent 2] > [$box yMin] && $y < [$box yMax]} {
+                occupy $y [$box xMin] [$box xMax] ""
+            }
+        }
+    } else {
+        occupy [$box yMin] [$box xMin] [$box xMax] [$inst getName]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    dict for {y extent} $rows {
+        if {[lindex $extent 2] > [$box yMin] && $y < [$box yMax]} {
+            occupy $y [$box xMin] [$box xMax] ""
+        }
+    }
+}
+set kept_place 0
+set moved_left 0
+set to_legalize 0
+dict for {y cells} $row_cells {
+    if {![dict exists $rows $y]} continue
+    lassign [dict get $rows $y] row_start row_end
+    set cells [lsort -integer -index 0 $cells]
+    set count [llength $cells]
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $cells $index] x0 x1 name
+        if {$name eq "" || ![dict exists $swapped $name]} continue
+        set next_start [expr {$index + 1 < $count ? [lindex $cells $index+1 0] : $row_end}]
+        set previous_end [expr {$index > 0 ? [lindex $cells $index-1 1] : $row_start}]
+        if {$x1 <= $next_start} {
+            incr kept_place
+        } else {
+            set shift [expr {$x1 - $next_start}]
+            if {$x0 - $shift >= $previous_end && $x0 - $shift >= $row_start} {
+                set inst [$block findInst $name]
+                $inst setLocation [expr {$x0 - $shift}] $y
+                lset cells $index [list [expr {$x0 - $shift}] [expr {$x1 - $shift}] $name]
+                incr moved_left
+            } else {
+                incr to_legalize
+            }
+        }
+    }
+}
+puts "grown cells: $kept_place in place, $moved_left moved left, $to_legalize left to the legalizer"
 
 # repairs on the updated extraction, with the banned cells out of use
 source $::env(FASTROUTE_TCL)
@@ -146,6 +223,24 @@ foreach inst [$block getInsts] {
             dict set changed [$net getName] 1
         }
     }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set key $name/[[$iterm getMTerm] getName]
+        set now [expr {$net ne "NULL" && ![$net isSpecial] ? [$net getName] : ""}]
+        set was [expr {[dict exists $frozen_net $key] ? [dict get $frozen_net $key] : ""}]
+        if {$now ne $was} {
+            foreach net_name [list $now $was] {
+                if {$net_name ne ""} {
+                    dict set changed $net_name 1
+                }
+            }
+        }
+        dict unset frozen_net $key
+    }
+}
+# pins of removed cells
+dict for {key net_name} $frozen_net {
+    dict set changed $net_name 1
 }
 set nets 0
 foreach net [$block getNets] {
@@ -159,15 +254,20 @@ set area_after [cell_area]
 puts [format "cell area %.0f -> %.0f um2 (%+.2f%%)" $area_before $area_after \
     [expr {100.0 * ($area_after - $area_before) / $area_before}]]
 
-# Most nets have a changed pin (every flip-flop output among them), which is
-# more than the incremental global router takes (GRT-0232 on the first trial),
-# so the signal nets are routed again from the global routes up, on the
-# placement that the ECO left.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# Only the changed nets lose their wires. They are more than the incremental
+# global router takes (GRT-0232 on the first trial), so guides come from a
+# whole global route, and the detailed router keeps the other wires.
+# Destroying every wire left the mouths of the table SRAM channels at twice
+# their tracks and 3,409 violations that did not close.
+set destroyed 0
+foreach net_name [dict keys $changed] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
 }
+puts "wires destroyed on $destroyed nets"
 pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 \

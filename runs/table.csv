@@ -13,3 +13,8 @@ run,record,stage reached,placed setup WNS ns,flow setup WNS ns,flow setup TNS ns
 03k,03_clock_tree_and_hold,gds,-0.016,0.276,0,0.045,0,0,1660953,1.08%,0.283,0.040,same settings; reset and scan enable loads collected in another order
 04a,04_signoff,gds,-0.016,0.313,0,0.061,0,0,1651800,1.08%,0.133,-0.232,whole sign-off on a fresh build: hold misses on the capture branch's via resistance
 04b,04_signoff,gds,-0.016,,,,0,0,1664800,1.85%,0.133,0.073,hold fix on the sign-off extraction (make eco); SIGNOFF PASS
+05a,05_wire_model,gds,0.002,0.321,0,0.021,2341,0,1683710,1.91%,0.29,-0.026,fitted wire values and the kit's via resistance in every stage; sign-off missed scan-input hold and one SRAM output load and clock pin slew
+05c,05_wire_model,route,,,,,9500,shorts,,,not run,not run,hold margins 0.03 and 0.05 ns on the fitted values (dropped)
+07a,07_closure,gds,0.002,0.321,0,0.021,2341,0,1683710,1.91%,not run,not run,run 05a's commit from an empty build folder on a new host: two builds equal by content
+07b,07_closure,gds,0.002,0.321,0,0.021,2341,0,1683767,1.91%,0.294,0.021,last repairs read sign-off's extraction before the constraints; buffers at a far clock pin and an SRAM output; every sign-off item passes
+07c,07_closure,cts,,-0.220,,,,,,,not run,not run,0.15 ns advance asked at the S6 gate's clock pin: S6 registers 2.57 ns early and 7285 hold buffers at the tree (dropped)

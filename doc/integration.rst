@@ -1,0 +1,270 @@
+Integration notes
+=================
+
+``rag_guard`` is hardened as one flat block on IHP SG13G2, with 13 SRAM
+macros, one supply and two asynchronous clocks. Its die is a rectangle of
+1,851.84 x 2,407.86 um (4.459 mm2) with its origin (0, 0) at the lower left
+corner, and its core is 1,831.68 x 2,385.18 um (the Specification, section
+Operation). The kit-update ECO keeps the outline, the pins and their order,
+and the SRAM placement, so both databases share one outline and one pin map.
+
+Pins
+----
+
+The positions of all pins are given in the Pin map document, which a committed
+script generates from the DEF of the frozen database (``make pin-map``).
+The edges carry these groups, west and east from north to south and north
+from west to east:
+
+===== ====== ============================================================ =====
+Edge  Layer  Pin groups in order                                          Pins
+===== ====== ============================================================ =====
+West  Metal3 ``hdr_valid``, ``hdr_port``, ``hdr_profile``,                1,067
+             ``hdr_handle``, ``hdr_ipv4``, ``hdr_cont``, ``hdr_tag``,
+             ``hdr_data[1023]`` down to ``hdr_data[0]``
+East  Metal3 ``vd_valid``, ``vd_handle``, ``vd_verdict``, ``vd_reason``,  44
+             ``vd_tag``, ``vd_resume``
+North Metal2 ``scan_en``, ``test_mode``, ``scan_in[0:16]``,               125
+             ``scan_out[0:16]``, ``clk``, ``rst_n``, ``pclk``,
+             ``presetn``, ``apb_sel``, ``apb_enable``, ``apb_write``,
+             ``apb_addr``, ``apb_wdata``, ``apb_rdata``, ``apb_ready``,
+             ``apb_slverr``
+South                                                                     0
+===== ====== ============================================================ =====
+
+The west pins follow the parser's bit order and are spread over the core
+height at a pitch of 2.10 to 2.52 um. The verdict pins stand between the two
+SRAM groups, from y = 961.38 down to 702.66 um. The north pins run from
+x = 463.20 to 1,037.28 um, with ``clk`` and ``rst_n`` at the middle of the
+edge.
+
+Supply
+------
+
+The supply pins are vertical TopMetal1 straps, 18 of ``VDD`` and 18 of
+``VSS``, that run the height of the core. Each strap is 4.0 um wide with
+4.0 um between a ``VDD`` and a ``VSS`` strap, and a pair repeats every
+100.8 um. Strap centres are at x = 43.28 to 1,756.88 um for ``VDD`` and
+35.28 to 1,748.88 um for ``VSS``. Inside the block the Metal1 followpin
+rails connect straight up to the straps, and Metal5 straps over the SRAMs
+join the macros' Metal4 supply pins to TopMetal1. ``VDDARRAY!`` of the SRAMs
+is joined to ``VDD`` inside, so the chip supplies only ``VDD`` and ``VSS``.
+
+The chip connects the block with TopMetal2 straps that run east to west
+across it, ``VDD`` and ``VSS`` alternating, each rail at a pitch of 200 um,
+with vias down where a strap crosses a TopMetal1 pin of its net. The static
+drop analysis of the block assumed this grid. Its feed points are written by
+``tclsh flow/supply_feed.tcl`` from the frozen DEF at a pitch of 200 um, and
+sign-off reads the same points for both databases:
+
+====== ========= =========== ==================================================
+Rail   Layer     Feed points Positions
+====== ========= =========== ==================================================
+VDD    TopMetal1 216         18 pins x 12 straps, y = 50, 250 ... 2,250 um
+VSS    TopMetal1 216         18 pins x 12 straps, y = 150, 350 ... 2,350 um
+====== ========= =========== ==================================================
+
+A chip grid at another pitch is not covered by that analysis, and the
+script writes the points again from its pitch argument for a rerun. The
+block's static drop is held within 2% per rail (24 mV at 1.20 V) from the
+feed points, and the chip's grid adds its own drop to that. At the
+workload's activity (93.07 mW at the typical corner) the frozen layout drops
+1.43 mV (0.119%) on ``VDD`` and 1.33 mV (0.111%) on ``VSS`` from these
+points (run record Closure of the frozen layout). The figures of the ECO
+database are in the run record Kit-update ECO.
+
+Routing over the block
+----------------------
+
+The block routes signals on Metal1 to Metal5, and its grid uses Metal1,
+Metal5 (over the SRAMs only) and TopMetal1. The chip may route over the
+block on TopMetal2 only. The LEF abstract obstructs Metal1 to Metal5 over the
+whole die but carries no obstruction on TopMetal1, because the chip's grid
+lands on the supply pins there. The chip must therefore keep its signal
+routing off TopMetal1 over the block by its own blockage or layer setting.
+
+Fill and density
+----------------
+
+The rows of the block hold filler cells, but no metal fill was added on any
+layer and the density rules were not run at block level. Metal fill over the
+block and the density check across it are left to the chip.
+
+Clocks
+------
+
+``clk`` is the core clock at 155 MHz (6.45 ns), with 0.19 ns of setup
+uncertainty, and ``pclk`` the APB clock at 50 MHz (20 ns), with 0.6 ns. Hold
+uncertainty is 0.05 ns on both. The two are asynchronous, so the chip need
+not balance one against the other. Both run at 25 MHz (40 ns) in mode
+``shift``. ``clk`` clocks 16,932 flip-flops and 16 SRAM clock pins, and
+``pclk`` 91 flip-flops (the run records Wire model against the sign-off
+extraction, and Clock tree, hold buffers and the flow checks).
+
+========================================== ================= ================= =================
+Figure, frozen layout, sign-off            Slow              Typical           Fast
+========================================== ================= ================= =================
+``clk`` mean register latency              2.298 ns          1.489 ns          1.029 ns
+``pclk`` mean register latency             0.393 ns          0.254 ns          0.175 ns
+``clk`` register skew                      0.481 ns                            0.319 ns
+SRAM clock pins ahead of the ``clk`` mean  0.377 to 0.572 ns                   0.143 to 0.247 ns
+Port registers from the mean, worst        0.138 ns                            0.085 ns
+========================================== ================= ================= =================
+
+The figures come from the whole sign-off run of the frozen layout and from
+``make clocks-signoff`` on its extraction (run record Closure of the frozen
+layout). Those of the ECO database are in the run record Kit-update ECO.
+
+The SRAM clock pins sit on a short branch of the ``clk`` tree that arrives
+ahead of the registers (0.4 to 0.6 ns at the slow corner as planned in the
+Specification, section SRAM read path). That branch sets the block's minimum
+insertion delay, and the top must not balance against it. The port
+registers stand next to their pins on the main tree, and sign-off bounds
+their skew from the mean arrival to 500 ps.
+
+The port budgets count from the mean register clock arrival, because the
+block's constraints take every port delay relative to the register nearest
+the mean arrival. The stand-alone SDC names that register as the reference
+(``u_walker.s3_window[664]$_DFF_P_/CLK`` and
+``u_apb_reset.sync_first$_DFF_PN0_/CLK`` in the run record Hand-off views of
+the frozen database). The top must therefore deliver its clock with the
+block's mean register latency allowed for, so that the parser and the
+forwarding lookup see the edge at the ``clk`` pin arrival plus that latency,
+and likewise the APB master on ``pclk``. The timing models instead time each
+port from the block's clock pin, with the latency inside their arcs.
+
+Port budgets
+------------
+
+Every window input and verdict output is registered at the port with no
+logic between. The budgets are the external share of the cycle, counted from
+the mean register arrival as above. Minimum delays are 0 on every port, every
+input is driven by ``sg13g2_buf_2``, and the loads apply to the outputs.
+
+================================== ======= ========================= =====
+Ports                              Clock   Maximum delay             Load
+================================== ======= ========================= =====
+``hdr_*``, in                      clk     2.6 ns
+``vd_*``, out                      clk     2.9 ns                    40 fF
+``apb_*``, in                      pclk    9.0 ns
+``apb_*``, out                     pclk    9.0 ns                    20 fF
+``scan_in``, ``scan_out`` 0 to 15  clk     a quarter of the period   20 fF
+``scan_in``, ``scan_out`` 16       pclk    a quarter of the period   20 fF
+``scan_en``, ``test_mode``, in     clk     a tenth of the period
+================================== ======= ========================= =====
+
+What the block leaves inside each cycle is derived in the Specification,
+section Port budgets. The run record Hand-off views of the frozen database
+compared the slow model with the flat routed block, timing each port from
+the clock edge at the block's clock pin with 5% OCV:
+
+============================= ====== ========== ==========
+Ports (slow corner)           Count  Flat       Model
+============================= ====== ========== ==========
+``hdr_*``, latest arrival     1,067  5.973 ns   5.973 ns
+APB inputs, latest arrival    49     16.830 ns  16.830 ns
+``vd_*``, clock to output     44     3.871 ns   3.872 ns
+APB outputs, clock to output  34     1.254 ns   1.255 ns
+============================= ====== ========== ==========
+
+The fast model gives 1.860 ns of clock to output at the verdict. The
+model's setup arcs already carry the derate and its delay arcs do not, so
+the top derates the model's delays as it derates its own cells and applies
+no derate to the model's checks.
+
+A window sampled at rising edge *k* of ``clk`` has its verdict launched from
+the output register at edge *k* + 16, continuations included (the Interface
+document, section Ports). The latency is fixed at 16 cycles, within the
+sign-off limit of 17, and the forwarding pipeline reserves that slot.
+The testbench measured 16 cycles for every verdict in the whole sign-off run
+of the frozen design. When no verdict is due, ``vd_valid`` and the other
+``vd_*`` outputs are 0. Neither side can stall the other.
+
+Resets and test
+---------------
+
+``rst_n`` and ``presetn`` are active low, asynchronous to the clocks, and
+synchronized inside the block. The assertion and release of ``rst_n`` pass
+two ``clk`` stages, ``clk`` must run while ``rst_n`` is low, and windows are
+ignored until the third rising edge of ``clk`` after ``rst_n`` rises.
+``presetn`` resets the APB slave at once and releases it through two
+``pclk`` stages, and it resets the core half of the crossing through two
+``clk`` stages. The constraints bound each reset port by ``set_max_delay``
+to one core period (6.45 ns in ``func``, 40 ns in ``shift``), with no hold
+check. What a reset of one domain alone does is given in the Interface
+document, section Resets.
+
+``scan_en`` and ``test_mode`` are held at 0 in mode ``func``. In mode
+``shift`` both are 1 and both clocks run at 25 MHz. The clock gates are then
+open, every SRAM is disabled, and the reset synchronizers are bypassed, so
+the reset ports reach the registers directly (the Specification, section
+Scan).
+
+========= ======== ===================
+Chains    Clock    Flip-flops
+========= ======== ===================
+0 to 15   ``clk``  1,057 to 1,060 each
+16        ``pclk`` 91
+========= ======== ===================
+
+These counts come from the scan shift check on the signed-off layout, which
+found all 17,023 flip-flops on the chains (the run record Whole sign-off of
+the frozen design). The chains are stitched in the layout, so the RTL ties
+``scan_out`` to 0 and only the gate netlists carry them.
+
+Views
+-----
+
+``make handoff`` writes one folder of views for each database. The base-kit
+views come from the frozen database on the installed kit, in
+build/handoff/hold/ (``make handoff-hold``). The updated-kit views come from
+the kit-update ECO database with the updated technology LEF and extraction
+rules, in build/handoff/eco/ (``make handoff-eco``), and a top that takes
+them must use the updated kit as well. Each folder holds:
+
+============================== ==================================================
+File                           Contents
+============================== ==================================================
+``rag_guard.gds``              copy of the routed GDS
+``rag_guard.lef``              abstract, with pin shapes equal to the DEF's
+``rag_guard.v``                netlist without supplies, fill cells and antenna
+                               diodes left out
+``rag_guard_pg.v``             netlist with ``VDD`` and ``VSS``, fill cells left
+                               out, antenna diodes kept for LVS at the chip
+``rag_guard_<corner>.lib``     timing model of mode ``func``, one corner, written
+                               in a session with that corner alone
+``rag_guard_<corner>.spef``    sign-off extraction, name map included
+``rag_guard_<mode>.sdc``       stand-alone constraints of ``func`` and ``shift``,
+                               read back in a fresh session
+============================== ==================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The three SPEF files differ only in ``*C_UNIT`` (1.12,
+1 and 0.88 pF), which carries the corner's wire capacitance, so a reader
+must honour that unit. The models leave out the ``set_max_delay`` bounds
+between ``clk`` and ``pclk``, on which no port arc depends.
+
+No port path compared in the run record Hand-off views of the frozen
+database touches an SRAM, so those figures do not rest on the kit's SRAM
+models. Any model figure whose path passes an SRAM rests on the kit's SRAM
+Liberty views and is an estimate. At the fast corner those views are
+characterized at -55 C while the cells are at -40 C.
+
+Not checked at block level
+--------------------------
+
+The run records Whole sign-off of the frozen design and Hand-off views of
+the frozen database leave these unchecked:
+
+* the kit's extra DRC rules, which the sign-off configuration keeps off at
+  this size, and the density rules, with no metal fill
+* the inside of the SRAM macros, which DRC and LVS take as the kit's black
+  boxes, and glitch power
+* the abstract in a router at the chip top, its antenna values against the
+  kit's deck, and antennas across the block edge
+* hold and the shortest clock to output of the models against the flat
+  block, and any model of mode ``shift``
+* the GDS copy and the netlists beyond their headers, with no simulation or
+  equivalence check on the hand-off files
+* the updated-kit views, since the ECO database had not been built when the
+  views of the frozen database were written

@@ -9,52 +9,63 @@ allowed prefixes, tracks fragments, and returns a pass, drop or hold verdict
 with a reason code exactly 16 cycles later. It is one flat block on IHP
 SG13G2 at 155 MHz with 13 SRAM macros.
 
-![layout](runs/03_layout.png)
+![layout](runs/07_layout.png)
 
-The picture is the routed layout of run 03k (Run record, Clock tree, hold
-buffers and the flow checks): the table SRAMs in face-to-face pairs down the
-north-east, the back-end SRAMs in the south-east, the window logic in the
-west.
+The picture is the frozen layout of run 07b (Run record, Closure of the
+frozen layout), drawn by `make picture`: the nine table SRAMs in
+face-to-face pairs down the north-east, with their pin channels opening to
+the west, the fragment, counter and pending SRAMs in the south-east, and the
+window logic in the west. The 1,067 window pins stand on the west edge, the
+44 verdict pins on the east edge between the two SRAM groups, and the
+clocks, resets, APB and scan pins on the north edge.
 
 ## Status
 
-The frozen design is signed off: the whole run of the sign-off command on the
-hold-fixed routed layout gives SIGNOFF PASS (29 checks passed, none failed;
-Run record, Whole sign-off of the frozen design). The project's own checks
-pass on it too (scan shift through all 17 chains, the four-state reset
-check, hold buffers at 1.85% of cell area, grid current density). The
-kit-update ECO and the hand-off views for the chip top are still open.
+The frozen design is signed off. The whole run of the sign-off command on
+the frozen layout (run 07b, commit 8d7c0c6) passed every item of every
+check, and the project's own checks pass on it (scan shift through all 17
+chains, the four-state reset check, hold cells at 1.91% of cell area, grid
+current). Two builds of one commit from empty build folders gave the same
+layout (run 07a). The frozen database, from which the kit-update ECO starts,
+is the hold-fixed layout that `make hold` builds at that commit; later
+commits rebuild it unchanged.
+
+The kit-update ECO is scripted (`make eco`) and not yet signed off; the
+hand-off views of the ECO database and release 1.0 are open.
 
 | Work | State |
 |---|---|
 | Specification, interface, review record | done |
 | Reference model and testbench, 12 runs | done; passes, mutants and coverage pass |
 | Full RTL, `OPTION_SLOTS` = 8 | done; frozen at commit 4f03d1a |
-| Trial synthesis and placement at 155 MHz | done (runs 01, 02) |
-| Clock tree, hold, electrical, flow checks | done (run 03) |
-| Whole sign-off run | SIGNOFF PASS on the hold-fixed layout (run 04) |
-| Kit-update ECO and its sign-off | not started |
-| Hand-off views (LEF, Liberty, SDC for the chip top) | not started |
+| Frozen layout, whole sign-off | SIGNOFF PASS items on run 07b, figures recorded |
+| Repeatable build | two clean builds equal by content (run 07a) |
+| Hold cells of the frozen layout | 1.91%, under the limit of 2%; the aim of about 1% is not met |
+| Kit-update ECO and its sign-off | scripted; sign-off open |
+| Hand-off views | frozen database done (run 06); ECO database open |
+| Release 1.0 | open |
 
-The figures below come from commit a9f8981 unless a row names a run.
+Figures below come from commit 8d7c0c6 and its run 07b unless a row names
+another run.
 
 ## Targets and results
 
-| Target | Required | Measured |
+| Target | Required | Frozen layout (run 07b) |
 |---|---|---|
-| Core clock | 155 MHz (6.45 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: setup slack 0.133 ns |
-| Hold | slow and fast corners, 50 ps uncertainty | met: worst hold slack 0.073 ns (fast corner) |
-| APB clock, scan shift | 50 MHz, 25 MHz | timed in modes func and shift, all corners pass |
+| Core clock | 155 MHz (6.45 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: setup slack +0.294 ns |
+| Hold | slow and fast corners, 50 ps uncertainty | met: worst hold slack +0.021 ns (fast corner) |
+| APB clock, scan shift | 50 MHz, 25 MHz | timed in modes func and shift, every corner passes |
 | Throughput | one window a cycle, 155 Mpps | 155.04 Mpps (bench workload run) |
-| Verdict latency | fixed, at most 17 cycles | 16 to 16 cycles over every verdict, continuations included |
-| Size | about 105,000 cells (estimate), 13 SRAMs | 53395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the run record Trial synthesis |
-| Outline | 1.3 tall to wide, 62% starting utilization, within 7 mm2 | 1851.84 x 2407.86 um, 4.459 mm2, 62.0% after the scan swap |
-| Static IR drop | 2% per rail | 0.07% (0.79 mV), fed over the TopMetal1 pins, at 91.9 mW of workload power |
-| Hold buffers | under 2% of cell area | 1.85% (own check hold-share on the hold-fixed layout) |
+| Verdict latency | fixed, at most 17 cycles | 16 cycles for every verdict, continuations included |
+| Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation |
+| Outline | 1.3 tall to wide, 62% starting utilization, at most 4,459,000 um2 | 1851.84 x 2407.86 um, 4,458,971 um2 |
+| Static IR drop | 2% per rail | 0.119% (1.43 mV) on VDD, 0.111% on VSS, from the chip's TopMetal2 feed points, at 93.07 mW of workload power |
+| Grid current | the kit's DC limits | worst 34% of the limit (Metal1 rails), own check grid-current |
+| Hold buffers | under 2% of cell area | 1.91% (own check hold-share) |
 | Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required; routing check passes |
 | DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 100% and 95% caught |
-| Kit-update ECO | passes sign-off on the updated kit | not started |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 100% and 100% caught |
+| Kit-update ECO | passes sign-off on the updated kit, no banned cell, equal to the frozen netlist, hold buffers under 2% | open |
 
 ## Building and testing
 
@@ -80,10 +91,13 @@ four-state reset check; and each own check's rejection of its bad input.
 | `make check` | the checks of every landing |
 | `make synth` | synthesis to `build/synth/rag_guard.v` |
 | `make floorplan`, `place`, `cts`, `route`, `gds` | the layout flow, each stage redone only when its inputs change |
-| `make hold` | the hold fix of the routed design on the sign-off extraction, which gives the frozen database |
+| `make hold` | the last repairs of the routed design on the sign-off extraction (hold, far clock pins, drivers over their load), which give the frozen database |
+| `make eco` | the kit-update ECO on the frozen database: the updated kit, the swap, repairs and routing, then the same last repairs |
+| `make handoff` | the views for the chip top of both databases, under `build/handoff/` |
+| `make correlation`, `make clocks-signoff` | the flow's slack per mode and corner, and the clock figures, beside sign-off's extraction |
 | `make picture` | the layout picture |
 | `make bench` | the testbench's twelve runs in the simulator |
-| `make signoff` | the whole sign-off run, then the own checks |
+| `make signoff` | the whole sign-off runs of both databases, one at a time, each followed by the own checks |
 | `make own-checks` | scan shift, reset X check, hold-buffer share, grid current density |
 
 `build/` holds every output and is never committed.
@@ -95,6 +109,8 @@ four-state reset check; and each own check's rejection of its bad input.
 | [doc/specification.rst](doc/specification.rst) | the design: pipeline, units, memories, clocks, floorplan, budgets |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, verdicts, reason codes, and the outcome where requests meet |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and the tests that cover them |
+| [doc/integration.rst](doc/integration.rst) | the chip team's notes: outline, pins, supply feed, clocks, budgets, test, views |
+| [doc/pin_map.rst](doc/pin_map.rst) | the pin map by edge, generated from the frozen database |
 | [runs/](runs/) | the record of each run that decided something, and `table.csv` of all layout runs |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which one runs each step |
 | [signoff/pending](signoff/pending) | every item not yet met, with its figure |
