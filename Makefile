@@ -71,6 +71,7 @@ SIGNOFF_RC_KIT = build/signoff/rc_kit
 SIGNOFF_RC_ECO = build/signoff/rc_eco
 KIT_FILES = $(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/swap.txt $(KIT_DIR)/banned.txt
 ECO_SETUP_MARGIN = 0.05
+ECO_ROUTE_SECONDS = 1200
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
@@ -92,7 +93,7 @@ $(ECO_ROUTED)/6_final.def: $(HOLD_RESULTS)/6_final.gds $(SIGNOFF_RC_KIT)/parasit
 	    ECO_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_RC_KIT)/parasitics/slow_1p08V_125C.spef \
 	    ECO_SPEF_FAST=$(CURDIR)/$(SIGNOFF_RC_KIT)/parasitics/fast_1p32V_m40C.spef \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
-	    ECO_PATCHES="$(abspath $(ECO_PATCHES))" ECO_OUT_ODB=$(ECO_ROUTED)/6_final.odb ECO_OUT_DEF=$@
+	    ECO_PATCHES="$(abspath $(ECO_PATCHES))" ECO_ROUTE_SECONDS=$(ECO_ROUTE_SECONDS) ECO_OUT_ODB=$(ECO_ROUTED)/6_final.odb ECO_OUT_DEF=$@
 
 $(SIGNOFF_RC_ECO)/parasitics/slow_1p08V_125C.spef: $(ECO_ROUTED)/6_final.def
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) -D variant=eco_route --only parasitics --out $(SIGNOFF_RC_ECO)
@@ -131,12 +132,15 @@ signoff: $(SYNTH_NETLIST) $(HOLD_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--release for the release runs
+SIGNOFF_FLAGS =
+
 signoff-frozen: $(SYNTH_NETLIST) $(HOLD_RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks CHECKS_LAYOUT=$(HOLD_RESULTS)
 
 signoff-eco: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks CHECKS_LAYOUT=$(ECO_RESULTS) GRID_IR=build/signoff/rag_guard_eco/ir
 	$(MAKE) --no-print-directory banned-cells macro-placement equiv-eco
 
