@@ -71,7 +71,7 @@ SIGNOFF_RC_KIT = build/signoff/rc_kit
 SIGNOFF_RC_ECO = build/signoff/rc_eco
 KIT_FILES = $(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/swap.txt $(KIT_DIR)/banned.txt
 ECO_SETUP_MARGIN = 0.05
-ECO_ROUTE_SECONDS = 1200
+ECO_ROUTE_ROUNDS = 8
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
@@ -84,7 +84,7 @@ $(SIGNOFF_RC_KIT)/parasitics/slow_1p08V_125C.spef: $(HOLD_RESULTS)/6_final.gds $
 
 ECO_PATCHES = eco/clock_trunk.tcl
 
-$(ECO_ROUTED)/6_final.def: $(HOLD_RESULTS)/6_final.gds $(SIGNOFF_RC_KIT)/parasitics/slow_1p08V_125C.spef \
+$(ECO_ROUTED)/5_route.odb: $(HOLD_RESULTS)/6_final.gds $(SIGNOFF_RC_KIT)/parasitics/slow_1p08V_125C.spef \
         flow/kit_eco.tcl $(KIT_FILES) $(ECO_PATCHES)
 	mkdir -p $(ECO_ROUTED)
 	$(FLOW) FLOW_VARIANT=eco_route run RUN_SCRIPT=$(CURDIR)/flow/kit_eco.tcl RUN_LOG_NAME_STEM=kit_eco \
@@ -93,7 +93,13 @@ $(ECO_ROUTED)/6_final.def: $(HOLD_RESULTS)/6_final.gds $(SIGNOFF_RC_KIT)/parasit
 	    ECO_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_RC_KIT)/parasitics/slow_1p08V_125C.spef \
 	    ECO_SPEF_FAST=$(CURDIR)/$(SIGNOFF_RC_KIT)/parasitics/fast_1p32V_m40C.spef \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
-	    ECO_PATCHES="$(abspath $(ECO_PATCHES))" ECO_ROUTE_SECONDS=$(ECO_ROUTE_SECONDS) ECO_OUT_ODB=$(ECO_ROUTED)/6_final.odb ECO_OUT_DEF=$@
+	    ECO_PATCHES="$(abspath $(ECO_PATCHES))" ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_OUT_ODB=$@
+
+# antennas and fill of the bounded route
+$(ECO_ROUTED)/6_final.def: $(ECO_ROUTED)/5_route.odb flow/route_fix.tcl
+	$(FLOW) FLOW_VARIANT=eco_route run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=route_fix \
+	    FIX_ODB=$< FIX_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+	    FIX_OUT_ODB=$(ECO_ROUTED)/6_final.odb FIX_OUT_DEF=$@
 
 $(SIGNOFF_RC_ECO)/parasitics/slow_1p08V_125C.spef: $(ECO_ROUTED)/6_final.def
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) -D variant=eco_route --only parasitics --out $(SIGNOFF_RC_ECO)

@@ -189,6 +189,16 @@ repair_design_helper
 detailed_placement
 check_placement -verbose
 
+# Legalization moves cells out of the full SRAM channels, some by over
+# 100 um, and left a buffer with 0.25 pF and 0.8 ns of slew in front of an
+# SRAM capture flop (setup -0.22 ns). The repairs run once more on the legal
+# placement.
+estimate_parasitics -placement
+repair_design_helper
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+detailed_placement
+check_placement -verbose
+
 # Nets whose pins changed or moved: every net of a cell that moved, is new or
 # was resized, and the nets on the pins of a swapped cell whose shape changed.
 set changed [dict create]
@@ -270,53 +280,13 @@ foreach net_name [dict keys $changed] {
 puts "wires destroyed on $destroyed nets"
 pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose
-# The first full ECO route came down to 14 to 23 violations in 20 minutes
-# and held there for another 20, so the route is bounded in time and its
-# last violations are taken net by net below.
+# The first full ECO route came down to 14 to 23 violations in 8 rounds
+# (20 minutes) and held there for another 20, so the route is bounded by
+# rounds, which repeat exactly where a time limit would not. The last
+# violations are closed by the route of the last repairs.
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1 \
-    -droute_time_limit $::env(ECO_ROUTE_SECONDS)
+detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ROUNDS) -drc_report_iter_step 5 -verbose 1
 
-# nets named in the violations left by a route
-proc violating_nets {report} {
-    set nets [dict create]
-    set handle [open $report]
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source [regexp -all -inline {net:\S+} $sources] {
-                dict set nets [string map {\\ ""} [string range $source 4 end]] 1
-            }
-        }
-    }
-    close $handle
-    return [dict keys $nets]
-}
-
-# The last violations lie on a few nets in the SRAM channel mouths, which are
-# routed again on their own, twice at most.
-for {set round 1} {$round <= 2} {incr round} {
-    set nets [violating_nets $drc_report]
-    if {![llength $nets]} break
-    foreach name $nets {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "round $round: [llength $nets] nets in violation routed again"
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 \
-        -droute_time_limit $::env(ECO_ROUTE_SECONDS)
-}
-
-# long nets routed again can break the antenna rules
-if {[check_antennas] > 0} {
-    repair_antennas
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-    check_antennas
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-report_stage "after the ECO (estimates)"
+report_stage "after the ECO route (estimates)"
 
 write_db $::env(ECO_OUT_ODB)
-write_def $::env(ECO_OUT_DEF)

@@ -23,7 +23,8 @@ run_step() {
     fi
 }
 
-for step in ${CHECK_STEPS:-function synth equiv-synth flow flow-bad floorplan-check floorplan-check-bad early equiv-final hold equiv-hold scan-shift xprop own-bad}; do
+for step in ${CHECK_STEPS:-function synth equiv-synth flow flow-bad floorplan-check floorplan-check-bad early equiv-final hold equiv-hold scan-shift xprop own-bad \
+    kit kit-bad eco banned-cells banned-cells-bad macro-placement macro-placement-bad equiv-eco hold-share-eco}; do
     run_step "$step" make --no-print-directory "check-$step"
 done
 
