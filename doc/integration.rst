@@ -70,8 +70,8 @@ block's static drop is held within 2% per rail (24 mV at 1.20 V) from the
 feed points, and the chip's grid adds its own drop to that. At the
 workload's activity (93.07 mW at the typical corner) the frozen layout drops
 1.43 mV (0.119%) on ``VDD`` and 1.33 mV (0.111%) on ``VSS`` from these
-points (run record Closure of the frozen layout). The figures of the ECO
-database are in the run record Kit-update ECO.
+points (run record Closure of the frozen layout). The ECO database drops
+2.05 mV (0.171%) on ``VDD`` at 95.27 mW (run record Kit-update ECO).
 
 Routing over the block
 ----------------------
@@ -102,18 +102,24 @@ not balance one against the other. Both run at 25 MHz (40 ns) in mode
 extraction, and Clock tree, hold buffers and the flow checks).
 
 ========================================== ================= ================= =================
-Figure, frozen layout, sign-off            Slow              Typical           Fast
+Figure, sign-off                           Slow              Typical           Fast
 ========================================== ================= ================= =================
-``clk`` mean register latency              2.298 ns          1.489 ns          1.029 ns
-``pclk`` mean register latency             0.393 ns          0.254 ns          0.175 ns
-``clk`` register skew                      0.481 ns                            0.319 ns
-SRAM clock pins ahead of the ``clk`` mean  0.377 to 0.572 ns                   0.143 to 0.247 ns
-Port registers from the mean, worst        0.138 ns                            0.085 ns
+``clk`` mean register latency, frozen      2.298 ns          1.489 ns          1.029 ns
+``clk`` mean register latency, ECO         2.225 ns          1.486 ns          1.062 ns
+``pclk`` mean register latency, frozen     0.393 ns          0.254 ns          0.175 ns
+``pclk`` mean register latency, ECO        0.391 ns          0.257 ns          0.179 ns
+``clk`` register skew, frozen              0.481 ns                            0.319 ns
+``clk`` register skew, ECO                 0.579 ns                            0.289 ns
+SRAM clock pins ahead, frozen              0.377 to 0.572 ns                   0.143 to 0.247 ns
+SRAM clock pins ahead, ECO                 0.337 to 0.456 ns                   0.156 to 0.189 ns
+Port registers from the mean, frozen       0.138 ns                            0.085 ns
+Port registers from the mean, ECO          0.108 ns                            0.067 ns
 ========================================== ================= ================= =================
 
-The figures come from the whole sign-off run of the frozen layout and from
-``make clocks-signoff`` on its extraction (run record Closure of the frozen
-layout). Those of the ECO database are in the run record Kit-update ECO.
+The figures come from the whole sign-off runs and from ``make
+clocks-signoff`` on their extractions (run records Closure of the frozen
+layout and Kit-update ECO). The top balances its clock to the database that
+it takes.
 
 The SRAM clock pins sit on a short branch of the ``clk`` tree that arrives
 ahead of the registers (0.4 to 0.6 ns at the slow corner as planned in the
@@ -253,8 +259,8 @@ characterized at -55 C while the cells are at -40 C.
 Not checked at block level
 --------------------------
 
-The run records Whole sign-off of the frozen design and Hand-off views of
-the frozen database leave these unchecked:
+The run records Closure of the frozen layout, Kit-update ECO and Hand-off
+views of the frozen database leave these unchecked:
 
 * the kit's extra DRC rules, which the sign-off configuration keeps off at
   this size, and the density rules, with no metal fill
@@ -266,5 +272,6 @@ the frozen database leave these unchecked:
   block, and any model of mode ``shift``
 * the GDS copy and the netlists beyond their headers, with no simulation or
   equivalence check on the hand-off files
-* the updated-kit views, since the ECO database had not been built when the
-  views of the frozen database were written
+* the updated-kit views in a chip top; the ECO database itself is not signed
+  off (one setup end at -0.254 ns, one SRAM output load, five clock pins and
+  one DRC marker, run record Kit-update ECO), and its views carry those

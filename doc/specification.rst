@@ -1019,6 +1019,14 @@ which become ``sdfrbpq_1`` in the swap, so the flip-flops add 0.031 mm2.
 N_buf_1 and N_inv_1 come from the frozen database, and the ECO's own area
 and hold buffers from the ECO run.
 
+The ECO run on the frozen layout (run record Kit-update ECO, run 08f)
+swapped 16,741 ``sdfrbpq_1``, 9,034 ``buf_1``, 6,275 ``inv_1`` and 1,204
+delay cells, removed one buffer of the S6 window stage's clock trunk, and
+added about 1,200 cells, 301 of them for hold. The cell area grew from
+1.684 to 1.715 mm2 (+1.8%), with 3,062 hold cells at 1.64% of it. The ECO
+keeps the outline, the pins and the SRAM placement, and its netlist is
+equivalent to the frozen one.
+
 Density
 ~~~~~~~
 
@@ -1048,6 +1056,12 @@ the run record First layout at full size.
    * - After the ECO, flip-flops only (estimate)
      - 1.656
      - 55.8%
+   * - Frozen layout, routed (run 07b)
+     - 1.684
+     - 56.7%
+   * - ECO database, routed (run 08f)
+     - 1.715
+     - 57.7%
 
 The clock tree, repair and hold buffers added 6.3% to the cell area, where
 15 to 20% was planned. ``OPTION_SLOTS`` = 8 routes at this density, so the

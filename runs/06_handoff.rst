@@ -5,10 +5,11 @@ Hand-off views of the frozen database
 database (the ``hold`` variant, on the installed kit, the layout of run 07b
 in the run record Closure of the frozen layout) into build/handoff/hold/,
 in about 4.5 minutes on 4 threads a session, most of it in the sign-off
-command's extraction (``--only parasitics``). ``make handoff-eco`` runs the
-same steps on the kit-update ECO database with the updated technology LEF
-and extraction rules. That database was not built yet, so the ECO views
-were not made.
+command's extraction (``--only parasitics``). ``make handoff-eco`` ran the
+same steps on the kit-update ECO database of run 08f (run record Kit-update
+ECO) with the updated technology LEF and extraction rules, into
+build/handoff/eco/, and every check passed there too. Its figures are in
+the section ECO views below.
 
 Views and their checks
 ----------------------
@@ -121,12 +122,37 @@ points of every port's worst slow path found none on a macro pin, so these
 figures do not rest on the kit's SRAM models. The models' fast corner uses the SRAM
 views at -55 C with the cells at -40 C, as sign-off does.
 
+ECO views
+---------
+
+The ECO database is not signed off (one setup end at -0.254 ns and the
+misses listed in the run record Kit-update ECO), and its views carry that
+end. Its functional SDC holds the same 2,274 input and 190 output delays,
+with ``g_slot[7].u_optslot.s9_prefix[18]$_DFF_P_/CLK`` and
+``u_apb.held_addr[3]$_DFFE_PP_/CLK`` as reference registers. The worst
+slacks in the session that wrote it were -0.256 ns (setup) and +0.093 ns
+(hold) at the slow corner, +2.032 and +0.061 ns at typical, and +2.304 and
++0.023 ns at fast. The slow model against the flat ECO block
+(``make handoff-compare-eco``):
+
+================================ ====== ========== ========== ============
+Ports (slow_1p08V_125C)          Count  Flat       Model      Difference
+================================ ====== ========== ========== ============
+``hdr_*`` inputs, setup          1,067  6.421 ns   6.421 ns   0.000 ns
+APB inputs, setup                49     16.923 ns  16.923 ns  0.000 ns
+``vd_*`` outputs, clock to out   44     3.888 ns   3.887 ns   -0.002 ns
+APB outputs, clock to out        34     0.925 ns   0.926 ns   +0.001 ns
+================================ ====== ========== ========== ============
+
+Without the derate the flat block gives the window inputs 0.172 ns more
+and the APB inputs 0.129 ns more, as on the frozen database.
+
 Not checked
 -----------
 
-- The ECO views, since the ECO database does not exist yet. The kit check of
-  the extraction was run once against a sign-off extraction of the frozen
-  DEF with the ECO configuration and passed.
+- The updated-kit views in a chip top. The kit check of each extraction
+  confirmed that it read the ECO DEF, the updated technology LEF and the
+  updated rules.
 - Hold and the shortest clock to output of the models against the flat
   block, and any model of the shift mode.
 - The abstract in a router at the chip top, and its antenna values against

@@ -90,21 +90,21 @@ because the pending rows of the three misses and of the record were still
 listed, and the command fails a row under which nothing fails. The rows
 were removed and the figures recorded in ``runs/signoff.csv``.
 
-===================== ============= ==================
-Sign-off figure       Value         Limit
-===================== ============= ==================
-Setup, worst          +0.294 ns     0
-Hold, worst           +0.021 ns     0
+===================== ================ ==================
+Sign-off figure       Value            Limit
+===================== ================ ==================
+Setup, worst          +0.294 ns        0
+Hold, worst           +0.021 ns        0
 Clock latency (slow)  2.298 ns
 Register skew         0.481 ns
-Port register skew    0.138 ns      0.5 ns with macros
-Clock pin slew, typ   61.9 ps       150 ps
+Port register skew    0.138 ns         0.5 ns with macros
+Clock pin slew, typ   61.9 ps          150 ps
 Power, workload       93.07 mW
 Static drop           1.43 mV, 0.119%  2% per rail
 Cell area             1.684 mm2
 Utilization           65.5%
 DRC, LVS              0 markers, clean
-===================== ============= ==================
+===================== ================ ==================
 
 The static drop is taken from the TopMetal2 feed points of the specification
 (216 points a rail, 200 um apart), where the earlier figure of 0.07% was fed

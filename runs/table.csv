@@ -18,3 +18,9 @@ run,record,stage reached,placed setup WNS ns,flow setup WNS ns,flow setup TNS ns
 07a,07_closure,gds,0.002,0.321,0,0.021,2341,0,1683710,1.91%,not run,not run,run 05a's commit from an empty build folder on a new host: two builds equal by content
 07b,07_closure,gds,0.002,0.321,0,0.021,2341,0,1683767,1.91%,0.294,0.021,last repairs read sign-off's extraction before the constraints; buffers at a far clock pin and an SRAM output; every sign-off item passes
 07c,07_closure,cts,,-0.220,,,,,,,not run,not run,0.15 ns advance asked at the S6 gate's clock pin: S6 registers 2.57 ns early and 7285 hold buffers at the tree (dropped)
+08a,08_eco,route,,,,,10531,3409,1755653,,not run,not run,kit-update ECO: every wire destroyed and cells legalized freely (1982 hold buffers); route did not close
+08b,08_eco,route,,,,,6024,540 to 700,,,not run,not run,only changed nets rerouted; swapped cells grown in place (stopped)
+08c,08_eco,route,,,,,13390,,,,not run,not run,incremental global route (stopped)
+08d,08_eco,route,,,,,,14 to 23,1739674,,not run,not run,S6 clock trunk patch: 270 hold buffers (stopped)
+08e,08_eco,gds,,-0.223,-0.629,-0.095,,0,1739820,,-0.215,-0.116,bounded route and the last repairs closed it; sign-off failed in the SRAM channels (slews of 20 SRAM inputs)
+08f,08_eco,gds,,-0.262,-0.262,-0.022,,0,1714784,1.64%,-0.254,0.023,repairs again after legalization; route bounded by rounds; one setup end and load and five clock pins in the SRAM channels; 1 M1.e marker

@@ -21,51 +21,71 @@ clocks, resets, APB and scan pins on the north edge.
 
 ## Status
 
-The frozen design is signed off. The whole run of the sign-off command on
-the frozen layout (run 07b, commit 8d7c0c6) passed every item of every
-check, and the project's own checks pass on it (scan shift through all 17
-chains, the four-state reset check, hold cells at 1.91% of cell area, grid
-current). Two builds of one commit from empty build folders gave the same
-layout (run 07a). The frozen database, from which the kit-update ECO starts,
-is the hold-fixed layout that `make hold` builds at that commit; later
-commits rebuild it unchanged.
+Release 1.0 (see below) holds a frozen design that is signed off and a
+kit-update ECO database that is **not signed off**.
 
-The kit-update ECO is scripted (`make eco`) and not yet signed off; the
-hand-off views of the ECO database and release 1.0 are open.
+The frozen design is signed off. A clean checkout of commit c9e3a83 with an
+empty build folder ran `make signoff-frozen` to SIGNOFF PASS (29 checks
+passed, none failed) and the project's own checks passed (scan shift through
+all 17 chains, the four-state reset check, hold cells at 1.91% of cell area,
+grid current). Its layout equals, by content, the one of run 07b and of two
+earlier clean builds (Run record, Closure of the frozen layout). The frozen
+database, from which the ECO starts, is the layout that `make hold` builds;
+later commits rebuild it unchanged.
+
+The kit-update ECO (`make eco`) builds the ECO database on the updated kit:
+no banned instance, equivalent to the frozen netlist, SRAMs where they were
+frozen, hold cells at 1.64%. Its whole sign-off run (run 08f) fails four
+items, all in two full table SRAM channels: setup -0.254 ns on one SRAM
+read (`u_pfx_bank3` `A_DOUT[24]`), that output's load at 141 fF against
+64 fF, five clock pins at up to 230.8 ps against 150 ps, and one DRC marker
+(M1.e). Each stands in [signoff/pending](signoff/pending) with its figure and
+cause (Run record, Kit-update ECO).
 
 | Work | State |
 |---|---|
 | Specification, interface, review record | done |
 | Reference model and testbench, 12 runs | done; passes, mutants and coverage pass |
 | Full RTL, `OPTION_SLOTS` = 8 | done; frozen at commit 4f03d1a |
-| Frozen layout, whole sign-off | SIGNOFF PASS items on run 07b, figures recorded |
-| Repeatable build | two clean builds equal by content (run 07a) |
+| Frozen layout, whole sign-off | SIGNOFF PASS, clean checkout of c9e3a83 |
+| Repeatable build | clean builds equal by content (runs 07a, 07b and the clean sign-off) |
 | Hold cells of the frozen layout | 1.91%, under the limit of 2%; the aim of about 1% is not met |
-| Kit-update ECO and its sign-off | scripted; sign-off open |
-| Hand-off views | frozen database done (run 06); ECO database open |
-| Release 1.0 | open |
-
-Figures below come from commit 8d7c0c6 and its run 07b unless a row names
-another run.
+| Kit-update ECO | built and checked; sign-off open, four items (run 08f) |
+| Hand-off views | both databases (`make handoff`, run 06) |
+| Release 1.0 | marked below; the ECO is not signed off |
 
 ## Targets and results
 
-| Target | Required | Frozen layout (run 07b) |
-|---|---|---|
-| Core clock | 155 MHz (6.45 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: setup slack +0.294 ns |
-| Hold | slow and fast corners, 50 ps uncertainty | met: worst hold slack +0.021 ns (fast corner) |
-| APB clock, scan shift | 50 MHz, 25 MHz | timed in modes func and shift, every corner passes |
-| Throughput | one window a cycle, 155 Mpps | 155.04 Mpps (bench workload run) |
-| Verdict latency | fixed, at most 17 cycles | 16 cycles for every verdict, continuations included |
-| Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation |
-| Outline | 1.3 tall to wide, 62% starting utilization, at most 4,459,000 um2 | 1851.84 x 2407.86 um, 4,458,971 um2 |
-| Static IR drop | 2% per rail | 0.119% (1.43 mV) on VDD, 0.111% on VSS, from the chip's TopMetal2 feed points, at 93.07 mW of workload power |
-| Grid current | the kit's DC limits | worst 34% of the limit (Metal1 rails), own check grid-current |
-| Hold buffers | under 2% of cell area | 1.91% (own check hold-share) |
-| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required; routing check passes |
-| DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 100% and 100% caught |
-| Kit-update ECO | passes sign-off on the updated kit, no banned cell, equal to the frozen netlist, hold buffers under 2% | open |
+Frozen figures come from run 07b (commit 8d7c0c6; the same layout as the
+clean sign-off of c9e3a83), ECO figures from run 08f (commit 908632b).
+
+| Target | Required | Frozen layout | ECO database |
+|---|---|---|---|
+| Core clock | 155 MHz (6.45 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | **missed: -0.254 ns on one end** |
+| Hold | slow and fast corners, 50 ps uncertainty | met: +0.021 ns (fast) | met: +0.023 ns (fast) |
+| APB clock, scan shift | 50 MHz, 25 MHz | met in modes func and shift, every corner | met |
+| Throughput | one window a cycle, 155 Mpps | 155.04 Mpps (bench workload run) | same RTL, netlist equivalent |
+| Verdict latency | fixed, at most 17 cycles | 16 cycles for every verdict, continuations included | same |
+| Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation | same netlist |
+| Outline | 1.3 tall to wide, 62% starting utilization, at most 4,459,000 um2 | 1851.84 x 2407.86 um, 4,458,971 um2 | kept |
+| Static IR drop | 2% per rail | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% at 95.27 mW |
+| Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% |
+| Hold buffers | under 2% of cell area | 1.91% | 1.64% |
+| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | **missed: 141 fF on one SRAM output, 230.8 ps on five clock pins** |
+| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required | as required |
+| DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) | **DRC 1 marker (M1.e)**, LVS clean |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same |
+| Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (eqcheck and sign-off's equiv) |
+
+## Release 1.0
+
+Release 1.0 is the first commit whose README carries this section. A clean
+checkout of it rebuilds both databases and runs both sign-offs and the own
+checks with `make signoff` (`SIGNOFF_FLAGS=--release` for the release bars).
+The frozen design is signed off; the ECO database is not, and its best
+figures are those above. The chip team's notes are in
+[doc/integration.rst](doc/integration.rst), and the tools in
+[tools/README.rst](tools/README.rst).
 
 ## Building and testing
 
@@ -75,16 +95,22 @@ the packages it needs. It needs the tools listed in
 the IHP SG13G2 PDK in `$PDK_ROOT`, and the machine's `signoff` command, which
 is the project's sign-off.
 
-`make check` runs, in about thirteen minutes on a clean checkout: the sign-off
+`make check` runs, in about 36 minutes on a clean checkout (23 steps, commit 908632b): the sign-off
 command's lock, design, bench, coverage and mutant checks; synthesis and the
 equivalence of its netlist with the RTL; the layout flow to GDS and the flow
 check (unmatched constraints, unconstrained endpoints, macros, supplies,
 unrouted nets, router violations, negative slack) with its rejection of a bad
 layout; the floorplan check and its rejection of a bad floorplan; the sign-off
 command's early check of the placed design; the equivalence of the final
-netlist with the RTL; the hold fix on the sign-off extraction (`make hold`)
-and the equivalence of its netlist; the scan shift simulation through all 17 chains; the
-four-state reset check; and each own check's rejection of its bad input.
+netlist with the RTL; the last repairs on the sign-off extraction (`make
+hold`) and the equivalence of their netlist; the scan shift simulation
+through all 17 chains; the four-state reset check; each own check's
+rejection of its bad input; the kit update and its rejection of a bad
+technology LEF; the kit-update ECO (`make eco`); the
+banned-cell and SRAM placement checks and their rejections of the frozen
+layout and of a moved SRAM; the equivalence of the ECO netlist with the
+frozen one; and the hold share of the ECO. The ECO steps (16 minutes) make CI miss its
+aim of 30 minutes.
 
 | Target | What it does |
 |---|---|
