@@ -88,7 +88,10 @@ The whole run (``signoff run signoff/rag_guard.toml -j 8 --record``) passed
 every item of every check in 19.8 minutes. Its verdict was SIGNOFF FAIL only
 because the pending rows of the three misses and of the record were still
 listed, and the command fails a row under which nothing fails. The rows
-were removed and the figures recorded in ``runs/signoff.csv``.
+were removed and the figures recorded in ``runs/signoff.csv``. A clean
+checkout of commit c9e3a83 then ran ``make signoff-frozen`` with an empty
+build folder: the same layout by content, SIGNOFF PASS (29 checks passed,
+none failed) and every own check passing (``runs/07_signoff_excerpt.txt``).
 
 ===================== ================ ==================
 Sign-off figure       Value            Limit

@@ -97,7 +97,10 @@ wire than before. The five clock pins hang on one leaf in two channels
 265 um apart (``s8_pfx_row[299]`` at y = 1,916 um, the rest at 1,651 um);
 the stage gives the far sinks of a leaf one buffer at their mean place, which
 served the frozen layout's single far sink but not two clusters. These are
-listed in the pending file, and the ECO database is not signed off.
+listed in the pending file, and the ECO database is not signed off. A run
+of the slack, clocks and electrical checks with those rows
+(``--only slack,electrical,clocks``) gave OPEN for each; the DRC row was not
+run again. The verdict lines are in ``runs/08_signoff_excerpt.txt``.
 
 Equivalence, the banned cells and the SRAM placement pass: the sign-off
 command's equiv and frozen checks, ``make equiv-eco`` (equivalent to the
