@@ -82,8 +82,10 @@ clean sign-off of c9e3a83), ECO figures from run 08f (commit 908632b).
 Release 1.0 is the first commit whose README carries this section. A clean
 checkout of it rebuilds both databases and runs both sign-offs and the own
 checks with `make signoff` (`SIGNOFF_FLAGS=--release` for the release bars).
-The frozen design is signed off; the ECO database is not, and its best
-figures are those above. The chip team's notes are in
+`signoff run signoff/rag_guard.toml --release` on the frozen layout gave
+SIGNOFF PASS (30 checks passed, `runs/09_release_frozen_excerpt.txt`). The
+ECO database is not signed off, so its release run cannot pass; its best
+figures are those above, and each miss stands in the pending list. The chip team's notes are in
 [doc/integration.rst](doc/integration.rst), and the tools in
 [tools/README.rst](tools/README.rst).
 
