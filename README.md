@@ -84,8 +84,9 @@ checkout of it rebuilds both databases and runs both sign-offs and the own
 checks with `make signoff` (`SIGNOFF_FLAGS=--release` for the release bars).
 `signoff run signoff/rag_guard.toml --release` on the frozen layout gave
 SIGNOFF PASS (30 checks passed, `runs/09_release_frozen_excerpt.txt`). The
-ECO database is not signed off, so its release run cannot pass; its best
-figures are those above, and each miss stands in the pending list. The chip team's notes are in
+ECO database is not signed off: its release run gave SIGNOFF FAIL on the
+four items above (27 checks passed, `runs/09_release_eco_excerpt.txt`); its
+best figures are those above, and each miss stands in the pending list. The chip team's notes are in
 [doc/integration.rst](doc/integration.rst), and the tools in
 [tools/README.rst](tools/README.rst).
 
