@@ -85,7 +85,7 @@ $(SIGNOFF_RC_KIT)/parasitics/slow_1p08V_125C.spef: $(HOLD_RESULTS)/6_final.gds $
 ECO_PATCHES = eco/clock_trunk.tcl
 
 $(ECO_ROUTED)/5_route.odb: $(HOLD_RESULTS)/6_final.gds $(SIGNOFF_RC_KIT)/parasitics/slow_1p08V_125C.spef \
-        flow/kit_eco.tcl $(KIT_FILES) $(ECO_PATCHES)
+        flow/kit_eco.tcl flow/edge_keepout.tcl $(KIT_FILES) $(ECO_PATCHES)
 	mkdir -p $(ECO_ROUTED)
 	$(FLOW) FLOW_VARIANT=eco_route run RUN_SCRIPT=$(CURDIR)/flow/kit_eco.tcl RUN_LOG_NAME_STEM=kit_eco \
 	    ECO_ODB=$(HOLD_RESULTS)/6_final.odb ECO_TECH_LEF=$(CURDIR)/$(KIT_DIR)/sg13g2_tech.lef \
@@ -93,22 +93,32 @@ $(ECO_ROUTED)/5_route.odb: $(HOLD_RESULTS)/6_final.gds $(SIGNOFF_RC_KIT)/parasit
 	    ECO_SPEF_SLOW=$(CURDIR)/$(SIGNOFF_RC_KIT)/parasitics/slow_1p08V_125C.spef \
 	    ECO_SPEF_FAST=$(CURDIR)/$(SIGNOFF_RC_KIT)/parasitics/fast_1p32V_m40C.spef \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
-	    ECO_PATCHES="$(abspath $(ECO_PATCHES))" ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_OUT_ODB=$@
+	    ECO_PATCHES="$(abspath $(ECO_PATCHES))" ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+	    ECO_EDGE_KEEPOUT=$(CURDIR)/flow/edge_keepout.tcl ECO_OUT_ODB=$@
 
 # antennas and fill of the bounded route
-$(ECO_ROUTED)/6_final.def: $(ECO_ROUTED)/5_route.odb flow/route_fix.tcl
+$(ECO_ROUTED)/6_final.def: $(ECO_ROUTED)/5_route.odb flow/route_fix.tcl flow/edge_keepout.tcl
 	$(FLOW) FLOW_VARIANT=eco_route run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=route_fix \
-	    FIX_ODB=$< FIX_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+	    FIX_ODB=$< FIX_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_EDGE_KEEPOUT=$(CURDIR)/flow/edge_keepout.tcl \
 	    FIX_OUT_ODB=$(ECO_ROUTED)/6_final.odb FIX_OUT_DEF=$@
 
 $(SIGNOFF_RC_ECO)/parasitics/slow_1p08V_125C.spef: $(ECO_ROUTED)/6_final.def
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) -D variant=eco_route --only parasitics --out $(SIGNOFF_RC_ECO)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUTED)/6_final.def $(SIGNOFF_RC_ECO)/parasitics/slow_1p08V_125C.spef flow/hold_fix.tcl
+# The ECO's last repairs group a leaf's far clock sinks by distance, hold
+# their buffers on the nearest free site, keep routes off the SRAMs' Metal1
+# edges and apply the ECO's patches. The frozen database is built without
+# these.
+ECO_HOLD_PATCHES = eco/repeater_place.tcl
+ECO_HOLD_ARGS = HOLD_SINK_CLUSTER=100 HOLD_FIRM_SITES=1 HOLD_EDGE_KEEPOUT=$(CURDIR)/flow/edge_keepout.tcl \
+    HOLD_PATCHES="$(abspath $(ECO_HOLD_PATCHES))"
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUTED)/6_final.def $(SIGNOFF_RC_ECO)/parasitics/slow_1p08V_125C.spef flow/hold_fix.tcl \
+        flow/edge_keepout.tcl $(ECO_HOLD_PATCHES)
 	mkdir -p $(ECO_RESULTS)
 	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/hold_fix.tcl RUN_LOG_NAME_STEM=hold_fix \
 	    HOLD_ODB=$(ECO_ROUTED)/6_final.odb $(call hold_fix_args,$(SIGNOFF_RC_ECO)) \
-	    HOLD_DONT_USE="$$(cat $(KIT_DIR)/banned.txt)" HOLD_OUT_ODB=$@
+	    HOLD_DONT_USE="$$(cat $(KIT_DIR)/banned.txt)" $(ECO_HOLD_ARGS) HOLD_OUT_ODB=$@
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

@@ -285,7 +285,11 @@ global_route -congestion_iterations 30 -allow_congestion -verbose
 # rounds, which repeat exactly where a time limit would not. The last
 # violations are closed by the route of the last repairs.
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+source $::env(ECO_EDGE_KEEPOUT)
 detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ROUNDS) -drc_report_iter_step 5 -verbose 1
+foreach obstruction $::edge_keepouts {
+    odb::dbObstruction_destroy $obstruction
+}
 
 report_stage "after the ECO route (estimates)"
 

@@ -7,6 +7,7 @@ read_db $::env(FIX_ODB)
 source $::env(FASTROUTE_TCL)
 
 set report $::env(REPORTS_DIR)/route_fix_drc.rpt
+source $::env(ECO_EDGE_KEEPOUT)
 detailed_route -check_only -output_drc $report -verbose 1
 
 # long nets routed again can break the antenna rules
@@ -14,6 +15,9 @@ if {[check_antennas] > 0} {
     repair_antennas
     detailed_route -output_drc $report -droute_end_iter $::env(FIX_ROUNDS) -verbose 1
     check_antennas
+}
+foreach obstruction $::edge_keepouts {
+    odb::dbObstruction_destroy $obstruction
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -19,17 +19,17 @@ rag_guard,wire_length_um,7.11019e+06
 rag_guard_eco,bench_latency_max_cycles,16
 rag_guard_eco,bench_latency_min_cycles,16
 rag_guard_eco,bench_verdict_mpps,155.04
-rag_guard_eco,cell_area_um2,1.71478e+06
+rag_guard_eco,cell_area_um2,1.7148e+06
 rag_guard_eco,core_area_um2,4.36889e+06
 rag_guard_eco,die_area_um2,4.45897e+06
 rag_guard_eco,excepted_endpoints,4410
 rag_guard_eco,exceptions,12
-rag_guard_eco,hold_slack_ns,0.022654
+rag_guard_eco,hold_slack_ns,0.022795
 rag_guard_eco,latency_spread_cycles,0
 rag_guard_eco,max_delays_ns,46.45
 rag_guard_eco,period_ns,6.45
-rag_guard_eco,power_mw,95.268
-rag_guard_eco,setup_slack_ns,-0.254254
+rag_guard_eco,power_mw,95.2689
+rag_guard_eco,setup_slack_ns,0.15608
 rag_guard_eco,synth_cells,53395
 rag_guard_eco,timed_endpoints,73871
-rag_guard_eco,wire_length_um,7.0918e+06
+rag_guard_eco,wire_length_um,7.08986e+06
