@@ -146,10 +146,9 @@ sign-off command's bench check of the RTL with the fragment-key fix (commit
        needed 1,982 buffers (18,000 um2, 2.66% hold share with the frozen
        hold cells), over the limit. With one delay buffer removed from the
        S6 trunk, 197 ends and 270 buffers; cell area +4.3%, utilization
-       68.0% after legalization. ECO run 08f (Run record, Kit-update ECO):
-       cell area +1.8%, hold share 1.64%; sign-off fails one setup end,
-       one SRAM output load, five clock pins and one DRC marker in the full
-       table SRAM channels
+       68.0% after legalization. ECO run 08h (Run record, Kit-update ECO):
+       cell area +1.8%, hold share 1.64%, SIGNOFF PASS on the updated kit
+       (setup +0.156 ns, hold +0.023 ns)
    * - P14
      - Walk steps per stage
      - One step took 0.85 ns of select, 0.36 ns of fan-out and 1.0 ns of add

@@ -109,17 +109,19 @@ Figure, sign-off                           Slow              Typical           F
 ``pclk`` mean register latency, frozen     0.393 ns          0.254 ns          0.175 ns
 ``pclk`` mean register latency, ECO        0.391 ns          0.257 ns          0.179 ns
 ``clk`` register skew, frozen              0.481 ns                            0.319 ns
-``clk`` register skew, ECO                 0.579 ns                            0.289 ns
+``clk`` register skew, ECO                 0.691 ns                            0.348 ns
 SRAM clock pins ahead, frozen              0.377 to 0.572 ns                   0.143 to 0.247 ns
-SRAM clock pins ahead, ECO                 0.337 to 0.456 ns                   0.156 to 0.189 ns
+SRAM clock pins ahead, ECO                 0.336 to 0.456 ns                   0.155 to 0.189 ns
 Port registers from the mean, frozen       0.138 ns                            0.085 ns
 Port registers from the mean, ECO          0.108 ns                            0.067 ns
 ========================================== ================= ================= =================
 
 The figures come from the whole sign-off runs and from ``make
 clocks-signoff`` on their extractions (run records Closure of the frozen
-layout and Kit-update ECO). The top balances its clock to the database that
-it takes.
+layout and Kit-update ECO, runs 07b and 08h). In the ECO database the five
+registers of ``s8_pfx_row[299:295]`` sit behind two buffers of the last
+repairs and set the skew (2.762 to 2.789 ns at the slow corner, against 2.505 ns for
+the next). The top balances its clock to the database that it takes.
 
 The SRAM clock pins sit on a short branch of the ``clk`` tree that arrives
 ahead of the registers (0.4 to 0.6 ns at the slow corner as planned in the
@@ -272,6 +274,5 @@ views of the frozen database leave these unchecked:
   block, and any model of mode ``shift``
 * the GDS copy and the netlists beyond their headers, with no simulation or
   equivalence check on the hand-off files
-* the updated-kit views in a chip top; the ECO database itself is not signed
-  off (one setup end at -0.254 ns, one SRAM output load, five clock pins and
-  one DRC marker, run record Kit-update ECO), and its views carry those
+* the updated-kit views in a chip top (the ECO database itself is signed
+  off on the updated kit, run record Kit-update ECO, run 08h)

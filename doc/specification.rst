@@ -1019,13 +1019,13 @@ which become ``sdfrbpq_1`` in the swap, so the flip-flops add 0.031 mm2.
 N_buf_1 and N_inv_1 come from the frozen database, and the ECO's own area
 and hold buffers from the ECO run.
 
-The ECO run on the frozen layout (run record Kit-update ECO, run 08f)
+The ECO run on the frozen layout (run record Kit-update ECO, run 08h)
 swapped 16,741 ``sdfrbpq_1``, 9,034 ``buf_1``, 6,275 ``inv_1`` and 1,204
 delay cells, removed one buffer of the S6 window stage's clock trunk, and
-added about 1,200 cells, 301 of them for hold. The cell area grew from
-1.684 to 1.715 mm2 (+1.8%), with 3,062 hold cells at 1.64% of it. The ECO
-keeps the outline, the pins and the SRAM placement, and its netlist is
-equivalent to the frozen one.
+added 1,207 cells. The cell area grew from 1.684 to 1.715 mm2 (+1.8%), with
+3,062 hold cells at 1.64% of it. The ECO keeps the outline, the pins and
+the SRAM placement, its netlist is equivalent to the frozen one, and it
+passes sign-off on the updated kit.
 
 Density
 ~~~~~~~

@@ -6,7 +6,7 @@ database (the ``hold`` variant, on the installed kit, the layout of run 07b
 in the run record Closure of the frozen layout) into build/handoff/hold/,
 in about 4.5 minutes on 4 threads a session, most of it in the sign-off
 command's extraction (``--only parasitics``). ``make handoff-eco`` ran the
-same steps on the kit-update ECO database of run 08f (run record Kit-update
+same steps on the kit-update ECO database of run 08h (run record Kit-update
 ECO) with the updated technology LEF and extraction rules, into
 build/handoff/eco/, and every check passed there too. Its figures are in
 the section ECO views below.
@@ -125,22 +125,21 @@ views at -55 C with the cells at -40 C, as sign-off does.
 ECO views
 ---------
 
-The ECO database is not signed off (one setup end at -0.254 ns and the
-misses listed in the run record Kit-update ECO), and its views carry that
-end. Its functional SDC holds the same 2,274 input and 190 output delays,
-with ``g_slot[7].u_optslot.s9_prefix[18]$_DFF_P_/CLK`` and
+``make handoff-eco`` and ``make handoff-compare-eco`` were run again on the
+signed-off ECO database of run 08h (commit dd31047), and every check
+passed. Its functional SDC holds the same 2,274 input and 190 output
+delays, with ``g_slot[7].u_optslot.s9_prefix[25]$_DFF_P_/CLK`` and
 ``u_apb.held_addr[3]$_DFFE_PP_/CLK`` as reference registers. The worst
-slacks in the session that wrote it were -0.256 ns (setup) and +0.093 ns
-(hold) at the slow corner, +2.032 and +0.061 ns at typical, and +2.304 and
-+0.023 ns at fast. The slow model against the flat ECO block
-(``make handoff-compare-eco``):
+slacks in the session that wrote it were +0.153 ns (setup) and +0.091 ns
+(hold) at the slow corner, +2.031 and +0.061 ns at typical, and +2.304 and
++0.023 ns at fast. The slow model against the flat ECO block:
 
 ================================ ====== ========== ========== ============
 Ports (slow_1p08V_125C)          Count  Flat       Model      Difference
 ================================ ====== ========== ========== ============
 ``hdr_*`` inputs, setup          1,067  6.421 ns   6.421 ns   0.000 ns
 APB inputs, setup                49     16.923 ns  16.923 ns  0.000 ns
-``vd_*`` outputs, clock to out   44     3.888 ns   3.887 ns   -0.002 ns
+``vd_*`` outputs, clock to out   44     3.889 ns   3.887 ns   -0.001 ns
 APB outputs, clock to out        34     0.925 ns   0.926 ns   +0.001 ns
 ================================ ====== ========== ========== ============
 

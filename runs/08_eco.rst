@@ -33,8 +33,9 @@ sign-off's extraction of the frozen layout under the updated rules:
 The last repairs of ``make hold`` (hold, far clock pins, drivers over their
 load) then run on sign-off's extraction of the routed ECO with the updated
 rules, the banned cells again out of use, and their route closes the
-violations that the bounded route left. The whole ECO took 19 minutes on
-8 threads (run 08f).
+violations that the bounded route left. For the ECO they run with the
+settings of the section Last repairs in the full channels. The whole ECO
+took 14 minutes on 8 threads (run 08h, the frozen hold stage included).
 
 Routing attempts
 ----------------
@@ -76,74 +77,121 @@ two DRC markers (M1.e), all in the same channels. A buffer with 0.25 pF and
 0.8 ns of slew ahead of an SRAM capture flop, left where legalization had
 moved the flop, led to the second round of repairs in 08f.
 
-The ECO database (run 08f)
+Last repairs in the full channels
+---------------------------------
+
+08f's sign-off failed four items, all in two full table SRAM channels:
+setup -0.254 ns on ``u_pfxtable.u_pfx_bank3.u_macro/A_DOUT[24]`` to
+``s8_pfx_row[216]``, that output's load at 141 fF against 64 fF, five clock
+pins of ``s8_pfx_row[295:299]`` at up to 230.8 ps against 150 ps, and one
+M1.e marker at the lower-left corner of ``u_pfx_bank4``. The buffer that
+the last repairs put at ``A_DOUT[24]`` was legalized 260 um away into the
+next channel, since the rows along the SRAM pins are full. The five clock
+pins hang on one leaf in two channels 265 um apart, and the stage gave the
+far sinks of a leaf one buffer at their mean place. The marker was a
+Metal1 wire of the last repairs' route 0.18 um below the SRAM's edge. The
+router holds the minimum spacing of 0.18 um to an obstruction, where the
+rule asks 0.22 um beside the SRAM's wide Metal1.
+
+The ECO's last repairs now differ from the frozen database's in four
+settings of ``make eco`` (``ECO_HOLD_ARGS``). ``make hold`` is unchanged,
+and the frozen DEF stays equal by content
+(b87da629ff416944c1852344b867b5da, before and after).
+
+* The far clock sinks of one leaf are grouped within 100 um, with one
+  buffer a group.
+* Each new buffer goes on the free row site nearest its aim and is held
+  there. SRAMs and their halos stay closed. The empty middle of a channel,
+  a keep-out of the floorplan, counts as free, and the buffer's site is
+  cut out of it.
+* A Metal1 ring of 0.04 um around each SRAM is in place during every route
+  of the ECO and removed before the database is written.
+* ``eco/repeater_place.tcl`` moves one repeater beside its loads (run 08h).
+
+=== =============================================== =========================================
+Run What changed                                    Sign-off
+=== =============================================== =========================================
+08g sink groups, buffers on the nearest free site,  setup, load, clock slew and DRC pass; one
+    Metal1 ring                                     pin over its slew limit,
+                                                    ``load_slew40090/A`` 2.744 ns against
+                                                    2.507 ns (slow)
+08h as 08g, with ``eco/repeater_place.tcl``         SIGNOFF PASS, 30 checks
+=== =============================================== =========================================
+
+In 08g the load buffer of ``A_DOUT[24]`` stood 14 um from the pin, the far
+register ``s8_pfx_row[299]`` had a buffer 6 um away, and the four registers
+by the leaf's driver had their own. The hold stage's route started with 130
+violations, the ring's included, and ended with none.
+
+08g's new miss was already in the ECO's main route. The net from
+``load_slew44860`` under ``u_pfx_bank4`` to ``load_slew40090``, which stands
+in the channel above ``u_pfx_bank3`` while its loads lie west of the SRAM
+column, reached that channel only round the east end of the SRAMs and over
+the top of the core, 4,976 um against 1,147 um in the frozen layout. The
+buffer at its driver met the load limit but left 2.744 ns of slew at the
+far end. In 08h the repeater stands beside its loads (979.20, 1,867.32 um)
+and the net is 639 um long. The Metal1 ring changed nothing in the main
+route, whose DEF equals 08f's by content (ac09b9a10bf27f30db35f586203d4287).
+
+The ECO database (run 08h)
 --------------------------
 
-The whole sign-off run on the updated kit (``signoff run
-signoff/rag_guard_eco.toml -j 8 --record``) passed 26 checks and failed four:
-
-* slack: setup at the slow corner -0.254 ns on one end,
-  ``u_pfxtable.u_pfx_bank3.u_macro/A_DOUT[24]`` to ``s8_pfx_row[216]``
-* electrical: the same SRAM output drives 141 fF against 64 fF
-* clocks: five clock pins of ``s8_pfx_row[295:299]`` at up to 230.8 ps
-  against 150 ps at the typical corner
-* drc: one M1.e marker at (1062.20, 1662.53), the lower-left corner of
-  ``u_pfxtable.u_pfx_bank4``
-
-All four come from the last repairs in the full channels. The stage put a
-buffer at ``A_DOUT[24]`` (71 fF on its first extraction), and the legalizer
-placed it 260 um away in the next channel, so the output now drives a longer
-wire than before. The five clock pins hang on one leaf in two channels
-265 um apart (``s8_pfx_row[299]`` at y = 1,916 um, the rest at 1,651 um);
-the stage gives the far sinks of a leaf one buffer at their mean place, which
-served the frozen layout's single far sink but not two clusters. These are
-listed in the pending file, and the ECO database is not signed off. A run
-of the slack, clocks and electrical checks with those rows
-(``--only slack,electrical,clocks``) gave OPEN for each; the DRC row was not
-run again. The verdict lines are in ``runs/08_signoff_excerpt.txt``.
-
-Equivalence, the banned cells and the SRAM placement pass: the sign-off
-command's equiv and frozen checks, ``make equiv-eco`` (equivalent to the
-frozen netlist in 2 s), ``make banned-cells`` (none of 9 banned masters
-among 199,101 components), ``make macro-placement`` (13 SRAMs as frozen).
-The own checks pass on the ECO layout: scan shift through 17 chains, hold
-share 1.64%, grid current at most 34.5% of the limit.
+The whole sign-off run on the updated kit (``make signoff-eco
+SIGNOFF_FLAGS=--record``, commit dd31047) gave SIGNOFF PASS with 30 checks
+passed and nothing pending. The verdict lines are in
+``runs/08_signoff_excerpt.txt``. The own checks passed too (scan shift
+through 17 chains, the four-state reset check, hold share 1.64%, grid
+current), as did ``make banned-cells`` (none of 9 banned masters among
+199,137 components), ``make macro-placement`` (13 SRAMs as frozen) and
+``make equiv-eco`` (equivalent to the frozen netlist). The picture
+``runs/08_layout.png`` shows the ECO layout (``make picture
+PICTURE_DEF=build/flow/results/ihp-sg13g2/rag_guard/eco/6_final.def``).
 
 =============================== ================== ==================
-Figure, sign-off                Frozen (run 07b)   ECO (run 08f)
+Figure, sign-off                Frozen (run 07b)   ECO (run 08h)
 =============================== ================== ==================
 Kit                             installed          updated
-Setup, slow / typ / fast        +0.294 / +2.036 /  -0.254 / +2.032 /
+Setup, slow / typ / fast        +0.294 / +2.036 /  +0.156 / +2.032 /
                                 +2.360 ns          +2.339 ns
-Hold, slow / typ / fast         +0.144 / +0.070 /  +0.094 / +0.062 /
+Hold, slow / typ / fast         +0.144 / +0.070 /  +0.092 / +0.062 /
                                 +0.021 ns          +0.023 ns
 Cells swapped                                      33,254
-Cells added, beyond the swap                       1,206 (301 hold)
+Cells added, beyond the swap                       1,207
 Cells resized, beyond the swap                     608
 Cells moved                                        20,986
 Nets routed again               none               46,154 of 76,602
 Hold cells, share               3,145, 1.91%       3,062, 1.64%
 Cell area                       1.684 mm2          1.715 mm2 (+1.8%)
 Utilization                     65.5%              66.2%
-``clk`` latency, skew (slow)    2.298, 0.481 ns    2.225, 0.579 ns
-SRAM clock advance (slow)       0.377 to 0.572 ns  0.337 to 0.456 ns
+Clock slew, worst (typ)         61.9 ps            83.5 ps
+``clk`` latency, skew (slow)    2.298, 0.481 ns    2.225, 0.691 ns
+SRAM clock advance (slow)       0.377 to 0.572 ns  0.336 to 0.456 ns
 Port register skew              0.138 ns           0.108 ns
 Static drop, worst rail         0.119%             0.171%
 Power, workload                 93.07 mW           95.27 mW
-DRC markers                     0                  1 (M1.e)
+DRC markers                     0                  0
 =============================== ================== ==================
 
+The ``clk`` skew of the ECO rests on the five registers behind the new sink
+buffers, at 2.762 to 2.789 ns (slow), where the next latest register
+(``u_pending.s1_bypass``, behind the frozen layout's sink buffer) is at
+2.505 ns and the rest at 2.399 ns or less. The clock figures come from
+``make clocks-signoff CLOCK_VARIANT=eco`` on sign-off's extraction. The
+nets routed again are those whose wires the ECO's main route destroyed
+(the stage's own count), and the sign-off command counts 59,686 nets
+rerouted in all.
+
 The S5 to S6 window stage, 0.153 ns apart at the fast corner in the frozen
-layout, is 0.088 ns apart in the ECO database, with its worst hold at
-+0.049 ns before the ECO's hold buffers.
+layout, is 0.089 ns apart in the ECO database, with its worst hold at
++0.048 ns.
 
 Not checked
 -----------
 
-The last repairs were not changed for the ECO's findings (a buffer for each
-far clock sink, and a load buffer kept near its pin), since the stage is
-shared with the frozen database. The ECO's route was judged by its own
-counts and sign-off, with no layout picture.
+``eco/repeater_place.tcl`` names one instance of this database. It is a
+patch for this ECO, like ``eco/clock_trunk.tcl``, and not a rule of the
+last repairs. The ring and the buffers on free sites were not tried on the
+frozen database, which stays as it was signed off.
 
 Repeatability
 -------------
@@ -161,4 +209,7 @@ eco/6_final.def          15501853b479efbb59d8d85e724a112d
 eco/6_final.v            6325421d21ce65731d3697d94769c313
 ======================== ==================================
 
-The route is bounded by rounds and not by time for that reason.
+The route is bounded by rounds and not by time for that reason. The ECO
+database of run 08h (commit dd31047) has the DEF
+43da14018bc39918a06fc4dad3ad4bd2 and the netlist
+9e9b803e3b5efd3e8bb7be303791bfec in the working build.

@@ -24,3 +24,5 @@ run,record,stage reached,placed setup WNS ns,flow setup WNS ns,flow setup TNS ns
 08d,08_eco,route,,,,,,14 to 23,1739674,,not run,not run,S6 clock trunk patch: 270 hold buffers (stopped)
 08e,08_eco,gds,,-0.223,-0.629,-0.095,,0,1739820,,-0.215,-0.116,bounded route and the last repairs closed it; sign-off failed in the SRAM channels (slews of 20 SRAM inputs)
 08f,08_eco,gds,,-0.262,-0.262,-0.022,,0,1714784,1.64%,-0.254,0.023,repairs again after legalization; route bounded by rounds; one setup end and load and five clock pins in the SRAM channels; 1 M1.e marker
+08g,08_eco,gds,,,,,,0,1714799,1.64%,0.156,0.023,last repairs: far clock sinks grouped; buffers on the nearest free site; Metal1 ring at the SRAM edges; one repeater input over its slew limit
+08h,08_eco,gds,,,,,,0,1714799,1.64%,0.156,0.023,as 08g with the repeater patch; SIGNOFF PASS on the updated kit

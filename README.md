@@ -21,8 +21,8 @@ clocks, resets, APB and scan pins on the north edge.
 
 ## Status
 
-Release 1.0 (see below) holds a frozen design that is signed off and a
-kit-update ECO database that is **not signed off**.
+Release 1.0 (see below) holds a frozen design and a kit-update ECO
+database, and both are signed off.
 
 The frozen design is signed off. A clean checkout of commit c9e3a83 with an
 empty build folder ran `make signoff-frozen` to SIGNOFF PASS (29 checks
@@ -35,12 +35,10 @@ later commits rebuild it unchanged.
 
 The kit-update ECO (`make eco`) builds the ECO database on the updated kit:
 no banned instance, equivalent to the frozen netlist, SRAMs where they were
-frozen, hold cells at 1.64%. Its whole sign-off run (run 08f) fails four
-items, all in two full table SRAM channels: setup -0.254 ns on one SRAM
-read (`u_pfx_bank3` `A_DOUT[24]`), that output's load at 141 fF against
-64 fF, five clock pins at up to 230.8 ps against 150 ps, and one DRC marker
-(M1.e). Each stands in [signoff/pending](signoff/pending) with its figure and
-cause (Run record, Kit-update ECO).
+frozen, hold cells at 1.64%. Its whole sign-off run on the updated kit (run
+08h, commit dd31047) gave SIGNOFF PASS with 30 checks passed and nothing
+pending, and the own checks passed (Run record, Kit-update ECO). The
+pending list is empty.
 
 | Work | State |
 |---|---|
@@ -50,43 +48,45 @@ cause (Run record, Kit-update ECO).
 | Frozen layout, whole sign-off | SIGNOFF PASS, clean checkout of c9e3a83 |
 | Repeatable build | clean builds equal by content (runs 07a, 07b and the clean sign-off) |
 | Hold cells of the frozen layout | 1.91%, under the limit of 2%; the aim of about 1% is not met |
-| Kit-update ECO | built and checked; sign-off open, four items (run 08f) |
-| Hand-off views | both databases (`make handoff`, run 06) |
-| Release 1.0 | marked below; the ECO is not signed off |
+| Kit-update ECO, whole sign-off | SIGNOFF PASS on the updated kit (run 08h, commit dd31047) |
+| Hand-off views | both databases (`make handoff`, run 06; the ECO views again from run 08h) |
+| Release 1.0 | marked below |
 
 ## Targets and results
 
 Frozen figures come from run 07b (commit 8d7c0c6; the same layout as the
-clean sign-off of c9e3a83), ECO figures from run 08f (commit 908632b).
+clean sign-off of c9e3a83), ECO figures from run 08h (commit dd31047).
 
 | Target | Required | Frozen layout | ECO database |
 |---|---|---|---|
-| Core clock | 155 MHz (6.45 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | **missed: -0.254 ns on one end** |
+| Core clock | 155 MHz (6.45 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | met: +0.156 ns |
 | Hold | slow and fast corners, 50 ps uncertainty | met: +0.021 ns (fast) | met: +0.023 ns (fast) |
 | APB clock, scan shift | 50 MHz, 25 MHz | met in modes func and shift, every corner | met |
 | Throughput | one window a cycle, 155 Mpps | 155.04 Mpps (bench workload run) | same RTL, netlist equivalent |
 | Verdict latency | fixed, at most 17 cycles | 16 cycles for every verdict, continuations included | same |
 | Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation | same netlist |
 | Outline | 1.3 tall to wide, 62% starting utilization, at most 4,459,000 um2 | 1851.84 x 2407.86 um, 4,458,971 um2 | kept |
-| Static IR drop | 2% per rail | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% at 95.27 mW |
+| Static IR drop | 2% per rail | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW |
 | Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% |
 | Hold buffers | under 2% of cell area | 1.91% | 1.64% |
-| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | **missed: 141 fF on one SRAM output, 230.8 ps on five clock pins** |
+| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps |
 | Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required | as required |
-| DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) | **DRC 1 marker (M1.e)**, LVS clean |
+| DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) | same |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same |
-| Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (eqcheck and sign-off's equiv) |
+| Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (equivalence checking and sign-off's equiv) |
 
 ## Release 1.0
 
-Release 1.0 is the first commit whose README carries this section. A clean
-checkout of it rebuilds both databases and runs both sign-offs and the own
-checks with `make signoff` (`SIGNOFF_FLAGS=--release` for the release bars).
-`signoff run signoff/rag_guard.toml --release` on the frozen layout gave
-SIGNOFF PASS (30 checks passed, `runs/09_release_frozen_excerpt.txt`). The
-ECO database is not signed off: its release run gave SIGNOFF FAIL on the
-four items above (27 checks passed, `runs/09_release_eco_excerpt.txt`); its
-best figures are those above, and each miss stands in the pending list. The chip team's notes are in
+Release 1.0 is the commit that brings this version of the section, with
+both databases signed off; its build files equal those of commit dd31047.
+A clean checkout rebuilds both databases and runs both sign-offs and the
+own checks with `make signoff` (`SIGNOFF_FLAGS=--release` for the release
+bars). `signoff run signoff/rag_guard.toml --release` on the frozen layout
+gave SIGNOFF PASS (30 checks passed, `runs/09_release_frozen_excerpt.txt`,
+commit ed820f0, the same layout). The release run of the signed-off ECO
+database has not run yet; `runs/09_release_eco_excerpt.txt` holds the
+release run of the earlier ECO layout (run 08f), which failed on the four
+items that run 08h closed. The chip team's notes are in
 [doc/integration.rst](doc/integration.rst), and the tools in
 [tools/README.rst](tools/README.rst).
 
@@ -121,7 +121,7 @@ aim of 30 minutes.
 | `make synth` | synthesis to `build/synth/rag_guard.v` |
 | `make floorplan`, `place`, `cts`, `route`, `gds` | the layout flow, each stage redone only when its inputs change |
 | `make hold` | the last repairs of the routed design on the sign-off extraction (hold, far clock pins, drivers over their load), which give the frozen database |
-| `make eco` | the kit-update ECO on the frozen database: the updated kit, the swap, repairs and routing, then the same last repairs |
+| `make eco` | the kit-update ECO on the frozen database: the updated kit, the swap, repairs and routing, then the last repairs with the ECO's settings and patches |
 | `make handoff` | the views for the chip top of both databases, under `build/handoff/` |
 | `make correlation`, `make clocks-signoff` | the flow's slack per mode and corner, and the clock figures, beside sign-off's extraction |
 | `make picture` | the layout picture |
