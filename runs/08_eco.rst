@@ -209,7 +209,16 @@ eco/6_final.def          15501853b479efbb59d8d85e724a112d
 eco/6_final.v            6325421d21ce65731d3697d94769c313
 ======================== ==================================
 
-The route is bounded by rounds and not by time for that reason. The ECO
-database of run 08h (commit dd31047) has the DEF
-43da14018bc39918a06fc4dad3ad4bd2 and the netlist
-9e9b803e3b5efd3e8bb7be303791bfec in the working build.
+The route is bounded by rounds and not by time for that reason.
+
+Commit dd31047 (run 08h) was checked out anew in the same way: ``.ci/run``
+passed 23 steps in 30 minutes, the ECO in 15. Its files equal those of
+the working build by content:
+
+======================== ==================================
+File                     Both builds
+======================== ==================================
+hold/6_final.def         b87da629ff416944c1852344b867b5da
+eco/6_final.def          43da14018bc39918a06fc4dad3ad4bd2
+eco/6_final.v            9e9b803e3b5efd3e8bb7be303791bfec
+======================== ==================================

@@ -31,14 +31,16 @@ all 17 chains, the four-state reset check, hold cells at 1.91% of cell area,
 grid current). Its layout equals, by content, the one of run 07b and of two
 earlier clean builds (Run record, Closure of the frozen layout). The frozen
 database, from which the ECO starts, is the layout that `make hold` builds;
-later commits rebuild it unchanged.
+later commits rebuild it unchanged, and a clean checkout of commit dd31047
+passed its release run (section Release 1.0).
 
 The kit-update ECO (`make eco`) builds the ECO database on the updated kit:
 no banned instance, equivalent to the frozen netlist, SRAMs where they were
 frozen, hold cells at 1.64%. Its whole sign-off run on the updated kit (run
 08h, commit dd31047) gave SIGNOFF PASS with 30 checks passed and nothing
-pending, and the own checks passed (Run record, Kit-update ECO). The
-pending list is empty.
+pending, and the own checks passed (Run record, Kit-update ECO). A clean
+checkout of the same commit passed its release run. The pending list is
+empty.
 
 | Work | State |
 |---|---|
@@ -50,7 +52,7 @@ pending list is empty.
 | Hold cells of the frozen layout | 1.91%, under the limit of 2%; the aim of about 1% is not met |
 | Kit-update ECO, whole sign-off | SIGNOFF PASS on the updated kit (run 08h, commit dd31047) |
 | Hand-off views | both databases (`make handoff`, run 06; the ECO views again from run 08h) |
-| Release 1.0 | marked below |
+| Release 1.0 | marked below; both release runs pass on a clean checkout of dd31047 |
 
 ## Targets and results
 
@@ -78,15 +80,22 @@ clean sign-off of c9e3a83), ECO figures from run 08h (commit dd31047).
 ## Release 1.0
 
 Release 1.0 is the commit that brings this version of the section, with
-both databases signed off; its build files equal those of commit dd31047.
-A clean checkout rebuilds both databases and runs both sign-offs and the
-own checks with `make signoff` (`SIGNOFF_FLAGS=--release` for the release
-bars). `signoff run signoff/rag_guard.toml --release` on the frozen layout
-gave SIGNOFF PASS (30 checks passed, `runs/09_release_frozen_excerpt.txt`,
-commit ed820f0, the same layout). The release run of the signed-off ECO
-database has not run yet; `runs/09_release_eco_excerpt.txt` holds the
-release run of the earlier ECO layout (run 08f), which failed on the four
-items that run 08h closed. The chip team's notes are in
+both databases signed off. Its build files equal those of commit dd31047.
+A clean checkout of dd31047 with an empty build folder ran `.ci/run` (23
+steps passed) and then `make signoff SIGNOFF_FLAGS=--release`, which runs
+both sign-offs with the release bars and the own checks:
+
+| Database | Release run | Own checks |
+|---|---|---|
+| Frozen layout, installed kit | SIGNOFF PASS, 29 checks passed | scan shift through 17 chains, reset X check, hold share 1.91%, grid current: pass |
+| ECO database, updated kit | SIGNOFF PASS, 30 checks passed | the same, hold share 1.64%; no banned cell, SRAMs as frozen, equivalent to the frozen netlist: pass |
+
+The lock comparison does not apply in a checkout without the locked copy
+beside it; in the working folder it passed for both configurations. The
+verdict lines are in `runs/09_release_frozen_excerpt.txt` and
+`runs/09_release_eco_excerpt.txt`. The figures of the table above are
+those of these runs: the clean build's layouts equal those of runs 07b and
+08h by content. The chip team's notes are in
 [doc/integration.rst](doc/integration.rst), and the tools in
 [tools/README.rst](tools/README.rst).
 
@@ -98,7 +107,7 @@ the packages it needs. It needs the tools listed in
 the IHP SG13G2 PDK in `$PDK_ROOT`, and the machine's `signoff` command, which
 is the project's sign-off.
 
-`make check` runs, in about 36 minutes on a clean checkout (23 steps, commit 908632b): the sign-off
+`make check` runs, in 30 minutes on a clean checkout (23 steps, commit dd31047, `.ci/run` with an empty `HOME`): the sign-off
 command's lock, design, bench, coverage and mutant checks; synthesis and the
 equivalence of its netlist with the RTL; the layout flow to GDS and the flow
 check (unmatched constraints, unconstrained endpoints, macros, supplies,
@@ -112,8 +121,8 @@ rejection of its bad input; the kit update and its rejection of a bad
 technology LEF; the kit-update ECO (`make eco`); the
 banned-cell and SRAM placement checks and their rejections of the frozen
 layout and of a moved SRAM; the equivalence of the ECO netlist with the
-frozen one; and the hold share of the ECO. The ECO steps (16 minutes) make CI miss its
-aim of 30 minutes.
+frozen one; and the hold share of the ECO. The ECO steps take 15 minutes
+of it, which leaves CI at its aim of 30 minutes with no margin.
 
 | Target | What it does |
 |---|---|
