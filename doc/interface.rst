@@ -166,7 +166,8 @@ Class                     Checks, in order
 RA                        BUSY, DISABLED, ROLE (port has the router role), HOPLIMIT (hop limit
                           byte 7 is 255), SOURCE (source is fe80::/10 and its interface
                           identifier is in the table as a router for the profile), FRAGMENT
-                          (the packet is not a first fragment), MALFORMED, PREFIX
+                          (the packet is not a first fragment), MALFORMED, RAFLAGS (release
+                          1.1, see `RA flag policy`_), PREFIX
 DHCPv6 server             BUSY, DISABLED, ROLE (server role), SOURCE (interface identifier in
                           the table as a DHCPv6 server)
 DHCPv4 server             BUSY, DISABLED, ROLE (server role), SOURCE (IPv4 source address in the
@@ -270,9 +271,75 @@ Code Name          Verdict Meaning
 11   TAG           drop    continuation tag free, aged out or of another generation
 12   PENDING       drop    hold not possible (no tag, queue full, resume above 2,047)
 13   BUSY          drop    lookup displaced by a table access
+14   RAFLAGS       drop    release 1.1: RA flags or router preference against the profile's policy
 ==== ============= ======= =======================================================
 
 A non-first fragment that takes a recorded drop carries the recorded reason.
+
+RA flag policy
+~~~~~~~~~~~~~~
+
+Release 1.1 adds the check RAFLAGS to the RA's checks, after MALFORMED and
+before PREFIX. It compares the RA header's flags with the policy in entry 0 of
+the profile's prefix row (see `Tables`_). The RA header is the ICMPv6 header
+at the end of the walk:
+
+========= ============ =====================================================
+Byte      Bits         Field
+========= ============ =====================================================
+5         7            M, managed address configuration
+5         6            O, other configuration
+5         4:3          Prf, default router preference
+6 and 7   15:0         Router Lifetime in seconds, byte 6 the high byte
+========= ============ =====================================================
+
+Prf ranks as follows, and the policy's maximum uses the same ranks:
+
+====== ========= ====
+Prf    Meaning   Rank
+====== ========= ====
+11     low       1
+00     medium    2
+10     reserved  2, read as medium
+01     high      3
+====== ========= ====
+
+An RA fails RAFLAGS when any of these holds:
+
+* its M flag is 1 and policy bit 77 is 1,
+* its O flag is 1 and policy bit 78 is 1,
+* its Router Lifetime is not 0, the policy's maximum is not 0 and the rank
+  of Prf is above it.
+
+An RA with a Router Lifetime of 0 withdraws its sender as a default router.
+Its Prf must be 00 and receivers ignore it, so it is never dropped for its
+preference, whatever Prf it carries. It is still dropped for a forbidden
+flag.
+
+RAFLAGS is judged in every window that holds the RA header: a first window
+and a chain continuation that reaches the RA. The header always lies inside
+such a window, since an RA whose packet end *E* is less than the ICMPv6
+offset plus 16 is MALFORMED first. A chain continuation uses the policy of
+the profile that it is presented with (``hdr_profile``), read by its own
+lookup. An option continuation does not hold the header and is not judged
+again: its first window passed RAFLAGS before it could be held.
+
+These cases follow from the order of the checks and from the rules above:
+
+* An RA that fails RAFLAGS and whose options outrun the slots or the window
+  is dropped with RAFLAGS, not held, and takes no pending entry.
+* An RA that fails RAFLAGS and has a prefix outside the profile's allowed
+  prefixes is dropped with RAFLAGS. One that is also MALFORMED (its code, its
+  length or an option checked in its window) is dropped with MALFORMED.
+* An RA in a first fragment is dropped with FRAGMENT before RAFLAGS is
+  judged, so a fragment record never carries RAFLAGS.
+* A lookup displaced by a table access drops the RA with BUSY, and a
+  disabled block drops it with DISABLED, before RAFLAGS.
+* A write of entry 0's word and a lookup of the same row: the lookup made
+  before the write uses the old policy, the one after it the new policy (see
+  `Table access`_). The policy lives in the prefix table, so a core reset
+  keeps it, and a table clear sets it to 0.
+* RAFLAGS drops are counted in class 0 of the RA's port.
 
 Pending buffer
 --------------
@@ -298,7 +365,8 @@ as 0.
 ======== ========= ====== ====== =================================================================
 Address  Name      Access Reset  Fields
 ======== ========= ====== ====== =================================================================
-0x0000   ID        RO     —      ``0x5241_4700 + OPTION_SLOTS``
+0x0000   ID        RO     —      ``0x5241_4700 + 16 x revision + OPTION_SLOTS``; revision
+                                 (bits 7:4) is 0 in release 1.0 and 1 in release 1.1
 0x0004   CTRL      RW     0      [0] enable
 0x0008   CMD       WO     —      [0] clear tables, [1] clear counters; reads 0
 0x000C   STATUS    RO     0      [0] table clear running, [14:8] pending entries in use
@@ -331,8 +399,17 @@ Bits    Field
 71      prefix valid
 72      source way *e* valid
 74:73   source way *e* kind: 0 router, 1 DHCPv6 server, 2 DHCPv4 server, 3 none
-79:75   reserved, write 0
+79:75   entries 1 to 3: reserved, write 0
+76:75   entry 0, release 1.1: maximum router preference, 0 any, 1 low, 2 medium, 3 high
+77      entry 0, release 1.1: M flag forbidden
+78      entry 0, release 1.1: O flag forbidden
+79      entry 0: reserved, write 0
 ======= ===========================================================
+
+In release 1.0 bits 79:75 of every entry are reserved and must be written as
+0; a release 1.0 block stores them and reads them back, but they have no
+effect. Bits 78:75 of entry 0 are the profile's RA flag policy in release
+1.1, and a policy of 0 gives the behaviour of release 1.0.
 
 Source way *e* of row *r* holds the 64-bit key of one authorized source: the
 interface identifier (the low 64 bits of the source address) for a router or
@@ -345,6 +422,13 @@ before it sets CTRL.enable. An entry's fields span several words, so software
 writes the word holding its valid bit last, and clears that bit before it
 rewrites the entry.
 
+Entry 0's valid, kind and length fields and, in release 1.1, the RA flag
+policy share one 32-bit word: half 0 of bank 1, which holds row bits 95:64.
+APB has no byte strobes, so every write of that word also writes the
+policy. Software changes any field of it by reading the word, changing the
+field and writing the word back; the rule that an entry's valid bit is
+cleared before the entry is rewritten applies to that write as well.
+
 Counters
 ~~~~~~~~
 
@@ -354,7 +438,7 @@ Counter *c* = ``{class[1:0], port[5:0]}`` counts drops, saturating at
 ===== ===============================================================================
 Class Drops counted
 ===== ===============================================================================
-0     RA with ROLE, HOPLIMIT, SOURCE, FRAGMENT, MALFORMED or PREFIX
+0     RA with ROLE, HOPLIMIT, SOURCE, FRAGMENT, MALFORMED, RAFLAGS (release 1.1) or PREFIX
 1     DHCPv6 or DHCPv4 server message with ROLE or SOURCE
 2     CHAIN, TAG, PENDING, and non-first fragments that take a recorded drop
 3     DISABLED and BUSY
