@@ -231,3 +231,64 @@ Neither review checked power beyond a rough estimate, current density in the
 grid, or the fast-corner SRAM views, which are characterized at -55 C while
 the cells are at -40 C. The Specification, sections Power and Clock tree,
 marks those figures as estimates.
+
+Release 1.1: RA flag policy
+---------------------------
+
+The plan of the RA flag policy (Specification, section Release 1.1: RA flag
+policy) was reviewed before its patches were written, by working cases
+through the plan, the interface and specification of release 1.0, and the
+RTL of classification, policy and the prefix table. The layout was not part
+of that review. Rows R1 to R3 are its findings; the cases that it worked
+without a fault are listed below the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 33 8 24 16
+
+   * - Row
+     - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Preference of a withdrawing router
+     - Profile maximum low. An authorized router withdraws with Router
+       Lifetime 0, which must carry Prf 00 (medium). It was dropped with
+       RAFLAGS, so hosts kept the departed router as their default until
+       its old lifetime ran out, and a non-default router was always
+       dropped.
+     - serious
+     - The preference is judged only when the Router Lifetime (bytes 6 and
+       7) is not 0; one more bit is carried from S6.
+     - test=raflags: lifetime 0 with Prf 00 and 01 under maximum low, and
+       the same RAs with lifetime not 0
+   * - R2
+     - Rewriting entry 0 cleared the policy
+     - The policy forbids M. Software replaces source way 0 by the release
+       1.0 procedure, whose last write of entry 0's word writes bits 79:75
+       as 0, and an RA with M set then passes.
+     - minor
+     - Entry 0's word is written by read, modify and write (Interface,
+       section Tables), and the testbench's entry writes keep the policy.
+     - test=raflags_tables: entry 0 rewritten under traffic with the
+       policy set
+   * - R3
+     - Release not visible to software
+     - A driver for both releases sets M forbidden. A release 1.0 block
+       stores and reads back the bit but passes RAs with M set, and its ID
+       is the same.
+     - minor
+     - Revision field in ID bits 7:4, 1 for release 1.1. The release 1.0
+       bench passes with only its expected ID changed.
+     - test=raflags_tables: ID read
+
+Worked without a fault: the order of RAFLAGS against MALFORMED, PREFIX,
+PENDING and the holds; the exemption of option continuations, whose first
+window held the header and passed before it could be held; the prefix row
+read for every RA window, chain continuations included, with a displaced
+lookup dropped by BUSY first; the flags byte always inside the window; code
+14 within the 4-bit reason and the fragment record; hold-buffer room for
+about 30 new flip-flops. The tests of these cases are listed in the run
+record Release 1.1 ECO.

@@ -1095,3 +1095,102 @@ Sources of the figures
      - Run record Kit-update ECO
    * - Throughput and latency
      - Testbench run ``test=workload``
+
+Release 1.1: RA flag policy
+---------------------------
+
+Release 1.1 adds the check RAFLAGS to the RA's checks. Its fields, ranks,
+order and outcomes are given in the Interface document, sections RA flag
+policy, Tables, Reason codes and Counters. It is built as a functional ECO
+on the kit-update ECO database, so that the chip keeps the block's outline,
+pins, SRAM placement and nearly all of its layout. The frozen design and the
+kit-update ECO are unchanged and still build. The RTL, model and testbench
+changes are patches under ``eco/flags/`` that ``make flags-src`` applies to
+a copy under ``build/flags/src``.
+
+Pipeline
+~~~~~~~~
+
+The check uses the stages that already carry the RA, and the latency stays
+16 cycles at one window per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - S6
+     - The one-hot upper-layer position that selects the ICMPv6 code byte
+       also selects M, O and Prf from byte 5 and the OR of bytes 6 and 7
+       (the Router Lifetime is not 0). Prf is turned into its rank, and the
+       five bits are registered on the S6 window stage's gated clock.
+   * - S7
+     - M, O and the lifetime bit are kept only in a window that holds the
+       RA header: class RA and not an option continuation. They are
+       registered with the core reset, as the policy's own stage flags.
+   * - S8
+     - Carry.
+   * - S9
+     - The flags meet the policy bits 78:75 of the profile's prefix row,
+       which the row register took at edge 8 with the rest of the row. One
+       bit, RAFLAGS failed, is registered.
+   * - S10
+     - Carry.
+   * - S11
+     - The policy combine places RAFLAGS after MALFORMED and ahead of
+       PREFIX, PENDING and the holds, with counter class 0.
+   * - S14
+     - A RAFLAGS drop takes no pending entry and, since an RA in a first
+       fragment fails FRAGMENT first, is never a fragment record.
+   * - S16
+     - The ID register reads ``0x5241_4718``: revision 1 in bits 7:4.
+
+Nothing is added between the SRAMs and their capture registers: the policy
+bits are already in the prefix row register, whose bits 75 to 78 had no
+load but the APB read path. The plan carried the policy bits and the five
+flag bits to S11 (about 30 flip-flops). The comparison in S9 carries one
+bit instead, and the check needs 17 flip-flops: 5 in S6, 5 in S7, 5 in S8,
+1 in S9 and 1 in S10.
+
+The flags select loads 320 bits of the S5 window register once each (the
+flags byte's four bits and the two lifetime bytes at each of the 16
+positions), and each of the 16 position selects five times.
+
+Layout by ECO
+~~~~~~~~~~~~~
+
+The kit-update ECO database has no spare cells, so the change cannot be
+metal-only. New cells go on free sites and their nets are routed, while
+every other instance keeps its place and every other wire stays.
+
+1. The patch logic, ``eco/flags/rag_flags_patch.v``, is the added logic
+   with the netlist's nets as its ports. It is synthesized alone for the
+   updated kit with the banned cells out of use (185 cells, 17 of them
+   flip-flops, and one tie cell).
+2. ``flow/flags_eco.tcl`` adds its cells to the kit-update ECO database
+   under the prefix ``flags_eco_``, joins its inputs to the nets that
+   ``eco/flags/edits.tcl`` names, and moves the ten flip-flop inputs that
+   the change rewrites (S11 verdict, reason, counter class and fragment
+   record, and bit 4 of the APB read data register) onto its outputs. A
+   net at the Liberty fanout limit of 8 hands one load to a new buffer,
+   which also drives the new loads.
+3. Each new cell aims at the mean place of the pins that it shares a net
+   with. The clock leaves near the new flip-flops' data are full, so each
+   new flip-flop takes the leaf with room nearest its aim and stands beside
+   that leaf's nearest flip-flop, and the other new cells follow. The cells
+   are then legalized with every existing cell locked.
+4. Each new flip-flop is a scan flip-flop on the gated clock of its stage
+   (S6) or on the free-running clock with the core reset (S7 to S10),
+   takes the scan enable and reset from the nearest leaf with room, and is
+   stitched into a chain right behind a flip-flop on its own clock leaf.
+   There are still 17 chains.
+5. Only the nets whose pins changed lose their wires and are routed again,
+   by an incremental global route and the detailed router, with the
+   Metal1 keep-out ring round each SRAM of the kit-update ECO.
+6. The last repairs of the kit-update ECO then run on the sign-off
+   extraction, and whatever they add takes the prefix as well.
+
+``eco/flags/changed_pins.txt`` lists every pin of an existing cell that
+changed net. The build compares its own list with it, and a structural
+check compares the two netlists outside that list.
