@@ -14,8 +14,11 @@ SIGNOFF_THREADS = 8
 check:
 	scripts/check.sh
 
+# the function checks run beside the layout flow in CI, on 6 threads
+CHECK_FUNCTION_THREADS = 6
+
 check-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 check-synth: synth
 
@@ -193,3 +196,38 @@ check-equiv-eco: equiv-eco
 
 check-hold-share-eco:
 	$(MAKE) --no-print-directory hold-share CHECKS_LAYOUT=$(ECO_RESULTS)
+
+# release 1.1, after the kit-update ECO that it starts from
+include eco/flags.mk
+
+# release 1.1
+check-flags-src: flags-src
+
+check-flags-function:
+	$(MAKE) --no-print-directory flags-function SIGNOFF_THREADS=$(CHECK_FUNCTION_THREADS)
+
+check-flags-synth: flags-synth
+
+check-equiv-flags-synth: equiv-flags-synth
+
+check-flags-eco: flags-eco
+
+check-equiv-flags: equiv-flags
+
+check-equiv-flags-rtl: equiv-flags-rtl
+
+check-flags-structure: flags-structure
+
+check-flags-structure-bad: flags-structure-bad-caught
+
+check-flags-banned-cells: flags-banned-cells
+
+check-flags-macro-placement: flags-macro-placement
+
+check-flags-hold-share: flags-hold-share
+
+check-flags-scan-shift:
+	$(MAKE) --no-print-directory scan-shift CHECKS_LAYOUT=$(FLAGS_RESULTS) CHECKS_WORK=$(FLAGS_CHECKS)
+
+check-flags-xprop:
+	$(MAKE) --no-print-directory xprop XPROP_RTL="$(FLAGS_RTL)" XPROP_WORK=$(FLAGS_CHECKS)/xprop
