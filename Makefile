@@ -142,13 +142,14 @@ macro-placement-bad-caught: $(HOLD_RESULTS)/6_final.gds
 	grep -q "^FAIL macros: u_counters.u_cnt.u_macro is" $(KIT_BAD_DIR)/macro_placement.log
 	@echo "the SRAM placement check fails on tests/cases/moved_macro.tcl, as it must"
 
-# the whole sign-off of both databases, one at a time, each followed by the
-# project's own checks; a failed run stops make only after both have run
+# the whole sign-off of the three databases, one at a time, each followed by
+# the project's own checks; a failed run stops make only after all have run
 .PHONY: signoff signoff-frozen signoff-eco
 signoff: $(SYNTH_NETLIST) $(HOLD_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	status=0; \
 	$(MAKE) --no-print-directory signoff-frozen || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-flags || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--release for the release runs
@@ -205,8 +206,6 @@ check-flags-src: flags-src
 
 check-flags-function:
 	$(MAKE) --no-print-directory flags-function SIGNOFF_THREADS=$(CHECK_FUNCTION_THREADS)
-
-check-flags-synth: flags-synth
 
 check-equiv-flags-synth: equiv-flags-synth
 

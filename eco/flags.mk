@@ -13,7 +13,7 @@ FLAGS_SYNTH_DIR = $(FLAGS_DIR)/synth
 FLAGS_SYNTH_NETLIST = $(FLAGS_SYNTH_DIR)/rag_guard.v
 FLAGS_CONFIG = signoff/rag_guard_flags.toml
 
-.PHONY: flags-src flags-synth flags-function
+.PHONY: flags-src flags-synth flags-synth-eco flags-function
 
 flags-src: $(FLAGS_STAMP)
 
@@ -28,7 +28,9 @@ $(FLAGS_STAMP): $(FLAGS_PATCHES) $(RTL_FILES) $(wildcard model/* tb/*) design.js
 
 $(FLAGS_RTL): $(FLAGS_STAMP)
 
-# synthesis of the patched RTL, the reference of the ECO's equivalence
+# A synthesis of the patched RTL alone, for its size. It maps the pending
+# entries' count apart from the release 1.0 synthesis, and sign-off's
+# equivalence could not decide those registers against the ECO netlist.
 flags-synth: $(FLAGS_SYNTH_NETLIST)
 
 $(FLAGS_SYNTH_NETLIST): $(FLAGS_STAMP) $(CONSTRAINTS) tools/synth.tcl
@@ -48,6 +50,16 @@ $(FLAGS_PATCH_NETLIST): eco/flags/rag_flags_patch.v $(KIT_FILES) $(FLAGS_PATCH_S
 	mkdir -p $(FLAGS_DIR)/patch
 	$(FLAGS_PATCH_SYNTH_CMD) $@ $(FLAGS_DIR)/patch $(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/banned.txt $< \
 	    > $(FLAGS_DIR)/patch/synth.log 2>&1 || (tail -20 $(FLAGS_DIR)/patch/synth.log; exit 1)
+
+# The synthesized netlist of release 1.1, the reference of the ECO's
+# equivalence: the release 1.0 synthesis with the patch logic joined to it.
+FLAGS_SYNTH_ECO = $(FLAGS_DIR)/synth_eco/rag_guard.v
+
+flags-synth-eco: $(FLAGS_SYNTH_ECO)
+
+$(FLAGS_SYNTH_ECO): $(SYNTH_NETLIST) $(FLAGS_PATCH_NETLIST) eco/flags/splice.tcl eco/flags/edits.tcl
+	mkdir -p $(@D)
+	tclsh eco/flags/splice.tcl $(SYNTH_NETLIST) $(FLAGS_PATCH_NETLIST) eco/flags/edits.tcl $(FLAGS_PREFIX) $@
 
 # the edit, its placement and the route of the changed nets
 FLAGS_ROUTED = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/flags_route
@@ -105,11 +117,11 @@ FLAGS_CHECKS = build/checks/flags
 .PHONY: equiv-flags-synth equiv-flags equiv-flags-rtl flags-structure flags-structure-bad-caught flags-banned-cells \
     flags-macro-placement flags-hold-share flags-own-checks signoff-flags
 
-equiv-flags-synth: $(FLAGS_SYNTH_NETLIST)
-	$(EQUIV) -stages $(FLAGS_SYNTH_DIR)/stages $(EQUIV_WORK)/flags_synth $(FLAGS_SYNTH_NETLIST) $(FLAGS_RTL)
+equiv-flags-synth: $(FLAGS_SYNTH_ECO) $(FLAGS_STAMP)
+	$(EQUIV) $(EQUIV_WORK)/flags_synth $(FLAGS_SYNTH_ECO) $(FLAGS_RTL)
 
-equiv-flags: $(FLAGS_NETLIST) $(FLAGS_SYNTH_NETLIST)
-	$(EQUIV) -scan $(EQUIV_WORK)/flags $(FLAGS_NETLIST) $(FLAGS_SYNTH_NETLIST)
+equiv-flags: $(FLAGS_NETLIST) $(FLAGS_SYNTH_ECO)
+	$(EQUIV) -scan $(EQUIV_WORK)/flags $(FLAGS_NETLIST) $(FLAGS_SYNTH_ECO)
 
 equiv-flags-rtl: $(FLAGS_NETLIST) $(FLAGS_SYNTH_NETLIST)
 	$(EQUIV) -scan $(if $(wildcard $(FLAGS_SYNTH_DIR)/stages/ladder.txt),-stages $(FLAGS_SYNTH_DIR)/stages) \
@@ -144,7 +156,7 @@ flags-own-checks:
 	    XPROP_RTL="$(FLAGS_RTL)" GRID_IR=build/signoff/rag_guard_flags/ir
 
 # the whole sign-off of the release 1.1 database and its own checks
-signoff-flags: $(FLAGS_SYNTH_NETLIST) $(FLAGS_RESULTS)/6_final.gds
+signoff-flags: $(FLAGS_SYNTH_ECO) $(FLAGS_RESULTS)/6_final.gds
 	signoff run $(FLAGS_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory flags-own-checks
 	$(MAKE) --no-print-directory flags-banned-cells flags-macro-placement flags-structure equiv-flags

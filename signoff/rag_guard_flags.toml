@@ -8,7 +8,7 @@ patience = 3
 variant = "flags"
 
 [files]
-synth = "build/flags/synth/rag_guard.v"
+synth = "build/flags/synth_eco/rag_guard.v"
 def = "build/flow/results/ihp-sg13g2/rag_guard/$variant/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/rag_guard/$variant/6_final.gds"
 

@@ -36,6 +36,10 @@ dict set flags_inputs s10_record u_policy.s10_record
 # register), the refuse flag's complement (the register that presets to 1
 # holds it), the direction and the word address
 dict set flags_inputs rdata_hold net35363
+
+# The layout drives that select through a buffer of its own; the synthesized
+# netlist gives its source.
+set flags_synth_inputs [dict create rdata_hold _011497_]
 dict set flags_inputs refuse_n _000002_
 dict set flags_inputs req_write u_apb.req_write
 for {set bit 2} {$bit < 16} {incr bit} {
