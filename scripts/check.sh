@@ -1,32 +1,70 @@
 #!/usr/bin/env bash
 # the checks that every landing runs; prints one line a step and a closing count
+#
+# Steps run in two lanes side by side: the function checks (the sign-off
+# command's bench, coverage and mutants for both sources, on 6 threads) and
+# the layout chain (8 threads), whose short checks run beside its next long
+# stage. Thread counts are fixed, so every layout repeats exactly.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/check
-passed=0
-failed=0
-failed_steps=""
+rm -f build/check/*.status
 
 run_step() {
     local name=$1
-    shift
     local log=build/check/$name.log
     local start=$SECONDS
-    if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
+    if make --no-print-directory "check-$name" >"$log" 2>&1; then
+        echo pass >build/check/$name.status
         echo "PASS  $name  ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failed_steps="$failed_steps $name"
+        echo fail >build/check/$name.status
         echo "FAIL  $name  ($((SECONDS - start)) s, log $log)"
         tail -25 "$log" | sed 's/^/      /'
     fi
 }
 
-for step in ${CHECK_STEPS:-function synth equiv-synth flow flow-bad floorplan-check floorplan-check-bad early equiv-final hold equiv-hold scan-shift xprop own-bad \
-    kit kit-bad eco banned-cells banned-cells-bad macro-placement macro-placement-bad equiv-eco hold-share-eco}; do
-    run_step "$step" make --no-print-directory "check-$step"
-done
+# steps one after another
+run_steps() {
+    local step
+    for step in "$@"; do
+        run_step "$step"
+    done
+}
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+started=$SECONDS
+if [ -n "${CHECK_STEPS:-}" ]; then
+    run_steps $CHECK_STEPS
+else
+    (
+        run_steps flags-src function flags-function
+    ) &
+    function_lane=$!
+
+    run_steps synth equiv-synth flow flow-bad floorplan-check floorplan-check-bad
+    run_step early &
+    side=$!
+    run_steps equiv-final hold
+    wait $side
+    run_steps equiv-hold kit kit-bad
+    (
+        run_steps scan-shift xprop own-bad
+    ) &
+    side=$!
+    run_step eco
+    wait $side
+    (
+        run_steps banned-cells banned-cells-bad macro-placement macro-placement-bad equiv-eco hold-share-eco
+    ) &
+    side=$!
+    wait $function_lane
+    run_step flags-eco
+    wait $side
+    run_steps equiv-flags-synth equiv-flags equiv-flags-rtl flags-structure flags-structure-bad flags-banned-cells \
+        flags-macro-placement flags-hold-share flags-scan-shift flags-xprop
+fi
+
+passed=$(cat build/check/*.status 2>/dev/null | grep -c pass)
+failed=$(cat build/check/*.status 2>/dev/null | grep -c fail)
+echo "$passed passed, $failed failed, $((SECONDS - started)) s"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
