@@ -6,7 +6,18 @@ macros, one supply and two asynchronous clocks. Its die is a rectangle of
 1,851.84 x 2,407.86 um (4.459 mm2) with its origin (0, 0) at the lower left
 corner, and its core is 1,831.68 x 2,385.18 um (the Specification, section
 Operation). The kit-update ECO keeps the outline, the pins and their order,
-and the SRAM placement, so both databases share one outline and one pin map.
+and the SRAM placement, and so does the release 1.1 ECO, which is built on
+the kit-update ECO database. All three databases share one outline and one
+pin map.
+
+Release 1.1 changes nothing at the ports: the same pins, directions, budgets
+and timing of the verdict. Its changes are in the register map and the
+verdicts (Interface, sections RA flag policy, Tables, Registers and Reason
+codes): bits 78:75 of entry 0 of each prefix row hold the profile's RA flag
+policy, reason code 14 (RAFLAGS) is a drop counted in class 0, and the ID
+register reads ``0x5241_4718``, with revision 1 in bits 7:4. Software that
+writes entry 0's word must read, modify and write it, since the word also
+holds the policy.
 
 Pins
 ----
@@ -223,12 +234,23 @@ the frozen design). The chains are stitched in the layout, so the RTL ties
 Views
 -----
 
-``make handoff`` writes one folder of views for each database. The base-kit
-views come from the frozen database on the installed kit, in
-build/handoff/hold/ (``make handoff-hold``). The updated-kit views come from
-the kit-update ECO database with the updated technology LEF and extraction
-rules, in build/handoff/eco/ (``make handoff-eco``), and a top that takes
-them must use the updated kit as well. Each folder holds:
+``make handoff`` writes one folder of views for each database:
+
+========================= ========================== ========================= ================================
+Database                  Kit                        Folder                    Target
+========================= ========================== ========================= ================================
+frozen (release 1.0)      installed                  build/handoff/hold/       ``make handoff-hold``
+kit-update ECO (release   updated                    build/handoff/eco/        ``make handoff-eco``
+1.0, the taped-out one)
+release 1.1 (RA flag      updated                    build/handoff/flags/      ``make handoff-flags``
+policy ECO)
+========================= ========================== ========================= ================================
+
+The updated-kit views are extracted with the updated technology LEF and
+extraction rules, and a top that takes them must use the updated kit as
+well. The release 1.1 views replace those of the kit-update ECO in a chip
+that takes release 1.1; their pins and outline are the same. Each folder
+holds:
 
 ============================== ==================================================
 File                           Contents
@@ -275,4 +297,5 @@ views of the frozen database leave these unchecked:
 * the GDS copy and the netlists beyond their headers, with no simulation or
   equivalence check on the hand-off files
 * the updated-kit views in a chip top (the ECO database itself is signed
-  off on the updated kit, run record Kit-update ECO, run 08h)
+  off on the updated kit, run record Kit-update ECO, run 08h), and the
+  release 1.1 views likewise (run record Release 1.1 ECO)
