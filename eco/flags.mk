@@ -66,7 +66,7 @@ FLAGS_ROUTED = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/flags_route
 FLAGS_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/flags
 FLAGS_PREFIX = flags_eco_
 
-.PHONY: flags-eco flags-route
+.PHONY: flags-eco flags-route flags-picture
 
 flags-route: $(FLAGS_ROUTED)/6_final.def
 
@@ -160,5 +160,15 @@ signoff-flags: $(FLAGS_SYNTH_ECO) $(FLAGS_RESULTS)/6_final.gds
 	signoff run $(FLAGS_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory flags-own-checks
 	$(MAKE) --no-print-directory flags-banned-cells flags-macro-placement flags-structure equiv-flags
+
+# picture of the release 1.1 layout, the ECO's cells marked in red
+flags-picture:
+	$(FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/flags_picture.tcl \
+	    RUN_LOG_NAME_STEM=flags_picture DEF_FILE=$(FLAGS_RESULTS)/6_final.def FLAGS_PREFIX=$(FLAGS_PREFIX) \
+	    IMAGE_FILE=$(FLOW_WORK)/rag_guard_flags.png
+	IMAGE_FILE=$(FLOW_WORK)/rag_guard_flags.png PREFIX=$(FLAGS_PREFIX) DEF_FILE=$(FLAGS_RESULTS)/6_final.def \
+	    MARKED_FILE=$(FLOW_WORK)/rag_guard_flags_marked.png klayout -zz -r flow/mark_picture.py
+	IMAGE_FILE=$(FLOW_WORK)/rag_guard_flags_marked.png SMALL_IMAGE_FILE=$(FLOW_WORK)/rag_guard_flags_small.png FACTOR=2 \
+	    klayout -zz -r flow/shrink_picture.py
 
 .DEFAULT_GOAL := $(flags_default_goal)

@@ -1,28 +1,28 @@
-run,record,stage reached,placed setup WNS ns,flow setup WNS ns,flow setup TNS ns,flow hold WNS ns,overflow after repair,router violations,cell area um2,hold buffer share,sign-off setup ns,sign-off hold ns,change
-02,02_first_layout,gds,-0.537,0.21,0,0.27,0,0,1624949,2.06%,not run,not run,first full-size layout
-03a,03_clock_tree_and_hold,gds,-0.212,0.04,0,0.057,0,0,1640132,1.55%,-0.083,0.018,reset and scan enable trees; skew bound 0.15 ns; SRAM clock pins 0.5 ns early
-03b,03_clock_tree_and_hold,gds,,0.30,0,,0,0,1645126,2.04%,not run,not run,slew and capacitance margins 20%; setup margin 0.15 ns; scan port buffers; design repair after hold repair
-03c,03_clock_tree_and_hold,gds,,0.10,0,,0,0,1649025,1.86%,0.026,0.043,hold margin 0.07 ns
-03d,03_clock_tree_and_hold,gds,,0.03,0,,0,0,1652496,1.45%,not run,not run,hold repair of missing ends only; own repairs on the global routes
-03e,03_clock_tree_and_hold,gds,,0.14,0,,0,0,1628159,1.34%,-0.062,,capture flops at the SRAM pins
-03f,03_clock_tree_and_hold,gds,-0.008,,,,0,0,1653704,1.04%,0.157,-0.0007,wire capacitance per corner; hold margin 0.05 ns; SRAM hold uncertainty 0.1 ns
-03g,03_clock_tree_and_hold,gds,,-0.205,,0.043,0,0,1639417,1.00%,-0.167,0.043,hold margin 0.07 ns
-03h,03_clock_tree_and_hold,gds,-1.979,-0.076,,-0.005,0,0,1655557,1.13%,not run,not run,no drive-1 buffer or inverter in repairs (dropped)
-03i,03_clock_tree_and_hold,gds,-0.016,0.267,0,0.027,0,0,1663126,0.92%,0.235,0.0037,timing repair on the routed extraction; slews at 40% of the limit
-03j,03_clock_tree_and_hold,gds,-0.016,0.065,0,0.032,0,0,1655511,1.09%,0.063,0.028,SRAM advance 0.58 ns; routed hold margin 0.05 ns
-03k,03_clock_tree_and_hold,gds,-0.016,0.276,0,0.045,0,0,1660953,1.08%,0.283,0.040,same settings; reset and scan enable loads collected in another order
-04a,04_signoff,gds,-0.016,0.313,0,0.061,0,0,1651800,1.08%,0.133,-0.232,whole sign-off on a fresh build: hold misses on the capture branch's via resistance
-04b,04_signoff,gds,-0.016,,,,0,0,1664800,1.85%,0.133,0.073,hold fix on the sign-off extraction (make eco); SIGNOFF PASS
-05a,05_wire_model,gds,0.002,0.321,0,0.021,2341,0,1683710,1.91%,0.29,-0.026,fitted wire values and the kit's via resistance in every stage; sign-off missed scan-input hold and one SRAM output load and clock pin slew
-05c,05_wire_model,route,,,,,9500,shorts,,,not run,not run,hold margins 0.03 and 0.05 ns on the fitted values (dropped)
-07a,07_closure,gds,0.002,0.321,0,0.021,2341,0,1683710,1.91%,not run,not run,run 05a's commit from an empty build folder on a new host: two builds equal by content
-07b,07_closure,gds,0.002,0.321,0,0.021,2341,0,1683767,1.91%,0.294,0.021,last repairs read sign-off's extraction before the constraints; buffers at a far clock pin and an SRAM output; every sign-off item passes
-07c,07_closure,cts,,-0.220,,,,,,,not run,not run,0.15 ns advance asked at the S6 gate's clock pin: S6 registers 2.57 ns early and 7285 hold buffers at the tree (dropped)
-08a,08_eco,route,,,,,10531,3409,1755653,,not run,not run,kit-update ECO: every wire destroyed and cells legalized freely (1982 hold buffers); route did not close
-08b,08_eco,route,,,,,6024,540 to 700,,,not run,not run,only changed nets rerouted; swapped cells grown in place (stopped)
-08c,08_eco,route,,,,,13390,,,,not run,not run,incremental global route (stopped)
-08d,08_eco,route,,,,,,14 to 23,1739674,,not run,not run,S6 clock trunk patch: 270 hold buffers (stopped)
-08e,08_eco,gds,,-0.223,-0.629,-0.095,,0,1739820,,-0.215,-0.116,bounded route and the last repairs closed it; sign-off failed in the SRAM channels (slews of 20 SRAM inputs)
-08f,08_eco,gds,,-0.262,-0.262,-0.022,,0,1714784,1.64%,-0.254,0.023,repairs again after legalization; route bounded by rounds; one setup end and load and five clock pins in the SRAM channels; 1 M1.e marker
-08g,08_eco,gds,,,,,,0,1714799,1.64%,0.156,0.023,last repairs: far clock sinks grouped; buffers on the nearest free site; Metal1 ring at the SRAM edges; one repeater input over its slew limit
-08h,08_eco,gds,,,,,,0,1714799,1.64%,0.156,0.023,as 08g with the repeater patch; SIGNOFF PASS on the updated kit
+run,record,stage reached,placed setup WNS ns,flow setup WNS ns,flow setup TNS ns,flow hold WNS ns,global route overflow before repair,global route overflow after repair,router violations,cell area um2,hold buffer share,sign-off setup ns,sign-off hold ns,change
+02,02_first_layout,gds,-0.537,0.21,0,0.27,0,,0,1624949,2.06%,not run,not run,first full-size layout
+03a,03_clock_tree_and_hold,gds,-0.212,0.04,0,0.057,0,,0,1640132,1.55%,-0.083,0.018,reset and scan enable trees; skew bound 0.15 ns; SRAM clock pins 0.5 ns early
+03b,03_clock_tree_and_hold,gds,,0.30,0,,0,,0,1645126,2.04%,not run,not run,slew and capacitance margins 20%; setup margin 0.15 ns; scan port buffers; design repair after hold repair
+03c,03_clock_tree_and_hold,gds,,0.10,0,,0,,0,1649025,1.86%,0.026,0.043,hold margin 0.07 ns
+03d,03_clock_tree_and_hold,gds,,0.03,0,,0,,0,1652496,1.45%,not run,not run,hold repair of missing ends only; own repairs on the global routes
+03e,03_clock_tree_and_hold,gds,,0.14,0,,0,,0,1628159,1.34%,-0.062,,capture flops at the SRAM pins
+03f,03_clock_tree_and_hold,gds,-0.008,,,,0,,0,1653704,1.04%,0.157,-0.0007,wire capacitance per corner; hold margin 0.05 ns; SRAM hold uncertainty 0.1 ns
+03g,03_clock_tree_and_hold,gds,,-0.205,,0.043,0,,0,1639417,1.00%,-0.167,0.043,hold margin 0.07 ns
+03h,03_clock_tree_and_hold,gds,-1.979,-0.076,,-0.005,0,,0,1655557,1.13%,not run,not run,no drive-1 buffer or inverter in repairs (dropped)
+03i,03_clock_tree_and_hold,gds,-0.016,0.267,0,0.027,0,,0,1663126,0.92%,0.235,0.0037,timing repair on the routed extraction; slews at 40% of the limit
+03j,03_clock_tree_and_hold,gds,-0.016,0.065,0,0.032,0,,0,1655511,1.09%,0.063,0.028,SRAM advance 0.58 ns; routed hold margin 0.05 ns
+03k,03_clock_tree_and_hold,gds,-0.016,0.276,0,0.045,0,,0,1660953,1.08%,0.283,0.040,same settings; reset and scan enable loads collected in another order
+04a,04_signoff,gds,-0.016,0.313,0,0.061,0,,0,1651800,1.08%,0.133,-0.232,whole sign-off on a fresh build: hold misses on the capture branch's via resistance
+04b,04_signoff,gds,-0.016,,,,0,,0,1664800,1.85%,0.133,0.073,hold fix on the sign-off extraction (make eco); SIGNOFF PASS
+05a,05_wire_model,gds,0.002,0.321,0,0.021,2341,,0,1683710,1.91%,0.29,-0.026,fitted wire values and the kit's via resistance in every stage; sign-off missed scan-input hold and one SRAM output load and clock pin slew
+05c,05_wire_model,route,,,,,9500,,shorts,,,not run,not run,hold margins 0.03 and 0.05 ns on the fitted values (dropped)
+07a,07_closure,gds,0.002,0.321,0,0.021,2341,112,0,1683710,1.91%,not run,not run,run 05a's commit from an empty build folder on a new host: two builds equal by content
+07b,07_closure,gds,0.002,0.321,0,0.021,2341,112,0,1683767,1.91%,0.294,0.021,last repairs read sign-off's extraction before the constraints; buffers at a far clock pin and an SRAM output; every sign-off item passes
+07c,07_closure,cts,,-0.220,,,,,,,,not run,not run,0.15 ns advance asked at the S6 gate's clock pin: S6 registers 2.57 ns early and 7285 hold buffers at the tree (dropped)
+08a,08_eco,route,,,,,10531,,3409,1755653,,not run,not run,kit-update ECO: every wire destroyed and cells legalized freely (1982 hold buffers); route did not close
+08b,08_eco,route,,,,,6024,,540 to 700,,,not run,not run,only changed nets rerouted; swapped cells grown in place (stopped)
+08c,08_eco,route,,,,,13390,,,,,not run,not run,incremental global route (stopped)
+08d,08_eco,route,,,,,,,14 to 23,1739674,,not run,not run,S6 clock trunk patch: 270 hold buffers (stopped)
+08e,08_eco,gds,,-0.223,-0.629,-0.095,,,0,1739820,,-0.215,-0.116,bounded route and the last repairs closed it; sign-off failed in the SRAM channels (slews of 20 SRAM inputs)
+08f,08_eco,gds,,-0.262,-0.262,-0.022,,,0,1714784,1.64%,-0.254,0.023,repairs again after legalization; route bounded by rounds; one setup end and load and five clock pins in the SRAM channels; 1 M1.e marker
+08g,08_eco,gds,,,,,,,0,1714799,1.64%,0.156,0.023,last repairs: far clock sinks grouped; buffers on the nearest free site; Metal1 ring at the SRAM edges; one repeater input over its slew limit
+08h,08_eco,gds,,,,,,,0,1714799,1.64%,0.156,0.023,as 08g with the repeater patch; SIGNOFF PASS on the updated kit
