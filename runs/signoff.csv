@@ -33,3 +33,20 @@ rag_guard_eco,setup_slack_ns,0.15608
 rag_guard_eco,synth_cells,53395
 rag_guard_eco,timed_endpoints,73871
 rag_guard_eco,wire_length_um,7.08986e+06
+rag_guard_flags,bench_latency_max_cycles,16
+rag_guard_flags,bench_latency_min_cycles,16
+rag_guard_flags,bench_verdict_mpps,155.04
+rag_guard_flags,cell_area_um2,1.7179e+06
+rag_guard_flags,core_area_um2,4.36889e+06
+rag_guard_flags,die_area_um2,4.45897e+06
+rag_guard_flags,excepted_endpoints,4434
+rag_guard_flags,exceptions,12
+rag_guard_flags,hold_slack_ns,0.023557
+rag_guard_flags,latency_spread_cycles,0
+rag_guard_flags,max_delays_ns,46.45
+rag_guard_flags,period_ns,6.45
+rag_guard_flags,power_mw,95.6125
+rag_guard_flags,setup_slack_ns,0.099722
+rag_guard_flags,synth_cells,53580
+rag_guard_flags,timed_endpoints,73963
+rag_guard_flags,wire_length_um,7.17867e+06
