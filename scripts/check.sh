@@ -60,8 +60,14 @@ else
     wait $function_lane
     run_step flags-eco
     wait $side
-    run_steps equiv-flags-synth equiv-flags equiv-flags-rtl flags-structure flags-structure-bad flags-banned-cells \
-        flags-macro-placement flags-hold-share flags-scan-shift flags-xprop
+    (
+        run_steps flags-scan-shift flags-xprop
+    ) &
+    (
+        run_steps flags-structure flags-structure-bad flags-banned-cells flags-macro-placement flags-hold-share
+    ) &
+    run_steps equiv-flags-synth equiv-flags equiv-flags-rtl
+    wait
 fi
 
 passed=$(cat build/check/*.status 2>/dev/null | grep -c pass)
