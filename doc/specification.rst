@@ -1194,3 +1194,22 @@ every other instance keeps its place and every other wire stays.
 ``eco/flags/changed_pins.txt`` lists every pin of an existing cell that
 changed net. The build compares its own list with it, and a structural
 check compares the two netlists outside that list.
+
+Verification of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference netlist of release 1.1 is the release 1.0 synthesis with the
+synthesized patch logic joined by the same edits
+(``eco/flags/splice.tcl``), and equivalence checking proves it equal to the
+patched RTL. The ECO netlist is proved equal to that reference (by
+equivalence checking and by the sign-off command's own check) and to the
+patched RTL. A fresh synthesis of the patched RTL serves only for its size,
+since it maps the count of pending entries apart from the release 1.0
+synthesis, and neither check could pair that count with the ECO netlist.
+
+The patched testbench runs the release 1.0 tests with only the expected ID
+changed, and the tests of the flag policy behind them in the same runs.
+The unchanged part of the layout is held by a structural comparison with
+the kit-update ECO netlist and by the sign-off command's frozen check, which
+keeps ports, pins, pin order, outline and placement: no cell of the
+kit-update ECO database moved, was resized or was removed.

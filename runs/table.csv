@@ -26,3 +26,6 @@ run,record,stage reached,placed setup WNS ns,flow setup WNS ns,flow setup TNS ns
 08f,08_eco,gds,,-0.262,-0.262,-0.022,,,0,1714784,1.64%,-0.254,0.023,repairs again after legalization; route bounded by rounds; one setup end and load and five clock pins in the SRAM channels; 1 M1.e marker
 08g,08_eco,gds,,,,,,,0,1714799,1.64%,0.156,0.023,last repairs: far clock sinks grouped; buffers on the nearest free site; Metal1 ring at the SRAM edges; one repeater input over its slew limit
 08h,08_eco,gds,,,,,,,0,1714799,1.64%,0.156,0.023,as 08g with the repeater patch; SIGNOFF PASS on the updated kit
+10a,10_flags_eco,gds,,-4.28,,0.02,,,0,,,-4.278,not run,release 1.1 edit: new flip-flops on the nearest leaf with room; taps unplaced
+10b,10_flags_eco,gds,,0.10,,0.02,,,0,,1.63%,0.098,0.023,flip-flops beside their clock leaf; taps placed; repairs of the new nets; not equivalent at ID bit 4
+10c,10_flags_eco,gds,,0.10,,0.02,136,34,0,1717900,1.63%,0.100,0.024,the patch reads the refuse register's complement; SIGNOFF PASS on the updated kit

@@ -22,7 +22,12 @@ clocks, resets, APB and scan pins on the north edge.
 ## Status
 
 Release 1.0 (see below) holds a frozen design and a kit-update ECO
-database, and both are signed off.
+database, and both are signed off. Release 1.1 adds a per-profile policy
+on the router preference and the M and O flags of RAs (reason code 14,
+RAFLAGS) by a functional ECO on the kit-update ECO database: same outline,
+pins and SRAM placement, 209 cells added and every other cell and wire
+kept. Its database is signed off on the updated kit (run 10c); the section
+Release 1.1 below gives its release run.
 
 The frozen design is signed off. A clean checkout of commit c9e3a83 with an
 empty build folder ran `make signoff-frozen` to SIGNOFF PASS (29 checks
@@ -53,29 +58,34 @@ empty.
 | Kit-update ECO, whole sign-off | SIGNOFF PASS on the updated kit (run 08h, commit dd31047) |
 | Hand-off views | both databases (`make handoff`, run 06; the ECO views again from run 08h) |
 | Release 1.0 | marked below; both release runs pass on a clean checkout of dd31047 |
+| Release 1.1 specification, review findings R1 to R3 | done (Interface, section RA flag policy; Specification, section Release 1.1) |
+| Release 1.1 RTL, model and testbench patches | done; 12 runs pass, mutants and coverage pass |
+| Release 1.1 ECO, whole sign-off | SIGNOFF PASS on the updated kit (run 10c) |
 
 ## Targets and results
 
 Frozen figures come from run 07b (commit 8d7c0c6; the same layout as the
-clean sign-off of c9e3a83), ECO figures from run 08h (commit dd31047).
+clean sign-off of c9e3a83), ECO figures from run 08h (commit dd31047),
+release 1.1 figures from run 10c (the working build of commit cad56d1).
 
-| Target | Required | Frozen layout | ECO database |
-|---|---|---|---|
-| Core clock | 155 MHz (6.45 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | met: +0.156 ns |
-| Hold | slow and fast corners, 50 ps uncertainty | met: +0.021 ns (fast) | met: +0.023 ns (fast) |
-| APB clock, scan shift | 50 MHz, 25 MHz | met in modes func and shift, every corner | met |
-| Throughput | one window a cycle, 155 Mpps | 155.04 Mpps (bench workload run) | same RTL, netlist equivalent |
-| Verdict latency | fixed, at most 17 cycles | 16 cycles for every verdict, continuations included | same |
-| Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation | same netlist |
-| Outline | 1.3 tall to wide, 62% starting utilization, at most 4,459,000 um2 | 1851.84 x 2407.86 um, 4,458,971 um2 | kept |
-| Static IR drop | 2% per rail | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW |
-| Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% |
-| Hold buffers | under 2% of cell area | 1.91% | 1.64% |
-| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps |
-| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required | as required |
-| DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) | same |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same |
-| Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (equivalence checking and sign-off's equiv) |
+| Target | Required | Frozen layout | ECO database | Release 1.1 database |
+|---|---|---|---|---|
+| Core clock | 155 MHz (6.45 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | met: +0.156 ns | met: +0.100 ns |
+| Hold | slow and fast corners, 50 ps uncertainty | met: +0.021 ns (fast) | met: +0.023 ns (fast) | met: +0.024 ns (fast) |
+| APB clock, scan shift | 50 MHz, 25 MHz | met in modes func and shift, every corner | met | met |
+| Throughput | one window a cycle, 155 Mpps | 155.04 Mpps (bench workload run) | same RTL, netlist equivalent | 155.04 Mpps, also with flag policies set |
+| Verdict latency | fixed, at most 17 cycles | 16 cycles for every verdict, continuations included | same | same |
+| Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation | same netlist | 53,580 cells in the reference netlist (the patch adds 185) |
+| Outline | 1.3 tall to wide, 62% starting utilization, at most 4,459,000 um2 | 1851.84 x 2407.86 um, 4,458,971 um2 | kept | kept |
+| Static IR drop | 2% per rail | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW | 0.171% (2.05 mV) at 95.61 mW |
+| Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% | worst 34.5% |
+| Hold buffers | under 2% of cell area | 1.91% | 1.64% | 1.63% |
+| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps | met; 90.1 ps |
+| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required | as required | as required |
+| DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) | same | same |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught |
+| Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (equivalence checking and sign-off's equiv) | none; equal to the patched RTL and to its reference netlist (equivalence checking and sign-off's equiv) |
+| Unchanged part | outside the listed edits, the kit-update ECO netlist | | | structural comparison passes: 209 cells added, 20 pins moved as listed, no cell moved or resized |
 
 ## Release 1.0
 
@@ -131,11 +141,15 @@ of it, which leaves CI at its aim of 30 minutes with no margin.
 | `make floorplan`, `place`, `cts`, `route`, `gds` | the layout flow, each stage redone only when its inputs change |
 | `make hold` | the last repairs of the routed design on the sign-off extraction (hold, far clock pins, drivers over their load), which give the frozen database |
 | `make eco` | the kit-update ECO on the frozen database: the updated kit, the swap, repairs and routing, then the last repairs with the ECO's settings and patches |
-| `make handoff` | the views for the chip top of both databases, under `build/handoff/` |
+| `make flags-src` | the release 1.1 sources: the patches of `eco/flags/` applied to a copy under `build/flags/src` |
+| `make flags-eco` | the release 1.1 ECO on the kit-update ECO database: the patch logic, its edit, placement and route, then the last repairs |
+| `make flags-own-checks`, `equiv-flags`, `equiv-flags-rtl`, `flags-structure` | the release 1.1 database's own checks, its equivalence with its reference netlist and with the patched RTL, and the structural comparison with the kit-update ECO netlist |
+| `make flags-picture` | the release 1.1 layout picture, its ECO cells marked |
+| `make handoff` | the views for the chip top of the three databases, under `build/handoff/` |
 | `make correlation`, `make clocks-signoff` | the flow's slack per mode and corner, and the clock figures, beside sign-off's extraction |
 | `make picture` | the layout picture |
 | `make bench` | the testbench's twelve runs in the simulator |
-| `make signoff` | the whole sign-off runs of both databases, one at a time, each followed by the own checks |
+| `make signoff` | the whole sign-off runs of the three databases, one at a time, each followed by its own checks |
 | `make own-checks` | scan shift, reset X check, hold-buffer share, grid current density |
 
 `build/` holds every output and is never committed.
@@ -149,6 +163,6 @@ of it, which leaves CI at its aim of 30 minutes with no margin.
 | [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | the chip team's notes: outline, pins, supply feed, clocks, budgets, test, views |
 | [doc/pin_map.rst](doc/pin_map.rst) | the pin map by edge, generated from the frozen database |
-| [runs/](runs/) | the record of each run that decided something, and `table.csv` of all layout runs |
+| [runs/](runs/) | the record of each run that decided something, and `table.csv` of all layout runs; release 1.1 in `runs/10_flags_eco.rst` |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which one runs each step |
 | [signoff/pending](signoff/pending) | every item not yet met, with its figure |
