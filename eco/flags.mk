@@ -163,8 +163,8 @@ signoff-flags: $(FLAGS_SYNTH_ECO) $(FLAGS_RESULTS)/6_final.gds
 
 # picture of the release 1.1 layout, the ECO's cells marked in red
 flags-picture:
-	$(FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/flags_picture.tcl \
-	    RUN_LOG_NAME_STEM=flags_picture DEF_FILE=$(FLAGS_RESULTS)/6_final.def FLAGS_PREFIX=$(FLAGS_PREFIX) \
+	$(FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	    RUN_LOG_NAME_STEM=flags_picture DEF_FILE=$(FLAGS_RESULTS)/6_final.def \
 	    IMAGE_FILE=$(FLOW_WORK)/rag_guard_flags.png
 	IMAGE_FILE=$(FLOW_WORK)/rag_guard_flags.png PREFIX=$(FLAGS_PREFIX) DEF_FILE=$(FLAGS_RESULTS)/6_final.def \
 	    MARKED_FILE=$(FLOW_WORK)/rag_guard_flags_marked.png klayout -zz -r flow/mark_picture.py

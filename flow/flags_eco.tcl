@@ -320,18 +320,24 @@ foreach inst $new_insts {
     $inst setPlacementStatus PLACED
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $base_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# legalizes the new cells with every existing cell locked
+proc legalize_new {} {
+    global block base_insts
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $base_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+
+legalize_new
 
 set worst 0.0
 set total 0.0
@@ -429,18 +435,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $base_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new
 foreach object $touched {
     $object setDoNotTouch 0
 }

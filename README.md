@@ -109,6 +109,15 @@ those of these runs: the clean build's layouts equal those of runs 07b and
 [doc/integration.rst](doc/integration.rst), and the tools in
 [tools/README.rst](tools/README.rst).
 
+## Release 1.1
+
+Release 1.1 is the kit-update ECO database with the RA flag policy, built
+by `make flags-eco` and signed off by `make signoff-flags` on the updated
+kit. The working build of commit cad56d1 passed its whole sign-off (run
+10c, SIGNOFF PASS, 30 checks) and its own checks (Run record, Release 1.1
+ECO). The release run from a clean checkout has not been made at this
+commit; release 1.1 is not yet marked.
+
 ## Building and testing
 
 The test command is `make check`; CI runs it through `.ci/run`, which installs
@@ -117,22 +126,29 @@ the packages it needs. It needs the tools listed in
 the IHP SG13G2 PDK in `$PDK_ROOT`, and the machine's `signoff` command, which
 is the project's sign-off.
 
-`make check` runs, in 30 minutes on a clean checkout (23 steps, commit dd31047, `.ci/run` with an empty `HOME`): the sign-off
-command's lock, design, bench, coverage and mutant checks; synthesis and the
-equivalence of its netlist with the RTL; the layout flow to GDS and the flow
-check (unmatched constraints, unconstrained endpoints, macros, supplies,
-unrouted nets, router violations, negative slack) with its rejection of a bad
-layout; the floorplan check and its rejection of a bad floorplan; the sign-off
-command's early check of the placed design; the equivalence of the final
-netlist with the RTL; the last repairs on the sign-off extraction (`make
-hold`) and the equivalence of their netlist; the scan shift simulation
-through all 17 chains; the four-state reset check; each own check's
-rejection of its bad input; the kit update and its rejection of a bad
-technology LEF; the kit-update ECO (`make eco`); the
-banned-cell and SRAM placement checks and their rejections of the frozen
-layout and of a moved SRAM; the equivalence of the ECO netlist with the
-frozen one; and the hold share of the ECO. The ECO steps take 15 minutes
-of it, which leaves CI at its aim of 30 minutes with no margin.
+`make check` runs, on a clean checkout (`.ci/run` with an empty `HOME`;
+its time and commit are in the section Release 1.1): the sign-off
+command's lock, design, bench, coverage and mutant checks of the release
+1.0 sources and of the release 1.1 sources; synthesis and the equivalence
+of its netlist with the RTL; the layout flow to GDS and the flow check
+(unmatched constraints, unconstrained endpoints, macros, supplies, unrouted
+nets, router violations, negative slack) with its rejection of a bad
+layout; the floorplan check and its rejection of a bad floorplan; the
+sign-off command's early check of the placed design; the equivalence of the
+final netlist with the RTL; the last repairs on the sign-off extraction
+(`make hold`) and the equivalence of their netlist; the scan shift
+simulation through all 17 chains; the four-state reset check; each own
+check's rejection of its bad input; the kit update and its rejection of a
+bad technology LEF; the kit-update ECO (`make eco`); the banned-cell and
+SRAM placement checks and their rejections of the frozen layout and of a
+moved SRAM; the equivalence of the ECO netlist with the frozen one; the
+hold share of the ECO; the release 1.1 ECO (`make flags-eco`); the
+equivalence of its reference netlist with the patched RTL, and of its
+netlist with that reference and with the patched RTL; the structural
+comparison with the kit-update ECO netlist and its rejection of a bad
+netlist; and its banned-cell, SRAM placement, hold share, scan shift and
+four-state checks. The function checks run beside the layout chain (6 and
+8 threads), and short checks beside the next long stage.
 
 | Target | What it does |
 |---|---|
