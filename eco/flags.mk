@@ -38,7 +38,8 @@ $(FLAGS_SYNTH_NETLIST): $(FLAGS_STAMP) $(CONSTRAINTS) tools/synth.tcl
 	$(SYNTH_CMD) $@ $(FLAGS_SYNTH_DIR) constraints/func.sdc $(FLAGS_RTL) > $(FLAGS_SYNTH_DIR)/synth.log 2>&1 \
 	    || (tail -20 $(FLAGS_SYNTH_DIR)/synth.log; exit 1)
 
-flags-function: $(FLAGS_STAMP)
+# the configuration's corners name the updated kit's extraction rules
+flags-function: $(FLAGS_STAMP) $(KIT_FILES)
 	signoff run $(FLAGS_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/flags_function
 
 
