@@ -115,8 +115,15 @@ Release 1.1 is the kit-update ECO database with the RA flag policy, built
 by `make flags-eco` and signed off by `make signoff-flags` on the updated
 kit. The working build of commit cad56d1 passed its whole sign-off (run
 10c, SIGNOFF PASS, 30 checks) and its own checks (Run record, Release 1.1
-ECO). The release run from a clean checkout has not been made at this
-commit; release 1.1 is not yet marked.
+ECO).
+
+A clean checkout of commit a7aeca5 with an empty build folder ran
+`.ci/run` with an empty `HOME`: 36 steps passed in 26 minutes 20 seconds,
+the release 1.1 ECO and its checks included. Its frozen, kit-update ECO and
+release 1.1 DEFs equal those of the working build by content, and the
+first two equal those of release 1.0. The release run from that checkout
+(`make signoff SIGNOFF_FLAGS=--release`) has not ended at this commit, so
+release 1.1 is not yet marked.
 
 ## Building and testing
 
