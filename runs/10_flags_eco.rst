@@ -210,11 +210,35 @@ survivors in release 1.0 logic: the walker's authentication-header select,
 the option walk's jumps, the fragment ways' valid bits and the source
 lookup enable. Those have no better test yet.
 
+Hand-off views
+--------------
+
+``make handoff-flags`` wrote the views of the release 1.1 database under
+build/handoff/flags/ with the updated technology LEF and extraction rules,
+and every check of the hand-off passed: the abstract against the DEF, the
+kit of each extraction, the netlists' headers, the constraints read back
+and the models' pins and arcs. ``make handoff-compare-flags`` timed the
+model against the flat block at the slow corner:
+
+================================ ====== ========== ========== ============
+Ports (slow_1p08V_125C)          Count  Flat       Model      Difference
+================================ ====== ========== ========== ============
+``hdr_*`` inputs, setup          1,067  6.423 ns   6.423 ns   0.000 ns
+APB inputs, setup                49     16.923 ns  16.923 ns  0.000 ns
+``vd_*`` outputs, clock to out   44     3.894 ns   3.892 ns   -0.001 ns
+APB outputs, clock to out        34     0.925 ns   0.926 ns   +0.001 ns
+================================ ====== ========== ========== ============
+
+Without the derate the flat block gives the window inputs 0.172 ns more
+and the APB inputs 0.129 ns more, as on the other two databases (run
+record Hand-off views of the frozen database).
+
 Not checked
 -----------
 
 * The new logic in gate-level simulation with timing; the sign-off
   command's gate simulation runs the netlist without delays.
+* The release 1.1 views in a chip top.
 * The patch's choice of which load a tap takes: the three existing loads
   that moved were the last ones the database lists, not the least critical.
 * The S6 flip-flops' data wires of up to 725 um are repaired with buffers

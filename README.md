@@ -56,7 +56,7 @@ empty.
 | Repeatable build | clean builds equal by content (runs 07a, 07b and the clean sign-off) |
 | Hold cells of the frozen layout | 1.91%, under the limit of 2%; the aim of about 1% is not met |
 | Kit-update ECO, whole sign-off | SIGNOFF PASS on the updated kit (run 08h, commit dd31047) |
-| Hand-off views | both databases (`make handoff`, run 06; the ECO views again from run 08h) |
+| Hand-off views | all three databases (`make handoff`, run 06; the ECO views again from run 08h; the release 1.1 views from run 10c) |
 | Release 1.0 | marked below; both release runs pass on a clean checkout of dd31047 |
 | Release 1.1 specification, review findings R1 to R3 | done (Interface, section RA flag policy; Specification, section Release 1.1) |
 | Release 1.1 RTL, model and testbench patches | done; 12 runs pass, mutants and coverage pass |
