@@ -399,11 +399,11 @@ Bits    Field
 71      prefix valid
 72      source way *e* valid
 74:73   source way *e* kind: 0 router, 1 DHCPv6 server, 2 DHCPv4 server, 3 none
-79:75   entries 1 to 3: reserved, write 0
 76:75   entry 0, release 1.1: maximum router preference, 0 any, 1 low, 2 medium, 3 high
 77      entry 0, release 1.1: M flag forbidden
 78      entry 0, release 1.1: O flag forbidden
 79      entry 0: reserved, write 0
+79:75   entries 1 to 3: reserved, write 0
 ======= ===========================================================
 
 In release 1.0 bits 79:75 of every entry are reserved and must be written as
