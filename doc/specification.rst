@@ -1185,10 +1185,13 @@ every other instance keeps its place and every other wire stays.
    takes the scan enable and reset from the nearest leaf with room, and is
    stitched into a chain right behind a flip-flop on its own clock leaf.
    There are still 17 chains.
-5. Only the nets whose pins changed lose their wires and are routed again,
+5. The new nets are repaired for slew, capacitance and fanout on
+   placement estimates while every existing cell and net is dont_touch,
+   and the repair's cells are legalized as in step 3.
+6. Only the nets whose pins changed lose their wires and are routed again,
    by an incremental global route and the detailed router, with the
    Metal1 keep-out ring round each SRAM of the kit-update ECO.
-6. The last repairs of the kit-update ECO then run on the sign-off
+7. The last repairs of the kit-update ECO then run on the sign-off
    extraction, and whatever they add takes the prefix as well.
 
 ``eco/flags/changed_pins.txt`` lists every pin of an existing cell that
