@@ -156,8 +156,9 @@ flags-own-checks:
 	$(MAKE) --no-print-directory own-checks CHECKS_LAYOUT=$(FLAGS_RESULTS) CHECKS_WORK=$(FLAGS_CHECKS) \
 	    XPROP_RTL="$(FLAGS_RTL)" GRID_IR=build/signoff/rag_guard_flags/ir
 
-# the whole sign-off of the release 1.1 database and its own checks
-signoff-flags: $(FLAGS_SYNTH_ECO) $(FLAGS_RESULTS)/6_final.gds
+# the whole sign-off of the release 1.1 database and its own checks; the
+# configuration reads the patched sources under build/flags/src
+signoff-flags: $(FLAGS_STAMP) $(FLAGS_SYNTH_ECO) $(FLAGS_RESULTS)/6_final.gds
 	signoff run $(FLAGS_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory flags-own-checks
 	$(MAKE) --no-print-directory flags-banned-cells flags-macro-placement flags-structure equiv-flags
