@@ -205,10 +205,37 @@ logic (a lifetime bit), which is caught. Twenty hand-written mutants of
 the new lines, run outside the sign-off command in the build folder, were
 each caught by at least one run; three more did not apply to the text.
 Draws with seeds 2 to 5 held two more new-logic mutants, both caught, but
-seeds 2 and 5 fall below the bar of 26 of 30 (23 and 24) through
-survivors in release 1.0 logic: the walker's authentication-header select,
-the option walk's jumps, the fragment ways' valid bits and the source
-lookup enable. Those have no better test yet.
+seeds 2 and 5 fell below the bar of 26 of 30 (23 and 24) through survivors
+in release 1.0 logic. The testbench now has directed checks for them, in
+the runs whose subject they are: every source kind in every way of a row
+(dhcp), extension headers at every position and length in first and
+continuation windows with decoy DHCPv6 ports at the positions that start
+no header (chains), option walks from every start position and prefix
+entries of every length in every slot (options), pending entries continued
+between their first and third ageing tick (pending), and fragment records
+in both ways of every set across a core reset (core_reset). With them, the
+draws of the release 1.1 configuration catch 27 of 30 (seed 2) and 29 of
+30 (seed 5), and the standard draws of both configurations still catch 30
+of 30 and 20 of 20.
+
+Three survivors of seed 2 stay. The sign-off command did not prove them
+equivalent; reading the RTL, each has no effect at the ports that the
+interface defines:
+
+* ``u_srctable.s7_read`` never reset: it only enables the load of the S8
+  source data register, and every reader of that register uses it after
+  its own read has loaded it again.
+* ``u_apb_reset.sync_first`` never reset: APB leaves reset one ``pclk``
+  edge earlier, and the interface leaves open how long ``apb_ready`` stays
+  low after reset.
+* ``s5_pkt_end[2]`` inverted in the RA length check: the limit is always a
+  multiple of 8, so whether the packet end lies below it never depends on
+  bits 2 to 0.
+
+The S11 clock gate's enable stuck at 1 survives seed 5 for the same kind of
+reason: the S11 registers then reload stale S10 values in idle cycles,
+which nothing downstream uses, and the testbench already checks every
+``vd_*`` output in every cycle.
 
 Hand-off views
 --------------

@@ -588,6 +588,25 @@ package rag_tests_pkg;
       set_entry(3, 0, 64'h0, 0, 0, {32'h0, IP4_SERVER}, KIND_DHCP4, 0);
       expect_item(item_of(udp4_packet(IP4_SERVER, IP4_BROADCAST, 67, 68), PORT_SERVER, 3, "dhcp4 on an invalid entry"), DROP, R_SOURCE);
 
+      // every kind in every way of row 3, the other ways invalid
+      set_entry(3, 1, 64'h0, 0, 0, {32'h0, IP4_ROGUE}, KIND_DHCP6, 0);
+      for (int way = 0; way < 4; way++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          set_entry(3, way, 64'h0, 0, 0, {32'h0, IP4_ROGUE}, kind, 1);
+          expect_item(item_of(udp4_packet(IP4_ROGUE, IP4_BROADCAST, 67, 68), PORT_SERVER, 3,
+                              $sformatf("dhcp4 on way %0d of kind %0d", way, kind)),
+                      kind == KIND_DHCP4 ? PASS : DROP, kind == KIND_DHCP4 ? R_OK : R_SOURCE);
+          set_entry(3, way, 64'h0, 0, 0, IID_ROGUE, kind, 1);
+          expect_item(item_of(udp6_packet(link_local(IID_ROGUE), DHCP6_CLIENT, 547, 546), PORT_SERVER, 3,
+                              $sformatf("dhcp6 on way %0d of kind %0d", way, kind)),
+                      kind == KIND_DHCP6 ? PASS : DROP, kind == KIND_DHCP6 ? R_OK : R_SOURCE);
+          expect_item(item_of(ra_packet(link_local(IID_ROGUE), opt_mtu(1500)), PORT_ROUTER, 3,
+                              $sformatf("ra on way %0d of kind %0d", way, kind)),
+                      kind == KIND_ROUTER ? PASS : DROP, kind == KIND_ROUTER ? R_OK : R_SOURCE);
+        end
+        set_entry(3, way, 64'h0, 0, 0, IID_ROGUE, KIND_NONE, 0);
+      end
+
       // disabled
       set_enable(0);
       expect_item(item_of(udp6_packet(link_local(IID_DHCP6), DHCP6_CLIENT, 547, 546), PORT_SERVER, 1, "dhcp6 disabled"), DROP, R_DISABLED);
@@ -617,6 +636,36 @@ package rag_tests_pkg;
                          counters[i] % 64, data, low, high));
       end
     endtask
+
+    // Bytes 0 and 1 of each eight-byte position behind the fixed header that starts no header read
+    // as UDP port 547, so that a walk which selects a wrong position finds a DHCPv6 server there.
+    function void decoy_ports(rag_packet p);
+      bit starts[int];
+      int at;
+      int next_header;
+      at = 40;
+      next_header = p.data[6];
+      while (is_extension(next_header) && at + 1 < p.data.size()) begin
+        starts[at] = 1;
+        if (next_header == NH_FRAGMENT) begin
+          next_header = p.data[at];
+          at += 8;
+        end else if (next_header == NH_AUTH) begin
+          next_header = p.data[at];
+          at += (p.data[at + 1] + 2) * 4;
+        end else begin
+          next_header = p.data[at];
+          at += (p.data[at + 1] + 1) * 8;
+        end
+      end
+      starts[at] = 1;
+      for (int q = 40; q + 1 < p.data.size(); q += 8) begin
+        if (!starts.exists(q)) begin
+          p.data[q] = 8'h02;
+          p.data[q + 1] = 8'h23;
+        end
+      end
+    endfunction
 
     // extension header chains
     task test_chains();
@@ -768,6 +817,74 @@ package rag_tests_pkg;
       expect_item(a, HOLD, R_HOLD_CHAIN, 136);
       continue_item(a, DROP, R_CHAIN, -1, b);
 
+      // header k of a first window at every position that it can reach, with every length, plain,
+      // authentication and odd authentication
+      for (int k = 1; k <= 6; k++) begin
+        for (int position = 4 + k; position <= ((k == 1) ? 5 : 14); position++) begin
+          for (int skip = 0; position + skip <= 15; skip++) begin
+            for (int variant = 0; variant < 6; variant++) begin
+              types.delete();
+              lengths.delete();
+              if (k > 1) begin
+                types.push_back(NH_DEST_OPTIONS);
+                lengths.push_back(8 * (position - 3 - k));
+              end
+              for (int i = 2; i < k; i++) begin
+                types.push_back(kinds[(i + 4) % 10]);
+                lengths.push_back(8);
+              end
+              types.push_back(variant % 3 == 0 ? NH_ROUTING : NH_AUTH);
+              lengths.push_back(8 * (skip + 1) + ((variant % 3 == 2) ? 4 : 0));
+              p = chain_packet(link_local(IID_ROGUE), DHCP6_CLIENT, 255, types, lengths, NH_UDP,
+                               (variant < 3) ? dhcp6_bytes() : dhcp6_bytes(5353, 5353), skip);
+              decoy_ports(p);
+              a = item_of(p, PORT_SERVER, 1, $sformatf("header %0d of variant %0d at position %0d, %0d bytes", k, variant, position,
+                                                       lengths[lengths.size() - 1]));
+              a.follow = 1;
+              send(a);
+              send_idle(1);
+            end
+          end
+        end
+        flush();
+      end
+
+      // the same from byte 0 of a continuation window; a header that reaches its end leaves the chain open
+      for (int k = 1; k <= 5; k++) begin
+        for (int position = k - 1; position <= ((k == 1) ? 0 : 14); position++) begin
+          for (int skip = 0; position + skip <= 15; skip++) begin
+            for (int variant = 0; variant < 6; variant++) begin
+              types = '{NH_DEST_OPTIONS};
+              lengths = '{96};
+              if (k > 1) begin
+                types.push_back(NH_DEST_OPTIONS);
+                lengths.push_back(8 * (position + 2 - k));
+              end
+              for (int i = 2; i < k; i++) begin
+                types.push_back(kinds[(i + 4) % 10]);
+                lengths.push_back(8);
+              end
+              types.push_back(variant % 3 == 0 ? NH_ROUTING : NH_AUTH);
+              lengths.push_back(8 * (skip + 1) + ((variant % 3 == 2) ? 4 : 0));
+              p = chain_packet(link_local(IID_ROGUE), DHCP6_CLIENT, 255, types, lengths, NH_UDP,
+                               (variant < 3) ? dhcp6_bytes() : dhcp6_bytes(5353, 5353), skip);
+              decoy_ports(p);
+              a = item_of(p, PORT_SERVER, 1, $sformatf("header %0d of variant %0d at continuation position %0d, %0d bytes", k,
+                                                       variant, position, lengths[lengths.size() - 1]));
+              a.follow = 1;
+              send(a);
+              send_idle(3);
+            end
+          end
+        end
+        flush();
+      end
+      a = item_of(chain_packet({64'h2001_0db8_0000_0000, 64'h77}, {64'h2001_0db8_0000_0000, 64'h78}, 64,
+                               '{NH_DEST_OPTIONS, NH_DEST_OPTIONS}, '{96, 200}, NH_TCP, tcp_header(5, 6)),
+                  PORT_NONE, 1, "continuation whose first header ends past its window");
+      expect_item(a, HOLD, R_HOLD_CHAIN, 136);
+      continue_item(a, DROP, R_CHAIN, -1, b);
+
       // upper layer and authentication header at every eight-byte position of a first window
       for (int position = 5; position <= 14; position++) begin
         types.delete();
@@ -884,6 +1001,15 @@ package rag_tests_pkg;
       bytes_t b;
       b = ones(8 * units);
       b[1] = units;
+      return b;
+    endfunction
+
+    // an unknown option of zeros, so that a walk that lands inside it reads a length of 0
+    function bytes_t opt_blank(int units);
+      bytes_t b;
+      b.push_back(24);
+      b.push_back(units);
+      for (int i = 2; i < 8 * units; i++) b.push_back(0);
       return b;
     endfunction
 
@@ -1163,6 +1289,142 @@ package rag_tests_pkg;
         end
       end
       flush();
+
+      // Walks from every start position. In shape 0 every option takes one unit but the one in slot
+      // turn; in shape 1 the fourth option ends at position turn and the fifth takes the given units.
+      // The options fill the window, whose end is also the packet end, or spill over it by one unit.
+      // Place 0 is an option continuation, 1 a chain continuation and 2 a first window. The padding
+      // of the extension header ahead of the RA is zero, so a walk that lands inside it reads an
+      // option of length 0, as it does on the RA header.
+      for (int place = 0; place < 3; place++) begin
+        for (int start = 0; start <= 15; start++) begin
+          if ((place == 0 && start != 0) || (place == 1 && start < 2) || (place == 2 && start < 7)) continue;
+          for (int shape = 0; shape < 2; shape++) begin
+            for (int turn = 0; turn <= 15; turn++) begin
+              if (shape == 0 && (turn >= slots || start + turn > 15)) continue;
+              if (shape == 1 && turn <= start + 4) continue;
+              for (int units = 1; units <= 16; units++) begin
+                int widths[$];
+                widths.delete();
+                if (shape == 0) for (int i = 0; i < turn; i++) widths.push_back(1);
+                else widths = '{1, 1, 1, turn - start - 3};
+                widths.push_back(units);
+                if (shape == 0 && start + turn + units > 17) continue;
+                if (shape == 1 && turn + units > 17) continue;
+                for (int i = (shape == 0) ? start + turn + units : turn + units; i < 16; i++) widths.push_back(1);
+                options.delete();
+                foreach (widths[i]) append(options, (widths[i] == 1) ? opt_mtu(1280 + i) : opt_blank(widths[i]));
+                if (place == 0) begin
+                  probe = options;
+                  options.delete();
+                  for (int i = 0; i < slots; i++) append(options, opt_mtu(1280 + i));
+                  append(options, probe);
+                  p = ra_packet(link_local(IID_ROUTER1), options, 255, 0, units);
+                end else begin
+                  types.delete();
+                  lengths.delete();
+                  if (place == 1) begin
+                    types.push_back(NH_DEST_OPTIONS);
+                    lengths.push_back(96);
+                  end
+                  if (start > ((place == 1) ? 2 : 7)) begin
+                    types.push_back(NH_DEST_OPTIONS);
+                    lengths.push_back(8 * (start - ((place == 1) ? 2 : 7)));
+                  end
+                  p = chain_packet(link_local(IID_ROUTER1), ALL_NODES, 255, types, lengths, NH_ICMPV6, ra_bytes(options), units);
+                  if (place == 1) for (int i = 144; i < 136 + 8 * (start - 2); i++) p.data[i] = 0;
+                  else for (int i = 48; i < 40 + 8 * (start - 7); i++) p.data[i] = 0;
+                end
+                a = item_of(p, PORT_ROUTER, 1, $sformatf("walk of place %0d from position %0d, shape %0d turn %0d, %0d units",
+                                                        place, start, shape, turn, units));
+                a.follow = 1;
+                send(a);
+                send_idle(3);
+              end
+            end
+          end
+          flush();
+        end
+      end
+
+      // Entry lengths 1 to 64 in every slot, against the first bit inside the entry, the bits outside
+      // it, and an option prefix one bit shorter. The entries of a row differ in their first two bits,
+      // so one entry decides; lengths 1 and 2 take a row of one valid entry for each entry.
+      for (int row_index = 0; row_index < 70; row_index++) begin
+        int length;
+        int first_entry;
+        int last_entry;
+        int row;
+        int order[10] = '{0, 1, 3, 5, 6, 8, 2, 4, 7, 9};
+        bit [319:0] value;
+        if (row_index < 62) begin
+          length = row_index + 3;
+          first_entry = 0;
+          last_entry = 3;
+        end else begin
+          length = (row_index - 62) / 4 + 1;
+          first_entry = (row_index - 62) % 4;
+          last_entry = first_entry;
+        end
+        row = 100 + row_index;
+        value = '0;
+        for (int e = first_entry; e <= last_entry; e++) begin
+          value[80*e +: 64] = {e[1:0], allowed[2][61:0]};
+          value[80*e + 64 +: 7] = length;
+          value[80*e + 71] = 1;
+        end
+        value[72] = 1;
+        apb_write_word(source_address(0, row, 0), IID_ROUTER1[31:0]);
+        apb_write_word(source_address(0, row, 1), IID_ROUTER1[63:32]);
+        foreach (order[i]) write_row_word(row, value, order[i]);
+        for (int e = first_entry; e <= last_entry; e++) begin
+          for (int slot = 0; slot < slots; slot++) begin
+            for (int check = 0; check < 4; check++) begin
+              bit [63:0] prefix;
+              int prefix_length;
+              int verdict;
+              int reason;
+              prefix = value[80*e +: 64];
+              prefix_length = 64;
+              verdict = PASS;
+              reason = R_OK;
+              if (check == 0) begin
+                prefix[64 - length] = !prefix[64 - length];
+                verdict = DROP;
+                reason = R_PREFIX;
+              end else if (check < 3) begin
+                prefix = prefix ^ ((64'h1 << (64 - length)) - 1);
+                if (check == 2) prefix_length = length;
+              end else begin
+                prefix_length = length - 1;
+                verdict = DROP;
+                reason = R_PREFIX;
+              end
+              options.delete();
+              if (88 + 8 * slot > 128) for (int i = 0; i < slots; i++) append(options, opt_mtu(1280 + i));
+              for (int i = 0; i < slot; i++) append(options, opt_mtu(1400 + i));
+              append(options, opt_prefix(prefix_length, {prefix, 64'h0}));
+              a = item_of(ra_packet(link_local(IID_ROUTER1), options, 255, 0, check), PORT_ROUTER, row,
+                          $sformatf("entry %0d of length %0d, check %0d in slot %0d", e, length, check, slot));
+              if (88 + 8 * slot > 128) begin
+                a.expect_verdict = HOLD;
+                a.expect_reason = R_HOLD_OPTIONS;
+                a.expect_resume = 56 + 8 * slots;
+                a.expect_next_verdict = verdict;
+                a.expect_next_reason = reason;
+                a.follow = 1;
+                send(a);
+                send_idle(3);
+              end else begin
+                a.expect_verdict = verdict;
+                a.expect_reason = reason;
+                send(a);
+              end
+            end
+          end
+        end
+        flush();
+      end
 
       // held at full rate and continued at once
       for (int i = 0; i < 30; i++) begin
@@ -1532,6 +1794,19 @@ package rag_tests_pkg;
       end
       flush();
       holds.delete();
+
+      // every entry continued between its first and its third tick, so it is still valid
+      apb_write_word(A_AGE, 32'd100);
+      for (int i = 0; i < 64; i++) begin
+        a = option_hold_item($sformatf("hold %0d continued after one or two ticks", i), 3, i);
+        a.expect_verdict = HOLD;
+        a.expect_next_verdict = PASS;
+        a.expect_next_reason = R_OK;
+        a.follow = 150;
+        send(a);
+      end
+      flush();
+      read_status_in_use(0);
       apb_write_word(A_AGE, 32'd0);
       idle(200);
       a = option_hold_item("hold without ageing");
@@ -1921,6 +2196,8 @@ package rag_tests_pkg;
 
     task test_core_reset();
       bit [31:0] data;
+      bit [31:0] identification[256];
+      bit [31:0] base_hash;
       bit slverr;
       bit aborted;
       rag_item held;
@@ -2017,6 +2294,30 @@ package rag_tests_pkg;
       join_none
       idle(400);
       traffic_on = 0;
+      flush();
+
+      // records in both ways of every set; the next reset must lose them although the memories keep them
+      base_hash = hash_ipv6(link_local(IID_ROGUE), DHCP6_CLIENT, 32'h0);
+      for (int index = 0; index < 256; index++) begin
+        identification[index] = {index[7:0] ^ base_hash[7:0], 24'h5e_0000 + index[7:0]};
+        for (int copy = 0; copy < 2; copy++)
+          send(item_of(fragment6_packet(link_local(IID_ROGUE), DHCP6_CLIENT, 0, 1, identification[index], NH_UDP, dhcp6_bytes(), index),
+                       PORT_SERVER, 1, $sformatf("first fragment in set %0d", index), DROP, R_SOURCE));
+      end
+      flush();
+      set_rst_n(0, cycle + 1, period_ns * 0.4);
+      idle(20);
+      set_rst_n(1, cycle + 1, period_ns * 0.3);
+      idle(10);
+
+      // one record after the reset turns its set over, then no set may find an old record
+      expect_item(item_of(fragment6_packet({64'h2001_0db8_0000_0000, 64'h5}, {64'h2001_0db8_0000_0000, 64'h6}, 0, 1,
+                                           32'h0077_0000, NH_TCP, tcp_header(1, 2)), PORT_NONE, 1, "first fragment after the reset"),
+                  PASS, R_OK);
+      send_idle(4);
+      for (int index = 0; index < 256; index++)
+        send(item_of(fragment6_packet(link_local(IID_ROGUE), DHCP6_CLIENT, 185, 0, identification[index], NH_UDP, udp_header(9, 9, 9)),
+                     PORT_SERVER, 1, $sformatf("later fragment in set %0d after the reset", index), PASS, R_OK));
     endtask
 
     // apb reset alone during a waiting table write
