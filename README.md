@@ -26,8 +26,8 @@ database, and both are signed off. Release 1.1 adds a per-profile policy
 on the router preference and the M and O flags of RAs (reason code 14,
 RAFLAGS) by a functional ECO on the kit-update ECO database: same outline,
 pins and SRAM placement, 209 cells added and every other cell and wire
-kept. Its database is signed off on the updated kit (run 10c); the section
-Release 1.1 below gives its release run.
+kept. Release 1.1 is marked below: a clean checkout of commit c88cc78 ran
+the release sign-off of all three databases to SIGNOFF PASS.
 
 The frozen design is signed off. A clean checkout of commit c9e3a83 with an
 empty build folder ran `make signoff-frozen` to SIGNOFF PASS (29 checks
@@ -61,6 +61,7 @@ empty.
 | Release 1.1 specification, review findings R1 to R3 | done (Interface, section RA flag policy; Specification, section Release 1.1) |
 | Release 1.1 RTL, model and testbench patches | done; 12 runs pass, mutants and coverage pass |
 | Release 1.1 ECO, whole sign-off | SIGNOFF PASS on the updated kit (run 10c) |
+| Release 1.1 | marked below; the release run of all three databases passes on a clean checkout of c88cc78 |
 
 ## Targets and results
 
@@ -113,17 +114,42 @@ those of these runs: the clean build's layouts equal those of runs 07b and
 
 Release 1.1 is the kit-update ECO database with the RA flag policy, built
 by `make flags-eco` and signed off by `make signoff-flags` on the updated
-kit. The working build of commit cad56d1 passed its whole sign-off (run
-10c, SIGNOFF PASS, 30 checks) and its own checks (Run record, Release 1.1
-ECO).
+kit. It is the commit that brings this version of the section, whose build
+files equal those of commit c88cc78. A clean checkout of c88cc78 with an
+empty build folder and an empty `HOME` ran `make signoff
+SIGNOFF_FLAGS=--release`, which builds the three databases and runs their
+sign-offs one at a time with the release bars, each followed by its own
+checks, in 2 hours 13 minutes on 8 threads:
 
-A clean checkout of commit a7aeca5 with an empty build folder ran
-`.ci/run` with an empty `HOME`: 36 steps passed in 26 minutes 20 seconds,
-the release 1.1 ECO and its checks included. Its frozen, kit-update ECO and
-release 1.1 DEFs equal those of the working build by content, and the
-first two equal those of release 1.0. The release run from that checkout
-(`make signoff SIGNOFF_FLAGS=--release`) has not ended at this commit, so
-release 1.1 is not yet marked.
+| Database | Release run | Own checks |
+|---|---|---|
+| Frozen layout, installed kit | SIGNOFF PASS, 29 checks passed | scan shift through 17 chains, reset X check, hold share 1.91%, grid current: pass |
+| Kit-update ECO database, updated kit | SIGNOFF PASS, 30 checks passed | the same, hold share 1.64%; no banned cell, SRAMs as frozen, equivalent to the frozen netlist: pass |
+| Release 1.1 database, updated kit | SIGNOFF PASS, 30 checks passed | the same, hold share 1.63%; no banned cell, SRAMs as frozen, structural comparison (209 added, 20 pins moved as listed), equivalent to its reference netlist: pass |
+
+The three DEFs equal by content those of runs 07b, 08h and 10c, so the
+figures of the targets table are those of this run (setup +0.294, +0.156
+and +0.100 ns; hold +0.021, +0.023 and +0.024 ns). The verdict lines are
+in `runs/11_release_frozen_excerpt.txt`, `runs/11_release_eco_excerpt.txt`
+and `runs/11_release_flags_excerpt.txt`. The lock comparison does not
+apply in a checkout without the locked copy beside it.
+
+An earlier release run, from a clean checkout of commit 624e47a, passed the
+frozen and kit-update ECO sign-offs but stopped at the release 1.1
+configuration, because make had not built the patched sources that it
+reads; only the CI's function lane had made them. Commit b80b2ec makes the
+release 1.1 sign-off build them first.
+
+A clean checkout of commit 624e47a ran `.ci/run` with an empty `HOME` on
+this machine (15 cores): 36 steps passed in 46 minutes 41 seconds, the
+release 1.1 ECO and its checks included, and its three DEFs equal those of
+the working build by content. The aim of 30 minutes is not met here. A
+clean checkout of a7aeca5, with the same layouts, took 26 minutes 20
+seconds on the earlier machine. Most of the difference is the kit-update
+ECO's detailed route, 12 of the ECO step's 24 minutes, which kept fewer
+than two of its eight threads busy. Commit c88cc78 changes only the
+testbench and the make rule above, and its function checks passed in the
+working folder.
 
 ## Building and testing
 
