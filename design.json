@@ -62,17 +62,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ra_policy",
+      "+test=ra_policy,raflags",
       "+test=dhcp",
       "+test=chains",
       "+test=options",
       "+test=fragments",
       "+test=pending",
-      "+test=tables",
-      "+test=counters",
+      "+test=tables,raflags_tables",
+      "+test=counters,raflags_workload",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=random +seed=7"
+      "+test=random,raflags_random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

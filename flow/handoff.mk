@@ -1,6 +1,6 @@
 # views for the chip top, one folder a database: build/handoff/VARIANT/
 HANDOFF = build/handoff
-HANDOFF_VARIANTS = hold eco flags
+HANDOFF_VARIANTS = hold
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift
 HANDOFF_DIE = 1851.84 2407.86
@@ -16,17 +16,6 @@ HANDOFF_RESULTS = build/flow/results/ihp-sg13g2/rag_guard
 HANDOFF_hold_CONFIG = signoff/rag_guard.toml
 HANDOFF_hold_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 HANDOFF_hold_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
-# kit-update ECO database, on the updated kit
-HANDOFF_eco_CONFIG = signoff/rag_guard_eco.toml
-HANDOFF_eco_TECH_LEF = build/kit/sg13g2_tech.lef
-HANDOFF_eco_RULES = build/kit/rcx_patterns.rules
-
-# release 1.1 database, the kit-update ECO with the RA flag policy, on the
-# updated kit
-HANDOFF_flags_CONFIG = signoff/rag_guard_flags.toml
-HANDOFF_flags_TECH_LEF = build/kit/sg13g2_tech.lef
-HANDOFF_flags_RULES = build/kit/rcx_patterns.rules
 
 HANDOFF_SCRIPTS = flow/handoff/corners.tcl
 

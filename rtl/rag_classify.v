@@ -62,7 +62,11 @@ module rag_classify (
     output reg  [7:0]    s6_hold_nh,
     output reg  [2:0]    s6_hold_count,
     output reg           s6_chain_err,
-    output reg           s6_tag_bad
+    output reg           s6_tag_bad,
+    output reg           s6_ra_managed,
+    output reg           s6_ra_other,
+    output reg  [1:0]    s6_ra_rank,
+    output reg           s6_ra_lifetime
 );
 
     localparam [2:0] KIND_ICMP = 3'd1;
@@ -124,6 +128,31 @@ module rag_classify (
             assign c6_code[b] = |(s5_position & code_column[b]);
         end
     endgenerate
+
+    // ra flags byte (icmpv6 byte 5) and router lifetime (bytes 6 and 7)
+    wire [15:0] managed_column;
+    wire [15:0] other_column;
+    wire [15:0] preference_high_column;
+    wire [15:0] preference_low_column;
+    wire [15:0] lifetime_column;
+
+    generate
+        for (k = 0; k < 16; k = k + 1) begin : g_flags
+            assign managed_column[k]         = s5_window[983-64*k];
+            assign other_column[k]           = s5_window[982-64*k];
+            assign preference_high_column[k] = s5_window[980-64*k];
+            assign preference_low_column[k]  = s5_window[979-64*k];
+            assign lifetime_column[k]        = |s5_window[975-64*k -: 16];
+        end
+    endgenerate
+
+    wire       c6_ra_managed  = |(s5_position & managed_column);
+    wire       c6_ra_other    = |(s5_position & other_column);
+    wire [1:0] c6_preference  = {|(s5_position & preference_high_column), |(s5_position & preference_low_column)};
+    wire       c6_ra_lifetime = |(s5_position & lifetime_column);
+
+    // rank: low (11) 1, medium (00) and reserved (10) 2, high (01) 3
+    wire [1:0] c6_ra_rank = {~&c6_preference, c6_preference[0]};
 
     wire [31:0] c6_ident = ident_at[s5_frag_position];
 
@@ -194,6 +223,10 @@ module rag_classify (
         s6_hold_count       <= s5_count;
         s6_chain_err        <= c6_chain_err;
         s6_tag_bad          <= s5_tag_bad;
+        s6_ra_managed       <= c6_ra_managed;
+        s6_ra_other         <= c6_ra_other;
+        s6_ra_rank          <= c6_ra_rank;
+        s6_ra_lifetime      <= c6_ra_lifetime;
     end
 
 endmodule

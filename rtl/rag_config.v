@@ -37,7 +37,8 @@ module rag_config #(
     output reg          cnt_clear
 );
 
-    localparam [31:0] ID_VALUE = 32'h5241_4700 + OPTION_SLOTS;
+    localparam [3:0]  REVISION = 4'd1;
+    localparam [31:0] ID_VALUE = 32'h5241_4700 + {24'd0, REVISION, 4'd0} + OPTION_SLOTS;
 
     // address decode
     wire [3:0] word          = req_addr[5:2];

@@ -192,6 +192,10 @@ module rag_guard #(
     wire [2:0]   s6_hold_count;
     wire         s6_chain_err;
     wire         s6_tag_bad;
+    wire         s6_ra_managed;
+    wire         s6_ra_other;
+    wire [1:0]   s6_ra_rank;
+    wire         s6_ra_lifetime;
 
     wire          s2_valid;
     wire [1023:0] s2_window;
@@ -409,7 +413,11 @@ module rag_guard #(
         .s6_hold_nh          (s6_hold_nh),
         .s6_hold_count       (s6_hold_count),
         .s6_chain_err        (s6_chain_err),
-        .s6_tag_bad          (s6_tag_bad)
+        .s6_tag_bad          (s6_tag_bad),
+        .s6_ra_managed       (s6_ra_managed),
+        .s6_ra_other         (s6_ra_other),
+        .s6_ra_rank          (s6_ra_rank),
+        .s6_ra_lifetime      (s6_ra_lifetime)
     );
 
     // option walk and slots, S7 to S10
@@ -541,6 +549,11 @@ module rag_guard #(
         .s6_chain_err        (s6_chain_err),
         .s6_tag_bad          (s6_tag_bad),
         .s6_busy             (s6_busy),
+        .s6_ra_managed       (s6_ra_managed),
+        .s6_ra_other         (s6_ra_other),
+        .s6_ra_rank          (s6_ra_rank),
+        .s6_ra_lifetime      (s6_ra_lifetime),
+        .s8_ra_policy        (s8_pfx_row[78:75]),
         .s8_opt_malformed    (s8_opt_malformed),
         .s8_overrun          (s8_overrun),
         .s8_opt_resume       (s8_opt_resume),

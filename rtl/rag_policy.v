@@ -28,6 +28,11 @@ module rag_policy #(
     input  wire                    s6_chain_err,
     input  wire                    s6_tag_bad,
     input  wire                    s6_busy,
+    input  wire                    s6_ra_managed,
+    input  wire                    s6_ra_other,
+    input  wire [1:0]              s6_ra_rank,
+    input  wire                    s6_ra_lifetime,
+    input  wire [3:0]              s8_ra_policy,
     input  wire                    s8_opt_malformed,
     input  wire                    s8_overrun,
     input  wire [11:0]             s8_opt_resume,
@@ -66,6 +71,7 @@ module rag_policy #(
     localparam [3:0] REASON_TAG          = 4'd11;
     localparam [3:0] REASON_PENDING      = 4'd12;
     localparam [3:0] REASON_BUSY         = 4'd13;
+    localparam [3:0] REASON_RAFLAGS      = 4'd14;
 
     // counter classes
     localparam [1:0] COUNT_RA      = 2'd0;
@@ -116,6 +122,51 @@ module rag_policy #(
             c7_reason = REASON_SOURCE;
         end else begin
             c7_drop = 1'b0;
+        end
+    end
+
+    // ra flags, judged only in a window that holds the ra header
+    wire c7_ra_header = c7_ra & c7_first;
+
+    reg       s7_ra_managed;
+    reg       s7_ra_other;
+    reg [1:0] s7_ra_rank;
+    reg       s7_ra_lifetime;
+    reg       s8_ra_managed;
+    reg       s8_ra_other;
+    reg [1:0] s8_ra_rank;
+    reg       s8_ra_lifetime;
+    reg       s9_raflags;
+    reg       s10_raflags;
+
+    // s8_ra_policy is row bits 78:75: O forbidden, M forbidden, maximum preference
+    wire [1:0] c9_ra_maximum = s8_ra_policy[1:0];
+    wire       c9_ra_rank_over = s8_ra_lifetime & (c9_ra_maximum != 2'd0) & (s8_ra_rank > c9_ra_maximum);
+    wire       c9_raflags = (s8_ra_managed & s8_ra_policy[2]) | (s8_ra_other & s8_ra_policy[3]) | c9_ra_rank_over;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s7_ra_managed  <= 1'b0;
+            s7_ra_other    <= 1'b0;
+            s7_ra_rank     <= 2'd0;
+            s7_ra_lifetime <= 1'b0;
+            s8_ra_managed  <= 1'b0;
+            s8_ra_other    <= 1'b0;
+            s8_ra_rank     <= 2'd0;
+            s8_ra_lifetime <= 1'b0;
+            s9_raflags     <= 1'b0;
+            s10_raflags    <= 1'b0;
+        end else begin
+            s7_ra_managed  <= c7_ra_header & s6_ra_managed;
+            s7_ra_other    <= c7_ra_header & s6_ra_other;
+            s7_ra_rank     <= s6_ra_rank;
+            s7_ra_lifetime <= c7_ra_header & s6_ra_lifetime;
+            s8_ra_managed  <= s7_ra_managed;
+            s8_ra_other    <= s7_ra_other;
+            s8_ra_rank     <= s7_ra_rank;
+            s8_ra_lifetime <= s7_ra_lifetime;
+            s9_raflags     <= c9_raflags;
+            s10_raflags    <= s9_raflags;
         end
     end
 
@@ -476,6 +527,9 @@ module rag_policy #(
             c11_reason = s10_reason;
         end else if (s10_options & c11_malformed) begin
             c11_reason = REASON_MALFORMED;
+        end else if (s10_raflags) begin
+            c11_reason = REASON_RAFLAGS;
+            c11_class  = COUNT_RA;
         end else if (s10_options & c11_prefix_bad) begin
             c11_reason = REASON_PREFIX;
         end else if ((s10_overrun | s10_chain_hold) & s10_pending) begin

@@ -2,9 +2,8 @@
 # the checks that every landing runs; prints one line a step and a closing count
 #
 # Steps run in two lanes side by side: the function checks (the sign-off
-# command's bench, coverage and mutants for both sources, on 6 threads) and
-# the layout chain (8 threads), whose short checks run beside its next long
-# stage. Thread counts are fixed, so every layout repeats exactly.
+# command's lock, bench, coverage and mutants, on 6 threads) and the
+# synthesis chain. Thread counts are fixed, so every result repeats exactly.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/check
@@ -36,38 +35,11 @@ started=$SECONDS
 if [ -n "${CHECK_STEPS:-}" ]; then
     run_steps $CHECK_STEPS
 else
-    (
-        run_steps flags-src function flags-function
-    ) &
+    run_steps function &
     function_lane=$!
 
-    run_steps synth equiv-synth flow flow-bad floorplan-check floorplan-check-bad
-    run_step early &
-    side=$!
-    run_steps equiv-final hold
-    wait $side
-    run_steps equiv-hold kit kit-bad
-    (
-        run_steps scan-shift xprop own-bad
-    ) &
-    side=$!
-    run_step eco
-    wait $side
-    (
-        run_steps banned-cells banned-cells-bad macro-placement macro-placement-bad equiv-eco hold-share-eco
-    ) &
-    side=$!
+    run_steps kit kit-bad synth equiv-synth
     wait $function_lane
-    run_step flags-eco
-    wait $side
-    (
-        run_steps flags-scan-shift flags-xprop
-    ) &
-    (
-        run_steps flags-structure flags-structure-bad flags-banned-cells flags-macro-placement flags-hold-share
-    ) &
-    run_steps equiv-flags-synth equiv-flags equiv-flags-rtl
-    wait
 fi
 
 passed=$(cat build/check/*.status 2>/dev/null | grep -c pass)

@@ -610,8 +610,17 @@ package rag_bench_pkg;
       for (int word = (80 * entry) / 32; word <= (80 * entry + 63) / 32; word++)
         if (word != control && (value[32*word +: 32] != start[32*word +: 32] || model.latest().prefix_known[word / 2][row] != 2'b11))
           write_row_word(row, value, word);
-      value[80*entry + 64 +: 16] = {5'b0, kind[1:0], source_valid, prefix_valid, prefix_length[6:0]};
+      value[80*entry + 64 +: 16] = {1'b0, (entry == 0) ? value[78:75] : 4'b0, kind[1:0], source_valid, prefix_valid,
+                                    prefix_length[6:0]};
       write_row_word(row, value, control);
+    endtask
+
+    // ra flag policy of a profile, written by read, modify and write of entry 0's control word
+    task set_policy(int row, bit [3:0] policy);
+      bit [31:0] data;
+      apb_read_word(prefix_address(1, row, 0), data);
+      data[14:11] = policy;
+      apb_write_word(prefix_address(1, row, 0), data);
     endtask
 
     task set_roles(int port, bit router, bit server);
@@ -718,9 +727,9 @@ package rag_bench_pkg;
       monitor_on = 1;
       repeat (8) @(negedge vif.clk);
       apb_read_word(A_ID, data);
-      if (data[31:8] != ID_BASE[31:8] || data[7:0] < 2 || data[7:0] > 8)
+      if (data[31:8] != ID_BASE[31:8] || data[7:4] != ID_REVISION || data[3:0] < 2 || data[3:0] > 8)
         fail($sformatf("ID read %08h", data));
-      model.slots = data[7:0];
+      model.slots = data[3:0];
       apb_read_word(A_ID, data);
       apb_read_word(A_CTRL, data);
       apb_read_word(A_AGE, data);
@@ -741,10 +750,11 @@ package rag_bench_pkg;
       return b;
     endfunction
 
-    function rag_packet ra_packet(bit [127:0] source, bytes_t options, int hop = 255, int code = 0, int salt = 0);
+    function rag_packet ra_packet(bit [127:0] source, bytes_t options, int hop = 255, int code = 0, int salt = 0,
+                                  bit [7:0] flags = 8'h00, bit [15:0] lifetime = 1800);
       rag_packet p = new(salt);
       p.start_ipv6(source, ALL_NODES, hop);
-      p.add_upper(NH_ICMPV6, ra_header(code));
+      p.add_upper(NH_ICMPV6, ra_header(code, 64, flags, lifetime));
       p.add_bytes(options);
       p.finish_ipv6();
       return p;
@@ -805,9 +815,9 @@ package rag_bench_pkg;
       return p;
     endfunction
 
-    function bytes_t ra_bytes(bytes_t options, int code = 0);
+    function bytes_t ra_bytes(bytes_t options, int code = 0, bit [7:0] flags = 8'h00, bit [15:0] lifetime = 1800);
       bytes_t b;
-      b = ra_header(code);
+      b = ra_header(code, 64, flags, lifetime);
       append(b, options);
       return b;
     endfunction
@@ -854,7 +864,7 @@ package rag_bench_pkg;
     task finish_test();
       string seen;
       seen = "";
-      for (int r = 0; r < 14; r++) if (reason_count[r] > 0) seen = {seen, $sformatf(" %s=%0d", reason_name(r), reason_count[r])};
+      for (int r = 0; r < 16; r++) if (reason_count[r] > 0) seen = {seen, $sformatf(" %s=%0d", reason_name(r), reason_count[r])};
       $display("verdicts %0d, apb transfers %0d, latency %0d to %0d cycles", verdict_count, apb_count, latency_min, latency_max);
       $display("reasons:%s", seen);
       if (model.errors > 0) $display("model checks failed: %0d", model.errors);

@@ -98,14 +98,15 @@ package rag_packet_pkg;
   endfunction
 
   // icmpv6 router advertisement header, 16 bytes
-  function automatic bytes_t ra_header(int code = 0, int current_hop_limit = 64);
+  function automatic bytes_t ra_header(int code = 0, int current_hop_limit = 64, bit [7:0] flags = 8'h00,
+                                       bit [15:0] lifetime = 1800);
     bytes_t b;
     b.push_back(134);
     b.push_back(code);
     put16(b, 16'h5a5a);
     b.push_back(current_hop_limit);
-    b.push_back(8'h00);
-    put16(b, 1800);
+    b.push_back(flags);
+    put16(b, lifetime);
     put32(b, 0);
     put32(b, 0);
     return b;
