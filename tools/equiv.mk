@@ -18,7 +18,7 @@ EQUIV_STAGES = $(SYNTH_DIR)/stages
 # netlist of the layout, with scan held off
 NETLIST = $(FLOW_RESULTS)/6_final.v
 
-.PHONY: equiv-synth equiv-final equiv-eco equiv-bad
+.PHONY: equiv-synth equiv-final equiv-bad
 
 equiv-synth: synth
 	$(EQUIV) -stages $(EQUIV_STAGES) $(EQUIV_WORK)/synth $(SYNTH_NETLIST) $(RTL_FILES)
@@ -27,14 +27,6 @@ equiv-final:
 	@test -f $(NETLIST) || (echo "no netlist $(NETLIST): give NETLIST=FILE"; exit 1)
 	$(EQUIV) -scan $(if $(wildcard $(EQUIV_STAGES)/ladder.txt),-stages $(EQUIV_STAGES)) \
 	    $(EQUIV_WORK)/final $(NETLIST) $(RTL_FILES)
-
-# netlist of the kit-update ECO against the frozen one, scan chains included
-EQUIV_FROZEN = $(HOLD_RESULTS)/6_final.v
-EQUIV_ECO = $(ECO_RESULTS)/6_final.v
-
-equiv-eco:
-	@test -f $(EQUIV_ECO) || (echo "no netlist $(EQUIV_ECO): give EQUIV_ECO=FILE"; exit 1)
-	$(EQUIV) $(EQUIV_WORK)/eco $(EQUIV_ECO) $(EQUIV_FROZEN)
 
 # the check must fail on a netlist with one gate of another function
 equiv-bad: synth

@@ -20,7 +20,3 @@ export POST_DETAIL_ROUTE_TCL = $(CURDIR)/tools/post_route.tcl
 
 include tools/equiv.mk
 include tools/bench_sim.mk
-
-# synthesis of the release 1.1 patch logic: CMD NETLIST REPORTS TECH_LEF BANNED RTL
-FLAGS_PATCH_SYNTH_SCRIPT = tools/flags_patch.tcl
-FLAGS_PATCH_SYNTH_CMD = gatesyn $(FLAGS_PATCH_SYNTH_SCRIPT)
