@@ -1,6 +1,6 @@
 # Checks of the flow's own results at its end: constraints against the final
 # netlist, macros, supply pins, wiring, the router's violations and slack.
-# A check that misses fails, unless signoff/pending has a row for it under
+# A check that misses fails, unless tb/pending has a row for it under
 # the key flow_NAME. Exits 1 on a failure.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -57,7 +57,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 
 # checks of the flow's results, and the same on a layout with known faults
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/rag_guard/base
-CHECK_FLOW = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl PENDING=$(CURDIR)/signoff/pending
+CHECK_FLOW = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl PENDING=$(CURDIR)/tb/pending
 check-flow: $(FLOW_RESULTS)/6_final.gds
 	$(CHECK_FLOW) RUN_LOG_NAME_STEM=check_flow CHECK_ODB=$(FLOW_RESULTS)/6_final.odb \
 	    CHECK_SDC=$(CURDIR)/constraints/rag_guard.sdc CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \

@@ -214,4 +214,4 @@ four-state checks. The function checks run beside the layout chain (6 and
 | [doc/pin_map.rst](doc/pin_map.rst) | the pin map by edge, generated from the frozen database |
 | [runs/](runs/) | the record of each run that decided something, and `table.csv` of all layout runs; release 1.1 in `runs/10_flags_eco.rst` |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which one runs each step |
-| [signoff/pending](signoff/pending) | every item not yet met, with its figure |
+| [tb/pending](tb/pending) | every item not yet met, with its figure |
