@@ -26,6 +26,16 @@ synth-modules: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
 	    > $(SYNTH_DIR)/modules/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/modules/synth.log; exit 1)
 	cat $(SYNTH_DIR)/modules/synth_cells.txt
 
+# The pins of the drop-in are taken once from release 1.1's final database,
+# which make release-build-1.1 builds, and flow/pins.txt is committed.
+PIN_LIST_DEF = $(RELEASE_DIR)/1.1/build/flow/results/ihp-sg13g2/rag_guard/flags/6_final.def
+PIN_LIST_SOURCE = the final DEF of release 1.1 (commit $(RELEASE_COMMIT_1.1), built by make release-build-1.1)
+
+.PHONY: pin-list
+pin-list:
+	@test -f $(PIN_LIST_DEF) || { echo "no $(PIN_LIST_DEF): make release-build-1.1 builds it"; exit 1; }
+	tclsh flow/pin_list.tcl $(PIN_LIST_DEF) flow/pins.txt "$(PIN_LIST_SOURCE)"
+
 # stages of the flow, each redone only when its inputs change
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
