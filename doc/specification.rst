@@ -854,6 +854,14 @@ between the SRAM groups, 6.0 um apart. The north edge carries ``clk`` and
 and short of the table column, and the 36 scan and test pins in its west
 half.
 
+Those are the positions of release 1.x, where the verdict and APB pins were
+placed relative to the SRAM column. From release 2.0 every signal pin is
+placed from ``flow/pins.txt``, which ``flow/pin_list.tcl`` (``make pin-list``)
+takes from the final DEF of release 1.1, so the pins stay where the chip top
+expects them wherever the SRAMs move. The floorplan check compares every
+placed pin with that list: layer, shape, location, status and the order along
+each edge.
+
 Clock tree
 ~~~~~~~~~~
 

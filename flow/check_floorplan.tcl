@@ -1,6 +1,7 @@
 # Holds a layout (DEF) to the floorplan targets of the flow settings: outline,
-# utilization after the scan swap, pin edges and order, SRAM groups and
-# orientations, keep-outs, scan chains and routing layers. Exits 1 on a miss.
+# utilization after the scan swap, pin edges and order, the pins against the
+# pin list, SRAM groups and orientations, keep-outs, scan chains and routing
+# layers. Exits 1 on a miss.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -223,6 +224,83 @@ set placed [concat $window $verdict clk rst_n $apb $scan]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $placed} {
         fail "[$bterm getName] has no place in the pin plan"
+    }
+}
+
+# pins against the pin list taken from release 1.1: layer, shape, place and
+# status of each, and the order along each edge
+set listed {}
+set file [open $::env(PIN_LIST)]
+while {[gets $file line] >= 0} {
+    if {![string match #* $line] && [string trim $line] ne ""} {
+        dict set listed [lindex $line 0] [lrange $line 3 end]
+    }
+}
+close $file
+if {![dict size $listed]} {
+    fail "the pin list $::env(PIN_LIST) holds no pin"
+}
+
+proc microns {values} {
+    lmap value $values {format %.3f [um $value]}
+}
+
+set edge_pins {}
+dict for {name entry} $listed {
+    lassign $entry layer x0 y0 x1 y1 x y status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        fail "$name of the pin list has no port"
+        continue
+    }
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+        lappend boxes {*}[$bpin getBoxes]
+    }
+    if {[llength $boxes] != 1} {
+        fail "$name has [llength $boxes] pin shapes, not one"
+        continue
+    }
+    set box [lindex $boxes 0]
+    set wanted [lmap {offset at} [list $x0 $x $y0 $y $x1 $x $y1 $y] {expr {round(($at + $offset) * $dbu)}}]
+    lassign $wanted left bottom right top
+    set on [[$box getTechLayer] getName]
+    set placed [string map {FIRM FIXED LOCKED FIXED} [[lindex [$bterm getBPins] 0] getPlacementStatus]]
+    if {$on ne $layer} {
+        fail "$name is on $on, not $layer as listed"
+    } elseif {[$box getDX] != $right - $left || [$box getDY] != $top - $bottom} {
+        fail [format "%s is %.3f x %.3f um, not %.3f x %.3f um as listed" $name \
+            [um [$box getDX]] [um [$box getDY]] [um [expr {$right - $left}]] [um [expr {$top - $bottom}]]]
+    } elseif {[$box xMin] != $left || [$box yMin] != $bottom} {
+        fail [format "%s is at (%s, %s), not (%s, %s) as listed" $name \
+            {*}[microns [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]] \
+            {*}[microns [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]]]]
+    }
+    if {$placed ne $status} {
+        fail "$name is $placed, not $status as listed"
+    }
+    lassign [pin_place $name] edge
+    dict lappend edge_pins $edge [list $name [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+        fail "port [$bterm getName] is not in the pin list"
+    }
+}
+
+# Pins of one edge must come in the list's order: west and east from north to
+# south, north and south from west to east.
+dict for {edge pins} $edge_pins {
+    set along [expr {$edge in {north south} ? 1 : 2}]
+    set order [expr {$edge in {north south} ? "-increasing" : "-decreasing"}]
+    set wanted [lmap pin [lsort -real $order -index $along $pins] {lindex $pin 0}]
+    set found [lmap pin [lsort -real $order -index [expr {$along + 2}] $pins] {lindex $pin 0}]
+    foreach want $wanted have $found {
+        if {$want ne $have} {
+            fail "pins on the $edge edge leave the list's order at $have, where $want is listed"
+            break
+        }
     }
 }
 

@@ -66,6 +66,7 @@ export CHANNEL_STRIP = 12
 export MACRO_PLACE_HALO = 0 0
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PIN_LIST = $(FLOW_SCRIPTS)/pins.txt
 
 # power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl

@@ -47,7 +47,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/rag_guard.sdc flow/con
 	$(FLOW) do-yosys do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl flow/tracks.tcl \
-        flow/routing.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/parasitics.tcl
+        flow/routing.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pins.txt flow/pdn.tcl flow/parasitics.tcl
 	$(FLOW) do-floorplan
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/capture_flops.tcl \
@@ -146,6 +146,7 @@ check-floorplan-bad: $(FLOW_DEF)/3_place.def
 	grep -c "^FAIL" $(FLOW_DEF)/check_bad.log
 	grep -q "hdr_data\[0\] is on the north edge" $(FLOW_DEF)/check_bad.log
 	grep -q "out of order on the west edge" $(FLOW_DEF)/check_bad.log
+	grep "^FAIL: vd_valid is at .* as listed" $(FLOW_DEF)/check_bad.log
 	grep -q "u_pend is in R0, not MX" $(FLOW_DEF)/check_bad.log
 	grep -q "no keep-out around" $(FLOW_DEF)/check_bad.log
 	grep -q "die aspect" $(FLOW_DEF)/check_bad.log

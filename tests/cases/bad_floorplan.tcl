@@ -1,6 +1,7 @@
-# A placed layout with five known faults, for the floorplan check: a window pin
-# on the north edge, two window pins swapped, u_pend turned to R0, the keep-out
-# of u_cnt removed and a die 10% wider.
+# A placed layout with six known faults, for the floorplan check: a window pin
+# on the north edge, two window pins swapped, vd_valid 10 um north of its place
+# in the pin list, u_pend turned to R0, the keep-out of u_cnt removed and a die
+# 10% wider.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -37,6 +38,10 @@ set six [pin_box {hdr_data[6]}]
 set five_at [list [$five xMin] [$five yMin]]
 move_pin {hdr_data[5]} [$six xMin] [$six yMin]
 move_pin {hdr_data[6]} {*}$five_at
+
+# vd_valid 10 um north
+set valid [pin_box vd_valid]
+move_pin vd_valid [$valid xMin] [expr {[$valid yMin] + 10 * [$block getDbUnitsPerMicron]}]
 
 # u_pend in R0
 foreach inst [$block getInsts] {
