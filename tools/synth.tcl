@@ -1,6 +1,7 @@
 # gatesyn script: gatesyn tools/synth.tcl NETLIST REPORTS SDC RTL...
 set sources [lassign $argv netlist reports constraints]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_update $::env(SYNTH_KIT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set_thread_count 8
 
@@ -10,15 +11,19 @@ read_liberty $kit/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# wires from the process, not from the wire load model
-read_lef -tech $platform/lef/sg13g2_tech.lef
-read_lef -library $platform/lef/sg13g2_stdcell.lef
+# wires from the updated kit's process, not from the wire load model
+read_lef -tech $kit_update/sg13g2_tech.lef
+read_lef -library $kit_update/sg13g2_stdcell.lef
 read_lef -library $kit/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 read_lef -library $kit/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 read_lef -library $kit/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-# scan flops are left to the scan swap in the layout
-set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# scan flops are left to the scan swap in the layout, and the updated kit's
+# banned cells are never used
+set banned_file [open $kit_update/banned.txt]
+set banned [split [string trim [read $banned_file]] \n]
+close $banned_file
+set_dont_use [concat {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2} $banned]
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # Registers stay one for one with the RTL, constant and equal ones too, and never hold the
