@@ -41,7 +41,7 @@ HOLD_MARGIN = 0.02
 # The stage times the typical corner too, for the clock pins' slew, whose
 # limit of 0.15 ns holds there. Buffers that it adds are of drive 4.
 hold_fix_args = CORNERS="slow typ fast" TYP_LIB_FILES='$$(LIB_FILES)' \
-    CORNER_CAPACITANCE="slow 1.12 typ 1.0 fast 0.88" HOLD_SDC=$(CURDIR)/constraints/rag_guard.sdc \
+    CORNER_CAPACITANCE="slow 1.0 typ 1.0 fast 1.0" HOLD_SDC=$(CURDIR)/constraints/rag_guard.sdc \
     HOLD_SPEF_SLOW=$(CURDIR)/$(1)/parasitics/slow_1p08V_125C.spef \
     HOLD_SPEF_TYP=$(CURDIR)/$(1)/parasitics/typ_1p20V_25C.spef \
     HOLD_SPEF_FAST=$(CURDIR)/$(1)/parasitics/fast_1p32V_m40C.spef \
@@ -63,9 +63,7 @@ $(HOLD_RESULTS)/6_final.gds: $(HOLD_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=hold do-6_report do-gds
 	cp $(HOLD_RESULTS)/6_1_fill.sdc $(HOLD_RESULTS)/6_final.sdc
 
-# The kit update, from the installed kit. Release 2.0 is built on it.
-KIT_FILES = $(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/swap.txt $(KIT_DIR)/banned.txt
-
+# the kit update, from the installed kit; release 2.0 is built on it
 $(KIT_FILES) &: eco/kit_update.tcl
 	tclsh eco/kit_update.tcl -out $(KIT_DIR)
 

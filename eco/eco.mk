@@ -1,7 +1,6 @@
 # kit update and its banned cells
 eco_default_goal := $(.DEFAULT_GOAL)
 
-KIT_DIR = build/kit
 KIT_BAD_DIR = build/kit_bad
 KIT_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 ECO_LAYOUTS = build/flow/results/ihp-sg13g2/rag_guard

@@ -5,6 +5,14 @@ export NUM_CORES = 8
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 export FLOW_SCRIPTS := $(PROJECT_DIR)/flow
 
+# The updated kit: its technology LEF (wire capacitance raised), its cell LEF
+# (the wider drive-2 scan flops) and its banned cells, out of use from
+# synthesis on. Its extraction rules are given to the flow's final report.
+KIT_DIR = $(PROJECT_DIR)/build/kit
+export TECH_LEF = $(KIT_DIR)/sg13g2_tech.lef
+export SC_LEF = $(KIT_DIR)/sg13g2_stdcell.lef
+export DONT_USE_CELLS = $(shell cat $(KIT_DIR)/banned.txt)
+
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/rag_guard.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
@@ -25,9 +33,9 @@ export ADDITIONAL_GDS = $(SRAM_KIT)/gds/$(TABLE_MACRO).gds \
                         $(SRAM_KIT)/gds/$(PENDING_MACRO).gds \
                         $(SRAM_KIT)/gds/$(COUNTER_MACRO).gds
 
-# corners, with the factor on wire capacitance that sign-off gives each
+# corners; sign-off's extraction on the updated kit is the same at each
 export CORNERS = slow fast
-export CORNER_CAPACITANCE = slow 1.12 fast 0.88
+export CORNER_CAPACITANCE = slow 1.0 fast 1.0
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_KIT)/lib/$(TABLE_MACRO)_slow_1p08V_125C.lib \

@@ -1,8 +1,12 @@
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/base
 FLOW_DEF = $(FLOW_WORK)/def
+KIT_DIR = build/kit
+KIT_FILES = $(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/sg13g2_stdcell.lef $(KIT_DIR)/rcx_patterns.rules \
+    $(KIT_DIR)/swap.txt $(KIT_DIR)/banned.txt
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(OPENROAD_EXE)
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(OPENROAD_EXE) \
+    RCX_RULES=$(CURDIR)/$(KIT_DIR)/rcx_patterns.rules
 
 RTL_FILES = $(sort $(wildcard rtl/*.v))
 SYNTH_DIR = build/synth
@@ -14,15 +18,15 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(KIT_FILES)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_CMD) $@ $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	SYNTH_KIT=$(KIT_DIR) $(SYNTH_CMD) $@ $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "Warning|FLOW-04" $(SYNTH_DIR)/synth.log || true
 
 # cells and area by module, from a build that keeps every module
-synth-modules: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+synth-modules: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(KIT_FILES)
 	mkdir -p $(SYNTH_DIR)/modules
-	SYNTH_BY_MODULE=1 $(SYNTH_CMD) $(SYNTH_DIR)/modules/rag_guard.v $(SYNTH_DIR)/modules constraints/func.sdc $(RTL_FILES) \
+	SYNTH_KIT=$(KIT_DIR) SYNTH_BY_MODULE=1 $(SYNTH_CMD) $(SYNTH_DIR)/modules/rag_guard.v $(SYNTH_DIR)/modules constraints/func.sdc $(RTL_FILES) \
 	    > $(SYNTH_DIR)/modules/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/modules/synth.log; exit 1)
 	cat $(SYNTH_DIR)/modules/synth_cells.txt
 
@@ -43,7 +47,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/rag_guard.sdc flow/config.mk
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/rag_guard.sdc flow/config.mk $(KIT_FILES)
 	$(FLOW) do-yosys do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl flow/tracks.tcl \
@@ -162,7 +166,7 @@ correlation:
 	for mode in func shift; do \
 	    $(FLOW) FLOW_VARIANT=$(CORRELATION_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/correlation.tcl \
 	        RUN_LOG_NAME_STEM=correlation_$${mode}$(if $(CORRELATION_SPEF_DIR),_signoff) CORNERS="slow typ fast" \
-	        TYP_LIB_FILES='$$(LIB_FILES)' CORNER_CAPACITANCE="slow 1.12 typ 1.0 fast 0.88" \
+	        TYP_LIB_FILES='$$(LIB_FILES)' CORNER_CAPACITANCE="slow 1.0 typ 1.0 fast 1.0" \
 	        CORRELATION_SDC=$(CURDIR)/constraints/$$mode.sdc \
 	        $(if $(CORRELATION_SPEF_DIR),CORRELATION_SPEF_DIR=$(abspath $(CORRELATION_SPEF_DIR))) \
 	        > /dev/null || exit 1; \

@@ -2,8 +2,8 @@ include = ["signoff/rag_guard.limits.toml", "signoff/supply_feed.toml"]
 design = "design.json"
 patience = 3
 
-# the layout judged: "hold" is the routed design after the hold fix on the sign-off extraction (the frozen
-# database), "base" the flow's own result
+# the layout judged: "hold" is the routed design after the hold fix on the
+# sign-off extraction (the release 2.0 database), "base" the flow's own result
 [vars]
 variant = "hold"
 
@@ -11,6 +11,34 @@ variant = "hold"
 synth = "build/synth/rag_guard.v"
 def = "build/flow/results/ihp-sg13g2/rag_guard/$variant/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/rag_guard/$variant/6_final.gds"
+
+# updated kit from eco/kit_update.tcl (make kit); the cells' layouts and
+# netlists are unchanged, so the kit's GDS and SPICE views still serve
+[platform]
+lef = ["build/kit/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+rcx = "build/kit/rcx_patterns.rules"
+
+# release 1.1's database, built from its own commit by make release-build-1.1
+[frozen]
+start = "build/release/1.1/build/flow/results/ihp-sg13g2/rag_guard/flags/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a drop-in for release 1.1's slot in the chip top, so its ports, pin shapes and order, and outline are those of release 1.1; its placement is new"
+
+# workload power 10% under release 1.1's 95.61 mW, same run and corner
+[[goal]]
+figure = "power_mw"
+max = 86.0
 
 [[mode]]
 name = "func"
