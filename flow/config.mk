@@ -51,6 +51,8 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                    $(SRAM_KIT)/lib/$(COUNTER_MACRO)_typ_1p20V_25C.lib
 
 # floorplan
+# release 1.1's outline, which the drop-in keeps
+export DIE_SIZE = 1851.84 2407.86
 export TARGET_UTILIZATION = 62
 export DIE_ASPECT = 1.3
 export DIE_AREA_LIMIT = 7.0
@@ -65,7 +67,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # macros and pins
 export MACRO_PAIRS = 1
-export MACRO_CHANNEL = 60
+export MACRO_CHANNEL = 80
 export MACRO_BACK_GAP = 10
 export MACRO_HALO = 5
 export CHANNEL_STRIP = 12

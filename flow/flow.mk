@@ -66,6 +66,11 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/routing.tcl flow/pos
         tools/post_route.tcl
 	$(FLOW) do-route
 
+# global route alone, to judge a layout before detailed routing
+.PHONY: grt
+grt: $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW) do-5_1_grt
+
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW) do-finish do-gds
 

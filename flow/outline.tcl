@@ -1,7 +1,8 @@
-# Outline from the synthesized cells: the core holds the cells as the scan swap
-# leaves them (without the buffers that the floorplan step removes, and with a
-# tie cell for each tied pin) and the macros at TARGET_UTILIZATION, and the die
-# is DIE_ASPECT times as tall as wide.
+# The outline is release 1.1's (DIE_SIZE), since release 2.0 drops into its
+# slot. The starting utilization counts the cells as the scan swap leaves them
+# (without the buffers that the floorplan step removes, and with a tie cell for
+# each tied pin) and the macros, and is reported against TARGET_UTILIZATION,
+# from which that outline was derived.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -33,24 +34,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilization [expr {$::env(TARGET_UTILIZATION) / 100.0}]
-set aspect $::env(DIE_ASPECT)
 set margin_x [expr {round($::env(FLOORPLAN_MARGIN) / 0.48) * 0.48}]
 set margin_y [expr {round($::env(FLOORPLAN_MARGIN) / 3.78) * 3.78}]
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-
-# die height = aspect * die width, with the margins on the sites and rows
-set b [expr {2.0 * ($aspect * $margin_x - $margin_y)}]
-set core_width [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set core_width [expr {round($core_width / 0.48) * 0.48}]
-set core_height [expr {round($core_area / $core_width / 3.78) * 3.78}]
-set die_width [format %.2f [expr {$core_width + 2.0 * $margin_x}]]
-set die_height [format %.2f [expr {$core_height + 2.0 * $margin_y}]]
+lassign $::env(DIE_SIZE) die_width die_height
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
 set die_mm2 [expr {$die_width * $die_height / 1e6}]
+set utilization [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "outline: cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_growth $macro_area]
 puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2, aspect %.3f)" \
     $core_width $core_height $die_width $die_height $die_mm2 [expr {$die_height / $die_width}]]
+puts [format "outline: starting utilization %.1f%%, against the %s%% that the outline was derived at" \
+    $utilization $::env(TARGET_UTILIZATION)]
 if {$die_mm2 > $::env(DIE_AREA_LIMIT)} {
     utl::error FLW 901 "die of $die_mm2 mm2 is over the limit of $::env(DIE_AREA_LIMIT) mm2"
 }
