@@ -40,7 +40,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl fl
         flow/routing.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/parasitics.tcl
 	$(FLOW) do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/capture_flops.tcl \
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/capture_flops.tcl flow/spare_cells.tcl \
         flow/scan_stitch.tcl flow/buffer_trees.tcl
 	$(FLOW) do-place
 
