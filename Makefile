@@ -9,7 +9,7 @@ include flow/handoff.mk
 SIGNOFF_CONFIG = signoff/rag_guard.toml
 SIGNOFF_THREADS = 8
 
-.PHONY: check check-equiv-synth check-function check-synth check-place check-floorplan-check check-floorplan-check-bad check-early
+.PHONY: check check-equiv-synth check-function check-synth check-place check-floorplan-check check-floorplan-check-bad check-early check-spare-cells check-spare-cells-bad
 
 check:
 	scripts/check.sh
@@ -106,6 +106,12 @@ check-scan-shift: scan-shift
 check-xprop: xprop
 
 check-own-bad: own-checks-bad
+
+check-spare-cells: $(FLOW_DEF)/3_place.def
+	$(MAKE) --no-print-directory spare-cells SPARE_DEF=$<
+
+check-spare-cells-bad: $(FLOW_DEF)/3_place.def
+	$(MAKE) --no-print-directory spare-cells-bad-caught SPARE_DEF=$<
 
 check-hold: hold
 

@@ -17,10 +17,11 @@ CHECKS_OPENROAD = openroad -exit -no_init -threads $(CHECKS_THREADS)
 .PHONY: own-checks own-checks-bad
 .PHONY: scan-shift scan-shift-bad scan-shift-bad-caught xprop xprop-bad xprop-bad-caught
 .PHONY: hold-share hold-share-bad hold-share-bad-caught grid-current grid-current-bad grid-current-bad-caught
+.PHONY: spare-cells spare-cells-bad spare-cells-bad-caught
 
-own-checks: scan-shift xprop hold-share grid-current
+own-checks: scan-shift xprop hold-share grid-current spare-cells
 
-own-checks-bad: scan-shift-bad-caught xprop-bad-caught hold-share-bad-caught grid-current-bad-caught
+own-checks-bad: scan-shift-bad-caught xprop-bad-caught hold-share-bad-caught grid-current-bad-caught spare-cells-bad-caught
 
 # scan shift through every chain of a layout netlist
 SCAN_NETLIST = $(CHECKS_LAYOUT)/6_final.v
@@ -129,5 +130,32 @@ grid-current-bad-caught:
 	grep -q "^FAIL VDD Metal5: 2.5 mA/um" $(CHECKS_WORK)/grid_current_bad.log
 	grep -q "^FAIL VDD TopVia1: 1.5 mA/cut" $(CHECKS_WORK)/grid_current_bad.log
 	@echo "the grid current check passes tests/cases/grid_good and fails grid_bad, as it must"
+
+# spare groups of a placed or later layout: count, spacing, ties, chains
+SPARE_DEF = $(CHECKS_LAYOUT)/6_final.def
+SPARE_BAD = $(CHECKS_WORK)/spare_bad
+SPARE_CELLS = $(CHECKS_OPENROAD) checks/spare_cells.tcl
+
+spare-cells:
+	@test -f $(SPARE_DEF) || (echo "no layout $(SPARE_DEF): give SPARE_DEF=FILE"; exit 1)
+	mkdir -p $(CHECKS_WORK)
+	CHECK_DEF=$(SPARE_DEF) CHECK_LEFS="$(CHECKS_LEFS)" $(SPARE_CELLS) > $(CHECKS_WORK)/spare_cells.log 2>&1; status=$$?; \
+	    grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(CHECKS_WORK)/spare_cells.log; exit $$status
+
+spare-cells-bad:
+	@test -f $(SPARE_DEF) || (echo "no layout $(SPARE_DEF): give SPARE_DEF=FILE"; exit 1)
+	mkdir -p $(SPARE_BAD)
+	CHECK_DEF=$(SPARE_DEF) CHECK_LEFS="$(CHECKS_LEFS)" BAD_DEF=$(SPARE_BAD)/spare_bad.def \
+	    $(CHECKS_OPENROAD) tests/cases/bad_spare_cells.tcl
+	CHECK_DEF=$(SPARE_BAD)/spare_bad.def CHECK_LEFS="$(CHECKS_LEFS)" $(SPARE_CELLS)
+
+spare-cells-bad-caught:
+	mkdir -p $(CHECKS_WORK)
+	! $(CHECKS_MAKE) spare-cells-bad > $(CHECKS_WORK)/spare_cells_bad.log 2>&1
+	grep "^FAIL" $(CHECKS_WORK)/spare_cells_bad.log
+	for topic in count coverage strip tie output reset clock scan_enable chain banned name; do \
+	    grep -q "^FAIL $$topic:" $(CHECKS_WORK)/spare_cells_bad.log || { echo "the spare cell check missed $$topic"; exit 1; }; \
+	done
+	@echo "the spare cell check fails on tests/cases/bad_spare_cells.tcl, as it must"
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -1,0 +1,431 @@
+# Run in openroad with CHECK_DEF and CHECK_LEFS (technology LEF first).
+
+# the specification's figures
+set minimum_groups 70
+set strip_spacing 250.0
+set reach 140.0
+set banned {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_dfrbp_1 sg13g2_dfrbpq_1
+    sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1 sg13g2_buf_1 sg13g2_inv_1}
+
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+set failures 0
+proc fail {topic message} {
+    incr ::failures
+    puts "FAIL $topic: $message"
+}
+
+proc microns {value} {
+    format %.1f [expr {double($value) / $::dbu}]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc master_of {inst} {
+    [$inst getMaster] getName
+}
+
+# group members by name
+set groups {}
+set spare_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    lappend spare_cells $inst
+    if {![regexp {^spare_(group|strip)([0-9]+)_[a-z0-9]+$} $name -> kind index]} {
+        fail name "$name belongs to no group"
+        continue
+    }
+    dict lappend groups spare_$kind$index $inst
+}
+puts "spare cells: [llength $spare_cells] in [dict size $groups] groups"
+if {![llength $spare_cells]} {
+    fail count "no spare cells in $::env(CHECK_DEF)"
+}
+
+# contents of each group
+set families {
+    flop {^sg13g2_sdfrbpq?_}
+    nand2 {^sg13g2_nand2_}
+    nor2 {^sg13g2_nor2_}
+    and2 {^sg13g2_and2_}
+    or2 {^sg13g2_or2_}
+    xor2 {^sg13g2_xor2_}
+    mux2 {^sg13g2_mux2_}
+    aoi21 {^sg13g2_a21oi_}
+    inverter {^sg13g2_inv_}
+    buffer {^sg13g2_buf_}
+    tie {^sg13g2_tie(lo|hi)$}
+}
+set full_contents {flop 2 nand2 1 nor2 1 and2 1 or2 1 xor2 1 mux2 1 aoi21 1 inverter 2 buffer 2}
+set small_contents {flop 1 nand2 1 buffer 1}
+set full_groups 0
+set small_groups 0
+set small_flops {}
+dict for {group cells} $groups {
+    set counts {}
+    foreach inst $cells {
+        set family ""
+        dict for {name pattern} $families {
+            if {[regexp $pattern [master_of $inst]]} {
+                set family $name
+                break
+            }
+        }
+        if {$family eq ""} {
+            fail contents "[$inst getName] is [master_of $inst], which no group holds"
+            continue
+        }
+        dict incr counts $family
+        if {$family eq "flop" && [string match spare_strip* $group]} {
+            lappend small_flops $inst
+        }
+    }
+    set expected [expr {[string match spare_group* $group] ? $full_contents : $small_contents}]
+    set complete [dict exists $counts tie]
+    if {!$complete} {
+        fail contents "$group has no tie cell"
+    }
+    dict for {family count} $expected {
+        set found [expr {[dict exists $counts $family] ? [dict get $counts $family] : 0}]
+        if {$found != $count} {
+            fail contents "$group has $found $family cells, not $count"
+            set complete 0
+        }
+    }
+    if {$complete && [string match spare_group* $group]} {
+        incr full_groups
+    } elseif {$complete} {
+        incr small_groups
+    }
+}
+puts "full groups: $full_groups complete, small groups: $small_groups complete"
+if {$full_groups < $minimum_groups} {
+    fail count "$full_groups full groups, at least $minimum_groups required"
+}
+
+# banned cells
+foreach inst $spare_cells {
+    if {[master_of $inst] in $banned} {
+        fail banned "[$inst getName] is [master_of $inst]"
+    }
+}
+
+# Channel strips: the free band in front of an SRAM's pins up to the next
+# obstacle, where narrower than 50 um. The pins' side is found from their
+# shapes.
+set macros {}
+set obstacles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+        set box [$inst getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set strips {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set pin_y 0
+    set pin_count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+            set pin_box [$iterm getBBox]
+            incr pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            incr pin_count
+        }
+    }
+    if {!$pin_count} {
+        continue
+    }
+    set side [expr {$pin_y / $pin_count > ([$box yMin] + [$box yMax]) / 2 ? 1 : -1}]
+    set start [expr {$side > 0 ? [$box yMax] : [$box yMin]}]
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach obstacle $obstacles {
+            lassign $obstacle left bottom right top
+            if {$left >= [$box xMax] || $right <= [$box xMin]} {
+                continue
+            }
+            if {$side > 0 && $bottom <= $start && $top > $start} {
+                set start $top
+                set moved 1
+            } elseif {$side < 0 && $bottom < $start && $top >= $start} {
+                set start $bottom
+                set moved 1
+            }
+        }
+    }
+    set end [expr {$side > 0 ? [$core yMax] : [$core yMin]}]
+    foreach obstacle $obstacles {
+        lassign $obstacle left bottom right top
+        if {$left >= [$box xMax] || $right <= [$box xMin]} {
+            continue
+        }
+        if {$side > 0 && $bottom >= $start} {
+            set end [expr {min($end, $bottom)}]
+        } elseif {$side < 0 && $top <= $start} {
+            set end [expr {max($end, $top)}]
+        }
+    }
+    if {abs($end - $start) > 0 && abs($end - $start) < 50 * $dbu} {
+        lappend strips [list [$inst getName] [$box xMin] [expr {min($start, $end)}] [$box xMax] [expr {max($start, $end)}]]
+    }
+}
+puts "channel strips: [llength $strips]"
+if {[llength $macros] && ![llength $strips]} {
+    fail strip "no channel strip found in front of the [llength $macros] SRAMs"
+}
+
+# A small group in every stretch of a strip of at most 250 um. Its row may
+# stand in a pocket just beyond the strip's edge.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach strip $strips {
+    lassign $strip name left bottom right top
+    set count [expr {int(ceil(double($right - $left) / ($strip_spacing * $dbu)))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set low [expr {$left + ($right - $left) * $index / $count}]
+        set high [expr {$left + ($right - $left) * ($index + 1) / $count}]
+        set found 0
+        foreach flop $small_flops {
+            set box [$flop getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$x >= $low && $x < $high && $y >= $bottom - $row_height && $y <= $top + $row_height} {
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            fail strip "in front of $name, no small group between x [microns $low] and [microns $high] um"
+        }
+    }
+}
+
+# every standard cell within reach of a spare cell, by their middles
+set bucket [expr {$reach * $dbu}]
+set spare_buckets {}
+foreach inst $spare_cells {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend spare_buckets [list [expr {$x / int($bucket)}] [expr {$y / int($bucket)}]] [list $x $y]
+}
+set worst 0.0
+set worst_cell ""
+set far 0
+set checked 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]
+        || [regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} {
+        continue
+    }
+    incr checked
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set column [expr {$x / int($bucket)}]
+    set row [expr {$y / int($bucket)}]
+    set nearest Inf
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+            if {![dict exists $spare_buckets $key]} {
+                continue
+            }
+            foreach point [dict get $spare_buckets $key] {
+                set nearest [expr {min($nearest, hypot($x - [lindex $point 0], $y - [lindex $point 1]))}]
+            }
+        }
+    }
+    if {$nearest > $bucket} {
+        incr far
+        if {$far <= 10} {
+            set distance [expr {$nearest == Inf ? "over [microns $bucket]" : [microns $nearest]}]
+            fail coverage "[$inst getName] at ([microns $x], [microns $y]) is $distance um from the nearest spare cell"
+        }
+    }
+    if {$nearest == Inf} {
+        set nearest [expr {2.0 * $bucket}]
+    }
+    if {$nearest > $worst} {
+        set worst $nearest
+        set worst_cell [$inst getName]
+    }
+}
+if {$far > 10} {
+    fail coverage "[expr {$far - 10}] more cells farther than $reach um from a spare cell"
+}
+puts "coverage: $checked standard cells, worst [microns $worst] um ($worst_cell), limit $reach um"
+
+# The cell that drives a net, or the port, seen through buffers, inverters
+# and delay cells. Returns {port NAME}, {pin ITERM} or {}.
+proc source_of {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [master_of [$driver getInst]]]} {
+            return [list pin $driver]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return {}
+}
+
+# scan inputs and scan_out ports that a net reaches through buffers and delay cells
+proc scan_loads {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SCD" && [string match sg13g2_sdf* [master_of $inst]]} {
+                lappend found [pin_name $iterm]
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [master_of $inst]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc tie_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_tie* [master_of [$other getInst]]]} {
+            return [$other getInst]
+        }
+    }
+    return ""
+}
+
+# ties, clock, scan and open outputs
+set flops 0
+set ties_checked 0
+set misnamed {}
+foreach inst $spare_cells {
+    set master [master_of $inst]
+    if {[string match sg13g2_tie* $master]} {
+        continue
+    }
+    set is_flop [string match sg13g2_sdf* $master]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            if {$is_flop} {
+                if {![llength [scan_loads [$iterm getNet]]]} {
+                    fail chain "[pin_name $iterm] reaches no scan input or scan_out port"
+                }
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                fail output "[pin_name $iterm] is connected, on [$net getName]"
+            }
+            continue
+        }
+        if {$is_flop && $pin eq "CLK"} {
+            set source [source_of [$iterm getNet]]
+            set gates 0
+            while {[lindex $source 0] eq "pin" && [regexp {lgcp} [master_of [[lindex $source 1] getInst]]]} {
+                incr gates
+                set source [source_of [[[lindex $source 1] getInst] findITerm CLK] getNet]]
+            }
+            if {[lindex $source 0] ne "port" || [lindex $source 1] ni {clk pclk}} {
+                fail clock "[pin_name $iterm] is on no clock"
+            } elseif {$gates} {
+                fail clock "[pin_name $iterm] is on a gated branch of [lindex $source 1]"
+            }
+        } elseif {$is_flop && $pin eq "SCE"} {
+            if {[source_of [$iterm getNet]] ne {port scan_en}} {
+                fail scan_enable "[pin_name $iterm] is not on scan_en"
+            }
+        } elseif {$is_flop && $pin eq "SCD"} {
+            set source [source_of [$iterm getNet]]
+            set on_chain [expr {[lindex $source 0] eq "port" && [string match scan_in* [lindex $source 1]]}]
+            if {[lindex $source 0] eq "pin"} {
+                set driver [lindex $source 1]
+                set on_chain [expr {[[$driver getMTerm] getName] eq "Q" && [string match sg13g2_sdf* [master_of [$driver getInst]]]}]
+            }
+            if {!$on_chain} {
+                fail chain "[pin_name $iterm] takes no scan flop's Q or scan_in port"
+            }
+        } elseif {$is_flop && $pin eq "RESET_B"} {
+            set tie [tie_of $iterm]
+            if {$tie eq "" || [master_of $tie] ne "sg13g2_tiehi"} {
+                fail reset "[pin_name $iterm] is not on a tie-hi cell"
+            }
+        } else {
+            incr ties_checked
+            set tie [tie_of $iterm]
+            if {$tie eq ""} {
+                fail tie "[pin_name $iterm] is not on a tie cell"
+            } elseif {![string match spare_* [$tie getName]] && ![dict exists $misnamed $tie]} {
+                dict set misnamed $tie 1
+                fail name "[$tie getName] ties [pin_name $iterm] but is not named spare_*"
+            }
+        }
+    }
+    incr flops $is_flop
+}
+puts "ties: $ties_checked data inputs, $flops flip-flops"
+
+if {$failures} {
+    puts "spare cells: $failures failures"
+    exit 1
+}
+puts "PASS spare cells"
+exit 0
