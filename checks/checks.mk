@@ -48,6 +48,8 @@ scan-shift-bad-caught:
 	cd $(CHECKS_WORK) && grep -q "^FAIL chain 7: ends on scan_out\[8\]" scan_shift_bad.log
 	cd $(CHECKS_WORK) && grep -q "^FAIL chain 8 (both clocks): pattern never emerges" scan_shift_bad.log
 	cd $(CHECKS_WORK) && grep -q "^FAIL chain 9 (clk alone): pattern never emerges" scan_shift_bad.log
+	cd $(CHECKS_WORK) && off=$$(sed -n 's/^off chain: //p' scan_shift_bad.log) && test -n "$$off" && \
+	    grep -qF "FAIL off chain: 1 scan flop from $$off" scan_shift_bad.log
 	cd $(CHECKS_WORK) && ! grep -E "^FAIL chain (0|1|2|4|6|1[0-6])[: ]" scan_shift_bad.log
 	@echo "the scan shift check fails on tests/cases/bad_scan_netlist.tcl, as it must"
 

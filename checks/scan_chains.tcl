@@ -85,6 +85,7 @@ set failed 0
 set lengths {}
 set members {}
 set on_chains 0
+set chained [dict create]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set net "scan_in\[$chain\]"
     set length 0
@@ -122,6 +123,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set net [dict get $outputs $name Q]
     }
     incr on_chains $length
+    foreach flop $flops {
+        dict set chained $flop 1
+    }
     lappend lengths $length
     lappend members $flops
     set note [expr {$inversions % 2 ? ", inverted" : ""}]
@@ -133,6 +137,57 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 }
 puts "[llength [dict keys $cells]] cells, $scan_flops scan flops, $on_chains on chains"
+
+# Scan flops on no chain, reported by the first flop of each run of them that
+# its SCD links.
+set unchained [dict create]
+dict for {inst cell} $cells {
+    if {[string match sg13g2_sdf* $cell] && ![dict exists $chained $inst]} {
+        dict set unchained $inst 1
+    }
+}
+set next [dict create]
+set followed [dict create]
+dict for {inst -} $unchained {
+    if {![dict exists $outputs $inst Q]} {
+        continue
+    }
+    foreach target [reach [dict get $outputs $inst Q]] {
+        lassign $target kind name
+        if {$kind eq "flop" && [dict exists $unchained $name] && $name ne $inst} {
+            dict lappend next $inst $name
+            dict set followed $name 1
+        }
+    }
+}
+set reported 0
+dict for {inst -} $unchained {
+    if {[dict exists $followed $inst]} {
+        continue
+    }
+    set run [dict create $inst 1]
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue flop]
+        if {[dict exists $next $flop]} {
+            foreach name [dict get $next $flop] {
+                if {![dict exists $run $name]} {
+                    dict set run $name 1
+                    lappend queue $name
+                }
+            }
+        }
+    }
+    incr reported
+    if {$reported <= 20} {
+        set count [dict size $run]
+        puts "FAIL off chain: $count scan [expr {$count == 1 ? "flop" : "flops"}] from $inst"
+    }
+}
+if {[dict size $unchained]} {
+    puts "FAIL off chain: [dict size $unchained] scan flops on no chain in all"
+    set failed 1
+}
 
 set handle [open $lengths_file w]
 puts $handle "localparam int CHAINS = $chains;"

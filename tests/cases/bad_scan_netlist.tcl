@@ -4,6 +4,8 @@
 #   chain 5   out of order: its 401st flop takes SCD from the 399th, skipping one
 #   chains 7, 8  crossed: their first flops swap scan inputs
 #   chain 9   mixed clocks: its 601st flop is clocked like the first pclk flop
+#   chain 11  one flop off: its 301st flop has SCD tied low, and the 302nd
+#             takes SCD from the 300th, so the chain stays whole without it
 #   tclsh tests/cases/bad_scan_netlist.tcl NETLIST MEMBERS BAD_NETLIST
 
 lassign $argv netlist_file members_file bad_file
@@ -45,6 +47,10 @@ connect [flop 7 0] SCD [pin_net [flop 8 0] SCD]
 connect [flop 8 0] SCD $first_seven
 
 connect [flop 9 600] CLK [pin_net [flop 16 0] CLK]
+
+connect [flop 11 301] SCD [pin_net [flop 11 299] Q]
+connect [flop 11 300] SCD 1'b0
+puts "off chain: [flop 11 300]"
 
 set handle [open $bad_file w]
 puts -nonewline $handle $text
