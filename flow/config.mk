@@ -68,6 +68,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 # macros and pins
 export MACRO_PAIRS = 1
 export MACRO_CHANNEL = 80
+# The back end's face-to-face pairs each hold a two-port counter SRAM, with
+# about twice the pins of a table SRAM.
+export MACRO_CHANNEL_BACK_END = 120
+export MOUTH_DEPTH = 40
+export MOUTH_DENSITY = 50
 export MACRO_BACK_GAP = 10
 export MACRO_HALO = 5
 export CHANNEL_STRIP = 12

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set channel [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
+set back_end_channel [expr {round($::env(MACRO_CHANNEL_BACK_END) * $dbu)}]
 set back_gap [expr {round($::env(MACRO_BACK_GAP) * $dbu)}]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 
@@ -70,7 +71,7 @@ proc column_height {plan gaps} {
 }
 
 lassign [column_plan $tables R0 MX $channel $back_gap] table_plan table_gaps
-lassign [column_plan $back_end MX R0 $channel $back_gap] back_end_plan back_end_gaps
+lassign [column_plan $back_end MX R0 $back_end_channel $back_gap] back_end_plan back_end_gaps
 
 # height check: both columns and room for the verdict logic between them
 set table_height [column_height $table_plan $table_gaps]
@@ -124,7 +125,7 @@ foreach inst $macros {
     } else {
         lassign [list [$box yMax] 1] edge side
     }
-    set far [expr {$edge + $side * $channel}]
+    set far [expr {$edge + $side * max($channel, $back_end_channel)}]
     set closed 0
     foreach other $macros {
         set other_box [$other getBBox]
@@ -153,6 +154,11 @@ dict for {span owners} $channels {
     if {$top > $bottom} {
         odb::dbBlockage_create $block $west $bottom [$core xMax] $top
     }
+
+    # Every net of the channel fans out west of its mouth, so cells there
+    # stand at a lower density for MOUTH_DEPTH, over the channel's height.
+    set mouth [odb::dbBlockage_create $block [expr {$west - round($::env(MOUTH_DEPTH) * $dbu)}] $low $west $high]
+    $mouth setMaxDensity $::env(MOUTH_DENSITY)
 }
 
 # The tie cells of SRAM pins stay as they are: sharing them between
