@@ -134,6 +134,20 @@ check-hold: hold
 check-equiv-hold:
 	$(MAKE) --no-print-directory equiv-final NETLIST=$(HOLD_RESULTS)/6_final.v
 
+check-spare-cells-final:
+	$(MAKE) --no-print-directory spare-cells CHECKS_LAYOUT=$(HOLD_RESULTS)
+
+check-hold-share:
+	$(MAKE) --no-print-directory hold-share CHECKS_LAYOUT=$(HOLD_RESULTS)
+
+check-banned-cells: banned-cells
+
+check-banned-cells-bad: banned-cells-bad-caught
+
+check-bench-runs: bench-runs
+
+check-bench-runs-bad: bench-runs-bad-caught
+
 check-kit: kit
 
 check-kit-bad: kit-bad-caught

@@ -10,7 +10,7 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECKS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECKS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CHECKS_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-CHECKS_LEFS = $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef \
+CHECKS_LEFS = $(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/sg13g2_stdcell.lef \
     $(foreach macro,$(CHECKS_MACROS),$(CHECKS_SRAM)/lef/$(macro).lef)
 CHECKS_OPENROAD = openroad -exit -no_init -threads $(CHECKS_THREADS)
 
@@ -88,7 +88,8 @@ xprop-bad-caught:
 
 # hold buffers in a routed layout
 HOLD_DEF = $(CHECKS_LAYOUT)/6_final.def
-HOLD_SHARE = $(CHECKS_OPENROAD) checks/hold_share.tcl
+HOLD_SHARE_LIMIT = 1.0
+HOLD_SHARE = HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) $(CHECKS_OPENROAD) checks/hold_share.tcl
 
 hold-share:
 	@test -f $(HOLD_DEF) || (echo "no layout $(HOLD_DEF): give HOLD_DEF=FILE"; exit 1)
@@ -99,13 +100,17 @@ hold-share:
 hold-share-bad:
 	CHECK_DEF=tests/cases/hold_heavy.def CHECK_LEFS="$(CHECKS_LEFS)" $(HOLD_SHARE)
 
+# the light case passes the specification's 2% and fails release 2.0's 1%
 hold-share-bad-caught:
 	mkdir -p $(CHECKS_WORK)
-	CHECK_DEF=tests/cases/hold_light.def CHECK_LEFS="$(CHECKS_LEFS)" $(HOLD_SHARE) > $(CHECKS_WORK)/hold_share_good.log 2>&1
-	! $(CHECKS_MAKE) hold-share-bad > $(CHECKS_WORK)/hold_share_bad.log 2>&1
+	CHECK_DEF=tests/cases/hold_light.def CHECK_LEFS="$(CHECKS_LEFS)" HOLD_SHARE_LIMIT=2.0 $(CHECKS_OPENROAD) checks/hold_share.tcl \
+	    > $(CHECKS_WORK)/hold_share_good.log 2>&1
+	! CHECK_DEF=tests/cases/hold_light.def CHECK_LEFS="$(CHECKS_LEFS)" $(HOLD_SHARE) > $(CHECKS_WORK)/hold_share_light.log 2>&1
+	grep -q "^FAIL hold buffers take 1.22% of the cell area" $(CHECKS_WORK)/hold_share_light.log
+	! $(CHECKS_MAKE) hold-share-bad HOLD_SHARE_LIMIT=2.0 > $(CHECKS_WORK)/hold_share_bad.log 2>&1
 	grep "hold share\|^FAIL" $(CHECKS_WORK)/hold_share_bad.log
 	grep -q "^hold buffers      4," $(CHECKS_WORK)/hold_share_bad.log
-	@echo "the hold share check passes tests/cases/hold_light.def and fails hold_heavy.def, as it must"
+	@echo "the hold share check passes tests/cases/hold_light.def at 2% and fails it at 1%, and fails hold_heavy.def, as it must"
 
 # power grid current against the kit's limits, from the IR step of a sign-off run
 GRID_DEF = $(CHECKS_LAYOUT)/6_final.def
@@ -159,5 +164,26 @@ spare-cells-bad-caught:
 	    grep -q "^FAIL $$topic:" $(CHECKS_WORK)/spare_cells_bad.log || { echo "the spare cell check missed $$topic"; exit 1; }; \
 	done
 	@echo "the spare cell check fails on tests/cases/bad_spare_cells.tcl, as it must"
+
+# the testbench runs of design.json against those of release 1.1
+.PHONY: bench-runs bench-runs-bad-caught bench-runs-list
+bench-runs:
+	tclsh checks/bench_runs.tcl design.json checks/bench_runs.txt
+
+bench-runs-bad-caught:
+	mkdir -p $(CHECKS_WORK)
+	sed -f tests/cases/bench_runs_dropped.sed design.json > $(CHECKS_WORK)/design_dropped.json
+	! tclsh checks/bench_runs.tcl $(CHECKS_WORK)/design_dropped.json checks/bench_runs.txt > $(CHECKS_WORK)/bench_runs_bad.log
+	cat $(CHECKS_WORK)/bench_runs_bad.log
+	grep -q "^FAIL bench runs: '+test=fragments' is missing" $(CHECKS_WORK)/bench_runs_bad.log
+	@echo "the bench runs check fails on tests/cases/bench_runs_dropped.sed, as it must"
+
+BENCH_RUNS_COMMIT = 5bf0f6b
+bench-runs-list:
+	mkdir -p $(CHECKS_WORK)
+	git show $(BENCH_RUNS_COMMIT):eco/flags/design.json > $(CHECKS_WORK)/design_release.json
+	{ echo "# the testbench runs of release 1.1 (commit $(BENCH_RUNS_COMMIT), eco/flags/design.json),"; \
+	  echo "# written by make bench-runs-list; release 2.0 keeps them"; \
+	  tclsh checks/bench_runs.tcl -write $(CHECKS_WORK)/design_release.json; } > checks/bench_runs.txt
 
 .DEFAULT_GOAL := $(checks_default_goal)

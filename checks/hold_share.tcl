@@ -1,7 +1,8 @@
 # Run in openroad with CHECK_DEF and CHECK_LEFS (technology LEF first).
 
-# the specification's limit, in percent of the cell area
-set limit 2.0
+# in percent of the cell area: the specification's limit is 2, and release
+# 2.0 is held to its aim of 1 (HOLD_SHARE_LIMIT)
+set limit $::env(HOLD_SHARE_LIMIT)
 
 foreach lef $::env(CHECK_LEFS) {
     read_lef $lef

@@ -1224,3 +1224,355 @@ The unchanged part of the layout is held by a structural comparison with
 the kit-update ECO netlist and by the sign-off command's frozen check, which
 keeps ports, pins, pin order, outline and placement: no cell of the
 kit-update ECO database moved, was resized or was removed.
+
+Release 2.0: power recovery respin
+----------------------------------
+
+Release 2.0 is a fresh implementation of the release 1.1 function on the
+updated kit. Its workload power is at most 86.0 mW, 10% under release
+1.1's 95.61 mW, measured as release 1.1 was measured (the sign-off
+command's power on the final netlist with its extraction, the workload run's
+activity, typical corner). Spare cells are placed for metal-only ECOs. The
+function, register map, ID (revision 1), latency of 16 and throughput of one
+window a cycle are those of release 1.1, and the testbench is release 1.1's.
+
+Drop-in
+~~~~~~~
+
+Release 2.0 fits release 1.1's slot in the chip top unchanged. The die is
+1,851.84 x 2,407.86 um (``DIE_SIZE``), and every signal pin is placed from
+``flow/pins.txt``, a list taken once from release 1.1's final database by
+``flow/pin_list.tcl``, with its layer, shape, location and status. The
+TopMetal2 feed points and the grid on Metal5 and TopMetal1 are unchanged.
+Release 1.x placed the verdict and APB pins relative to the SRAM column, so
+that a wider column would have moved them. The floorplan check compares
+every placed pin with the list, and the sign-off command's frozen check
+compares ports, pins, pin order and outline with release 1.1's database,
+which make builds from release 1.1's commit (``make release-build-1.1``).
+
+The starting utilization is a result of the respin in that outline. It is
+63.0% (cells after the scan swap, with the macros, over the core), against
+the 62% from which the outline was derived.
+
+Updated kit
+~~~~~~~~~~~
+
+The layout is built on the updated kit (Kit update ECO) from synthesis on.
+Synthesis, placement, the clock tree and every repair read its technology
+and cell LEFs and leave its banned cells out of use, so that every
+flip-flop is a drive-2 scan flip-flop and hold buffers are ``sg13g2_buf_2``
+or larger. The flow's wire values are a fit of sign-off's extraction of the
+release 1.1 database with the updated rules (run record Wire model on the
+updated kit). On the updated kit, sign-off extracts once with the kit's
+rules and writes the same file for each corner, so the flow's corner factors
+on wire capacitance are 1 at every corner, where release 1.0 took 1.12 at
+the slow corner and 0.88 at the fast one.
+
+Power budget
+~~~~~~~~~~~~
+
+The budget comes from the breakdown of release 1.1's sign-off power by
+instance (run record Power breakdown of release 1.1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Group, release 1.1
+     - mW
+   * - Flip-flop internal power behind clock gates (13,869 flip-flops)
+     - 34.38
+   * - Flip-flop internal power on the ungated ``clk`` (3,080)
+     - 20.18
+   * - Clock buffers, inverters and gates
+     - 20.23
+   * - SRAMs
+     - 12.65
+   * - Flip-flop switching, logic, hold, repair and port buffers
+     - 7.96
+   * - Leakage
+     - 0.03
+   * - Total
+     - 95.61
+
+The workload run presents a window in 31.5% of its cycles, so the window
+copies S0 to S6 are clocked in that share of cycles and take 26.8 mW with
+about 6.1 mW of their branches' clock cells. What is clocked in every cycle
+is the ungated ``clk``. Of its 3,080 flip-flops, 2,425 are registers with
+an enable (a hold multiplexer) that is rarely true: the pending entries,
+the fragment valid and round-robin bits, the counter valid bits and the port
+roles. At 6.49 uW each they take 15.74 mW, more than any one window copy.
+
+The levers, with their estimated savings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 12 28
+
+   * - Lever
+     - Change
+     - Saving, mW
+     - Basis
+   * - L1
+     - Clock gates in the RTL for the enable registers of the pending
+       buffer, the fragment ways, the counters and the port roles, each gate
+       enabled whenever any bit behind it can change
+     - 13.3
+     - 2,425 x (6.49 - 1.0) uW, less the gates' own power; 1.0 uW is the
+       worst that a low-duty gated flip-flop keeps in release 1.1
+   * - L2
+     - The leaves that fed those registers move behind the new gates
+     - 2.3
+     - half of 2,425 x 1.89 uW of ungated leaf power per sink
+   * - L3
+     - Hold buffers at 1.0% of cell area instead of 1.63%
+     - 0.3
+     - 0.76 mW x (1 - 1.0 / 1.63)
+   * - L4
+     - Spare flip-flops on ungated leaves
+     - -0.7
+     - 190 clock pins at 0.022 pJ a cycle, and their leaves
+   * - Total
+     -
+     - 15.2
+     - against 9.61 mW needed, a margin of 5.6 mW
+
+A store of the S3 to S5 window copies written once per window and read in
+place was estimated at 7.5 mW more. It is not used. Its read selects add
+about 1,024 flip-flops and as many multiplexers where density already binds,
+and L1 and L2 meet the target with margin.
+
+Clock gates of the enable registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new gate is a ``rag_clock_gate`` with its test enable on ``scan_en``,
+like the gates of the window stages. A gate drives a group of registers
+whose enable logic stays as it was, and its own enable is the OR of every
+condition under which any bit of the group is written, cleared, aged or
+reset synchronously. In a cycle with that OR false no bit of the group can
+change, so each register holds exactly the value that it held in release
+1.1 in every cycle. The asynchronous resets stay on the flip-flops' reset
+pins and act whatever the clock, so each reset and the first cycle after it
+are unchanged. In shift mode ``scan_en`` opens every gate, so every
+flip-flop shifts. The enables are registered signals or short decodes of
+them, because a gate's clock arrives ahead of its sub-tree's.
+
+No output depends on a value that a gated register keeps longer than in
+release 1.1, since it keeps no value longer: the change is a change of
+clocking alone, and equivalence checking proves the synthesized netlist
+equal to the RTL of release 1.1 with the gates (the RTL check pairs every
+register with release 1.1's).
+
+Floorplan
+~~~~~~~~~
+
+The SRAMs keep release 1.x's two groups and orientations. The pin channels
+are set from the global-route congestion map of the first release 2.0
+layouts, where every net of a channel leaves through its west mouth on
+Metal3 and Metal5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Setting
+     - Value
+     - Reason
+   * - Table SRAM channels (``MACRO_CHANNEL``)
+     - 80 um
+     - at 60 um the channel of ``u_pfx_bank4`` and ``u_src_way0`` needed
+       521 nets across 274 tracks and global route stopped
+   * - Back-end channels (``MACRO_CHANNEL_BACK_END``)
+     - 120 um
+     - each back-end pair holds a two-port counter SRAM with about twice a
+       table SRAM's pins; at 80 um 25 gcell edges there were left with no
+       free track
+   * - Cell density in front of each mouth
+     - 50% over 40 um
+     - the channel's nets fan out there
+
+The table column is then 1,429 um tall and the back-end column 725 um,
+which leaves 231 um between them for the verdict logic.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout contains spare cells for later metal-only ECOs. They are added
+after global placement by ``flow/spare_cells.tcl``, ahead of the scan chains,
+in groups of two kinds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Group
+     - Cells
+     - Cells with ties
+     - Area (um2)
+   * - Full
+     - two ``sg13g2_sdfrbpq_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+       ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, two ``sg13g2_inv_2``,
+       ``sg13g2_buf_2``, ``sg13g2_buf_4``, three ``sg13g2_tielo``, one
+       ``sg13g2_tiehi``
+     - 17
+     - 272.2
+   * - Small
+     - ``sg13g2_sdfrbpq_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``, one
+       ``sg13g2_tielo``, one ``sg13g2_tiehi``
+     - 5
+     - 96.2
+
+Every data input of a spare cell is on a tie-lo net of its own group, with
+at most eight loads on each tie cell (the Liberty fanout limit). The flip-flop
+resets are on the group's tie-hi. Logic outputs are left open. Instances are
+named ``spare_groupN_ROLE`` and ``spare_stripN_ROLE`` (for example
+``spare_group12_mux2``), and their tie nets ``spare_groupN_lowK`` and
+``spare_groupN_high``. The logic and tie cells and the tie nets are
+dont-touch, so that repair neither removes nor buffers them. The flip-flops
+are not, because the tree builder cannot connect a dont-touch sink.
+
+Spare cells are added after synthesis, so the synthesized cell count does
+not include them.
+
+Placement
+^^^^^^^^^
+
+The free core is the core less the SRAMs and the hard placement blockages
+(the keep-outs round the SRAMs and the middles of the channels). A free band
+narrower than 50 um in front of an SRAM's pins is a channel strip and is
+treated apart. The side of an SRAM's pins is found from the pin shapes.
+
+Full groups stand on a grid of about 200 um. Its columns are fitted
+separately to the region west of the SRAM columns and to the width of the
+SRAM columns, so that no grid column straddles their west edge. In each
+column the rows are fitted to each stretch of free core, which gives two
+rows between the two SRAM columns. Each tile of the grid that has free core
+gets one group at its free point nearest the tile's middle. A group whose
+tile is less than half free is dropped again when every free point within
+135 um of it is as close to another group, which removes the groups that
+the channel mouths would otherwise get. A full group is placed in two rows,
+the flip-flops in one, and detailed placement legalizes it.
+
+The strips are about 12 um deep and already full of capture flip-flops. A
+small group placed among them was pushed out of its strip by legalization,
+so each small group stands in a pocket cut into the channel blockage just
+beyond the strip's edge. The pocket is as wide as the group (25.4 um) and
+frees the row that straddles the strip's edge. The cells are placed fixed in
+it, in one row. Each strip gets ``round(length / 200 um)`` small groups at
+equal spacing, which is four on every strip of this floorplan.
+
+Clocking and scan
+^^^^^^^^^^^^^^^^^
+
+Each spare flip-flop has CLK on ``clk`` (the port's net, before the clock
+tree), the scan enable on ``scan_en``, D on a tie-lo and RESET_B on a
+tie-hi. The tree builder then puts it on an ungated leaf of ``clk`` near it.
+The chains take in the spare flip-flops by location like every other
+``clk`` flip-flop, so they are timed and shifted like any other, and there
+are still 17 chains with no chain mixing clocks. Their D is constant, so the
+chain stitcher treats them like the first stages of synchronizers, and no
+chain ends on one.
+
+The spare cell check (``make spare-cells``, on the final layout, or
+``SPARE_DEF=FILE``) fails when:
+
+* there are fewer than 70 complete full groups, or a group lacks a cell;
+* a stretch of a channel strip of at most 250 um has no small group;
+* a standard cell is more than 140 um from the nearest spare cell (cell
+  middle to cell middle);
+* a spare cell's data input is not on a tie cell, a flip-flop's RESET_B is
+  not on a tie-hi, its CLK does not come from ``clk`` or ``pclk`` or comes
+  through a clock gate, its scan enable is not ``scan_en``, or its SCD and Q
+  are not on a chain;
+* a spare logic output is connected;
+* a tie cell of a spare cell is not named ``spare_*``, or a spare cell is a
+  banned cell.
+
+The scan check fails when any scan flip-flop is on no chain, and names the
+first flip-flop of each run of them.
+
+Figures
+^^^^^^^
+
+From the placement and clock tree runs of the spare cell flow, on the
+release 1.1 netlist with the frozen design's flow on the installed kit
+(17,040 flip-flops before the spares):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - Free core, strips excluded
+     - 2.86 mm2
+   * - Full groups
+     - 71
+   * - Small groups
+     - 48, four in each of 12 channel strips
+   * - Spare cells
+     - 1,447, of which 190 flip-flops
+   * - Spare cell area
+     - 23,939 um2, 1.46% of the 1.64 mm2 of standard cells at global
+       placement (before repair and the clock tree)
+   * - Farthest cell from a spare cell, placed layout
+     - 133.1 um (limit 140 um)
+   * - Chains
+     - 17: 1,063 to 1,079 flip-flops on each ``clk`` chain, 91 on ``pclk``
+   * - ``clk`` leaves that clock spare flip-flops
+     - 96, none gated, 47 of them with spare flip-flops alone
+   * - Spare flip-flops more than 100 um from their leaf buffer
+     - 90, the farthest 314 um
+
+Near many grid points, mostly in the west region, no register is on an
+ungated branch, and the tree builder gives the spare flip-flops of two
+neighbouring groups a leaf of their own. The
+clock pins of the 190 spare flip-flops take about 0.65 mW at 155 MHz
+(0.022 pJ per pin and cycle, an estimate), and the 47 leaves that serve
+only spare flip-flops add their buffers and wire, which no run has measured.
+
+Metal-only ECO
+^^^^^^^^^^^^^^
+
+A metal-only ECO changes only the metal and via layers, so it uses the spare
+cells where they stand and leaves every other cell in place.
+
+To use a spare flip-flop as a new register:
+
+1. D is cut from its tie-lo net and wired to the new logic's output.
+2. Q keeps its chain connection, and the new loads are wired to it as
+   further loads. The chain and its length are unchanged.
+3. Where the new register needs the domain's reset, RESET_B is cut from the
+   tie-hi and wired to the nearest leaf of that reset's buffer tree.
+   Otherwise the reset stays inactive.
+4. The flip-flop stays on its ungated ``clk`` leaf unless the function
+   needs a gated clock (for example a register of a window stage, which is
+   clocked only when that stage loads). CLK is then cut from its leaf net and
+   wired by metal to a leaf net of that stage's gated branch of ``clk``. The
+   leaf chosen must have room under the fanout limit of 8, and the wire from
+   it is part of that leaf's load.
+
+Moving CLK to a gated leaf has these consequences:
+
+* Timing. The flip-flop takes the gated leaf's arrival. Setup and hold of
+  every path to and from it, including the new logic, are checked again
+  with that arrival. The ungated leaf loses one load and the gated leaf
+  gains one, which shifts the arrival of both leaves slightly.
+* Scan. Every clock gate's test enable is ``scan_en``, so the gated leaf
+  runs in shift mode and the flip-flop still shifts. It is still a ``clk``
+  flip-flop, so it may stay on its chain. Its SCD path from the previous
+  flip-flop and its Q path to the next one now cross between an ungated and
+  a gated leaf, and their hold at the fast corner is checked with the skew
+  between the two. Where that hold fails, the chain is re-stitched by
+  metal. The previous flip-flop's Q is joined to the next one's SCD, and
+  the spare flip-flop goes in behind a flip-flop of its new leaf. The chain
+  length is unchanged and the scan check must still find every flip-flop on
+  a chain.
+* A spare flip-flop is never moved to a ``pclk`` leaf, because its chain is
+  a ``clk`` chain and chains never mix clocks.
+
+Spare logic cells are used in the same way: inputs are cut from their tie
+nets and wired, and outputs are wired to their loads. The cells in use then
+no longer meet the tie rules of the spare cell check, which reports each of
+them by name.

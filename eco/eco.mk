@@ -3,9 +3,7 @@ eco_default_goal := $(.DEFAULT_GOAL)
 
 KIT_BAD_DIR = build/kit_bad
 KIT_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-ECO_LAYOUTS = build/flow/results/ihp-sg13g2/rag_guard
-BANNED_DEF = $(ECO_LAYOUTS)/eco/6_final.def
-BANNED_FROZEN_DEF = $(ECO_LAYOUTS)/hold/6_final.def
+BANNED_DEF = build/flow/results/ihp-sg13g2/rag_guard/hold/6_final.def
 
 .PHONY: kit kit-bad-caught banned-cells banned-cells-bad-caught
 
@@ -27,14 +25,15 @@ kit-bad-caught:
 banned-cells: kit
 	tclsh checks/banned_cells.tcl $(BANNED_DEF) $(KIT_DIR)/banned.txt
 
-# the frozen layout holds every kind of banned cell
+# the head's layout with three cells swapped for banned ones
 banned-cells-bad-caught: kit
 	mkdir -p $(KIT_BAD_DIR)
-	! tclsh checks/banned_cells.tcl $(BANNED_FROZEN_DEF) $(KIT_DIR)/banned.txt > $(KIT_BAD_DIR)/banned_cells.log 2>&1
+	sed -f tests/cases/banned_cells.sed $(BANNED_DEF) > $(KIT_BAD_DIR)/banned.def
+	! tclsh checks/banned_cells.tcl $(KIT_BAD_DIR)/banned.def $(KIT_DIR)/banned.txt > $(KIT_BAD_DIR)/banned_cells.log 2>&1
 	grep "^FAIL" $(KIT_BAD_DIR)/banned_cells.log
-	grep -q "^FAIL banned: [0-9]* instances of sg13g2_buf_1$$" $(KIT_BAD_DIR)/banned_cells.log
-	grep -q "^FAIL banned: [0-9]* instances of sg13g2_dlygate4sd[123]_1$$" $(KIT_BAD_DIR)/banned_cells.log
-	grep -q "^FAIL banned: [0-9]* instances of sg13g2_s\?dfrbpq\?_1$$" $(KIT_BAD_DIR)/banned_cells.log
-	@echo "the banned-cell check fails on the frozen layout, as it must"
+	grep -q "^FAIL banned: 1 instances of sg13g2_buf_1$$" $(KIT_BAD_DIR)/banned_cells.log
+	grep -q "^FAIL banned: 1 instances of sg13g2_dlygate4sd3_1$$" $(KIT_BAD_DIR)/banned_cells.log
+	grep -q "^FAIL banned: 1 instances of sg13g2_sdfrbpq_1$$" $(KIT_BAD_DIR)/banned_cells.log
+	@echo "the banned-cell check fails on tests/cases/banned_cells.sed, as it must"
 
 .DEFAULT_GOAL := $(eco_default_goal)

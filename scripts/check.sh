@@ -2,8 +2,9 @@
 # the checks that every landing runs; prints one line a step and a closing count
 #
 # Steps run in two lanes side by side: the function checks (the sign-off
-# command's lock, bench, coverage and mutants, on 6 threads) and the
-# synthesis chain. Thread counts are fixed, so every result repeats exactly.
+# command's lock, bench, coverage and mutants, on 6 threads) and the layout
+# chain (8 threads), whose short checks run beside its next long stage.
+# Thread counts are fixed, so every layout repeats exactly.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/check
@@ -35,10 +36,22 @@ started=$SECONDS
 if [ -n "${CHECK_STEPS:-}" ]; then
     run_steps $CHECK_STEPS
 else
-    run_steps function &
+    run_steps function bench-runs bench-runs-bad &
     function_lane=$!
 
-    run_steps kit kit-bad synth equiv-synth
+    run_steps kit kit-bad synth equiv-synth flow flow-bad floorplan-check floorplan-check-bad
+    (
+        run_steps early spare-cells spare-cells-bad
+    ) &
+    side=$!
+    run_steps equiv-final hold
+    wait $side
+    (
+        run_steps scan-shift xprop own-bad
+    ) &
+    side=$!
+    run_steps banned-cells banned-cells-bad hold-share spare-cells-final equiv-hold
+    wait $side
     wait $function_lane
 fi
 
