@@ -58,7 +58,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/post_global_pl
         flow/scan_stitch.tcl flow/buffer_trees.tcl
 	$(FLOW) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/clock_measure.tcl \
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/gate_place.tcl flow/channel_close.tcl flow/post_cts.tcl flow/clock_measure.tcl \
         constraints/rag_guard.sdc tools/tools.mk
 	$(FLOW) do-cts
 
