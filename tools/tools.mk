@@ -8,7 +8,7 @@ OPENROAD_EXE = /usr/local/bin/laypnr
 
 # clock tree: skew bounded, and the latency that the flow sets on the SRAM
 # clock pins built as skew
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -latency_as_skew -buf_list "$(CTS_BUF_LIST)"
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -latency_as_skew -buf_list "$(TREE_CELLS)"
 
 # Timing repair pads only the ends that miss the hold margin. By default it
 # padded ends that met it too: 2,433 hold buffers on the global routes of one
