@@ -55,7 +55,7 @@ proc build_tree {net name} {
     }
     create_clock -name ${name}_tree -period 10.0 $source
     clock_tree_synthesis -clk_nets [get_nets [$net getName]] -sink_clustering_size $::tree_fanout \
-        -buf_list $::env(CTS_BUF_LIST)
+        -buf_list $::env(TREE_CELLS)
     delete_clock [get_clocks ${name}_tree]
 
     # Repair would otherwise cut the long wires of the tree again and size

@@ -2,8 +2,9 @@
 # pins of another channel runs its wire out through one mouth and in through
 # the other (1.3 mm for 0.3 mm of distance, and 4 ns of setup on the source
 # ways' bit masks). Once the capture flops, the SRAM ties and the spare cells
-# stand in the strips, those are fixed and the rest of each channel is
-# blocked, so that the clock tree and every repair place their cells outside.
+# stand in the strips, the channels become an exclusive region that holds
+# only them, so that the clock tree and every repair place their cells
+# outside.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -60,6 +61,9 @@ proc in_strip {inst} {
     return 0
 }
 
+set region [odb::dbRegion_create $block channels]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region channels]
 set fixed 0
 set moved 0
 foreach span [dict keys $channels] {
@@ -72,14 +76,16 @@ foreach span [dict keys $channels] {
         if {[$box xMax] <= $west || [$box yMax] <= $low || [$box yMin] >= $high} {
             continue
         }
-        if {[in_strip $inst]} {
+        set inside [expr {[$box xMin] >= $west && [$box yMin] >= $low && [$box yMax] <= $high}]
+        if {$inside && [in_strip $inst]} {
             $inst setPlacementStatus FIRM
+            $group addInst $inst
             incr fixed
         } else {
             incr moved
         }
     }
-    odb::dbBlockage_create $block $west $low [$core xMax] $high
+    odb::dbBox_create $region $west $low [$core xMax] $high
 }
 puts "channels: [dict size $channels] closed, $fixed capture flops, ties and spare cells kept, $moved other cells moved out"
 detailed_placement

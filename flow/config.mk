@@ -69,8 +69,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PAIRS = 1
 export MACRO_CHANNEL = 80
 # The back end's face-to-face pairs each hold a two-port counter SRAM, with
-# about twice the pins of a table SRAM.
-export MACRO_CHANNEL_BACK_END = 120
+# about twice the pins of a table SRAM. At 100 um the back-end column's
+# keep-out still ends below the lowest verdict pin of the list.
+export MACRO_CHANNEL_BACK_END = 100
 export MOUTH_DEPTH = 40
 export MOUTH_DENSITY = 50
 export MACRO_BACK_GAP = 10
@@ -101,10 +102,6 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/buffer_trees.tcl
 # to 2.94 ns of latency, with a quarter more hold buffers. The tree builder's
 # own options, which replace these, are in the tool settings.
 export CTS_CLUSTER_SIZE = 8
-# The tree builder picks from every buffer and inverter unless given a list,
-# the banned drive-1 cells included.
-export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
-                      sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 # The SRAM clock pins are to arrive 0.4 to 0.6 ns ahead of the mean register
 # arrival at the slow corner. The tree is built on estimates, and the routed
 # advance came out up to 0.2 ns short of the one asked for.

@@ -8,6 +8,12 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(OPENROAD_EXE) \
     RCX_RULES=$(CURDIR)/$(KIT_DIR)/rcx_patterns.rules
 
+# cells of the clock, reset and scan enable trees
+# The tree builder picks from every buffer and inverter unless given a list,
+# the banned drive-1 cells included.
+export TREE_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+                      sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+
 RTL_FILES = $(sort $(wildcard rtl/*.v))
 SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/rag_guard.v

@@ -13,5 +13,9 @@ proc repair_on_routes {step} {
 repair_on_routes repair_design_helper
 repair_on_routes {repair_timing_helper {*}[env_var_or_empty REPAIR_TIMING_ARGS]}
 repair_on_routes repair_design_helper
+
+# The last design repair can leave weak drivers on the long nets to the SRAM
+# channels (an inverter of drive 2 on 0.33 pF), so setup is repaired once more.
+repair_on_routes {repair_timing_helper -setup}
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
