@@ -292,3 +292,134 @@ lookup dropped by BUSY first; the flags byte always inside the window; code
 14 within the 4-bit reason and the fragment record; hold-buffer room for
 about 30 new flip-flops. The tests of these cases are listed in the run
 record Release 1.1 ECO.
+
+Release 2.0
+-----------
+
+The plan of the power recovery respin (Specification, section Release 2.0:
+power recovery respin) was reviewed twice. Rows V1 to V5 come from the review
+of the plan, rows T1 to T8 from a review of the specification's section and
+of the draft RTL, by working cases through them. That review also ran
+release 1.1's RTL and the draft side by side, module by module, and found no
+difference at any output. A cover marked planned has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 33 8 24 16
+
+   * - Row
+     - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Levers of the power target
+     - Gating by packet class was already built in release 1.1, and what
+       is left of it reaches about 5 mW against the 9.61 mW needed.
+     - serious
+     - Breakdown by instance before any RTL change; levers aimed at what
+       is clocked in every cycle.
+     - Run record Power breakdown of release 1.1; the power goal of the
+       whole sign-off (planned)
+   * - V2
+     - Bench held by the lock
+     - With the locked pending row ``*`` a broken bench run could be
+       listed, or a run dropped from design.json, and still land.
+     - serious
+     - Empty bench pending list at release; CI compares the bench runs
+       with release 1.1's twelve.
+     - ``make bench-runs`` and its rejection of a dropped run (CI); the
+       release run (planned)
+   * - V3
+     - Unclocked spare flip-flops
+     - Spare flip-flops with tied clock pins would be unclocked registers
+       that fail the constraint check, the early and flow checks, and the
+       chains.
+     - serious
+     - Clocked from the nearest ungated leaf, on that leaf's chain, D
+       tied; the scan check fails on a flip-flop off every chain.
+     - ``make spare-cells`` and the scan shift simulation with their
+       rejection cases (CI)
+   * - V4
+     - Pins that follow the SRAM column
+     - The verdict and APB pins were placed relative to the SRAM column, so
+       70 um channels moved the top verdict pin from 950.0 to 918.0 um.
+     - serious
+     - Pins from a committed list taken from release 1.1.
+     - The floorplan check and its moved pin (CI); the frozen check of the
+       whole sign-off (planned)
+   * - V5
+     - Spare group coverage
+     - 60 groups on a 200 um grid do not cover the free core (about 74
+       needed) or the SRAM channel strips.
+     - minor
+     - 71 groups fitted to the free core, small groups in every strip.
+     - ``make spare-cells``: farthest cell 133 um from a spare cell
+   * - T1
+     - What proves that release 2.0 equals release 1.1
+     - The equivalence check compares the netlist with the release 2.0
+       RTL, so a gate enable without its ageing term is on both sides and
+       passes, while the outputs differ from release 1.1 at cycle 365.
+     - serious
+     - A lockstep simulation of release 1.1's RTL against release 2.0's,
+       with resets, shift mode and APB traffic, and its rejection of the
+       gate without the ageing term. The specification no longer claims
+       the equivalence check for it.
+     - ``make lockstep`` and ``make lockstep-bad-caught`` (planned)
+   * - T2
+     - Power budget arithmetic
+     - A spare flip-flop on an ungated leaf with quiet data takes 6.49 uW
+       plus 1.89 uW of leaf, not 0.022 pJ a cycle, so L4 is about -1.6 mW;
+       L1 has 104 gates at 3.3 uW, not 12; the budget table left out the
+       pclk flip-flops.
+     - minor
+     - Budget corrected to about 13.8 mW against 9.61 mW; gating the hold
+       entries of S12 and S13 (0.8 mW) is kept in reserve.
+     - The power of the whole sign-off and ``make power-breakdown`` on the
+       release 2.0 database (planned)
+   * - T3
+     - Reset of gated registers in simulation
+     - The core reset is low from time 0, so a two-state simulation sees no
+       falling reset edge, and a gated register with only its write term in
+       the enable never resets (AGE read 0).
+     - minor
+     - Each reset module holds its gates open until ``reset_done`` is set
+       at the first edge after the reset.
+     - The locked bench in the simulator and in sign-off's bench
+   * - T4
+     - Deep gate enables
+     - The pending entry gates take ``c14_alloc``, the decoded lowest
+       free entry, and continuation reads decode ``s0_index`` from the
+       port registers, both against the gates' early clock.
+     - minor
+     - Kept; the clock gating checks of the layout decide.
+     - Sign-off's timing of the gate enables (planned)
+   * - T5
+     - Verdict pins beside the back-end column
+     - With 120 um back-end channels the column's keep-out reaches die y
+       741.6 um, above vd_resume[0..6] at 702.7 to 738.8 um.
+     - minor
+     - Back-end channels of 100 um; the keep-out ends at 701.6 um.
+     - The floorplan check of each run
+   * - T6
+     - Spare check after a metal-only ECO
+     - A spare cell used by a metal-only ECO fails the tie rules of the
+       spare check.
+     - minor
+     - None yet; a list of used spare cells that the check exempts is
+       left for the first metal-only ECO.
+     - none
+   * - T7
+     - No spare flip-flop on pclk
+     - A fix to the APB slave that needs a register cannot be made in
+       metal.
+     - minor
+     - None yet; left open.
+     - none
+   * - T8
+     - Floorplan figures without a record
+     - The channel widths named no run.
+     - minor
+     - Run record of the release 2.0 layouts.
+     - Run record Release 2.0 layout (planned)

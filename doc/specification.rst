@@ -1284,6 +1284,8 @@ instance (run record Power breakdown of release 1.1):
      - 34.38
    * - Flip-flop internal power on the ungated ``clk`` (3,080)
      - 20.18
+   * - Flip-flop internal power on ``pclk`` (91)
+     - 0.19
    * - Clock buffers, inverters and gates
      - 20.23
    * - SRAMs
@@ -1315,10 +1317,10 @@ The levers, with their estimated savings:
      - Basis
    * - L1
      - Clock gates in the RTL for the enable registers of the pending
-       buffer, the fragment ways, the counters and the port roles, each gate
-       enabled whenever any bit behind it can change
-     - 13.3
-     - 2,425 x (6.49 - 1.0) uW, less the gates' own power; 1.0 uW is the
+       buffer, the fragment ways, the counters, the port roles and the APB
+       crossing, each gate enabled whenever any bit behind it can change
+     - 12.8
+     - 2,425 x (6.49 - 1.0) uW, less 104 gates at 3.3 uW; 1.0 uW is the
        worst that a low-duty gated flip-flop keeps in release 1.1
    * - L2
      - The leaves that fed those registers move behind the new gates
@@ -1330,12 +1332,15 @@ The levers, with their estimated savings:
      - 0.76 mW x (1 - 1.0 / 1.63)
    * - L4
      - Spare flip-flops on ungated leaves
-     - -0.7
-     - 190 clock pins at 0.022 pJ a cycle, and their leaves
+     - -1.6
+     - 190 x (6.49 + 1.89) uW
    * - Total
      -
-     - 15.2
-     - against 9.61 mW needed, a margin of 5.6 mW
+     - 13.8
+     - against 9.61 mW needed, a margin of 4.2 mW (1.9 mW without L2)
+
+Gating the hold entries of S12 and S13 by their valid (0.8 mW) is kept in
+reserve.
 
 A store of the S3 to S5 window copies written once per window and read in
 place was estimated at 7.5 mW more. It is not used. Its read selects add
@@ -1345,31 +1350,141 @@ and L1 and L2 meet the target with margin.
 Clock gates of the enable registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each new gate is a ``rag_clock_gate`` with its test enable on ``scan_en``,
-like the gates of the window stages. A gate drives a group of registers
-whose enable logic stays as it was, and its own enable is the OR of every
-condition under which any bit of the group is written, cleared, aged or
-reset synchronously. In a cycle with that OR false no bit of the group can
-change, so each register holds exactly the value that it held in release
-1.1 in every cycle. The asynchronous resets stay on the flip-flops' reset
-pins and act whatever the clock, so each reset and the first cycle after it
-are unchanged. In shift mode ``scan_en`` opens every gate, so every
-flip-flop shifts. The enables are registered signals or short decodes of
-them, because a gate's clock arrives ahead of its sub-tree's.
+Registers that are loaded only now and then (table entries, valid vectors,
+configuration words and the APB crossing's holding registers) stand behind
+clock gates of their own. Each gate is a ``rag_clock_gate`` with its test
+enable on ``scan_en``, placed in the module that owns the registers. The
+registers keep their own write logic, that is the enable or hold
+multiplexer, the clears and the data, so a gate only removes the clock edges
+at which every flip-flop behind it would load its own value again. There
+are 104 such gates in front of 2,447 flip-flops, which with the 41 gates of
+the window stages, slots, tables and back end gives 145 gates. In release
+1.1's sign-off power (typical corner, workload run) the 2,472 flip-flops with
+a hold multiplexer on an ungated clock took 15.8 mW at their clock pins,
+since each was clocked at every edge, and 2,447 of them are now gated. The
+saving is an estimate until a layout of this design is analysed. In
+synthesis the gates, their enables and four ``reset_done`` flip-flops add
+603 cells and 7,294 um2 (53,541 to 54,144 cells).
 
-No output depends on a value that a gated register keeps longer than in
-release 1.1, since it keeps no value longer: the change is a change of
-clocking alone, and equivalence checking proves the synthesized netlist
-equal to the RTL of release 1.1 with the gates (the RTL check pairs every
-register with release 1.1's).
+.. list-table::
+   :header-rows: 1
+   :widths: 13 25 8 7 47
+
+   * - Module
+     - Registers
+     - Bits per gate
+     - Gates
+     - Enable, and why it covers every write
+   * - ``rag_pending``
+     - One entry's ``valid``, ``generation``, ``age`` and ``base``
+       (``g_entry[n]``)
+     - 18
+     - 64
+     - ``c14_alloc[n]``, or a continuation read of index ``n``
+       (``c1_read`` and ``s0_index`` equal to ``n``), or ``age_tick`` while
+       ``valid``. These are the conditions of allocation, claim and ageing.
+       A claim needs the generation compare as well, which is too deep to
+       stand ahead of a gate, so the gate opens on every read of the index
+       and the flip-flops decide the claim themselves.
+   * - ``rag_fragtrack``
+     - ``way0_valid``, ``way1_valid`` and ``round_robin`` of 16 sets
+       (``g_sets[n]``)
+     - 48
+     - 16
+     - The OR of the 16 sets' record writes, which is ``c12_record`` with
+       ``s11_frag_set[7:4]`` equal to ``n``. Only a record writes these
+       bits.
+   * - ``rag_counters``
+     - ``counter_valid`` of 16 counters (``g_valid[n]``)
+     - 16
+     - 16
+     - ``cnt_clear``, or ``s17_update`` with ``s17_addr[7:4]`` equal to
+       ``n``. These are the clear of every counter and the update of one.
+   * - ``rag_config``
+     - One word of port roles (``g_role[k].role``)
+     - 32
+     - 4
+     - The word's register write, ``register_write``, ``sel_role`` and
+       ``word[1:0]`` equal to ``k``
+   * - ``rag_config``
+     - ``age``
+     - 16
+     - 1
+     - ``register_write`` and ``sel_age``
+   * - ``rag_apb``
+     - ``req_write``, ``taken_addr``, ``req_wdata``
+     - 47
+     - 1
+     - ``take``, their only write
+   * - ``rag_apb``
+     - ``core_error``, ``core_rdata``
+     - 33
+     - 1
+     - ``answer``, their only write
+   * - ``rag_apb``
+     - ``held_write``, ``held_addr``, ``held_wdata`` (on ``pclk``)
+     - 47
+     - 1
+     - ``launch``, their only write
+
+Every enable is built from registers with a few gates of decode. The one
+exception is ``c14_alloc``, the decoded lowest free entry, which already
+drives the entries' load multiplexers and is used as it is. The enables of
+``held_*`` come from the APB input ports, whose 9 ns input delay leaves about
+half of the ``pclk`` period.
+
+The gates of ``rag_pending``, ``rag_fragtrack``, ``rag_counters`` and
+``rag_config`` are also open while ``reset_done``, a flip-flop of each of
+these modules on the ungated ``clk``, is 0. It is cleared by the core reset
+and set at the first edge after the reset ends. The asynchronous reset pins
+act without a clock, but a simulation that starts in reset sees no falling
+reset edge and applies the reset only at a clock edge. Without it, ``age``
+(reset value 4096) would read 0 in the testbench. A register holds the gates
+open, so the reset tree drives no gate logic and keeps its polarity. The registers of
+``rag_apb`` have no reset.
+
+The remaining 25 enabled flip-flops on ungated clocks are in groups of one to
+eight bits with enables of their own (``deferred_addr``, ``wait_count``,
+``read_wait``, ``slot_valid`` and three single bits), where a gate would cost
+about as much as it saves.
+
+Outputs
+^^^^^^^
+
+Every output keeps its release 1.1 value in every cycle:
+
+* In ``func`` mode a gated flip-flop still receives every edge at which its
+  own logic could give it a new value, because the enable of its gate is
+  true whenever any bit of the group is written, cleared, claimed or aged.
+  At every other edge its logic gives its present value, which the closed
+  gate keeps. The next value of each register is therefore the same at every
+  edge, and every output with it.
+* In ``shift`` mode ``scan_en`` is 1 and every gate passes the clock, so
+  each flip-flop is clocked at every edge and is on its chain as before.
+* The core reset and ``presetn`` act on the asynchronous reset pins, which
+  do not depend on the clock, so every register takes its reset value at the
+  same time as before. The ``rag_apb`` registers behind gates have no reset.
+* In the first cycle after a reset the gates of the reset modules are open,
+  since ``reset_done`` is still 0 at that edge. An open gate gives the
+  register the same value as an ungated clock. From the second edge on the
+  first point applies.
+
+Equivalence checking proves the synthesized netlist equal to this RTL, which
+cannot show that a gate enable is complete, since the RTL holds the same
+enable. A lockstep simulation of release 1.1's RTL against this RTL, with
+resets in mid-traffic, shift mode and APB traffic, compares every output at
+every edge, and fails on a gate whose enable lacks its ageing term. The locked
+testbench checks the outputs against the reference model in all twelve runs.
 
 Floorplan
 ~~~~~~~~~
 
-The SRAMs keep release 1.x's two groups and orientations. The pin channels
-are set from the global-route congestion map of the first release 2.0
-layouts, where every net of a channel leaves through its west mouth on
-Metal3 and Metal5:
+The SRAMs keep release 1.x's two groups and orientations. A pin channel
+opens only at its west end, so every net of a channel leaves through that
+mouth on Metal3 and Metal5, and a net between two channels runs out through
+one mouth and in through the other. The channels are set from the
+global-route congestion map and the routed timing of the first release 2.0
+layouts (run record Release 2.0 layout):
 
 .. list-table::
    :header-rows: 1
@@ -1383,16 +1498,25 @@ Metal3 and Metal5:
      - at 60 um the channel of ``u_pfx_bank4`` and ``u_src_way0`` needed
        521 nets across 274 tracks and global route stopped
    * - Back-end channels (``MACRO_CHANNEL_BACK_END``)
-     - 120 um
+     - 100 um
      - each back-end pair holds a two-port counter SRAM with about twice a
        table SRAM's pins; at 80 um 25 gcell edges there were left with no
-       free track
+       free track, and above 100 um the column's keep-out reaches the
+       lowest verdict pins
    * - Cell density in front of each mouth
      - 50% over 40 um
      - the channel's nets fan out there
+   * - Channel contents
+     - capture flip-flops, SRAM ties and spare cells only
+     - a repair buffer in one channel that drove pins of another ran 1.3 mm
+       of wire for 0.3 mm of distance
 
-The table column is then 1,429 um tall and the back-end column 725 um,
-which leaves 231 um between them for the verdict logic.
+The channels become an exclusive region before the clock tree, holding only
+the capture flip-flops, the tie cells of SRAM pins and the spare cells, so
+that clock, repair and hold buffers stand outside. Each clock gate is
+placed at the middle of the flip-flops that it clocks before the tree is
+built. The table column is 1,429 um tall and the back-end column 685 um,
+which leaves 271 um between them for the verdict logic.
 
 Spare cells
 ~~~~~~~~~~~
