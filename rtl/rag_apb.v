@@ -4,6 +4,7 @@ module rag_apb (
     input  wire        clk,
     input  wire        core_rst_n,
     input  wire        apb_core_rst_n,
+    input  wire        scan_en,
 
     input  wire        apb_sel,
     input  wire        apb_enable,
@@ -83,7 +84,16 @@ module rag_apb (
         end
     end
 
-    always @(posedge pclk) begin
+    wire held_clk;
+
+    rag_clock_gate u_held_gate (
+        .clk     (pclk),
+        .enable  (launch),
+        .scan_en (scan_en),
+        .gclk    (held_clk)
+    );
+
+    always @(posedge held_clk) begin
         if (launch) begin
             held_write <= apb_write;
             held_addr  <= apb_addr[15:2];
@@ -123,12 +133,32 @@ module rag_apb (
             idle <= ~request_seen & (~in_flight | req_done);
     end
 
-    always @(posedge clk) begin
+    wire take_clk;
+    wire answer_clk;
+
+    rag_clock_gate u_take_gate (
+        .clk     (clk),
+        .enable  (take),
+        .scan_en (scan_en),
+        .gclk    (take_clk)
+    );
+
+    rag_clock_gate u_answer_gate (
+        .clk     (clk),
+        .enable  (answer),
+        .scan_en (scan_en),
+        .gclk    (answer_clk)
+    );
+
+    always @(posedge take_clk) begin
         if (take) begin
             req_write  <= held_write;
             taken_addr <= held_addr;
             req_wdata  <= held_wdata;
         end
+    end
+
+    always @(posedge answer_clk) begin
         if (answer) begin
             core_error <= refuse | req_error;
             core_rdata <= req_rdata & {32{~refuse}};

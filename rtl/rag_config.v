@@ -3,6 +3,7 @@ module rag_config #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         req_valid,
     input  wire         req_write,
@@ -72,22 +73,52 @@ module rag_config #(
             enable <= req_wdata[0];
     end
 
+    // gates open until the edge after the reset, as in rag_pending
+    reg reset_done;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
+            reset_done <= 1'b0;
+        else
+            reset_done <= 1'b1;
+    end
+
+    wire age_write = register_write & sel_age;
+    wire age_clk;
+
+    rag_clock_gate u_age_gate (
+        .clk     (clk),
+        .enable  (age_write | ~reset_done),
+        .scan_en (scan_en),
+        .gclk    (age_clk)
+    );
+
+    always @(posedge age_clk or negedge rst_n) begin
+        if (!rst_n)
             age <= 16'd4096;
-        else if (register_write & sel_age)
+        else if (age_write)
             age <= req_wdata[15:0];
     end
 
+    // port roles, one clock gate per word
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_role
             reg [31:0] role;
+            wire       role_write = register_write & sel_role & (word[1:0] == k);
+            wire       role_clk;
 
-            always @(posedge clk or negedge rst_n) begin
+            rag_clock_gate u_role_gate (
+                .clk     (clk),
+                .enable  (role_write | ~reset_done),
+                .scan_en (scan_en),
+                .gclk    (role_clk)
+            );
+
+            always @(posedge role_clk or negedge rst_n) begin
                 if (!rst_n)
                     role <= 32'd0;
-                else if (register_write & sel_role & (word[1:0] == k))
+                else if (role_write)
                     role <= req_wdata;
             end
 

@@ -129,7 +129,7 @@ module rag_counters (
     end
 
     // counter valid bits; a cleared counter reads 0
-    reg  [255:0] counter_valid;
+    wire [255:0] counter_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -139,15 +139,45 @@ module rag_counters (
         end
     end
 
+    // gates open until the edge after the reset, as in rag_pending
+    reg reset_done;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            counter_valid <= 256'd0;
-        end else if (cnt_clear) begin
-            counter_valid <= 256'd0;
-        end else if (s17_update) begin
-            counter_valid[s17_addr] <= 1'b1;
+            reset_done <= 1'b0;
+        end else begin
+            reset_done <= 1'b1;
         end
     end
+
+    // one clock gate for each 16 counters, opened by their update and by a clear
+    genvar group;
+    generate
+        for (group = 0; group < 16; group = group + 1) begin : g_valid
+            reg  [15:0] valid;
+            wire        update = s17_update & (s17_addr[7:4] == group);
+            wire        valid_clk;
+
+            rag_clock_gate u_valid_gate (
+                .clk     (clk),
+                .enable  (cnt_clear | update | ~reset_done),
+                .scan_en (scan_en),
+                .gclk    (valid_clk)
+            );
+
+            always @(posedge valid_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    valid <= 16'd0;
+                end else if (cnt_clear) begin
+                    valid <= 16'd0;
+                end else if (update) begin
+                    valid[s17_addr[3:0]] <= 1'b1;
+                end
+            end
+
+            assign counter_valid[16*group +: 16] = valid;
+        end
+    endgenerate
 
     // forwarding of the four updates ahead; entry 0 is the write register
     reg  [3:0]   forward_valid;

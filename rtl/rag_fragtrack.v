@@ -17,11 +17,9 @@ module rag_fragtrack (
     output wire [3:0]  c14_reason
 );
 
-    integer i;
-
-    reg  [255:0] way0_valid;
-    reg  [255:0] way1_valid;
-    reg  [255:0] round_robin;
+    wire [255:0] way0_valid;
+    wire [255:0] way1_valid;
+    wire [255:0] round_robin;
 
     // s12 requests; a packet never records and looks up at once
     wire         c12_record = s11_valid & s11_frag_record;
@@ -30,24 +28,59 @@ module rag_fragtrack (
     wire [31:0]  c12_word = {s11_frag_tag, s11_drop, s11_reason, 3'd0};
     wire [255:0] c12_record_set = {255'd0, c12_record} << s11_frag_set;
 
+    // gates open until the edge after the reset, as in rag_pending
+    reg reset_done;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            way0_valid  <= 256'd0;
-            way1_valid  <= 256'd0;
-            round_robin <= 256'd0;
+            reset_done <= 1'b0;
         end else begin
-            for (i = 0; i < 256; i = i + 1) begin
-                if (c12_record_set[i]) begin
-                    round_robin[i] <= ~c12_way;
-                    if (c12_way) begin
-                        way1_valid[i] <= 1'b1;
-                    end else begin
-                        way0_valid[i] <= 1'b1;
+            reset_done <= 1'b1;
+        end
+    end
+
+    // valid and round-robin bits, one clock gate for each 16 sets
+    genvar group;
+    generate
+        for (group = 0; group < 16; group = group + 1) begin : g_sets
+            integer i;
+            reg  [15:0] valid0;
+            reg  [15:0] valid1;
+            reg  [15:0] next_way;
+            wire [15:0] record = c12_record_set[16*group +: 16];
+            wire        sets_clk;
+
+            rag_clock_gate u_sets_gate (
+                .clk     (clk),
+                .enable  (|record | ~reset_done),
+                .scan_en (scan_en),
+                .gclk    (sets_clk)
+            );
+
+            always @(posedge sets_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    valid0   <= 16'd0;
+                    valid1   <= 16'd0;
+                    next_way <= 16'd0;
+                end else begin
+                    for (i = 0; i < 16; i = i + 1) begin
+                        if (record[i]) begin
+                            next_way[i] <= ~c12_way;
+                            if (c12_way) begin
+                                valid1[i] <= 1'b1;
+                            end else begin
+                                valid0[i] <= 1'b1;
+                            end
+                        end
                     end
                 end
             end
+
+            assign way0_valid[16*group +: 16]  = valid0;
+            assign way1_valid[16*group +: 16]  = valid1;
+            assign round_robin[16*group +: 16] = next_way;
         end
-    end
+    endgenerate
 
     // record ways
     wire [31:0] way0_dout;

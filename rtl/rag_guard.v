@@ -83,6 +83,7 @@ module rag_guard #(
         .clk            (clk),
         .core_rst_n     (core_rst_n),
         .apb_core_rst_n (apb_core_rst_n),
+        .scan_en        (scan_en),
         .apb_sel        (apb_sel),
         .apb_enable     (apb_enable),
         .apb_write      (apb_write),
@@ -128,6 +129,7 @@ module rag_guard #(
     rag_config #(.OPTION_SLOTS(N)) u_config (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .req_valid    (req_valid),
         .req_write    (req_write),
         .req_addr     (req_addr),

@@ -21,15 +21,12 @@ module rag_pending (
     output reg  [6:0]  pend_in_use
 );
 
-    integer i;
-    integer j;
     integer k;
 
     // entry state
-    reg  [63:0]  entry_valid;
-    reg  [255:0] entry_generation;
-    reg  [127:0] entry_age;
-    reg  [703:0] entry_base;
+    wire [63:0]  entry_valid;
+    wire [255:0] entry_generation;
+    wire [703:0] entry_base;
 
     // write queue
     reg  [1:0]   slot_valid;
@@ -125,39 +122,73 @@ module rag_pending (
         end
     end
 
-    // entries
+    // The entry gates stay open until the edge after the reset. The reset pins need no clock,
+    // but a simulation that starts in reset sees no falling reset edge and resets the flops
+    // only at a clock edge. A register holds the gates open, so the reset tree drives no gate logic.
+    reg reset_done;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            entry_valid      <= 64'd0;
-            entry_generation <= 256'd0;
-            entry_age        <= 128'd0;
+            reset_done <= 1'b0;
         end else begin
-            for (i = 0; i < 64; i = i + 1) begin
-                if (c14_alloc[i]) begin
-                    entry_valid[i]            <= 1'b1;
-                    entry_generation[4*i +: 4] <= c14_generation;
-                    entry_age[2*i +: 2]        <= 2'd0;
-                end else if (c1_claim[i]) begin
-                    entry_valid[i] <= 1'b0;
-                end else if (age_tick & entry_valid[i]) begin
-                    // freed at the third tick after allocation
-                    if (entry_age[2*i +: 2] == 2'd2) begin
-                        entry_valid[i] <= 1'b0;
-                    end else begin
-                        entry_age[2*i +: 2] <= entry_age[2*i +: 2] + 2'd1;
-                    end
-                end
-            end
+            reset_done <= 1'b1;
         end
     end
 
-    always @(posedge clk) begin
-        for (j = 0; j < 64; j = j + 1) begin
-            if (c14_alloc[j]) begin
-                entry_base[11*j +: 11] <= s13_resume;
+    // entries, one clock gate each
+    // The gate opens on every continuation read of the entry's index, because the generation
+    // compare is too deep to stand ahead of the gate. The flops' own logic still decides the claim.
+    genvar entry;
+    generate
+        for (entry = 0; entry < 64; entry = entry + 1) begin : g_entry
+            reg         valid;
+            reg  [3:0]  generation;
+            reg  [1:0]  age;
+            reg  [10:0] base;
+            wire        enable = c14_alloc[entry] | (c1_read & (s0_index == entry)) | (age_tick & valid) | ~reset_done;
+            wire        entry_clk;
+
+            rag_clock_gate u_entry_gate (
+                .clk     (clk),
+                .enable  (enable),
+                .scan_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            always @(posedge entry_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    valid      <= 1'b0;
+                    generation <= 4'd0;
+                    age        <= 2'd0;
+                end else begin
+                    if (c14_alloc[entry]) begin
+                        valid      <= 1'b1;
+                        generation <= c14_generation;
+                        age        <= 2'd0;
+                    end else if (c1_claim[entry]) begin
+                        valid <= 1'b0;
+                    end else if (age_tick & valid) begin
+                        // freed at the third tick after allocation
+                        if (age == 2'd2) begin
+                            valid <= 1'b0;
+                        end else begin
+                            age <= age + 2'd1;
+                        end
+                    end
+                end
             end
+
+            always @(posedge entry_clk) begin
+                if (c14_alloc[entry]) begin
+                    base <= s13_resume;
+                end
+            end
+
+            assign entry_valid[entry]             = valid;
+            assign entry_generation[4*entry +: 4] = generation;
+            assign entry_base[11*entry +: 11]     = base;
         end
-    end
+    endgenerate
 
     // write queue, drained in cycles without a continuation read
     wire         queue_write = ~c1_read & (|slot_valid);
