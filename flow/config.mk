@@ -71,8 +71,9 @@ export MACRO_CHANNEL = 80
 # The back end's face-to-face pairs each hold a two-port counter SRAM, with
 # about twice the pins of a table SRAM. At 100 um the back-end column's
 # keep-out still ends below the lowest verdict pin of the list.
-export MACRO_CHANNEL_BACK_END = 100
+export MACRO_CHANNEL_BACK_END = 120
 export MOUTH_DEPTH = 40
+export CHANNEL_BUFFER = sg13g2_buf_8
 export MOUTH_DENSITY = 50
 export MACRO_BACK_GAP = 10
 export MACRO_HALO = 5

@@ -60,11 +60,11 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl fl
         flow/routing.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pins.txt flow/pdn.tcl flow/parasitics.tcl
 	$(FLOW) do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/capture_flops.tcl flow/spare_cells.tcl \
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/channel_buffers.tcl flow/capture_flops.tcl flow/spare_cells.tcl \
         flow/scan_stitch.tcl flow/buffer_trees.tcl
 	$(FLOW) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/gate_place.tcl flow/channel_close.tcl flow/post_cts.tcl flow/clock_measure.tcl \
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/gate_place.tcl flow/post_cts.tcl flow/clock_measure.tcl \
         constraints/rag_guard.sdc tools/tools.mk
 	$(FLOW) do-cts
 

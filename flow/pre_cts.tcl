@@ -1,5 +1,4 @@
 source $::env(FLOW_SCRIPTS)/gate_place.tcl
-source $::env(FLOW_SCRIPTS)/channel_close.tcl
 
 # SRAM clock pins ahead of the registers: the read path from clock to DOUT
 # takes most of the period, and the advance also covers most of the SRAM input

@@ -1,0 +1,79 @@
+# A pin channel opens only at its west end. A net that reaches SRAM pins in
+# several channels gets one buffer at the mouth of each channel, which drives
+# that channel's pins alone, so that no wire runs from one channel into
+# another (the source ways' bit masks and write data reach four SRAMs in three
+# channels, and a repair buffer left in one channel drove the next one
+# through both mouths: 1.3 mm of wire for 0.3 mm, 4 ns of setup).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(max($::env(MACRO_CHANNEL), $::env(MACRO_CHANNEL_BACK_END)) * $dbu)}]
+set buffer_master [[ord::get_db] findMaster $::env(CHANNEL_BUFFER)]
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+# the channel in front of each SRAM: its west end and its vertical span
+set channel_of [dict create]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        lassign [list [$box yMin] -1] edge side
+    } else {
+        lassign [list [$box yMax] 1] edge side
+    }
+    set far [expr {$edge + $side * $reach}]
+    set span [list [expr {min($edge, $far)}] [expr {max($edge, $far)}]]
+    set west [$box xMin]
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box yMin] <= max($edge, $far) && [$other_box yMax] >= min($edge, $far)} {
+            set span [list [expr {min($edge, $side < 0 ? [$other_box yMax] : [$other_box yMin])}] \
+                [expr {max($edge, $side < 0 ? [$other_box yMax] : [$other_box yMin])}]]
+            set west [expr {min($west, [$other_box xMin])}]
+        }
+    }
+    dict set channel_of $inst [list $west {*}$span]
+}
+
+set count 0
+set split_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set groups [dict create]
+    set driver_is_tie 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            set driver_is_tie 1
+        }
+        if {[$iterm isInputSignal] && [dict exists $channel_of $inst]} {
+            dict lappend groups [dict get $channel_of $inst] $iterm
+        }
+    }
+    if {$driver_is_tie || [dict size $groups] < 2} {
+        continue
+    }
+    incr split_nets
+    dict for {channel pins} $groups {
+        lassign $channel west low high
+        set buffer [odb::dbInst_create $block $buffer_master channel_buffer_$count]
+        set output [odb::dbNet_create $block channel_buffer_net_$count]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $output
+        }
+        $buffer setLocation [expr {$west - round(4 * $dbu) - [$buffer_master getWidth]}] \
+            [expr {($low + $high) / 2}]
+        $buffer setPlacementStatus PLACED
+        incr count
+    }
+}
+puts "channel buffers: $count on $split_nets nets that reach SRAMs in more than one channel"
