@@ -70,7 +70,7 @@ foreach net [$block getNets] {
             $pin disconnect
             $pin connect $output
         }
-        $buffer setLocation [expr {$west - round(4 * $dbu) - [$buffer_master getWidth]}] \
+        $buffer setLocation [expr {$west - round($::env(CHANNEL_BUFFER_SETBACK) * $dbu) - [$buffer_master getWidth]}] \
             [expr {($low + $high) / 2}]
         $buffer setPlacementStatus PLACED
         incr count
