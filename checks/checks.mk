@@ -1,6 +1,7 @@
 # the project's own checks beside sign-off, each with a bad input that it must catch
 checks_default_goal := $(.DEFAULT_GOAL)
 include tools/xprop.mk
+include tools/lockstep.mk
 
 CHECKS_WORK = build/checks
 CHECKS_THREADS = 4
@@ -16,12 +17,13 @@ CHECKS_OPENROAD = openroad -exit -no_init -threads $(CHECKS_THREADS)
 
 .PHONY: own-checks own-checks-bad
 .PHONY: scan-shift scan-shift-bad scan-shift-bad-caught xprop xprop-bad xprop-bad-caught
+.PHONY: lockstep lockstep-bad lockstep-bad-caught
 .PHONY: hold-share hold-share-bad hold-share-bad-caught grid-current grid-current-bad grid-current-bad-caught
 .PHONY: spare-cells spare-cells-bad spare-cells-bad-caught
 
-own-checks: scan-shift xprop hold-share grid-current spare-cells
+own-checks: scan-shift xprop lockstep hold-share grid-current spare-cells
 
-own-checks-bad: scan-shift-bad-caught xprop-bad-caught hold-share-bad-caught grid-current-bad-caught spare-cells-bad-caught
+own-checks-bad: scan-shift-bad-caught xprop-bad-caught lockstep-bad-caught hold-share-bad-caught grid-current-bad-caught spare-cells-bad-caught
 
 # scan shift through every chain of a layout netlist
 SCAN_NETLIST = $(CHECKS_LAYOUT)/6_final.v
@@ -85,6 +87,55 @@ xprop-bad-caught:
 	grep -q "apb_ready is" $(CHECKS_WORK)/xprop_bad.log
 	grep "XPROP FAIL" $(CHECKS_WORK)/xprop_bad.log
 	@echo "the four-state check fails on tests/cases/bad_apb_reset.sed, as it must"
+
+# release 2.0 against release 1.1, output by output at every clock edge
+# Release 1.1 is the RTL of the commit before the clock gates of written
+# registers. Its top and the five modules that the gates changed are taken
+# from that commit with a suffix on every module name, so that both releases
+# elaborate in one simulation.
+LOCKSTEP_WORK = $(CHECKS_WORK)/lockstep
+LOCKSTEP_BAD = $(CHECKS_WORK)/lockstep_bad
+LOCKSTEP_RELEASE = 63e2939
+LOCKSTEP_MODULES = rag_guard rag_apb rag_config rag_counters rag_fragtrack rag_pending
+LOCKSTEP_RENAME = $(foreach module,$(LOCKSTEP_MODULES),-e 's/\<$(module)\>/$(module)_r11/g')
+LOCKSTEP_CYCLES = 600000
+
+# LOCKSTEP_RUN WORK RTL...
+define LOCKSTEP_RUN
+mkdir -p $(1)/release11
+for module in $(LOCKSTEP_MODULES); do \
+    git show $(LOCKSTEP_RELEASE):rtl/$$module.v > $(1)/release11/$$module.v || exit 1; \
+    sed $(LOCKSTEP_RENAME) $(1)/release11/$$module.v > $(1)/release11/$${module}_r11.v || exit 1; \
+    grep -q "^module $${module}_r11\b" $(1)/release11/$${module}_r11.v || exit 1; \
+done
+printf '%s\n' $(XPROP_MODELS) $(foreach module,$(LOCKSTEP_MODULES),$(1)/release11/$(module)_r11.v) $(2) \
+    tb/rag_packet_pkg.sv checks/lockstep_tb.sv > $(1)/files.f
+start=$$(date +%s); \
+    $(call lockstep_sim,$(1)/files.f,lockstep_tb,$(CHECKS_THREADS)) +cycles=$(LOCKSTEP_CYCLES) > $(1)/lockstep.log 2>&1; \
+    status=$$?; \
+    grep -E "^(FAIL|LOCKSTEP|verdicts|stimulus)" $(1)/lockstep.log; \
+    grep -q "^LOCKSTEP" $(1)/lockstep.log || grep -v "warning: .* has no time unit" $(1)/lockstep.log | tail -25; \
+    echo "lockstep run: $$(( $$(date +%s) - start )) s, exit $$status"; \
+    test $$status -eq 0 && grep -q "^LOCKSTEP PASS" $(1)/lockstep.log
+endef
+
+lockstep:
+	$(call LOCKSTEP_RUN,$(LOCKSTEP_WORK),$(XPROP_RTL))
+
+lockstep-bad:
+	mkdir -p $(LOCKSTEP_BAD)
+	sed -f tests/cases/lockstep_no_ageing.sed rtl/rag_pending.v > $(LOCKSTEP_BAD)/rag_pending.v
+	! cmp -s rtl/rag_pending.v $(LOCKSTEP_BAD)/rag_pending.v
+	$(call LOCKSTEP_RUN,$(LOCKSTEP_BAD),$(filter-out rtl/rag_pending.v,$(XPROP_RTL)) $(LOCKSTEP_BAD)/rag_pending.v)
+
+lockstep-bad-caught:
+	mkdir -p $(CHECKS_WORK)
+	! $(CHECKS_MAKE) lockstep-bad > $(CHECKS_WORK)/lockstep_bad.log 2>&1
+	grep "^FAIL\|^LOCKSTEP" $(CHECKS_WORK)/lockstep_bad.log
+	grep -q "^FAIL vd_tag at 13470.826 ns after clk rise, clk cycle 2089: release 1.1 12, release 2.0 22" \
+	    $(CHECKS_WORK)/lockstep_bad.log
+	grep -q "^LOCKSTEP FAIL: " $(CHECKS_WORK)/lockstep_bad.log
+	@echo "the lockstep check fails on tests/cases/lockstep_no_ageing.sed, as it must"
 
 # hold buffers in a routed layout
 HOLD_DEF = $(CHECKS_LAYOUT)/6_final.def

@@ -1,0 +1,1 @@
+s/ | (age_tick & valid)//

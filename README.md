@@ -199,7 +199,8 @@ four-state checks. The function checks run beside the layout chain (6 and
 | `make picture` | the layout picture |
 | `make bench` | the testbench's twelve runs in the simulator |
 | `make signoff` | the whole sign-off runs of the three databases, one at a time, each followed by its own checks |
-| `make own-checks` | scan shift, reset X check, hold-buffer share, grid current density |
+| `make own-checks` | scan shift, reset X check, lockstep with release 1.1, hold-buffer share, grid current density |
+| `make lockstep` | release 1.1's RTL, taken from its commit, and the head's RTL side by side under the same random traffic, resets and shift-mode stretches, every output compared after every clock edge |
 
 `build/` holds every output and is never committed.
 
