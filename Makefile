@@ -85,35 +85,21 @@ RELEASE_COMMIT_1.0 = 89622fe
 RELEASE_DIR = build/release
 RELEASE_SIGNOFF_FLAGS = --release
 
-.PHONY: release-1.0 release-1.1 release-build-1.0 release-build-1.1
+RELEASES = 1.0 1.1
 
-release-build-%:
-	@test -n "$(RELEASE_COMMIT_$*)" || (echo "no release $*"; exit 1)
-	rm -rf $(RELEASE_DIR)/$*
-	mkdir -p $(RELEASE_DIR)/$*
-	git archive --format=tar $(RELEASE_COMMIT_$*) | tar -x -C $(RELEASE_DIR)/$*
-	$(MAKE) -C $(RELEASE_DIR)/$* hold eco $(if $(filter 1.1,$*),flags-eco)
+define release_rules
+.PHONY: release-$(1) release-build-$(1)
+release-build-$(1):
+	rm -rf $(RELEASE_DIR)/$(1)
+	mkdir -p $(RELEASE_DIR)/$(1)
+	git archive --format=tar $(RELEASE_COMMIT_$(1)) | tar -x -C $(RELEASE_DIR)/$(1)
+	$$(MAKE) -C $(RELEASE_DIR)/$(1) hold eco $(if $(filter 1.1,$(1)),flags-eco)
 
-release-%: release-build-%
-	$(MAKE) -C $(RELEASE_DIR)/$* signoff SIGNOFF_FLAGS=$(RELEASE_SIGNOFF_FLAGS)
+release-$(1): release-build-$(1)
+	$$(MAKE) -C $(RELEASE_DIR)/$(1) signoff SIGNOFF_FLAGS=$(RELEASE_SIGNOFF_FLAGS)
+endef
 
-# power of a sign-off run by group, unit, clock branch and register, e.g.
-# POWER_DIR=build/signoff/rag_guard/power POWER_DEF=$(HOLD_RESULTS)/6_final.def
-POWER_OUT = build/power
-
-.PHONY: power-breakdown power-breakdown-bad
-
-power-breakdown:
-	@test -n "$(POWER_DIR)" -a -n "$(POWER_DEF)" || (echo "give POWER_DIR and POWER_DEF"; exit 1)
-	mkdir -p $(POWER_OUT)
-	python3 scripts/power_breakdown.py --power $(POWER_DIR) --def $(POWER_DEF) > $(POWER_OUT)/breakdown.part
-	mv $(POWER_OUT)/breakdown.part $(POWER_OUT)/breakdown.txt
-
-# a truncated power table must stop the breakdown
-power-breakdown-bad:
-	mkdir -p $(POWER_OUT)
-	! python3 scripts/power_breakdown.py --power tests/cases/power_truncated --def /dev/null 2> $(POWER_OUT)/bad.log
-	grep -q 'cannot parse' $(POWER_OUT)/bad.log
+$(foreach release,$(RELEASES),$(eval $(call release_rules,$(release))))
 
 check-equiv-final: equiv-final
 
@@ -143,6 +129,10 @@ check-hold-share:
 check-banned-cells: banned-cells
 
 check-banned-cells-bad: banned-cells-bad-caught
+
+check-lockstep: lockstep
+
+check-lockstep-bad: lockstep-bad-caught
 
 check-bench-runs: bench-runs
 
