@@ -71,8 +71,12 @@ $(KIT_FILES) &: eco/kit_update.tcl
 # checks; SIGNOFF_FLAGS=--release for a release run
 SIGNOFF_FLAGS =
 
+# release 1.1's final layout, which the sign-off's frozen check compares with
+RELEASE_DIR = build/release
+RELEASE_FROZEN_DEF = $(RELEASE_DIR)/1.1/build/flow/results/ihp-sg13g2/rag_guard/flags/6_final.def
+
 .PHONY: signoff
-signoff: $(SYNTH_NETLIST) $(HOLD_RESULTS)/6_final.gds
+signoff: $(SYNTH_NETLIST) $(HOLD_RESULTS)/6_final.gds $(RELEASE_FROZEN_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks CHECKS_LAYOUT=$(HOLD_RESULTS)
 
@@ -82,10 +86,13 @@ signoff: $(SYNTH_NETLIST) $(HOLD_RESULTS)/6_final.gds
 # three databases of releases 1.0 and 1.1.
 RELEASE_COMMIT_1.1 = 5bf0f6b
 RELEASE_COMMIT_1.0 = 89622fe
-RELEASE_DIR = build/release
 RELEASE_SIGNOFF_FLAGS = --release
 
 RELEASES = 1.0 1.1
+
+
+$(RELEASE_FROZEN_DEF):
+	$(MAKE) --no-print-directory release-build-1.1
 
 define release_rules
 .PHONY: release-$(1) release-build-$(1)

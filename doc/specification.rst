@@ -1551,8 +1551,8 @@ Every data input of a spare cell is on a tie-lo net of its own group, with
 at most eight loads on each tie cell (the Liberty fanout limit). The flip-flop
 resets are on the group's tie-hi. Logic outputs are left open. Instances are
 named ``spare_groupN_ROLE`` and ``spare_stripN_ROLE`` (for example
-``spare_group12_mux2``), and their tie nets ``spare_groupN_lowK`` and
-``spare_groupN_high``. The logic and tie cells and the tie nets are
+``spare_group12_mux2``), and their tie nets ``spare_groupN_tie_lowK`` and
+``spare_groupN_tie_high``, named apart from the tie cells, since sign-off read a net that shares its name with an instance as unextracted. The logic and tie cells and the tie nets are
 dont-touch, so that repair neither removes nor buffers them. The flip-flops
 are not, because the tree builder cannot connect a dont-touch sink.
 

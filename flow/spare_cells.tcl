@@ -303,7 +303,7 @@ proc make_group {name contents clock_net scan_enable} {
     for {set first 0} {$first < [llength $inputs]} {incr first 8} {
         set index [expr {$first / 8}]
         set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${name}_low$index]
-        set net [odb::dbNet_create $block ${name}_low$index]
+        set net [odb::dbNet_create $block ${name}_tie_low$index]
         [$tie findITerm L_LO] connect $net
         foreach iterm [lrange $inputs $first [expr {$first + 7}]] {
             $iterm connect $net
@@ -311,7 +311,7 @@ proc make_group {name contents clock_net scan_enable} {
         lappend ties $tie
     }
     set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_high]
-    set net [odb::dbNet_create $block ${name}_high]
+    set net [odb::dbNet_create $block ${name}_tie_high]
     [$tie findITerm L_HI] connect $net
     foreach flop $flops {
         [$flop findITerm RESET_B] connect $net
