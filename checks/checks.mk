@@ -145,7 +145,7 @@ HOLD_SHARE = HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) $(CHECKS_OPENROAD) checks/hold
 hold-share:
 	@test -f $(HOLD_DEF) || (echo "no layout $(HOLD_DEF): give HOLD_DEF=FILE"; exit 1)
 	mkdir -p $(CHECKS_WORK)
-	CHECK_DEF=$(HOLD_DEF) CHECK_LEFS="$(CHECKS_LEFS)" $(HOLD_SHARE) > $(CHECKS_WORK)/hold_share.log 2>&1; status=$$?; \
+	CHECK_DEF=$(HOLD_DEF) CHECK_LEFS="$(CHECKS_LEFS)" PENDING=tb/pending $(HOLD_SHARE) > $(CHECKS_WORK)/hold_share.log 2>&1; status=$$?; \
 	    grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(CHECKS_WORK)/hold_share.log; exit $$status
 
 hold-share-bad:
@@ -197,7 +197,7 @@ SPARE_CELLS = $(CHECKS_OPENROAD) checks/spare_cells.tcl
 spare-cells:
 	@test -f $(SPARE_DEF) || (echo "no layout $(SPARE_DEF): give SPARE_DEF=FILE"; exit 1)
 	mkdir -p $(CHECKS_WORK)
-	CHECK_DEF=$(SPARE_DEF) CHECK_LEFS="$(CHECKS_LEFS)" $(SPARE_CELLS) > $(CHECKS_WORK)/spare_cells.log 2>&1; status=$$?; \
+	CHECK_DEF=$(SPARE_DEF) CHECK_LEFS="$(CHECKS_LEFS)" PENDING=tb/pending $(SPARE_CELLS) > $(CHECKS_WORK)/spare_cells.log 2>&1; status=$$?; \
 	    grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(CHECKS_WORK)/spare_cells.log; exit $$status
 
 spare-cells-bad:
