@@ -19,6 +19,20 @@ register reads ``0x5241_4718``, with revision 1 in bits 7:4. Software that
 writes entry 0's word must read, modify and write it, since the word also
 holds the policy.
 
+Release 2.0 is a drop-in for release 1.1's slot. Nothing changes at the
+ports, pins, pin shapes, pin order, outline or TopMetal2 feed points, and
+the function, register map and ID (revision 1) are release 1.1's. Its
+pins are placed from a list taken from release 1.1's final database, and
+the sign-off's frozen check compares them with that database. Inside, it
+is a new layout on the updated kit. The SRAMs keep their two groups, with
+channels of 80 um in the table column and 120 um in the back end, so the
+back-end column is 725 um tall and its keep-out reaches die y 741.6 um,
+beside the seven lowest verdict pins (``vd_resume[0]`` to
+``vd_resume[6]``); those pins are unchanged. Its workload power is 85.23 mW
+at the typical corner (run 13j), against release 1.1's 95.61 mW, and its
+static drop 0.110% from the same feed points. Its hand-off views have not
+been written yet; the views of release 1.1 stand until they are.
+
 Pins
 ----
 

@@ -50,13 +50,19 @@ Runs
        with 100 um back-end channels and the gated RTL
      - cells pushed out of the channels crowded the mouths; the region
        was dropped
-   * - 13f to 13i
+   * - 13f to 13h
      - gated RTL; a buffer at each channel mouth for nets to several
        channels; 80 or 90 um table channels, 100 or 120 um back-end
      - stopped in every run: up to 764 nets at the mouth of the
        ``u_src_way1`` and ``u_src_way2`` channel, with the mouth buffers
        stacked inside the mouth's density limit
      -
+   * - 13i
+     - as 13j with a hold margin of 0.02 ns in the flow, to cut hold
+       buffers
+     - stopped at the mouth of the ``u_src_way1`` and ``u_src_way2``
+       channel (408 edges short)
+     - the flow keeps its margin of 0.07 ns
    * - 13j
      - mouth buffers 60 um west of the mouth, 80 um table and 120 um
        back-end channels
@@ -130,3 +136,76 @@ reaches die y 741.6 um and the seven lowest verdict pins (``vd_resume[0]``
 to ``vd_resume[6]``, 702.7 to 738.8 um) face the column's top. Their nets
 run north along the die edge for 3 to 39 um to free core. At 100 um the
 column cleared the pins, but the global route stopped (runs 13e and 13g).
+
+Sign-off of run 13j
+-------------------
+
+The whole sign-off of run 13j on the updated kit, with release 1.1's
+database built from its commit as the frozen check's start, passed 30
+checks and failed only the record check, whose rows in ``runs/signoff.csv``
+still held the frozen design's figures; a second whole run with
+``--record`` wrote this database's figures (excerpt in
+``runs/13_signoff_excerpt.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (run 10c)
+     - Release 2.0 (run 13j)
+   * - Setup, slow corner
+     - +0.100 ns
+     - +0.318 ns
+   * - Hold, fast corner
+     - +0.024 ns
+     - +0.044 ns
+   * - Workload power (typical)
+     - 95.61 mW
+     - 85.23 mW
+   * - of it: sequential
+     - 58.51 mW
+     - 44.83 mW
+   * - of it: clock network
+     - 20.23 mW
+     - 22.76 mW
+   * - of it: SRAMs
+     - 12.65 mW
+     - 12.65 mW
+   * - Clock skew (sign-off)
+     - 0.69 ns
+     - 0.55 ns
+   * - Clock slew at clock pins (typical)
+     - 90.1 ps
+     - 83.6 ps
+   * - Static IR drop
+     - 0.171%
+     - 0.110%
+   * - Cell area
+     - 1,717,900 um2
+     - 1,819,259 um2
+   * - Hold buffers
+     - 1.63% of cell area
+     - 3.31% (6,540 buffers)
+
+The power falls by 10.38 mW, 0.77 mW under the goal of 86.0 mW. The
+flip-flops' power fell by 13.7 mW, near the 12.8 mW estimated for the
+clock gates, but the clock network rose by 2.5 mW where the budget
+counted 2.3 mW of saving: the 104 new gates and their branches, and the
+leaves of the spare flip-flops, cost more than the leaves that the gated
+registers left. The margin is smaller than the budget's 4.2 mW.
+
+Hold buffers take 3.31% of the cell area, over the specification's limit
+of 2% and far over release 2.0's aim of 1.0%, and the miss stands in
+``tb/pending``. Of the 6,540 buffers, 1,034 chains pad the S0 window
+inputs from the ``hdr_`` ports, whose hold budget counts from the mean
+clock arrival while the S0 branch arrives after it (1.45 ns at the fast
+corner against a mean of 1.37 ns), and 1,713 buffers pad scan shift paths
+that cross branches, mostly from S1 into S0. With the delay cells banned,
+each ``sg13g2_buf_2`` adds far less delay than the delay cell that it
+replaces. Lowering the flow's hold margin (run 13i) stopped the global
+route, so the cure lies in the clock tree (the S0 branch at the mean
+arrival) and in chains stitched by clock branch.
+
+Not checked in this record: the hand-off views of release 2.0, the CI
+time on a clean checkout, and a release run.

@@ -29,3 +29,13 @@ run,record,stage reached,placed setup WNS ns,flow setup WNS ns,flow setup TNS ns
 10a,10_flags_eco,gds,,-4.28,,0.02,,,0,,,-4.278,not run,release 1.1 edit: new flip-flops on the nearest leaf with room; taps unplaced
 10b,10_flags_eco,gds,,0.10,,0.02,,,0,,1.63%,0.098,0.023,flip-flops beside their clock leaf; taps placed; repairs of the new nets; not equivalent at ID bit 4
 10c,10_flags_eco,gds,,0.10,,0.02,136,34,0,1717900,1.63%,0.100,0.024,the patch reads the refuse register's complement; SIGNOFF PASS on the updated kit
+13a,13_release20_layout,global route,-0.02,,,,10001,,,,,not run,not run,release 2.0 on the updated kit; 60 um channels; global route stopped at the table channel mouths
+13b,13_release20_layout,global route,,,,,880,,,,,not run,not run,release 1.1's outline; 80 um channels; stopped in the back-end channel
+13c,13_release20_layout,gds,,-4.36,-197.0,0.036,1290,2945,0,,3.31%,not run,not run,120 um back-end channels; mouth density 50%; repair buffers in one channel drive pins of another
+13d,13_release20_layout,global route,,,,,,6545,,,,not run,not run,channels closed to all but capture flops, ties and spares; mouths crowded
+13e,13_release20_layout,global route,,,,,,,,,,not run,not run,as 13d with 100 um back-end channels and the gated RTL; stopped
+13f,13_release20_layout,global route,,,,,,,,,,not run,not run,mouth buffers for nets to several channels; stopped at the u_src_way1 and u_src_way2 mouth
+13g,13_release20_layout,global route,,,,,,,,,,not run,not run,90 um table channels; stopped
+13h,13_release20_layout,global route,,,,,,,,,,not run,not run,80 um table channels; stopped; with and without the clock gate placement
+13i,13_release20_layout,global route,,,,,,,,,,not run,not run,hold margin 0.02 ns at global route; stopped
+13j,13_release20_layout,gds,,0.256,0,0.036,1800,3723,0,1819259,3.31%,0.318,0.044,mouth buffers 60 um west of the mouth; SIGNOFF 30 checks pass; power 85.23 mW

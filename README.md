@@ -9,25 +9,52 @@ allowed prefixes, tracks fragments, and returns a pass, drop or hold verdict
 with a reason code exactly 16 cycles later. It is one flat block on IHP
 SG13G2 at 155 MHz with 13 SRAM macros.
 
-![layout](runs/07_layout.png)
+![layout](runs/13_layout.png)
 
-The picture is the frozen layout of run 07b (Run record, Closure of the
-frozen layout), drawn by `make picture`: the nine table SRAMs in
-face-to-face pairs down the north-east, with their pin channels opening to
-the west, the fragment, counter and pending SRAMs in the south-east, and the
-window logic in the west. The 1,067 window pins stand on the west edge, the
-44 verdict pins on the east edge between the two SRAM groups, and the
-clocks, resets, APB and scan pins on the north edge.
+The picture is the release 2.0 layout of run 13j (Run record, Release 2.0
+layout), drawn by `make picture`: the nine table SRAMs in face-to-face
+pairs down the north-east, with their pin channels opening to the west, the
+fragment, counter and pending SRAMs in the south-east, and the window logic
+in the west. The 1,067 window pins stand on the west edge, the 44 verdict
+pins on the east edge between the two SRAM groups, and the clocks, resets,
+APB and scan pins on the north edge, all where release 1.1 has them.
 
 ## Status
 
-Release 1.0 (see below) holds a frozen design and a kit-update ECO
-database, and both are signed off. Release 1.1 adds a per-profile policy
-on the router preference and the M and O flags of RAs (reason code 14,
-RAFLAGS) by a functional ECO on the kit-update ECO database: same outline,
-pins and SRAM placement, 209 cells added and every other cell and wire
-kept. Release 1.1 is marked below: a clean checkout of commit c88cc78 ran
-the release sign-off of all three databases to SIGNOFF PASS.
+The head builds release 2.0, a fresh layout of the release 1.1 function on
+the updated kit that drops into release 1.1's slot in the chip top, with
+its workload power cut by 10% and spare cells for metal-only ECOs
+(Specification, section Release 2.0: power recovery respin). Releases 1.0
+and 1.1 are marked below and build from their own commits: `make
+release-1.1` extracts commit 5bf0f6b under `build/release/1.1` and runs its
+build and release sign-off there, which holds all three 1.x databases.
+
+Release 2.0 is not yet released. Its whole sign-off (run 13j, the working
+build of commit 1753d03, whose build files equal those of this commit) gave
+30 checks passed and failed only the record check, whose figures were then
+recorded with `--record` (the figures below). The workload power is 85.23
+mW against the goal of 86.0 mW, the frozen check passes on ports, pins, pin
+order and outline against release 1.1's database, and the project's own
+checks pass except two misses that stand in `tb/pending`: hold buffers take
+3.31% of the cell area (the specification's limit is 2%, and release 2.0's
+aim 1.0%), and 12 cells stand up to 145.7 um from a spare cell (140 um
+asked). Open: the release run of a clean checkout, the hand-off views of
+release 2.0, the CI time on a clean checkout, and the release run of
+release 1.1 (its build from commit 5bf0f6b was run, see Release 1.1).
+
+| Work | State |
+|---|---|
+| Release 1.1 sources folded into rtl/, model/, tb/; locked testbench | done; the lock comparison passes |
+| Release 2.0 power breakdown, budget and review (V1 to V5, T1 to T8) | done (runs/12_power_breakdown.rst, Specification, Design review) |
+| Clock gates of the enable registers (104 gates, 2,447 flip-flops) | done; 12 bench runs, coverage and mutants pass; lockstep with release 1.1 passes over 600,000 cycles |
+| Pins from release 1.1's list; fixed outline | done; the floorplan check and the frozen check pass |
+| Spare cells (71 groups, 48 strip groups, 190 flip-flops on chains) | placed, clocked and chained; coverage miss listed |
+| Release 2.0 layout, whole sign-off | all checks pass (run 13j); hold share miss listed |
+| Release 2.0 hand-off views | not started |
+| Release 2.0 release run, CI time on a clean checkout | not run |
+
+The text below describes releases 1.0 and 1.1 as they were signed off; their
+scripts are in the history of the head and in their commits.
 
 The frozen design is signed off. A clean checkout of commit c9e3a83 with an
 empty build folder ran `make signoff-frozen` to SIGNOFF PASS (29 checks
@@ -67,26 +94,30 @@ empty.
 
 Frozen figures come from run 07b (commit 8d7c0c6; the same layout as the
 clean sign-off of c9e3a83), ECO figures from run 08h (commit dd31047),
-release 1.1 figures from run 10c (the working build of commit cad56d1).
+release 1.1 figures from run 10c (the working build of commit cad56d1),
+release 2.0 figures from run 13j (the working build of commit 1753d03,
+sign-off with `--record`).
 
-| Target | Required | Frozen layout | ECO database | Release 1.1 database |
-|---|---|---|---|---|
-| Core clock | 155 MHz (6.45 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | met: +0.156 ns | met: +0.100 ns |
-| Hold | slow and fast corners, 50 ps uncertainty | met: +0.021 ns (fast) | met: +0.023 ns (fast) | met: +0.024 ns (fast) |
-| APB clock, scan shift | 50 MHz, 25 MHz | met in modes func and shift, every corner | met | met |
-| Throughput | one window a cycle, 155 Mpps | 155.04 Mpps (bench workload run) | same RTL, netlist equivalent | 155.04 Mpps, also with flag policies set |
-| Verdict latency | fixed, at most 17 cycles | 16 cycles for every verdict, continuations included | same | same |
-| Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation | same netlist | 53,580 cells in the reference netlist (the patch adds 185) |
-| Outline | 1.3 tall to wide, 62% starting utilization, at most 4,459,000 um2 | 1851.84 x 2407.86 um, 4,458,971 um2 | kept | kept |
-| Static IR drop | 2% per rail | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW | 0.171% (2.05 mV) at 95.61 mW |
-| Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% | worst 34.5% |
-| Hold buffers | under 2% of cell area | 1.91% | 1.64% | 1.63% |
-| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps | met; 90.1 ps |
-| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required | as required | as required |
-| DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) | same | same |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught |
-| Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (equivalence checking and sign-off's equiv) | none; equal to the patched RTL and to its reference netlist (equivalence checking and sign-off's equiv) |
-| Unchanged part | outside the listed edits, the kit-update ECO netlist | | | structural comparison passes: 209 cells added, 20 pins moved as listed, no cell moved or resized |
+| Target | Required | Frozen layout | ECO database | Release 1.1 database | Release 2.0 database |
+|---|---|---|---|---|---|
+| Core clock | 155 MHz (6.45 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | met: +0.156 ns | met: +0.100 ns | met: +0.318 ns |
+| Hold | slow and fast corners, 50 ps uncertainty | met: +0.021 ns (fast) | met: +0.023 ns (fast) | met: +0.024 ns (fast) | met: +0.044 ns (fast) |
+| APB clock, scan shift | 50 MHz, 25 MHz | met in modes func and shift, every corner | met | met | met |
+| Throughput | one window a cycle, 155 Mpps | 155.04 Mpps (bench workload run) | same RTL, netlist equivalent | 155.04 Mpps, also with flag policies set | 155.04 Mpps (bench workload run) |
+| Verdict latency | fixed, at most 17 cycles | 16 cycles for every verdict, continuations included | same | same | 16 cycles for every verdict |
+| Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation | same netlist | 53,580 cells in the reference netlist (the patch adds 185) | 54,395 cells synthesized (the clock gates add about 600); 1,447 spare cells not counted |
+| Outline | 1.3 tall to wide, 62% starting utilization, at most 4,459,000 um2 | 1851.84 x 2407.86 um, 4,458,971 um2 | kept | kept | release 1.1's, kept; 63.2% starting utilization in it |
+| Static IR drop | 2% per rail | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW | 0.171% (2.05 mV) at 95.61 mW | 0.110% (1.33 mV) at 85.23 mW |
+| Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% | worst 34.5% | own check passes |
+| Hold buffers | under 2% of cell area | 1.91% | 1.64% | 1.63% | **not met: 3.31%** (aim 1.0%), listed in tb/pending |
+| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps | met; 90.1 ps | met; 83.6 ps |
+| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required | as required | as required | as required |
+| DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) | same | same | same |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | 100% lines, 98.6% branches; mutants pass |
+| Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (equivalence checking and sign-off's equiv) | none; equal to the patched RTL and to its reference netlist (equivalence checking and sign-off's equiv) | none; equal to the head's RTL; lockstep with release 1.1's RTL |
+| Workload power | release 2.0: at most 86.0 mW, same run and corner as release 1.1 | 93.07 mW | 95.27 mW | 95.61 mW | met: 85.23 mW |
+| Spare cells | about 75 groups, every cell within about 140 um | | | | 71 groups and 48 strip groups, 1.40% of cell area; **worst cell 145.7 um**, listed in tb/pending |
+| Unchanged part | outside the listed edits, the kit-update ECO netlist | | | structural comparison passes: 209 cells added, 20 pins moved as listed, no cell moved or resized | ports, pins, pin order and outline as release 1.1 (frozen check) |
 
 ## Release 1.0
 
@@ -151,6 +182,12 @@ than two of its eight threads busy. Commit c88cc78 changes only the
 testbench and the make rule above, and its function checks passed in the
 working folder.
 
+Release 1.1 builds from its commit with `make release-build-1.1`: run on
+this machine from commit 5bf0f6b (54 minutes), it gave the frozen, kit-update
+ECO and release 1.1 DEFs equal by content to those of runs 07b, 08h and 10c
+(b87da629..., 43da1401..., e3ae6d30...). The release sign-off of that build
+(`make release-1.1`) has not been run from the head yet.
+
 ## Building and testing
 
 The test command is `make check`; CI runs it through `.ci/run`, which installs
@@ -159,48 +196,43 @@ the packages it needs. It needs the tools listed in
 the IHP SG13G2 PDK in `$PDK_ROOT`, and the machine's `signoff` command, which
 is the project's sign-off.
 
-`make check` runs, on a clean checkout (`.ci/run` with an empty `HOME`;
-its time and commit are in the section Release 1.1): the sign-off
-command's lock, design, bench, coverage and mutant checks of the release
-1.0 sources and of the release 1.1 sources; synthesis and the equivalence
-of its netlist with the RTL; the layout flow to GDS and the flow check
-(unmatched constraints, unconstrained endpoints, macros, supplies, unrouted
-nets, router violations, negative slack) with its rejection of a bad
-layout; the floorplan check and its rejection of a bad floorplan; the
-sign-off command's early check of the placed design; the equivalence of the
-final netlist with the RTL; the last repairs on the sign-off extraction
-(`make hold`) and the equivalence of their netlist; the scan shift
-simulation through all 17 chains; the four-state reset check; each own
-check's rejection of its bad input; the kit update and its rejection of a
-bad technology LEF; the kit-update ECO (`make eco`); the banned-cell and
-SRAM placement checks and their rejections of the frozen layout and of a
-moved SRAM; the equivalence of the ECO netlist with the frozen one; the
-hold share of the ECO; the release 1.1 ECO (`make flags-eco`); the
-equivalence of its reference netlist with the patched RTL, and of its
-netlist with that reference and with the patched RTL; the structural
-comparison with the kit-update ECO netlist and its rejection of a bad
-netlist; and its banned-cell, SRAM placement, hold share, scan shift and
-four-state checks. The function checks run beside the layout chain (6 and
-8 threads), and short checks beside the next long stage.
+`make check` runs the head's line alone: the sign-off command's lock,
+design, bench, coverage and mutant checks; the comparison of the bench runs
+with release 1.1's twelve and its rejection of a dropped run; the lockstep
+simulation of release 1.1's RTL against the head's and its rejection of a
+gate without its ageing term; the kit update and its rejection of a bad
+technology LEF; synthesis and the equivalence of its netlist with the RTL;
+the layout flow through detailed routing and the flow check (unmatched
+constraints, unconstrained endpoints, macros, supplies, unrouted nets,
+router violations, negative slack) with its rejection of a bad layout; the
+floorplan check, which compares every pin with release 1.1's list, and its
+rejection of a bad floorplan; the sign-off command's early check of the
+placed design; the spare cell check on the placed and the final layout and
+its rejection of bad spare cells; the equivalence of the final netlist with
+the RTL; the last repairs on the sign-off extraction (`make hold`) and the
+equivalence of their netlist; the banned-cell check and its rejection; the
+hold share; the scan shift simulation through all 17 chains, which also
+fails on a flip-flop off every chain; the four-state reset check; and each
+own check's rejection of its bad input. The function checks run beside the
+layout chain (6 and 8 threads). CI on a clean checkout of the head has not
+been timed yet; the layout chain took 10.5 minutes from placement to the
+last repairs in the working folder (run 13j).
 
 | Target | What it does |
 |---|---|
 | `make check` | the checks of every landing |
-| `make synth` | synthesis to `build/synth/rag_guard.v` |
-| `make floorplan`, `place`, `cts`, `route`, `gds` | the layout flow, each stage redone only when its inputs change |
-| `make hold` | the last repairs of the routed design on the sign-off extraction (hold, far clock pins, drivers over their load), which give the frozen database |
-| `make eco` | the kit-update ECO on the frozen database: the updated kit, the swap, repairs and routing, then the last repairs with the ECO's settings and patches |
-| `make flags-src` | the release 1.1 sources: the patches of `eco/flags/` applied to a copy under `build/flags/src` |
-| `make flags-eco` | the release 1.1 ECO on the kit-update ECO database: the patch logic, its edit, placement and route, then the last repairs |
-| `make flags-own-checks`, `equiv-flags`, `equiv-flags-rtl`, `flags-structure` | the release 1.1 database's own checks, its equivalence with its reference netlist and with the patched RTL, and the structural comparison with the kit-update ECO netlist |
-| `make flags-picture` | the release 1.1 layout picture, its ECO cells marked |
-| `make handoff` | the views for the chip top of the three databases, under `build/handoff/` |
+| `make synth` | synthesis to `build/synth/rag_guard.v` on the updated kit |
+| `make floorplan`, `place`, `cts`, `grt`, `route`, `gds` | the layout flow, each stage redone only when its inputs change (`grt` stops after global routing) |
+| `make hold` | the last repairs of the routed design on the sign-off extraction, which give the release 2.0 database |
+| `make signoff` | the whole sign-off of the release 2.0 database and its own checks; release 1.1's database is built from its commit first, for the frozen check |
+| `make release-1.1`, `release-1.0` | a release commit's files extracted under `build/release/`, built and signed off there with the release bars (`release-build-1.1` builds only) |
+| `make power-breakdown POWER_DIR=... POWER_DEF=...` | sign-off's power by group and unit |
+| `make pin-list` | the pin list of release 1.1, from its final database |
+| `make bench-runs`, `make lockstep` | the bench runs against release 1.1's, and release 1.1's RTL against the head's in lockstep |
 | `make correlation`, `make clocks-signoff` | the flow's slack per mode and corner, and the clock figures, beside sign-off's extraction |
 | `make picture` | the layout picture |
 | `make bench` | the testbench's twelve runs in the simulator |
-| `make signoff` | the whole sign-off runs of the three databases, one at a time, each followed by its own checks |
-| `make own-checks` | scan shift, reset X check, lockstep with release 1.1, hold-buffer share, grid current density |
-| `make lockstep` | release 1.1's RTL, taken from its commit, and the head's RTL side by side under the same random traffic, resets and shift-mode stretches, every output compared after every clock edge |
+| `make own-checks` | scan shift, reset X check, lockstep with release 1.1, hold-buffer share, grid current density, spare cells |
 
 `build/` holds every output and is never committed.
 
@@ -213,6 +245,6 @@ four-state checks. The function checks run beside the layout chain (6 and
 | [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | the chip team's notes: outline, pins, supply feed, clocks, budgets, test, views |
 | [doc/pin_map.rst](doc/pin_map.rst) | the pin map by edge, generated from the frozen database |
-| [runs/](runs/) | the record of each run that decided something, and `table.csv` of all layout runs; release 1.1 in `runs/10_flags_eco.rst` |
+| [runs/](runs/) | the record of each run that decided something, and `table.csv` of all layout runs; release 1.1 in `runs/10_flags_eco.rst`, release 2.0 in `runs/12_power_breakdown.rst` and `runs/13_release20_layout.rst` |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which one runs each step |
 | [tb/pending](tb/pending) | every item not yet met, with its figure |
