@@ -321,7 +321,7 @@ difference at any output. A cover marked planned has not run yet.
      - Breakdown by instance before any RTL change; levers aimed at what
        is clocked in every cycle.
      - Run record Power breakdown of release 1.1; the power goal of the
-       whole sign-off (planned)
+       whole sign-off passes at 85.23 mW (run 13j)
    * - V2
      - Bench held by the lock
      - With the locked pending row ``*`` a broken bench run could be
@@ -348,7 +348,7 @@ difference at any output. A cover marked planned has not run yet.
      - serious
      - Pins from a committed list taken from release 1.1.
      - The floorplan check and its moved pin (CI); the frozen check of the
-       whole sign-off (planned)
+       whole sign-off passes (run 13j)
    * - V5
      - Spare group coverage
      - 60 groups on a 200 um grid do not cover the free core (about 74
@@ -366,7 +366,8 @@ difference at any output. A cover marked planned has not run yet.
        with resets, shift mode and APB traffic, and its rejection of the
        gate without the ageing term. The specification no longer claims
        the equivalence check for it.
-     - ``make lockstep`` and ``make lockstep-bad-caught`` (planned)
+     - ``make lockstep`` (600,000 cycles, 106 core and 112 APB resets) and
+       ``make lockstep-bad-caught`` (CI)
    * - T2
      - Power budget arithmetic
      - A spare flip-flop on an ungated leaf with quiet data takes 6.49 uW
@@ -376,8 +377,8 @@ difference at any output. A cover marked planned has not run yet.
      - minor
      - Budget corrected to about 13.8 mW against 9.61 mW; gating the hold
        entries of S12 and S13 (0.8 mW) is kept in reserve.
-     - The power of the whole sign-off and ``make power-breakdown`` on the
-       release 2.0 database (planned)
+     - The power of the whole sign-off: 85.23 mW (run 13j); the clock
+       network rose by 2.5 mW, so L2 did not hold
    * - T3
      - Reset of gated registers in simulation
      - The core reset is low from time 0, so a two-state simulation sees no
@@ -394,14 +395,17 @@ difference at any output. A cover marked planned has not run yet.
        port registers, both against the gates' early clock.
      - minor
      - Kept; the clock gating checks of the layout decide.
-     - Sign-off's timing of the gate enables (planned)
+     - Sign-off's slack check passes (run 13j); its report was not read
+       for the gate enables one by one
    * - T5
      - Verdict pins beside the back-end column
      - With 120 um back-end channels the column's keep-out reaches die y
        741.6 um, above vd_resume[0..6] at 702.7 to 738.8 um.
      - minor
-     - Back-end channels of 100 um; the keep-out ends at 701.6 um.
-     - The floorplan check of each run
+     - At 100 um the global route stopped (runs 13e and 13g), so the
+       channels stay 120 um and the detour of the seven pins is stated in
+       the Specification and the Integration notes.
+     - none; the pins are unchanged and the frozen check passes
    * - T6
      - Spare check after a metal-only ECO
      - A spare cell used by a metal-only ECO fails the tie rules of the
@@ -422,4 +426,4 @@ difference at any output. A cover marked planned has not run yet.
      - The channel widths named no run.
      - minor
      - Run record of the release 2.0 layouts.
-     - Run record Release 2.0 layout (planned)
+     - Run record Release 2.0 layout

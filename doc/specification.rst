@@ -1340,7 +1340,10 @@ The levers, with their estimated savings:
      - against 9.61 mW needed, a margin of 4.2 mW (1.9 mW without L2)
 
 Gating the hold entries of S12 and S13 by their valid (0.8 mW) is kept in
-reserve.
+reserve. The sign-off of run 13j measured 85.23 mW: the flip-flops fell by
+13.7 mW as L1 foresaw, but the clock network rose by 2.5 mW instead of
+falling by L2's 2.3 mW, so the margin is 0.77 mW (run record Release 2.0
+layout).
 
 A store of the S3 to S5 window copies written once per window and read in
 place was estimated at 7.5 mW more. It is not used. Its read selects add
@@ -1498,25 +1501,28 @@ layouts (run record Release 2.0 layout):
      - at 60 um the channel of ``u_pfx_bank4`` and ``u_src_way0`` needed
        521 nets across 274 tracks and global route stopped
    * - Back-end channels (``MACRO_CHANNEL_BACK_END``)
-     - 100 um
+     - 120 um
      - each back-end pair holds a two-port counter SRAM with about twice a
-       table SRAM's pins; at 80 um 25 gcell edges there were left with no
-       free track, and above 100 um the column's keep-out reaches the
-       lowest verdict pins
+       table SRAM's pins; at 80 um 25 gcell edges were left with no free
+       track, and at 100 um the global route stopped
    * - Cell density in front of each mouth
      - 50% over 40 um
      - the channel's nets fan out there
-   * - Channel contents
-     - capture flip-flops, SRAM ties and spare cells only
+   * - A buffer 60 um west of each mouth (``CHANNEL_BUFFER``)
+     - for every net to SRAMs in several channels
      - a repair buffer in one channel that drove pins of another ran 1.3 mm
        of wire for 0.3 mm of distance
 
-The channels become an exclusive region before the clock tree, holding only
-the capture flip-flops, the tie cells of SRAM pins and the spare cells, so
-that clock, repair and hold buffers stand outside. Each clock gate is
-placed at the middle of the flip-flops that it clocks before the tree is
-built. The table column is 1,429 um tall and the back-end column 685 um,
-which leaves 271 um between them for the verdict logic.
+Each net that reaches SRAM pins in more than one channel gets a
+``sg13g2_buf_8`` for each channel, placed 60 um west of the channel's mouth
+(outside the mouth's density limit) and driving that channel's pins alone
+(41 buffers on 17 nets in run 13j). Each clock gate is placed at the
+middle of the flip-flops that it clocks before the tree is built. The table
+column is 1,429 um tall and the back-end column 725 um, which leaves 231 um
+between them for the verdict logic. The back-end column's keep-out reaches
+die y 741.6 um, so the seven lowest verdict pins (``vd_resume[0]`` to
+``vd_resume[6]``, 702.7 to 738.8 um) face its top, and their nets run 3 to
+39 um north along the die edge.
 
 Spare cells
 ~~~~~~~~~~~
