@@ -108,6 +108,28 @@ endef
 
 $(foreach release,$(RELEASES),$(eval $(call release_rules,$(release))))
 
+# power of a sign-off run by group, unit, clock branch and register, e.g.
+# POWER_DIR=build/signoff/rag_guard/power POWER_DEF=$(HOLD_RESULTS)/6_final.def
+POWER_OUT = build/power
+
+.PHONY: power-breakdown power-breakdown-bad
+
+power-breakdown:
+	@test -n "$(POWER_DIR)" -a -n "$(POWER_DEF)" || (echo "give POWER_DIR and POWER_DEF"; exit 1)
+	mkdir -p $(POWER_OUT)
+	python3 scripts/power_breakdown.py --power $(POWER_DIR) --def $(POWER_DEF) > $(POWER_OUT)/breakdown.part
+	mv $(POWER_OUT)/breakdown.part $(POWER_OUT)/breakdown.txt
+
+# a truncated power table must stop the breakdown
+power-breakdown-bad:
+	mkdir -p $(POWER_OUT)
+	! python3 scripts/power_breakdown.py --power tests/cases/power_truncated --def /dev/null 2> $(POWER_OUT)/bad.log
+	grep -q 'cannot parse' $(POWER_OUT)/bad.log
+
+check-equiv-final: equiv-final
+
+check-scan-shift: scan-shift
+
 check-equiv-final: equiv-final
 
 check-scan-shift: scan-shift

@@ -207,5 +207,41 @@ replaces. Lowering the flow's hold margin (run 13i) stopped the global
 route, so the cure lies in the clock tree (the S0 branch at the mean
 arrival) and in chains stitched by clock branch.
 
+``make power-breakdown`` on the recorded run's power table gives the
+groups that moved against release 1.1 (Run record Power breakdown of
+release 1.1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Group
+     - Release 1.1, mW
+     - Release 2.0, mW
+   * - Clock buffers and inverters
+     - 20.09
+     - 22.38
+   * - Clock gates
+     - 0.14
+     - 0.38
+   * - Flip-flops, internal, ungated ``clk``
+     - 20.18
+     - 5.98
+   * - Flip-flops, internal, gated ``clk``
+     - 34.38
+     - 34.45
+   * - Hold buffers
+     - 0.76
+     - 1.59
+   * - SRAMs
+     - 12.65
+     - 12.65
+
+The project's grid current check passes on this run's drop (worst TopVia1
+at 1.4% of its limit), as do the scan shift through 17 chains, the
+four-state reset check, the lockstep with release 1.1 and the banned-cell
+check; the hold share and the spare coverage pass only under their rows in
+``tb/pending``.
+
 Not checked in this record: the hand-off views of release 2.0, the CI
 time on a clean checkout, and a release run.
