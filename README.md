@@ -30,9 +30,11 @@ release-1.1` extracts commit 5bf0f6b under `build/release/1.1` and runs its
 build and release sign-off there, which holds all three 1.x databases.
 
 Release 2.0 is not yet released. Its whole sign-off (run 13j, the working
-build of commit 1753d03, whose build files equal those of this commit) gave
-30 checks passed and failed only the record check, whose figures were then
-recorded with `--record` (the figures below). The workload power is 85.23
+build of commit 1753d03; later commits change only checks, documents and
+make targets outside the flow) passed 30 checks and failed only the record
+check, since `runs/signoff.csv` still held the frozen design's figures; a
+second whole run with `--record` gave SIGNOFF PASS (30 checks) and wrote
+the figures below (`runs/13_signoff_excerpt.txt`). The workload power is 85.23
 mW against the goal of 86.0 mW, the frozen check passes on ports, pins, pin
 order and outline against release 1.1's database, and the project's own
 checks pass except two misses that stand in `tb/pending`: hold buffers take
