@@ -7,8 +7,8 @@ macros, one supply and two asynchronous clocks. Its die is a rectangle of
 corner, and its core is 1,831.68 x 2,385.18 um (the Specification, section
 Operation). The kit-update ECO keeps the outline, the pins and their order,
 and the SRAM placement, and so does the release 1.1 ECO, which is built on
-the kit-update ECO database. All three databases share one outline and one
-pin map.
+the kit-update ECO database. Release 2.0 is a new layout that keeps the
+outline and the pins. All four databases share one outline and one pin map.
 
 Release 1.1 changes nothing at the ports: the same pins, directions, budgets
 and timing of the verdict. Its changes are in the register map and the
@@ -30,14 +30,19 @@ back-end column is 725 um tall and its keep-out reaches die y 741.6 um,
 beside the seven lowest verdict pins (``vd_resume[0]`` to
 ``vd_resume[6]``); those pins are unchanged. Its workload power is 85.23 mW
 at the typical corner (run 13j), against release 1.1's 95.61 mW, and its
-static drop 0.110% from the same feed points. Its hand-off views have not
-been written yet; the views of release 1.1 stand until they are.
+static drop 0.110% from the same feed points. Its views (section Views)
+replace those of release 1.1 in a chip that takes release 2.0. They are
+written on the updated kit, like those of release 1.1, and every figure
+of release 2.0 in this document comes from the hand-off of the head's
+database, commit 226ce95, unless a run is named.
 
 Pins
 ----
 
 The positions of all pins are given in the Pin map document, which a committed
-script generates from the DEF of the frozen database (``make pin-map``).
+script generates from the DEF of the head's database (``make pin-map``).
+Written from release 2.0's DEF, the map is the same as the one written from
+the frozen DEF.
 The edges carry these groups, west and east from north to south and north
 from west to east:
 
@@ -80,7 +85,7 @@ across it, ``VDD`` and ``VSS`` alternating, each rail at a pitch of 200 um,
 with vias down where a strap crosses a TopMetal1 pin of its net. The static
 drop analysis of the block assumed this grid. Its feed points are written by
 ``tclsh flow/supply_feed.tcl`` from the frozen DEF at a pitch of 200 um, and
-sign-off reads the same points for both databases:
+sign-off reads the same points for every database:
 
 ====== ========= =========== ==================================================
 Rail   Layer     Feed points Positions
@@ -124,7 +129,9 @@ uncertainty is 0.05 ns on both. The two are asynchronous, so the chip need
 not balance one against the other. Both run at 25 MHz (40 ns) in mode
 ``shift``. ``clk`` clocks 16,932 flip-flops and 16 SRAM clock pins, and
 ``pclk`` 91 flip-flops (the run records Wire model against the sign-off
-extraction, and Clock tree, hold buffers and the flow checks).
+extraction, and Clock tree, hold buffers and the flow checks). In release
+2.0 ``clk`` clocks 17,143 flip-flops, the spare ones included, and ``pclk``
+91.
 
 ========================================== ================= ================= =================
 Figure, sign-off                           Slow              Typical           Fast
@@ -139,11 +146,18 @@ SRAM clock pins ahead, frozen              0.377 to 0.572 ns                   0
 SRAM clock pins ahead, ECO                 0.336 to 0.456 ns                   0.155 to 0.189 ns
 Port registers from the mean, frozen       0.138 ns                            0.085 ns
 Port registers from the mean, ECO          0.108 ns                            0.067 ns
+``clk`` mean register latency, 2.0         2.932 ns                            1.374 ns
+``pclk`` mean register latency, 2.0        0.561 ns                            0.244 ns
+``clk`` register skew, 2.0                 0.550 ns                            0.343 ns
+SRAM clock pins ahead, 2.0                 0.234 to 0.539 ns                   0.069 to 0.274 ns
+Port registers from the mean, 2.0          0.326 ns                            0.190 ns
 ========================================== ================= ================= =================
 
 The figures come from the whole sign-off runs and from ``make
 clocks-signoff`` on their extractions (run records Closure of the frozen
-layout and Kit-update ECO, runs 07b and 08h). In the ECO database the five
+layout and Kit-update ECO, runs 07b and 08h). Those of release 2.0 come
+from ``make clocks-signoff`` on the extraction of its hand-off, and its
+typical corner was not measured. In the ECO database the five
 registers of ``s8_pfx_row[299:295]`` sit behind two buffers of the last
 repairs and set the skew (2.762 to 2.789 ns at the slow corner, against 2.505 ns for
 the next). The top balances its clock to the database that it takes.
@@ -158,12 +172,12 @@ their skew from the mean arrival to 500 ps.
 The port budgets count from the mean register clock arrival, because the
 block's constraints take every port delay relative to the register nearest
 the mean arrival. The stand-alone SDC names that register as the reference
-(``u_walker.s3_window[664]$_DFF_P_/CLK`` and
-``u_apb_reset.sync_first$_DFF_PN0_/CLK`` in the run record Hand-off views of
-the frozen database). The top must therefore deliver its clock with the
-block's mean register latency allowed for, so that the parser and the
-forwarding lookup see the edge at the ``clk`` pin arrival plus that latency,
-and likewise the APB master on ``pclk``. The timing models instead time each
+(``u_walker.s5_window[399]$_DFF_P_/CLK`` for ``clk`` and
+``u_apb.held_wdata[1]$_DFFE_PP_/CLK`` for ``pclk`` in release 2.0's views).
+The top must therefore deliver its clock with the block's mean register
+latency allowed for, so that the parser and the forwarding lookup see the
+edge at the ``clk`` pin arrival plus that latency, and likewise the APB
+master on ``pclk``. The timing models instead time each
 port from the block's clock pin, with the latency inside their arcs.
 
 Port budgets
@@ -187,23 +201,31 @@ Ports                              Clock   Maximum delay             Load
 ================================== ======= ========================= =====
 
 What the block leaves inside each cycle is derived in the Specification,
-section Port budgets. The run record Hand-off views of the frozen database
-compared the slow model with the flat routed block, timing each port from
-the clock edge at the block's clock pin with 5% OCV:
+section Port budgets. The hand-off of release 2.0 compared the slow model
+with the flat routed block and its slow extraction (``make
+handoff-compare-hold``), timing each port from the clock edge at the
+block's clock pin with 5% OCV. Each figure is the worst of its group:
 
-============================= ====== ========== ==========
-Ports (slow corner)           Count  Flat       Model
-============================= ====== ========== ==========
-``hdr_*``, latest arrival     1,067  5.973 ns   5.973 ns
-APB inputs, latest arrival    49     16.830 ns  16.830 ns
-``vd_*``, clock to output     44     3.871 ns   3.872 ns
-APB outputs, clock to output  34     1.254 ns   1.255 ns
-============================= ====== ========== ==========
+============================= ====== ========== ========== =====================
+Ports (slow corner)           Count  Flat       Model      Largest at one port
+============================= ====== ========== ========== =====================
+``hdr_*``, latest arrival     1,067  6.981 ns   6.981 ns   0.000 ns
+APB inputs, latest arrival    49     17.410 ns  17.409 ns  -0.001 ns
+``vd_*``, clock to output     44     5.288 ns   5.292 ns   +0.006 ns
+                                                           (``vd_handle[12]``)
+APB outputs, clock to output  34     1.129 ns   1.130 ns   +0.001 ns
+============================= ====== ========== ========== =====================
 
-The fast model gives 1.860 ns of clock to output at the verdict. The
-model's setup arcs already carry the derate and its delay arcs do not, so
-the top derates the model's delays as it derates its own cells and applies
-no derate to the model's checks.
+The same comparison at the typical and fast corners
+(``HANDOFF_COMPARE_CORNER``) agreed within 2 ps at every port. The fast
+model gives 2.553 ns of clock to output at the verdict. Without the derate
+the outputs still agree within 6 ps, but the flat block gives the window
+inputs 0.202 ns more (``hdr_tag[6]``) and the APB inputs 0.128 ns more at
+the slow corner. The model's setup arcs already carry the derate and its
+delay arcs do not, so the top derates the model's delays as it derates its
+own cells and applies no derate to the model's checks. The figures of
+releases 1.0 and 1.1 are in the run records Hand-off views of the frozen
+database and Release 1.1 ECO.
 
 A window sampled at rising edge *k* of ``clk`` has its verdict launched from
 the output register at edge *k* + 16, continuations included (the Interface
@@ -242,29 +264,33 @@ Chains    Clock    Flip-flops
 
 These counts come from the scan shift check on the signed-off layout, which
 found all 17,023 flip-flops on the chains (the run record Whole sign-off of
-the frozen design). The chains are stitched in the layout, so the RTL ties
-``scan_out`` to 0 and only the gate netlists carry them.
+the frozen design). Release 2.0 has 17 chains with its 17,234 flip-flops,
+spare ones included, and its scan shift check passed in run 13j, but its
+chain lengths are not given here. The chains are stitched in the layout,
+so the RTL ties ``scan_out`` to 0 and only the gate netlists carry them.
 
 Views
 -----
 
-``make handoff`` writes one folder of views for each database:
+``make handoff`` writes the views of the head's database, release 2.0, into
+build/handoff/hold/, a folder named after the layout's variant (the routed
+design after the hold fix on the sign-off extraction). They are extracted
+with the updated technology LEF and extraction rules (build/kit/, from
+``make kit``), and a top that takes them must use the updated kit as well.
+Releases 1.0 and 1.1 are built from their own commits under
+build/release/1.1/ (``make release-build-1.1``), and the hand-off targets of
+that commit, run in that folder, write their three folders there:
 
-========================= ========================== ========================= ================================
-Database                  Kit                        Folder                    Target
-========================= ========================== ========================= ================================
-frozen (release 1.0)      installed                  build/handoff/hold/       ``make handoff-hold``
-kit-update ECO (release   updated                    build/handoff/eco/        ``make handoff-eco``
-1.0, the taped-out one)
-release 1.1 (RA flag      updated                    build/handoff/flags/      ``make handoff-flags``
-policy ECO)
-========================= ========================== ========================= ================================
+======================================== ========== ======================================= ========================
+Database                                 Kit        Folder                                  Target
+======================================== ========== ======================================= ========================
+release 2.0 (the head)                   updated    build/handoff/hold/                     ``make handoff``
+frozen (release 1.0)                     installed  build/release/1.1/build/handoff/hold/   ``make handoff-hold``
+kit-update ECO (release 1.0, taped out)  updated    build/release/1.1/build/handoff/eco/    ``make handoff-eco``
+release 1.1 (RA flag policy ECO)         updated    build/release/1.1/build/handoff/flags/  ``make handoff-flags``
+======================================== ========== ======================================= ========================
 
-The updated-kit views are extracted with the updated technology LEF and
-extraction rules, and a top that takes them must use the updated kit as
-well. The release 1.1 views replace those of the kit-update ECO in a chip
-that takes release 1.1; their pins and outline are the same. Each folder
-holds:
+Each folder holds:
 
 ============================== ==================================================
 File                           Contents
@@ -283,22 +309,65 @@ File                           Contents
 ============================== ==================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``. The three SPEF files differ only in ``*C_UNIT`` (1.12,
+``fast_1p32V_m40C``. Sign-off extracts the updated kit with the same rules
+at every corner, so the three SPEF files of release 2.0 are identical
+(``*C_UNIT`` 1 pF) and the corners differ only in their Liberty views. The
+frozen database's files, on the installed kit, differ in ``*C_UNIT`` (1.12,
 1 and 0.88 pF), which carries the corner's wire capacitance, so a reader
 must honour that unit. The models leave out the ``set_max_delay`` bounds
 between ``clk`` and ``pclk``, on which no port arc depends.
 
-No port path compared in the run record Hand-off views of the frozen
-database touches an SRAM, so those figures do not rest on the kit's SRAM
-models. Any model figure whose path passes an SRAM rests on the kit's SRAM
-Liberty views and is an estimate. At the fast corner those views are
-characterized at -55 C while the cells are at -40 C.
+Each view of release 2.0 was checked before it was copied out:
+
+============================== ==================================================
+File                           Check
+============================== ==================================================
+``rag_guard.lef``              SIZE 1851.84 BY 2407.86, 1,238 pins equal to the
+                               DEF's (1,111 on Metal3, 125 on Metal2, 18 ``VDD``
+                               and 18 ``VSS`` straps on TopMetal1), obstructions
+                               on Metal1 to Metal5 only
+``rag_guard.v``                module header, no supply
+``rag_guard_pg.v``             module header, ``VDD`` and ``VSS`` as ports
+``rag_guard_<corner>.spef``    the extraction read this DEF, the updated
+                               technology LEF and the updated rules
+``rag_guard_<mode>.sdc``       no ``source`` and no port-budget procedure, read
+                               back in a fresh session with the same commands,
+                               unconstrained endpoints and worst slacks
+``rag_guard_<corner>.lib``     1,238 pins, with arcs wherever the block times a
+                               path
+============================== ==================================================
+
+The functional SDC holds 2,274 input delays, 190 output delays, 1,141
+driving cells and 95 loads. It leaves four endpoints unconstrained
+(``apb_addr[1:0]``, which are unread, and the first stages of the two reset
+synchronizers), and the shift SDC one more, ``sync_first[2]`` of
+``u_apb.u_core_sync``. The worst slacks of the functional SDC in the
+session that wrote it, with the three corners loaded, are given below.
+Sign-off picks the reference register at each corner on its own, yet the
+worst setup and hold over all corners come within 3 ps and 1 ps of the
+figures recorded from run 13j's sign-off (+0.318 and +0.044 ns).
+
+=================== ========== ==========
+Corner              Setup      Hold
+=================== ========== ==========
+slow_1p08V_125C     +0.315 ns  +0.103 ns
+typ_1p20V_25C       +1.626 ns  +0.105 ns
+fast_1p32V_m40C     +2.092 ns  +0.044 ns
+=================== ========== ==========
+
+None of the 1,194 port paths compared for release 2.0 passes an SRAM pin
+(a scan of each port's worst path at the slow corner), so those figures do
+not rest on the kit's SRAM models. Any model figure whose path passes an
+SRAM rests on the kit's SRAM Liberty views and is an estimate. At the fast
+corner those views are characterized at -55 C while the cells are at
+-40 C.
 
 Not checked at block level
 --------------------------
 
 The run records Closure of the frozen layout, Kit-update ECO and Hand-off
-views of the frozen database leave these unchecked:
+views of the frozen database, and the hand-off of release 2.0, leave these
+unchecked:
 
 * the kit's extra DRC rules, which the sign-off configuration keeps off at
   this size, and the density rules, with no metal fill
@@ -310,6 +379,8 @@ views of the frozen database leave these unchecked:
   block, and any model of mode ``shift``
 * the GDS copy and the netlists beyond their headers, with no simulation or
   equivalence check on the hand-off files
-* the updated-kit views in a chip top (the ECO database itself is signed
-  off on the updated kit, run record Kit-update ECO, run 08h), and the
-  release 1.1 views likewise (run record Release 1.1 ECO)
+* any view in a chip top, release 2.0's included (the databases themselves
+  are signed off: the ECO on the updated kit in run 08h, release 1.1 in the
+  run record Release 1.1 ECO and release 2.0 in run 13j)
+* the views of releases 1.0 and 1.1 from their own commit, which were not
+  written again for this document

@@ -12,10 +12,10 @@ HANDOFF_COMPARE_CORNER = slow_1p08V_125C
 # stops the hand-off instead of starting a layout run.
 HANDOFF_RESULTS = build/flow/results/ihp-sg13g2/rag_guard
 
-# frozen database, on the installed kit
+# head's database (release 2.0), on the updated kit
 HANDOFF_hold_CONFIG = signoff/rag_guard.toml
-HANDOFF_hold_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-HANDOFF_hold_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+HANDOFF_hold_TECH_LEF = $(KIT_DIR)/sg13g2_tech.lef
+HANDOFF_hold_RULES = $(KIT_DIR)/rcx_patterns.rules
 
 HANDOFF_SCRIPTS = flow/handoff/corners.tcl
 
@@ -122,9 +122,12 @@ $(foreach variant,$(HANDOFF_VARIANTS),$(eval $(call handoff_variant,$(variant)))
 
 # The checks must fail on known faults: an abstract with another size, a pin
 # on Metal6 and a blockage on TopMetal1, constraints that source /opt/signoff and
-# lose one line, a model that lacks a pin and the verdict's arcs, and a
-# technology LEF other than the extraction's.
+# lose one line, a model that lacks a pin and the verdict's arcs, a
+# technology LEF other than the extraction's, and the installed kit's
+# technology LEF and rules, which the head's database was not built on.
 HANDOFF_BAD = $(HANDOFF)/bad
+HANDOFF_INSTALLED_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+HANDOFF_INSTALLED_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 handoff-bad: $(HANDOFF_hold_OUT)/rag_guard.lef $(HANDOFF_hold_OUT)/rag_guard_func.sdc \
         $(HANDOFF_hold_OUT)/rag_guard_slow_1p08V_125C.lib
 	mkdir -p $(HANDOFF_BAD)
@@ -155,9 +158,13 @@ handoff-bad: $(HANDOFF_hold_OUT)/rag_guard.lef $(HANDOFF_hold_OUT)/rag_guard_fun
 	! tclsh flow/handoff/check_kit.tcl $(HANDOFF)/rc_hold $(HANDOFF_hold_DB)/6_final.def \
 	    $(HANDOFF_BAD)/sg13g2_tech.lef $(HANDOFF_hold_RULES) > $(HANDOFF_BAD)/check_kit.log
 	grep -q "^FAIL  the extraction read the technology LEF" $(HANDOFF_BAD)/check_kit.log
+	! tclsh flow/handoff/check_kit.tcl $(HANDOFF)/rc_hold $(HANDOFF_hold_DB)/6_final.def \
+	    $(HANDOFF_INSTALLED_TECH_LEF) $(HANDOFF_INSTALLED_RULES) > $(HANDOFF_BAD)/check_installed_kit.log
+	grep -q "^FAIL  the extraction read the technology LEF" $(HANDOFF_BAD)/check_installed_kit.log
+	grep -q "^FAIL  .* extracted with .*, not with rules equal to" $(HANDOFF_BAD)/check_installed_kit.log
 	@echo "the hand-off checks fail on the views with known faults, as they must"
 
-# pin map of the frozen layout, whose pins the ECO keeps
+# pin map of the head's layout, whose pins are release 1.1's
 PIN_MAP_DEF = $(HANDOFF_RESULTS)/hold/6_final.def
 pin-map: doc/pin_map.rst
 
