@@ -73,6 +73,9 @@ foreach net [$block getNets] {
         $buffer setLocation [expr {$west - round($::env(CHANNEL_BUFFER_SETBACK) * $dbu) - [$buffer_master getWidth]}] \
             [expr {($low + $high) / 2}]
         $buffer setPlacementStatus PLACED
+        # timing repair would take the buffer out again, and the net back
+        # through another mouth
+        $buffer setDoNotTouch 1
         incr count
     }
 }

@@ -65,10 +65,11 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/post_global_pl
 	$(FLOW) do-place
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/gate_place.tcl flow/post_cts.tcl flow/clock_measure.tcl \
+        flow/channel_strangers.tcl \
         constraints/rag_guard.sdc tools/tools.mk
 	$(FLOW) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/routing.tcl flow/post_grt.tcl tools/tools.mk \
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/routing.tcl flow/post_grt.tcl flow/channel_strangers.tcl tools/tools.mk \
         tools/post_route.tcl
 	$(FLOW) do-route
 

@@ -15,5 +15,6 @@ estimate_parasitics -placement
 report_window_stages
 
 repair_timing_helper {*}[env_var_or_empty REPAIR_TIMING_ARGS]
+evict_channel_strangers
 detailed_placement
 check_placement -verbose

@@ -2,10 +2,13 @@
 # (SKIP_INCREMENTAL_REPAIR): design rules, setup and hold, then the design
 # rules once more, since a hold buffer can end up driving a long wire (one
 # SRAM address pin saw 1.1 ns of slew).
+source $::env(FLOW_SCRIPTS)/channel_strangers.tcl
+
 proc repair_on_routes {step} {
     estimate_parasitics -global_routing
     global_route -start_incremental
     eval $step
+    evict_channel_strangers
     detailed_placement
     global_route -end_incremental
 }

@@ -1,3 +1,5 @@
+source $::env(FLOW_SCRIPTS)/channel_strangers.tcl
+evict_channel_strangers
 source $::env(FLOW_SCRIPTS)/gate_place.tcl
 
 # SRAM clock pins ahead of the registers: the read path from clock to DOUT
