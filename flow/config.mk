@@ -109,15 +109,21 @@ export CTS_CLUSTER_SIZE = 8
 # arrival at the slow corner. The tree is built on estimates, and the routed
 # advance came out up to 0.2 ns short of the one asked for.
 export SRAM_CLOCK_ADVANCE = 0.58
+# The window's first stages are clocked ahead of the mean register arrival,
+# in ns at the slow corner. The header inputs' hold budget counts from the
+# mean with no common clock path to share: with S0 near the mean (run 13j)
+# its 1,024 data inputs took 4,013 hold buffers. Each copy stage keeps its
+# hold against the one before it.
+export WINDOW_CLOCK_ADVANCE = u_ingress.u_s0_gate.u_cell 0.36 u_ingress.u_s1_gate.u_cell 0.25 \
+    u_ingress.u_s2_gate.u_cell 0.10
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-# Hold margin: at 0.05 ns one scan path missed hold at sign-off by 0.7 ps.
-# The SRAM inputs get more, in the flow's own constraints (post_cts.tcl).
-# With the fitted wire values, 0.03 ns and 0.05 ns left the global routes
-# with 9,500 tracks of overflow at the west mouths of the table SRAM
-# channels and the routed layout with shorts (run 05c).
-export HOLD_SLACK_MARGIN = 0.07
+# Hold margin of the tree and global route stages. The routed layout gets its
+# last hold repair from the sign-off extraction (HOLD_MARGIN in the
+# Makefile). The SRAM inputs get more, in the flow's own constraints
+# (post_cts.tcl).
+export HOLD_SLACK_MARGIN = 0.03
 export SRAM_HOLD_UNCERTAINTY = 0.1
 
 # Repairs keep room for what detailed routing adds to the estimates, and for
