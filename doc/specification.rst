@@ -1568,10 +1568,16 @@ not include them.
 Placement
 ^^^^^^^^^
 
-The free core is the core less the SRAMs and the hard placement blockages
-(the keep-outs round the SRAMs and the middles of the channels). A free band
-narrower than 50 um in front of an SRAM's pins is a channel strip and is
-treated apart. The side of an SRAM's pins is found from the pin shapes.
+The free core is the core less the SRAMs, the hard placement blockages
+(the keep-outs round the SRAMs and the middles of the channels) and the pin
+strips. The pin strip of an SRAM is the first 12 um (``CHANNEL_STRIP``) of
+the free band in front of its pins, whose side is found from the pin shapes.
+Every SRAM has one. Twelve of them are channel strips, where the band ends
+at the channel blockage and faces the other SRAM of a pair. The strip of
+``u_src_way3`` faces the verdict region instead, but is as full of capture
+flip-flops. It runs along the top edge of grid tiles of about 206 by 221 um
+whose groups stand near their middles, so with no small groups of its own
+its cells stood up to 145.7 um from a spare cell in run 13j.
 
 Full groups stand on a grid of about 200 um. Its columns are fitted
 separately to the region west of the SRAM columns and to the width of the
@@ -1580,17 +1586,21 @@ column the rows are fitted to each stretch of free core, which gives two
 rows between the two SRAM columns. Each tile of the grid that has free core
 gets one group at its free point nearest the tile's middle. A group whose
 tile is less than half free is dropped again when every free point within
-135 um of it is as close to another group, which removes the groups that
-the channel mouths would otherwise get. A full group is placed in two rows,
-the flip-flops in one, and detailed placement legalizes it.
+135 um of it is as close to another full group, which removes the groups
+that the channel mouths would otherwise get. Small groups do not count
+there, because they hold none of the other cells of a full group. A full
+group is placed in two rows, the flip-flops in one, and detailed placement
+legalizes it.
 
-The strips are about 12 um deep and already full of capture flip-flops. A
-small group placed among them was pushed out of its strip by legalization,
-so each small group stands in a pocket cut into the channel blockage just
-beyond the strip's edge. The pocket is as wide as the group (25.4 um) and
-frees the row that straddles the strip's edge. The cells are placed fixed in
-it, in one row. Each strip gets ``round(length / 200 um)`` small groups at
-equal spacing, which is four on every strip of this floorplan.
+The strips are already full of capture flip-flops. A small group placed
+among them was pushed out of its strip by legalization, so each small group
+stands fixed, in one row, in the row that straddles the strip's inner edge.
+In a channel that row is freed by a pocket as wide as the group (25.4 um),
+cut into the channel blockage. In front of ``u_src_way3`` it is open core.
+Each strip gets ``ceil(length / 200 um)`` small groups at equal spacing, so
+neighbouring groups are never more than 200 um apart and no cell of a strip
+is more than about 100 um along it from a group. That is four on every
+strip of this floorplan, 52 in all.
 
 Clocking and scan
 ^^^^^^^^^^^^^^^^^

@@ -63,9 +63,12 @@ proc front_band {box side obstacles floor ceiling} {
     return [list $xlow $end $xhigh $start]
 }
 
-# Channel strips: a band narrower than 50 um in front of an SRAM's pins, which
-# face the other SRAM of its pair. The pins' side is found from their shapes.
-set strip_limit [expr {50 * $dbu}]
+# Pin strips: the first CHANNEL_STRIP of the free band in front of an SRAM's
+# pins, found from their shapes. An SRAM whose pins face open core rather
+# than the other SRAM of a pair gets one too. Its capture flops fill it as
+# densely, and the grid alone leaves it along the edge of tiles whose corners
+# stand up to about 141 um from a group.
+set strip_depth [expr {round($::env(CHANNEL_STRIP) * $dbu)}]
 set strips {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -83,10 +86,14 @@ foreach inst $macros {
         continue
     }
     set side [expr {$pin_y / $pin_count > ([$box yMin] + [$box yMax]) / 2 ? 1 : -1}]
-    set band [front_band $box $side $obstacles [$core yMin] [$core yMax]]
-    set height [expr {[lindex $band 3] - [lindex $band 1]}]
-    if {$height > 0 && $height < $strip_limit} {
-        lappend strips [list [$inst getName] $band $side]
+    lassign [front_band $box $side $obstacles [$core yMin] [$core yMax]] left bottom right top
+    if {$side > 0} {
+        set top [expr {min($top, $bottom + $strip_depth)}]
+    } else {
+        set bottom [expr {max($bottom, $top - $strip_depth)}]
+    }
+    if {$top > $bottom} {
+        lappend strips [list [$inst getName] [list $left $bottom $right $top] $side]
     }
 }
 
@@ -189,11 +196,17 @@ dict for {column points} $column_points {
     }
 }
 
-# small groups at even spacing along each strip
+# Small groups at even spacing along each strip, never more than the pitch
+# apart, so that no cell of a strip is more than half the pitch along it from
+# a group.
 set strip_anchors {}
+set strip_points {}
 foreach strip $strips {
     lassign [lindex $strip 1] left bottom right top
-    set count [expr {max(1, round(double($right - $left) / $pitch))}]
+    for {set x [expr {$left + $step / 2}]} {$x < $right} {incr x $step} {
+        lappend strip_points [list $x [expr {($bottom + $top) / 2}]]
+    }
+    set count [expr {max(1, int(ceil(double($right - $left) / $pitch)))}]
     for {set index 0} {$index < $count} {incr index} {
         lappend strip_anchors [list [expr {$left + ($right - $left) * (2 * $index + 1) / (2 * $count)}] \
             [expr {($bottom + $top) / 2}] [lindex $strip 1] [lindex $strip 2]]
@@ -208,8 +221,10 @@ proc group_distance {x y anchor half_width} {
 }
 
 # A group in a tile with less than half of it free is dropped when every free
-# point near it is as near another group. The reach leaves room for
-# legalization within the 140 um that the spare cell check allows.
+# point near it is as near another full group. The reach leaves room for
+# legalization within the 140 um that the spare cell check allows. Small
+# groups do not count here, since a flip-flop, a buffer and a NAND2 stand in
+# for none of the other cells of a full group.
 set reach [expr {135 * $dbu}]
 set sparse {}
 dict for {tile anchor} $anchors {
@@ -220,7 +235,7 @@ dict for {tile anchor} $anchors {
 foreach entry [lsort -real -index 1 $sparse] {
     set tile [lindex $entry 0]
     set anchor [dict get $anchors $tile]
-    set others $strip_anchors
+    set others {}
     dict for {other other_anchor} $anchors {
         if {$other ne $tile} {
             lappend others $other_anchor
@@ -365,6 +380,7 @@ foreach tile [lsort -dictionary [dict keys $anchors]] {
 # was pushed out of the strip by legalization. Each small group therefore gets
 # a pocket of its own width cut into the channel blockage beyond the strip,
 # which frees the row that straddles the strip's edge, and stands there fixed.
+# A strip that faces open core has no blockage beyond it to cut.
 proc cut_blockages {pocket} {
     lassign $pocket left bottom right top
     set block [ord::get_db_block]
@@ -448,15 +464,15 @@ foreach inst [$block getInsts] {
 }
 set farthest 0.0
 set group_points [concat [dict values $anchors] [lmap anchor $strip_anchors {lrange $anchor 0 1}]]
-foreach point $free {
+foreach point [concat $free $strip_points] {
     set nearest Inf
     foreach anchor $group_points {
         set nearest [expr {min($nearest, [group_distance {*}$point $anchor $half_width])}]
     }
     set farthest [expr {max($farthest, $nearest)}]
 }
-puts [format "spare cells: %d groups, %d small groups in %d channel strips, %d cells, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
+puts [format "spare cells: %d groups, %d small groups in %d pin strips, %d cells, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
     $group_count $small_count [llength $strips] [llength $spare_cells] $spare_area \
     [expr {100.0 * $spare_area / $cell_area}] $cell_area]
-puts [format "spare cells: free core %.2f mm2 in %d grid columns, farthest free point %.0f um from a group" \
+puts [format "spare cells: free core %.2f mm2 in %d grid columns, farthest point of free core or strip %.0f um from a group" \
     [expr {[llength $free] * double($step) * $step / $dbu / $dbu / 1e6}] [llength $columns] [expr {$farthest / $dbu}]]
