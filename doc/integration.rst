@@ -28,13 +28,15 @@ is a new layout on the updated kit. The SRAMs keep their two groups, with
 channels of 80 um in the table column and 120 um in the back end, so the
 back-end column is 725 um tall and its keep-out reaches die y 741.6 um,
 beside the seven lowest verdict pins (``vd_resume[0]`` to
-``vd_resume[6]``); those pins are unchanged. Its workload power is 85.23 mW
-at the typical corner (run 13j), against release 1.1's 95.61 mW, and its
-static drop 0.110% from the same feed points. Its views (section Views)
-replace those of release 1.1 in a chip that takes release 2.0. They are
-written on the updated kit, like those of release 1.1, and every figure
-of release 2.0 in this document comes from the hand-off of the head's
-database, commit 226ce95, unless a run is named.
+``vd_resume[6]``); those pins are unchanged. Its workload power is
+79.77 mW at the typical corner (the partial sign-off of run 14e), against
+release 1.1's 95.61 mW. Its static drop from the same feed points was
+0.110% in run 13j and has not been measured on run 14e's database. Its
+views (section Views) replace those of release 1.1 in a chip that takes
+release 2.0. They are written on the updated kit, like those of release
+1.1, and every figure of release 2.0 in this document comes from the
+hand-off of the head's database of run 14e, commit 701404e, unless a run is
+named.
 
 Pins
 ----
@@ -130,7 +132,7 @@ not balance one against the other. Both run at 25 MHz (40 ns) in mode
 ``shift``. ``clk`` clocks 16,932 flip-flops and 16 SRAM clock pins, and
 ``pclk`` 91 flip-flops (the run records Wire model against the sign-off
 extraction, and Clock tree, hold buffers and the flow checks). In release
-2.0 ``clk`` clocks 17,143 flip-flops, the spare ones included, and ``pclk``
+2.0 ``clk`` clocks 17,151 flip-flops, the spare ones included, and ``pclk``
 91.
 
 ========================================== ================= ================= =================
@@ -146,34 +148,45 @@ SRAM clock pins ahead, frozen              0.377 to 0.572 ns                   0
 SRAM clock pins ahead, ECO                 0.336 to 0.456 ns                   0.155 to 0.189 ns
 Port registers from the mean, frozen       0.138 ns                            0.085 ns
 Port registers from the mean, ECO          0.108 ns                            0.067 ns
-``clk`` mean register latency, 2.0         2.932 ns                            1.374 ns
-``pclk`` mean register latency, 2.0        0.561 ns                            0.244 ns
-``clk`` register skew, 2.0                 0.550 ns                            0.343 ns
-SRAM clock pins ahead, 2.0                 0.234 to 0.539 ns                   0.069 to 0.274 ns
-Port registers from the mean, 2.0          0.326 ns                            0.190 ns
+``clk`` mean register latency, 2.0         2.070 ns                            0.969 ns
+``pclk`` mean register latency, 2.0        0.536 ns                            0.234 ns
+``clk`` register skew, 2.0                 1.325 ns                            0.629 ns
+SRAM clock pins ahead, 2.0                 0.385 to 0.499 ns                   0.143 to 0.231 ns
+Port registers from the mean, 2.0          0.344 ns                            0.159 ns
 ========================================== ================= ================= =================
 
 The figures come from the whole sign-off runs and from ``make
 clocks-signoff`` on their extractions (run records Closure of the frozen
 layout and Kit-update ECO, runs 07b and 08h). Those of release 2.0 come
 from ``make clocks-signoff`` on the extraction of its hand-off, and its
-typical corner was not measured. In the ECO database the five
-registers of ``s8_pfx_row[299:295]`` sit behind two buffers of the last
-repairs and set the skew (2.762 to 2.789 ns at the slow corner, against 2.505 ns for
-the next). The top balances its clock to the database that it takes.
+typical corner was not measured. In release 2.0 the latest registers are
+spare flip-flops in the SRAM pin strips, whose D inputs are tied
+(``spare_strip15_flop0`` at 3.051 ns at the slow corner), and the earliest
+are the S0 window registers (1.726 ns). Without the spare flip-flops the
+skew is 0.684 ns at the slow corner and 0.338 ns at the fast corner (a
+listing of the register arrivals on the same extraction). In the ECO
+database the five registers of ``s8_pfx_row[299:295]`` sit behind two
+buffers of the last repairs and set the skew (2.762 to 2.789 ns at the slow
+corner, against 2.505 ns for the next). The top balances its clock to the
+database that it takes.
 
 The SRAM clock pins sit on a short branch of the ``clk`` tree that arrives
 ahead of the registers (0.4 to 0.6 ns at the slow corner as planned in the
 Specification, section SRAM read path). That branch sets the block's minimum
 insertion delay, and the top must not balance against it. The port
 registers stand next to their pins on the main tree, and sign-off bounds
-their skew from the mean arrival to 500 ps.
+their skew from the mean arrival to 500 ps. In release 2.0 the window
+stages S0 to S2 are clocked ahead of the mean, so that the window inputs
+meet hold without hold chains, and the farthest port register is an S0
+window register 0.344 ns ahead of the mean at the slow corner
+(``u_ingress.s0_window[445]``).
 
 The port budgets count from the mean register clock arrival, because the
 block's constraints take every port delay relative to the register nearest
 the mean arrival. The stand-alone SDC names that register as the reference
-(``u_walker.s5_window[399]$_DFF_P_/CLK`` for ``clk`` and
-``u_apb.held_wdata[1]$_DFFE_PP_/CLK`` for ``pclk`` in release 2.0's views).
+(``u_fragtrack.s13_tag[19]$_DFF_P_/CLK`` for ``clk`` and
+``u_apb.u_core_sync.sync_second[0]$_DFF_PP0_/CLK`` for ``pclk`` in release
+2.0's views).
 The top must therefore deliver its clock with the block's mean register
 latency allowed for, so that the parser and the forwarding lookup see the
 edge at the ``clk`` pin arrival plus that latency, and likewise the APB
@@ -209,18 +222,18 @@ block's clock pin with 5% OCV. Each figure is the worst of its group:
 ============================= ====== ========== ========== =====================
 Ports (slow corner)           Count  Flat       Model      Largest at one port
 ============================= ====== ========== ========== =====================
-``hdr_*``, latest arrival     1,067  6.981 ns   6.981 ns   0.000 ns
-APB inputs, latest arrival    49     17.410 ns  17.409 ns  -0.001 ns
-``vd_*``, clock to output     44     5.288 ns   5.292 ns   +0.006 ns
-                                                           (``vd_handle[12]``)
-APB outputs, clock to output  34     1.129 ns   1.130 ns   +0.001 ns
+``hdr_*``, latest arrival     1,067  6.031 ns   6.031 ns   0.000 ns
+APB inputs, latest arrival    49     17.414 ns  17.413 ns  -0.001 ns
+``vd_*``, clock to output     44     4.284 ns   4.286 ns   +0.004 ns
+                                                           (``vd_handle[0]``)
+APB outputs, clock to output  34     1.109 ns   1.109 ns   +0.001 ns
 ============================= ====== ========== ========== =====================
 
 The same comparison at the typical and fast corners
 (``HANDOFF_COMPARE_CORNER``) agreed within 2 ps at every port. The fast
-model gives 2.553 ns of clock to output at the verdict. Without the derate
-the outputs still agree within 6 ps, but the flat block gives the window
-inputs 0.202 ns more (``hdr_tag[6]``) and the APB inputs 0.128 ns more at
+model gives 1.951 ns of clock to output at the verdict. Without the derate
+the outputs still agree within 4 ps, but the flat block gives the window
+inputs 0.140 ns more (``hdr_tag[7]``) and the APB inputs 0.124 ns more at
 the slow corner. The model's setup arcs already carry the derate and its
 delay arcs do not, so the top derates the model's delays as it derates its
 own cells and applies no derate to the model's checks. The figures of
@@ -264,10 +277,11 @@ Chains    Clock    Flip-flops
 
 These counts come from the scan shift check on the signed-off layout, which
 found all 17,023 flip-flops on the chains (the run record Whole sign-off of
-the frozen design). Release 2.0 has 17 chains with its 17,234 flip-flops,
-spare ones included, and its scan shift check passed in run 13j, but its
-chain lengths are not given here. The chains are stitched in the layout,
-so the RTL ties ``scan_out`` to 0 and only the gate netlists carry them.
+the frozen design). Release 2.0 has 17 chains with its 17,242 flip-flops,
+spare ones included. Its scan shift check passed on the database of run
+13j and was not run on that of run 14e for this document, and its chain
+lengths are not given here. The chains are stitched in the layout, so the
+RTL ties ``scan_out`` to 0 and only the gate netlists carry them.
 
 Views
 -----
@@ -344,15 +358,16 @@ synchronizers), and the shift SDC one more, ``sync_first[2]`` of
 ``u_apb.u_core_sync``. The worst slacks of the functional SDC in the
 session that wrote it, with the three corners loaded, are given below.
 Sign-off picks the reference register at each corner on its own, yet the
-worst setup and hold over all corners come within 3 ps and 1 ps of the
-figures recorded from run 13j's sign-off (+0.318 and +0.044 ns).
+worst setup and hold over all corners come within 2 ps and 1 ps of the
+figures that the partial sign-off of run 14e recorded (+0.328 and +0.029
+ns).
 
 =================== ========== ==========
 Corner              Setup      Hold
 =================== ========== ==========
-slow_1p08V_125C     +0.315 ns  +0.103 ns
-typ_1p20V_25C       +1.626 ns  +0.105 ns
-fast_1p32V_m40C     +2.092 ns  +0.044 ns
+slow_1p08V_125C     +0.327 ns  +0.115 ns
+typ_1p20V_25C       +1.812 ns  +0.068 ns
+fast_1p32V_m40C     +2.307 ns  +0.029 ns
 =================== ========== ==========
 
 None of the 1,194 port paths compared for release 2.0 passes an SRAM pin
@@ -379,8 +394,12 @@ unchecked:
   block, and any model of mode ``shift``
 * the GDS copy and the netlists beyond their headers, with no simulation or
   equivalence check on the hand-off files
-* any view in a chip top, release 2.0's included (the databases themselves
-  are signed off: the ECO on the updated kit in run 08h, release 1.1 in the
-  run record Release 1.1 ECO and release 2.0 in run 13j)
+* any view in a chip top, release 2.0's included (the databases of
+  releases 1.0 and 1.1 are signed off, the ECO on the updated kit in run
+  08h and release 1.1 in the run record Release 1.1 ECO)
+* the whole sign-off of run 14e's database, from which release 2.0's views
+  are written (run 13j's database passed it, and run 14e's passed a partial
+  sign-off of placement, routing, power, slack, constrained endpoints and
+  exceptions)
 * the views of releases 1.0 and 1.1 from their own commit, which were not
   written again for this document
