@@ -1516,13 +1516,69 @@ layouts (run record Release 2.0 layout):
 Each net that reaches SRAM pins in more than one channel gets a
 ``sg13g2_buf_8`` for each channel, placed 60 um west of the channel's mouth
 (outside the mouth's density limit) and driving that channel's pins alone
-(41 buffers on 17 nets in run 13j). Each clock gate is placed at the
+(41 buffers on 17 nets in run 13j). Timing repair must not remove these
+buffers, which are marked so.
+
+A closed channel (two SRAMs face to face) holds only its own cells: the
+capture flip-flops, the SRAM ties, the buffers in front of SRAM inputs, the
+spare cells, the tree and buffer cells that drive any of these, and the
+cells that their buffers drive. Every other cell in a closed channel is
+moved 10 um west of its mouth before each legalization (before the clock
+tree, after the tree's repair and after each repair on the global routes),
+because such a cell brings its nets through the mouth as well. In the
+``u_src_way1`` and ``u_src_way2`` channel these were 212 of 656 nets, with
+352 tracks across the mouth, and the global route stopped (run record Hold
+buffers and channel strangers).
+
+Each clock gate is placed at the
 middle of the flip-flops that it clocks before the tree is built. The table
 column is 1,429 um tall and the back-end column 725 um, which leaves 231 um
 between them for the verdict logic. The back-end column's keep-out reaches
 die y 741.6 um, so the seven lowest verdict pins (``vd_resume[0]`` to
 ``vd_resume[6]``, 702.7 to 738.8 um) face its top, and their nets run 3 to
 39 um north along the die edge.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from the gated branches: each clock gate stands at the
+middle of its flip-flops, and the tree builder balances the branches to the
+latest branch, except where a latency is set on purpose:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Sinks
+     - Ahead of the mean, slow corner
+     - Reason
+   * - SRAM clock pins (``SRAM_CLOCK_ADVANCE``)
+     - 0.58 ns asked
+     - the read path from clock to DOUT takes most of the period
+   * - S0 window registers
+     - 0.36 ns
+     - the header inputs' hold budget counts from the mean arrival, with no
+       clock path in common with the capture register
+   * - S1 window registers
+     - 0.25 ns
+     - the S0 to S1 copies keep their hold
+   * - S2 window registers
+     - 0.10 ns
+     - the S1 to S2 and S2 to S3 copies keep their hold
+
+The header inputs (``hdr_*``, budget 0.0 ns at least after the mean arrival)
+reach S0 through one input buffer. With S0 at the mean, the 5% derates on
+1.4 ns of latency at the fast corner, early at the reference register and
+late at S0, took 0.14 ns of their hold, and 4,013 hold buffers padded the
+1,024 ``hdr_data`` inputs (run 13j). Each copy between window stages shares
+the trunk down to its stage gate with the stage before, so moving a stage
+ahead costs the copies into it only the skew between the two. The
+latencies are set on the stages' registers before the tree is built, and
+the tree builder builds them as skew (``WINDOW_CLOCK_ADVANCE``).
+
+S0 is a port register for the header inputs, and sign-off holds port
+registers within 500 ps of the mean at every corner (3% of the period, or
+500 ps, with macros), which the advance keeps.
 
 Spare cells
 ~~~~~~~~~~~

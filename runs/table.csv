@@ -39,3 +39,8 @@ run,record,stage reached,placed setup WNS ns,flow setup WNS ns,flow setup TNS ns
 13h,13_release20_layout,global route,,,,,,,,,,not run,not run,80 um table channels; stopped; with and without the clock gate placement
 13i,13_release20_layout,global route,,,,,,,,,,not run,not run,hold margin 0.02 ns at global route; stopped
 13j,13_release20_layout,gds,,0.256,0,0.036,1800,3723,0,1819259,3.31%,0.318,0.044,mouth buffers 60 um west of the mouth; SIGNOFF 30 checks pass; power 85.23 mW
+14a,14_hold_and_channels,global route,,,,,708,,,,,not run,not run,window stages S0 to S2 ahead of the mean; tree hold margin 0.03 ns; stopped at the u_src_way1/u_src_way2 mouth
+14b,14_hold_and_channels,global route,,,,,,,,,,not run,not run,as 14a with the mouth buffers kept from repair; stopped at the same mouth
+14c,14_hold_and_channels,global route,,,,,3801,,,,,not run,not run,as 14b with a design repair after the tree's setup repair; stopped; dropped
+14d,14_hold_and_channels,gds,,0.30,0,-0.14,951,3849,0,,0.69%,-0.223,-0.138,cells of other nets moved out of the closed channels; capture flip-flops behind buffers moved out too
+14e,14_hold_and_channels,gds,,0.33,0,0.03,754,1593,0,1749532,0.51%,0.328,0.029,capture flip-flops behind buffers kept; spare groups in every SRAM pin strip
