@@ -321,7 +321,7 @@ difference at any output. A cover marked planned has not run yet.
      - Breakdown by instance before any RTL change; levers aimed at what
        is clocked in every cycle.
      - Run record Power breakdown of release 1.1; the power goal of the
-       whole sign-off passes at 85.23 mW (run 13j)
+       whole sign-off passes at 85.23 mW (run 13j); 79.77 mW in run 14e
    * - V2
      - Bench held by the lock
      - With the locked pending row ``*`` a broken bench run could be
@@ -378,7 +378,8 @@ difference at any output. A cover marked planned has not run yet.
      - Budget corrected to about 13.8 mW against 9.61 mW; gating the hold
        entries of S12 and S13 (0.8 mW) is kept in reserve.
      - The power of the whole sign-off: 85.23 mW (run 13j); the clock
-       network rose by 2.5 mW, so L2 did not hold
+       network rose by 2.5 mW, so L2 did not hold. The clock tree of run
+       14e gave 79.77 mW
    * - T3
      - Reset of gated registers in simulation
      - The core reset is low from time 0, so a two-state simulation sees no

@@ -1342,8 +1342,11 @@ The levers, with their estimated savings:
 Gating the hold entries of S12 and S13 by their valid (0.8 mW) is kept in
 reserve. The sign-off of run 13j measured 85.23 mW: the flip-flops fell by
 13.7 mW as L1 foresaw, but the clock network rose by 2.5 mW instead of
-falling by L2's 2.3 mW, so the margin is 0.77 mW (run record Release 2.0
-layout).
+falling by L2's 2.3 mW, so the margin was 0.77 mW (run record Release 2.0
+layout). With the window stages S0 to S2 clocked ahead of the mean, the tree
+lost its padding chains, and the layout of run 14e measured 79.77 mW (clock
+buffers 18.44 mW against 22.38, hold buffers 0.15 mW against 1.59), a
+margin of 6.2 mW (run record Hold buffers and channel strangers).
 
 A store of the S3 to S5 window copies written once per window and read in
 place was estimated at 7.5 mW more. It is not used. Its read selects add
