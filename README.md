@@ -9,15 +9,16 @@ allowed prefixes, tracks fragments, and returns a pass, drop or hold verdict
 with a reason code exactly 16 cycles later. It is one flat block on IHP
 SG13G2 at 155 MHz with 13 SRAM macros.
 
-![layout](runs/13_layout.png)
+![layout](runs/14_layout.png)
 
-The picture is the release 2.0 layout of run 13j (Run record, Release 2.0
-layout), drawn by `make picture`: the nine table SRAMs in face-to-face
-pairs down the north-east, with their pin channels opening to the west, the
-fragment, counter and pending SRAMs in the south-east, and the window logic
-in the west. The 1,067 window pins stand on the west edge, the 44 verdict
-pins on the east edge between the two SRAM groups, and the clocks, resets,
-APB and scan pins on the north edge, all where release 1.1 has them.
+The picture is the release 2.0 layout of run 14e (Run record, Hold buffers
+and channel strangers), drawn by `make picture`: the nine table SRAMs in
+face-to-face pairs down the north-east, with their pin channels opening to
+the west, the fragment, counter and pending SRAMs in the south-east, and the
+window logic in the west. The 1,067 window pins stand on the west edge, the
+44 verdict pins on the east edge between the two SRAM groups, and the
+clocks, resets, APB and scan pins on the north edge, all where release 1.1
+has them.
 
 ## Status
 
@@ -29,20 +30,18 @@ and 1.1 are marked below and build from their own commits: `make
 release-1.1` extracts commit 5bf0f6b under `build/release/1.1` and runs its
 build and release sign-off there, which holds all three 1.x databases.
 
-Release 2.0 is not yet released. Its whole sign-off (run 13j, the working
-build of commit 1753d03; later commits change only checks, documents and
-make targets outside the flow) passed 30 checks and failed only the record
-check, since `runs/signoff.csv` still held the frozen design's figures; a
-second whole run with `--record` gave SIGNOFF PASS (30 checks) and wrote
-the figures below (`runs/13_signoff_excerpt.txt`). The workload power is 85.23
-mW against the goal of 86.0 mW, the frozen check passes on ports, pins, pin
-order and outline against release 1.1's database, and the project's own
-checks pass except two misses that stand in `tb/pending`: hold buffers take
-3.31% of the cell area (the specification's limit is 2%, and release 2.0's
-aim 1.0%), and 12 cells stand up to 145.7 um from a spare cell (140 um
-asked). Open: the release run of a clean checkout, the hand-off views of
-release 2.0, the CI time on a clean checkout, and the release run of
-release 1.1 (its build from commit 5bf0f6b was run, see Release 1.1).
+Release 2.0 is not yet released: the release run of a clean checkout
+(`make signoff SIGNOFF_FLAGS=--release`) is the open item. The layout of
+run 14e (commits 92b84c6 to 701404e) clocks the window stages S0 to S2
+ahead of the mean register arrival and keeps the closed SRAM channels to
+their own cells, so its hold buffers take 0.51% of the cell area (6,540 and
+3.31% in run 13j) and every cell stands within 132.6 um of a spare cell;
+`tb/pending` is empty. Partial sign-off runs on its database passed every
+item of placement, routing, power, slack, corners, parasitics, electrical,
+constrained, exceptions and clocks (setup +0.328 ns, hold +0.029 ns,
+workload power 79.77 mW against the goal of 86.0 mW), and recorded the
+figures below. A clean checkout of commit 676b614 gave the same final DEF
+by content.
 
 | Work | State |
 |---|---|
@@ -50,10 +49,13 @@ release 1.1 (its build from commit 5bf0f6b was run, see Release 1.1).
 | Release 2.0 power breakdown, budget and review (V1 to V5, T1 to T8) | done (runs/12_power_breakdown.rst, Specification, Design review) |
 | Clock gates of the enable registers (104 gates, 2,447 flip-flops) | done; 12 bench runs, coverage and mutants pass; lockstep with release 1.1 passes over 600,000 cycles |
 | Pins from release 1.1's list; fixed outline | done; the floorplan check and the frozen check pass |
-| Spare cells (71 groups, 48 strip groups, 190 flip-flops on chains) | placed, clocked and chained; coverage miss listed |
-| Release 2.0 layout, whole sign-off | all checks pass (run 13j); hold share miss listed |
-| Release 2.0 hand-off views | not started |
-| Release 2.0 release run, CI time on a clean checkout | not run |
+| Spare cells (73 groups, 52 strip groups, 198 flip-flops on chains) | placed, clocked and chained; every cell within 132.6 um (run 14e) |
+| Hold buffers | 0.51% of cell area (run 14e), aim 1.0% |
+| Release 2.0 layout, sign-off | run 13j: whole sign-off passed; run 14e: partial runs pass (timing, power, clocks, layout) |
+| Release 2.0 hand-off views | written from run 14e's database, every view check passes, slow model within 4 ps of the flat block (doc/integration.rst) |
+| Release 2.0 release run | running on a clean checkout of 676b614 |
+| CI time on a clean checkout | 17.5 minutes (1,052 s, the landing of commit 226ce95) |
+| Release 1.1 release run from the head | done: three SIGNOFF PASS and their own checks (below) |
 
 The text below describes releases 1.0 and 1.1 as they were signed off; their
 scripts are in the history of the head and in their commits.
@@ -97,28 +99,29 @@ empty.
 Frozen figures come from run 07b (commit 8d7c0c6; the same layout as the
 clean sign-off of c9e3a83), ECO figures from run 08h (commit dd31047),
 release 1.1 figures from run 10c (the working build of commit cad56d1),
-release 2.0 figures from run 13j (the working build of commit 1753d03,
-sign-off with `--record`).
+release 2.0 figures from run 14e (the working build of commit 701404e,
+partial sign-off runs with `--record`), where a figure was not measured on
+run 14e, from run 13j (marked).
 
 | Target | Required | Frozen layout | ECO database | Release 1.1 database | Release 2.0 database |
 |---|---|---|---|---|---|
-| Core clock | 155 MHz (6.45 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | met: +0.156 ns | met: +0.100 ns | met: +0.318 ns |
-| Hold | slow and fast corners, 50 ps uncertainty | met: +0.021 ns (fast) | met: +0.023 ns (fast) | met: +0.024 ns (fast) | met: +0.044 ns (fast) |
+| Core clock | 155 MHz (6.45 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | met: +0.156 ns | met: +0.100 ns | met: +0.328 ns |
+| Hold | slow and fast corners, 50 ps uncertainty | met: +0.021 ns (fast) | met: +0.023 ns (fast) | met: +0.024 ns (fast) | met: +0.029 ns (fast) |
 | APB clock, scan shift | 50 MHz, 25 MHz | met in modes func and shift, every corner | met | met | met |
 | Throughput | one window a cycle, 155 Mpps | 155.04 Mpps (bench workload run) | same RTL, netlist equivalent | 155.04 Mpps, also with flag policies set | 155.04 Mpps (bench workload run) |
 | Verdict latency | fixed, at most 17 cycles | 16 cycles for every verdict, continuations included | same | same | 16 cycles for every verdict |
 | Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation | same netlist | 53,580 cells in the reference netlist (the patch adds 185) | 54,395 cells synthesized (the clock gates add about 600); 1,447 spare cells not counted |
 | Outline | 1.3 tall to wide, 62% starting utilization, at most 4,459,000 um2 | 1851.84 x 2407.86 um, 4,458,971 um2 | kept | kept | release 1.1's, kept; 63.2% starting utilization in it |
-| Static IR drop | 2% per rail | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW | 0.171% (2.05 mV) at 95.61 mW | 0.110% (1.33 mV) at 85.23 mW |
+| Static IR drop | 2% per rail | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW | 0.171% (2.05 mV) at 95.61 mW | run 13j: 0.110% (1.33 mV) at 85.23 mW |
 | Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% | worst 34.5% | own check passes |
-| Hold buffers | under 2% of cell area | 1.91% | 1.64% | 1.63% | **not met: 3.31%** (aim 1.0%), listed in tb/pending |
-| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps | met; 90.1 ps | met; 83.6 ps |
+| Hold buffers | under 2% of cell area | 1.91% | 1.64% | 1.63% | met: 0.51% (964 buffers; aim 1.0%) |
+| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps | met; 90.1 ps | met (run 14e, electrical and clocks checks) |
 | Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required | as required | as required | as required |
 | DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) | same | same | same |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | 100% lines, 98.6% branches; mutants pass |
-| Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (equivalence checking and sign-off's equiv) | none; equal to the patched RTL and to its reference netlist (equivalence checking and sign-off's equiv) | none; equal to the head's RTL; lockstep with release 1.1's RTL |
-| Workload power | release 2.0: at most 86.0 mW, same run and corner as release 1.1 | 93.07 mW | 95.27 mW | 95.61 mW | met: 85.23 mW |
-| Spare cells | about 75 groups, every cell within about 140 um | | | | 71 groups and 48 strip groups, 1.40% of cell area; **worst cell 145.7 um**, listed in tb/pending |
+| Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (equivalence checking and sign-off's equiv) | none; equal to the patched RTL and to its reference netlist (equivalence checking and sign-off's equiv) | none; equal to the head's RTL (CI); lockstep with release 1.1's RTL |
+| Workload power | release 2.0: at most 86.0 mW, same run and corner as release 1.1 | 93.07 mW | 95.27 mW | 95.61 mW | met: 79.77 mW |
+| Spare cells | about 75 groups, every cell within about 140 um | | | | 73 groups and 52 strip groups, 1.46% of cell area at placement; worst cell 132.6 um |
 | Unchanged part | outside the listed edits, the kit-update ECO netlist | | | structural comparison passes: 209 cells added, 20 pins moved as listed, no cell moved or resized | ports, pins, pin order and outline as release 1.1 (frozen check) |
 
 ## Release 1.0
