@@ -190,8 +190,12 @@ working folder.
 Release 1.1 builds from its commit with `make release-build-1.1`: run on
 this machine from commit 5bf0f6b (54 minutes), it gave the frozen, kit-update
 ECO and release 1.1 DEFs equal by content to those of runs 07b, 08h and 10c
-(b87da629..., 43da1401..., e3ae6d30...). The release sign-off of that build
-(`make release-1.1`) has not been run from the head yet.
+(b87da629..., 43da1401..., e3ae6d30...). On 2026-12-23 the same build was
+made again on a replaced machine (26 minutes, the same three DEFs by
+content), and `make signoff SIGNOFF_FLAGS=--release` in its folder (the
+sign-off half of `make release-1.1`, on 6 threads, 67 minutes) gave SIGNOFF
+PASS for all three databases (29, 30 and 30 checks) with every own check
+passing (`runs/15_release11_rerun_excerpt.txt`).
 
 ## Building and testing
 
