@@ -223,9 +223,10 @@ equivalence of their netlist; the banned-cell check and its rejection; the
 hold share; the scan shift simulation through all 17 chains, which also
 fails on a flip-flop off every chain; the four-state reset check; and each
 own check's rejection of its bad input. The function checks run beside the
-layout chain (6 and 8 threads). CI on a clean checkout of the head has not
-been timed yet; the layout chain took 10.5 minutes from placement to the
-last repairs in the working folder (run 13j).
+layout chain (6 and 8 threads). CI on a clean checkout of commit 226ce95
+(run 13j's flow) passed in 1,052 seconds, 17.5 minutes, within the aim of
+30 minutes; a clean checkout's `make hold` of run 14e's flow took 12
+minutes beside a release build.
 
 | Target | What it does |
 |---|---|
