@@ -33,7 +33,7 @@ check-early: signoff-early
 check-equiv-synth: equiv-synth
 
 # hold fix on the routed design with the sign-off extraction of the flow's
-# result; its database is the frozen one
+# result; its database is release 2.0's
 HOLD_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/hold
 SIGNOFF_RC = build/signoff/rc
 HOLD_MARGIN = 0.02
