@@ -174,8 +174,10 @@ The SRAM clock pins sit on a short branch of the ``clk`` tree that arrives
 ahead of the registers (0.4 to 0.6 ns at the slow corner as planned in the
 Specification, section SRAM read path). That branch sets the block's minimum
 insertion delay, and the top must not balance against it. The port
-registers stand next to their pins on the main tree, and sign-off bounds
-their skew from the mean arrival to 500 ps. In release 2.0 the window
+registers are on the main tree, and sign-off bounds their skew from the mean
+arrival to 500 ps. They are placed for their logic, not at their pins: in
+release 2.0 the verdict registers stand 225 to 2,358 um from their pins,
+within the output budget. In release 2.0 the window
 stages S0 to S2 are clocked ahead of the mean, so that the window inputs
 meet hold without hold chains, and the farthest port register is an S0
 window register 0.344 ns ahead of the mean at the slow corner
@@ -196,8 +198,8 @@ port from the block's clock pin, with the latency inside their arcs.
 Port budgets
 ------------
 
-Every window input and verdict output is registered at the port with no
-logic between. The budgets are the external share of the cycle, counted from
+Every window input and verdict output is registered with no logic between,
+except ``hdr_valid``, which also enables the clock gate of the S0 stage. The budgets are the external share of the cycle, counted from
 the mean register arrival as above. Minimum delays are 0 on every port, every
 input is driven by ``sg13g2_buf_2``, and the loads apply to the outputs.
 
