@@ -176,7 +176,7 @@ Specification, section SRAM read path). That branch sets the block's minimum
 insertion delay, and the top must not balance against it. The port
 registers are on the main tree, and sign-off bounds their skew from the mean
 arrival to 500 ps. They are placed for their logic, not at their pins: in
-release 2.0 the verdict registers stand 225 to 2,358 um from their pins,
+run 13j's layout the verdict registers stood 225 to 2,358 um from their pins,
 within the output budget. In release 2.0 the window
 stages S0 to S2 are clocked ahead of the mean, so that the window inputs
 meet hold without hold chains, and the farthest port register is an S0
