@@ -30,18 +30,24 @@ and 1.1 are marked below and build from their own commits: `make
 release-1.1` extracts commit 5bf0f6b under `build/release/1.1` and runs its
 build and release sign-off there, which holds all three 1.x databases.
 
-Release 2.0 is not yet released: the release run of a clean checkout
-(`make signoff SIGNOFF_FLAGS=--release`) is the open item. The layout of
-run 14e (commits 92b84c6 to 701404e) clocks the window stages S0 to S2
-ahead of the mean register arrival and keeps the closed SRAM channels to
-their own cells, so its hold buffers take 0.51% of the cell area (6,540 and
-3.31% in run 13j) and every cell stands within 132.6 um of a spare cell;
-`tb/pending` is empty. Partial sign-off runs on its database passed every
-item of placement, routing, power, slack, corners, parasitics, electrical,
-constrained, exceptions and clocks (setup +0.328 ns, hold +0.029 ns,
-workload power 79.77 mW against the goal of 86.0 mW), and recorded the
-figures below. A clean checkout of commit 676b614 gave the same final DEF
-by content.
+Release 2.0 is the commit that brings this version of the section; its
+build files equal those of commit 676b614. A clean checkout of 676b614
+with an empty build folder and an empty `HOME` built release 1.1's databases
+(`make release-build-1.1`, for the frozen check) and its own (`make hold`)
+side by side, and then ran `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF
+PASS with 30 checks passed and nothing pending (lock, rebuilt, levels and
+faults not applicable), and every own check passed: scan shift through 17
+chains (17,242 scan flip-flops, all on chains), the four-state reset check,
+the lockstep with release 1.1's RTL over 600,000 cycles, hold buffers 0.51%
+of cell area, grid current, spare cells (every cell within 132.6 um). The
+verdict lines are in `runs/16_release20_excerpt.txt`. Its final DEF equals
+that of run 14e by content, so the figures below are this run's.
+
+The layout of run 14e (commits 92b84c6 to 701404e) clocks the window
+stages S0 to S2 ahead of the mean register arrival and keeps the closed
+SRAM channels to their own cells, which took the hold buffers from 6,540
+(3.31%, run 13j) to 964 (0.51%) and the workload power from 85.23 to 79.77
+mW (Run record, Hold buffers and channel strangers). `tb/pending` is empty.
 
 | Work | State |
 |---|---|
@@ -51,9 +57,9 @@ by content.
 | Pins from release 1.1's list; fixed outline | done; the floorplan check and the frozen check pass |
 | Spare cells (73 groups, 52 strip groups, 198 flip-flops on chains) | placed, clocked and chained; every cell within 132.6 um (run 14e) |
 | Hold buffers | 0.51% of cell area (run 14e), aim 1.0% |
-| Release 2.0 layout, sign-off | run 13j: whole sign-off passed; run 14e: partial runs pass (timing, power, clocks, layout) |
+| Release 2.0 layout, sign-off | SIGNOFF PASS with the release bars on a clean checkout of 676b614 (run 14e's layout) |
 | Release 2.0 hand-off views | written from run 14e's database, every view check passes, slow model within 4 ps of the flat block (doc/integration.rst) |
-| Release 2.0 release run | running on a clean checkout of 676b614 |
+| Release 2.0 release run | passes (above) |
 | CI time on a clean checkout | 17.5 minutes (1,052 s, the landing of commit 226ce95) |
 | Release 1.1 release run from the head | done: three SIGNOFF PASS and their own checks (below) |
 
@@ -99,9 +105,8 @@ empty.
 Frozen figures come from run 07b (commit 8d7c0c6; the same layout as the
 clean sign-off of c9e3a83), ECO figures from run 08h (commit dd31047),
 release 1.1 figures from run 10c (the working build of commit cad56d1),
-release 2.0 figures from run 14e (the working build of commit 701404e,
-partial sign-off runs with `--record`), where a figure was not measured on
-run 14e, from run 13j (marked).
+release 2.0 figures from its release run (the clean checkout of commit
+676b614, whose layout equals run 14e's).
 
 | Target | Required | Frozen layout | ECO database | Release 1.1 database | Release 2.0 database |
 |---|---|---|---|---|---|
@@ -112,13 +117,13 @@ run 14e, from run 13j (marked).
 | Verdict latency | fixed, at most 17 cycles | 16 cycles for every verdict, continuations included | same | same | 16 cycles for every verdict |
 | Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation | same netlist | 53,580 cells in the reference netlist (the patch adds 185) | 54,395 cells synthesized (the clock gates add about 600); 1,447 spare cells not counted |
 | Outline | 1.3 tall to wide, 62% starting utilization, at most 4,459,000 um2 | 1851.84 x 2407.86 um, 4,458,971 um2 | kept | kept | release 1.1's, kept; 63.2% starting utilization in it |
-| Static IR drop | 2% per rail | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW | 0.171% (2.05 mV) at 95.61 mW | run 13j: 0.110% (1.33 mV) at 85.23 mW |
-| Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% | worst 34.5% | own check passes |
+| Static IR drop | 2% per rail | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW | 0.171% (2.05 mV) at 95.61 mW | 0.085% (1.02 mV) at 79.77 mW |
+| Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% | worst 34.5% | worst 38.9% (Metal1) |
 | Hold buffers | under 2% of cell area | 1.91% | 1.64% | 1.63% | met: 0.51% (964 buffers; aim 1.0%) |
-| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps | met; 90.1 ps | met (run 14e, electrical and clocks checks) |
+| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps | met; 90.1 ps | met; 132.6 ps |
 | Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required | as required | as required | as required |
 | DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) | same | same | same |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | 100% lines, 98.6% branches; mutants pass |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | 100% lines, 98.6% branches; 30 of 30 and 18 of 20 caught |
 | Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (equivalence checking and sign-off's equiv) | none; equal to the patched RTL and to its reference netlist (equivalence checking and sign-off's equiv) | none; equal to the head's RTL (CI); lockstep with release 1.1's RTL |
 | Workload power | release 2.0: at most 86.0 mW, same run and corner as release 1.1 | 93.07 mW | 95.27 mW | 95.61 mW | met: 79.77 mW |
 | Spare cells | about 75 groups, every cell within about 140 um | | | | 73 groups and 52 strip groups, 1.46% of cell area at placement; worst cell 132.6 um |
