@@ -9,7 +9,7 @@ include flow/handoff.mk
 SIGNOFF_CONFIG = signoff/rag_guard.toml
 SIGNOFF_THREADS = 8
 
-.PHONY: check check-equiv-synth check-function check-synth check-place check-floorplan-check check-floorplan-check-bad check-early check-spare-cells check-spare-cells-bad
+.PHONY: check check-bench-patched check-equiv-synth check-function check-synth check-place check-floorplan-check check-floorplan-check-bad check-early check-spare-cells check-spare-cells-bad
 
 check:
 	scripts/check.sh
@@ -21,6 +21,8 @@ check-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 check-synth: synth
+
+check-bench-patched: bench-patched
 
 check-place: place
 
