@@ -123,7 +123,7 @@ release 2.0 figures from its release run (the clean checkout of commit
 | Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps | met; 90.1 ps | met; 132.6 ps |
 | Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required | as required | as required | as required |
 | DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) | same | same | same |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | 100% lines, 98.6% branches; 30 of 30 and 18 of 20 caught |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | 100% lines, 98.6% branches; 30 of 30 and 18 of 20 caught (bars 26 and 14); a bench patch catches one survivor, the other leaves the age of a freed entry, which no output reads |
 | Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (equivalence checking and sign-off's equiv) | none; equal to the patched RTL and to its reference netlist (equivalence checking and sign-off's equiv) | none; equal to the head's RTL (CI); lockstep with release 1.1's RTL |
 | Workload power | release 2.0: at most 86.0 mW, same run and corner as release 1.1 | 93.07 mW | 95.27 mW | 95.61 mW | met: 79.77 mW |
 | Spare cells | about 75 groups, every cell within about 140 um | | | | 73 groups and 52 strip groups, 1.46% of cell area at placement; worst cell 132.6 um |
@@ -212,7 +212,9 @@ is the project's sign-off.
 
 `make check` runs the head's line alone: the sign-off command's lock,
 design, bench, coverage and mutant checks; the comparison of the bench runs
-with release 1.1's twelve and its rejection of a dropped run; the lockstep
+with release 1.1's twelve and its rejection of a dropped run; the bench patch
+for a surviving mutant (`tests/cases/bench_fragment_valid.patch`) on a copy
+of the bench and its rejection of an inverted fragment valid bit; the lockstep
 simulation of release 1.1's RTL against the head's and its rejection of a
 gate without its ageing term; the kit update and its rejection of a bad
 technology LEF; synthesis and the equivalence of its netlist with the RTL;
