@@ -248,3 +248,13 @@ table:
 
 The clock network lost 3.9 mW with the padding chains and 0.7 ns of
 latency, and the hold buffers 1.4 mW.
+
+The project's clock script on the sign-off extraction (``make
+clocks-signoff``, run for the hand-off) gives a ``clk`` register skew of
+1.325 ns at the slow corner (0.629 ns fast), against release 1.1's 0.69 ns.
+Without the spare flip-flops of the pin strips, whose D is tied and whose
+leaves reach them up to 0.98 ns after the mean, it is 0.684 ns (0.338 ns
+fast); S0 to S2 ahead of the mean are part of it by design. The mean
+latency is 2.070 ns at the slow corner. Sign-off's clock slew rose from
+83.6 ps (run 13j) to 132.6 ps against the limit of 150 ps, at the pin
+strips' spare flip-flops, which the last repair buffers at 0.14 ns.
