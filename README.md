@@ -143,7 +143,11 @@ both sign-offs with the release bars and the own checks:
 | ECO database, updated kit | SIGNOFF PASS, 30 checks passed | the same, hold share 1.64%; no banned cell, SRAMs as frozen, equivalent to the frozen netlist: pass |
 
 The lock comparison does not apply in a checkout without the locked copy
-beside it; in the working folder it passed for both configurations. The
+beside it; in the working folder it passed for both configurations.
+Release 1.0 builds from its commit with `make release-build-1.0`: run on
+2026-12-23 from commit 89622fe (24 minutes), it gave the frozen and
+kit-update ECO DEFs equal by content to those of runs 07b and 08h
+(b87da629..., 43da1401...). The
 verdict lines are in `runs/09_release_frozen_excerpt.txt` and
 `runs/09_release_eco_excerpt.txt`. The figures of the table above are
 those of these runs: the clean build's layouts equal those of runs 07b and
