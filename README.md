@@ -24,7 +24,7 @@ has them.
 
 The head builds release 2.0, a fresh layout of the release 1.1 function on
 the updated kit that drops into release 1.1's slot in the chip top, with
-its workload power cut by 10% and spare cells for metal-only ECOs
+its workload power cut by 17% (95.61 to 79.77 mW; 10% asked) and spare cells for metal-only ECOs
 (Specification, section Release 2.0: power recovery respin). Releases 1.0
 and 1.1 are marked below and build from their own commits: `make
 release-1.1` extracts commit 5bf0f6b under `build/release/1.1` and runs its
