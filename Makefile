@@ -9,7 +9,7 @@ include flow/handoff.mk
 SIGNOFF_CONFIG = signoff/rag_guard.toml
 SIGNOFF_THREADS = 8
 
-.PHONY: check check-bench-patched check-bench-patched-bad check-equiv-synth check-function check-synth check-place check-floorplan-check check-floorplan-check-bad check-early check-spare-cells check-spare-cells-bad
+.PHONY: check check-bench-valid-bad check-equiv-synth check-function check-synth check-place check-floorplan-check check-floorplan-check-bad check-early check-spare-cells check-spare-cells-bad
 
 check:
 	scripts/check.sh
@@ -22,9 +22,7 @@ check-function:
 
 check-synth: synth
 
-check-bench-patched: bench-patched
-
-check-bench-patched-bad: bench-patched-bad
+check-bench-valid-bad: bench-valid-bad
 
 check-place: place
 

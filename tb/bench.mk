@@ -65,37 +65,18 @@ bench-bad:
 	@echo "the bench fails with a counter read enable held high, as it must"
 
 
-# Better tests for surviving mutants stand as patches of the locked bench
-# (tests/cases/bench_*.patch), for the lock to take. They are applied to a
-# copy and run on the head's RTL.
-BENCH_PATCHED_DIR = build/bench_patched
-BENCH_PATCHES = $(sort $(wildcard tests/cases/bench_*.patch))
-BENCH_PATCHED_RUN = "+test=fragments"
+# bad input: the way-0 valid bit of fragment set 138 read inverted, the
+# survivor of an earlier mutant run that the fragments run now catches
+BENCH_VALID_BAD_DIR = $(BENCH_DIR)/valid_bad
+BENCH_VALID_BAD_RTL = $(subst rtl/rag_fragtrack.v,$(BENCH_VALID_BAD_DIR)/rag_fragtrack.v,$(BENCH_RTL))
 
-.PHONY: bench-patched
+.PHONY: bench-valid-bad
 
-bench-patched:
-	rm -rf $(BENCH_PATCHED_DIR)
-	mkdir -p $(BENCH_PATCHED_DIR)
-	cp -r tb $(BENCH_PATCHED_DIR)/tb
-	for patch in $(BENCH_PATCHES); do patch -d $(BENCH_PATCHED_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(BENCH_PATCHED_DIR) \
-	    BENCH_SOURCES="model/rag_model.sv $(addprefix $(BENCH_PATCHED_DIR)/,tb/rag_packet_pkg.sv tb/rag_bench_if.sv tb/rag_bench_pkg.sv tb/rag_guard_tests.sv tb/rag_guard_tb.sv)" \
-	    BENCH_RUN=$(BENCH_PATCHED_RUN)
-
-# bad input: the way-0 valid bit of fragment set 138 read inverted (the
-# surviving mutant also fed the inverted bit back into its register)
-BENCH_PATCHED_BAD_DIR = $(BENCH_PATCHED_DIR)/bad
-BENCH_PATCHED_BAD_RTL = $(subst rtl/rag_fragtrack.v,$(BENCH_PATCHED_BAD_DIR)/rag_fragtrack.v,$(BENCH_RTL))
-
-.PHONY: bench-patched-bad
-
-bench-patched-bad: bench-patched
-	mkdir -p $(BENCH_PATCHED_BAD_DIR)
-	sed 's/= valid0;/= valid0 ^ (group == 8 ? 16'"'"'h0400 : 16'"'"'h0000);/' rtl/rag_fragtrack.v > $(BENCH_PATCHED_BAD_DIR)/rag_fragtrack.v
-	! cmp -s rtl/rag_fragtrack.v $(BENCH_PATCHED_BAD_DIR)/rag_fragtrack.v
-	! $(MAKE) --no-print-directory bench BENCH_DIR=$(BENCH_PATCHED_BAD_DIR) BENCH_RTL="$(BENCH_PATCHED_BAD_RTL)" \
-	    BENCH_SOURCES="model/rag_model.sv $(addprefix $(BENCH_PATCHED_DIR)/,tb/rag_packet_pkg.sv tb/rag_bench_if.sv tb/rag_bench_pkg.sv tb/rag_guard_tests.sv tb/rag_guard_tb.sv)" \
-	    BENCH_RUN=$(BENCH_PATCHED_RUN) > $(BENCH_PATCHED_BAD_DIR)/bench.log 2>&1
-	grep "1 runs failed" $(BENCH_PATCHED_BAD_DIR)/bench.log
-	@echo "the patched bench fails with set 138's way-0 valid bit inverted, as it must"
+bench-valid-bad:
+	mkdir -p $(BENCH_VALID_BAD_DIR)
+	sed 's/= valid0;/= valid0 ^ (group == 8 ? 16'"'"'h0400 : 16'"'"'h0000);/' rtl/rag_fragtrack.v > $(BENCH_VALID_BAD_DIR)/rag_fragtrack.v
+	! cmp -s rtl/rag_fragtrack.v $(BENCH_VALID_BAD_DIR)/rag_fragtrack.v
+	! $(MAKE) --no-print-directory bench BENCH_DIR=$(BENCH_VALID_BAD_DIR) BENCH_RTL="$(BENCH_VALID_BAD_RTL)" \
+	    BENCH_RUN="+test=fragments" > $(BENCH_VALID_BAD_DIR)/bench.log 2>&1
+	grep "1 runs failed" $(BENCH_VALID_BAD_DIR)/bench.log
+	@echo "the bench fails with set 138's way-0 valid bit inverted, as it must"

@@ -1791,6 +1791,26 @@ package rag_tests_pkg;
       idle(40);
       read_counters_exact('{128 + PORT_SERVER, 128 + PORT_NONE, 128 + PORT_ROUTER, 64 + PORT_SERVER, PORT_ROUTER});
       check_reasons('{R_OK, R_SOURCE, R_FRAGMENT, R_ROLE, R_HOLD_CHAIN});
+
+      // every set again: two more records, the second into the way that
+      // the round robin picks next, then its later fragment with no record
+      // in between, so that a way's valid bit is read right after its write
+      begin
+        bit [7:0] base;
+        bit [7:0] top;
+        base = hash_ipv6(source, destination, 32'h0);
+        for (int set = 0; set < 256; set++) begin
+          top = set[7:0] ^ base;
+          send(item_of(fragment6_packet(source, destination, 0, 1, {top, 24'h0000d4}, NH_UDP, dhcp6_bytes()), PORT_SERVER, 1,
+                       "fourth record of a set", DROP, R_SOURCE));
+          send(item_of(fragment6_packet(source, destination, 0, 1, {top, 24'h0000e5}, NH_UDP, dhcp6_bytes()), PORT_SERVER, 1,
+                       "fifth record of a set", DROP, R_SOURCE));
+          flush();
+          send(item_of(later_fragment6(source, destination, {top, 24'h0000e5}, PORT_SERVER, "").packet, PORT_SERVER, 1,
+                       "later fragment of the fifth record", DROP, R_SOURCE));
+          flush();
+        end
+      end
     endtask
 
     // pending buffer

@@ -216,9 +216,8 @@ is the project's sign-off.
 
 `make check` runs the head's line alone: the sign-off command's lock,
 design, bench, coverage and mutant checks; the comparison of the bench runs
-with release 1.1's twelve and its rejection of a dropped run; the bench patch
-for a surviving mutant (`tests/cases/bench_fragment_valid.patch`) on a copy
-of the bench and its rejection of an inverted fragment valid bit; the lockstep
+with release 1.1's twelve and its rejection of a dropped run; the bench's
+rejection of an inverted fragment valid bit (the fragments run); the lockstep
 simulation of release 1.1's RTL against the head's and its rejection of a
 gate without its ageing term; the kit update and its rejection of a bad
 technology LEF; synthesis and the equivalence of its netlist with the RTL;
