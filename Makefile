@@ -3,6 +3,7 @@ include flow/flow.mk
 include tb/bench.mk
 include checks/checks.mk
 include eco/eco.mk
+include eco/monitor.mk
 include flow/handoff.mk
 
 # checks of every landing (the README's test command is `make check`)

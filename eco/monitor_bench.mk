@@ -1,0 +1,1 @@
+# testbench of release 2.1, on the patched copy
