@@ -366,7 +366,8 @@ as 0.
 Address  Name      Access Reset  Fields
 ======== ========= ====== ====== =================================================================
 0x0000   ID        RO     —      ``0x5241_4700 + 16 x revision + OPTION_SLOTS``; revision
-                                 (bits 7:4) is 0 in release 1.0 and 1 in release 1.1
+                                 (bits 7:4) is 0 in release 1.0, 1 in releases 1.1 and
+                                 2.0, and 2 in release 2.1
 0x0004   CTRL      RW     0      [0] enable
 0x0008   CMD       WO     —      [0] clear tables, [1] clear counters; reads 0
 0x000C   STATUS    RO     0      [0] table clear running, [14:8] pending entries in use
@@ -379,6 +380,12 @@ Address  Name      Access Reset  Fields
 0x4000   SOURCE    RW     kept   4 ways x 256 rows x 2 halves: 0x4000 + 0x800 x way + 8 x row + 4 x half
 0x8000   PREFIX    RW     kept   5 banks x 256 rows x 2 halves: 0x8000 + 0x800 x bank + 8 x row + 4 x half
 ======== ========= ====== ====== =================================================================
+
+Release 2.1 adds CTRL bit 1, ``monitor``, a log-only mode in which drops
+leave as passes with their reason codes. Its description, and the timing of a
+CTRL write for each bit, stand in this document's release 2.1 version, which
+``make monitor-src`` writes from the patch in eco/monitor/ to
+build/monitor/src/doc/interface.rst.
 
 Half 0 holds bits 31:0 of a 64-bit word and half 1 bits 63:32. Any other
 address, and a write to ID, STATUS or COUNTER, completes with ``apb_slverr``

@@ -26,6 +26,119 @@ $(MONITOR_STAMP): $(MONITOR_PATCHES) $(RTL_FILES) $(wildcard model/* tb/*) desig
 
 $(MONITOR_RTL): $(MONITOR_STAMP)
 
+
+# synthesis of the patched RTL: the reference of the ECO netlist's
+# equivalence and sign-off's files.synth
+MONITOR_SYNTH_DIR = $(MONITOR_DIR)/synth
+MONITOR_SYNTH_NETLIST = $(MONITOR_SYNTH_DIR)/rag_guard.v
+
+.PHONY: monitor-synth
+
+monitor-synth: $(MONITOR_SYNTH_NETLIST)
+
+$(MONITOR_SYNTH_NETLIST): $(MONITOR_STAMP) $(CONSTRAINTS) tools/synth.tcl $(KIT_FILES)
+	mkdir -p $(MONITOR_SYNTH_DIR)
+	SYNTH_KIT=$(KIT_DIR) $(SYNTH_CMD) $@ $(MONITOR_SYNTH_DIR) constraints/func.sdc $(MONITOR_RTL) \
+	    > $(MONITOR_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(MONITOR_SYNTH_DIR)/synth.log; exit 1)
+
+# The ECO starts only from the signed-off release 2.0 database: its DEF and
+# the digest of each GDS layer must equal the record of a clean build of
+# commit 676b614.
+MONITOR_START = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/hold
+MONITOR_START_RECORD = eco/monitor/release20_def.md5 eco/monitor/release20_layers.txt
+MONITOR_START_OK = $(MONITOR_DIR)/start.ok
+GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py
+
+.PHONY: monitor-start-check monitor-start-check-bad-caught
+
+monitor-start-check: $(MONITOR_START_OK)
+
+$(MONITOR_START_OK): $(MONITOR_START)/6_final.gds $(MONITOR_START_RECORD) scripts/gds_layers.py scripts/eco_start.sh
+	mkdir -p $(MONITOR_DIR)
+	scripts/eco_start.sh $(MONITOR_START)/6_final.def $(MONITOR_START)/6_final.gds $(MONITOR_START_RECORD) \
+	    > $(MONITOR_DIR)/start.log 2>&1 || (cat $(MONITOR_DIR)/start.log; exit 1)
+	cat $(MONITOR_DIR)/start.log
+	cp $(MONITOR_DIR)/start.log $@
+
+# a start with one filler cell mirrored
+monitor-start-check-bad-caught: $(MONITOR_START)/6_final.gds
+	mkdir -p $(MONITOR_DIR)/bad
+	sed -f tests/cases/flipped_filler.sed $(MONITOR_START)/6_final.def > $(MONITOR_DIR)/bad/6_final.def
+	! cmp -s $(MONITOR_START)/6_final.def $(MONITOR_DIR)/bad/6_final.def
+	! scripts/eco_start.sh $(MONITOR_DIR)/bad/6_final.def $(MONITOR_START)/6_final.gds $(MONITOR_START_RECORD) \
+	    > $(MONITOR_DIR)/bad/start.log 2>&1
+	grep "^FAIL" $(MONITOR_DIR)/bad/start.log
+	grep -q "^FAIL start: DEF digest" $(MONITOR_DIR)/bad/start.log
+	@echo "the ECO's start check stops on a mirrored filler cell, as it must"
+
+# the edit and the route of the changed nets
+MONITOR_ROUTED = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/monitor_route
+MONITOR_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/monitor
+MONITOR_EDITS = eco/monitor/edits.tcl
+MONITOR_USED = eco/monitor/used_spares.txt
+
+.PHONY: monitor-route monitor-eco monitor-used
+
+monitor-route: $(MONITOR_ROUTED)/6_final.odb
+
+$(MONITOR_ROUTED)/6_final.odb: $(MONITOR_START_OK) $(MONITOR_EDITS) flow/monitor_eco.tcl flow/edge_keepout.tcl
+	mkdir -p $(MONITOR_ROUTED)
+	$(FLOW) FLOW_VARIANT=monitor_route run RUN_SCRIPT=$(CURDIR)/flow/monitor_eco.tcl RUN_LOG_NAME_STEM=monitor_eco \
+	    MONITOR_ODB=$(MONITOR_START)/6_final.odb MONITOR_EDITS=$(CURDIR)/$(MONITOR_EDITS) \
+	    MONITOR_EDGE_KEEPOUT=$(CURDIR)/flow/edge_keepout.tcl MONITOR_USED=$(CURDIR)/$(MONITOR_DIR)/used_spares.txt \
+	    MONITOR_OUT_ODB=$@ MONITOR_OUT_DEF=$(MONITOR_ROUTED)/6_final.def
+
+# the committed list must be the one that the edit writes
+monitor-used: $(MONITOR_ROUTED)/6_final.odb
+	diff $(MONITOR_USED) $(MONITOR_DIR)/used_spares.txt
+
+$(MONITOR_RESULTS)/6_1_fill.odb: $(MONITOR_ROUTED)/6_final.odb
+	mkdir -p $(MONITOR_RESULTS)
+	cp $< $@
+	cp $(MONITOR_START)/6_final.sdc $(MONITOR_RESULTS)/6_1_fill.sdc
+
+monitor-eco: $(MONITOR_RESULTS)/6_final.gds
+
+$(MONITOR_RESULTS)/6_final.gds: $(MONITOR_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=monitor do-6_report do-gds
+	cp $(MONITOR_RESULTS)/6_1_fill.sdc $(MONITOR_RESULTS)/6_final.sdc
+
+# masks that change against the recorded release 2.0 GDS; a base layer fails
+MONITOR_CHECKS = build/checks/monitor
+
+.PHONY: monitor-layers monitor-layers-bad-caught
+
+monitor-layers: $(MONITOR_RESULTS)/6_final.gds
+	mkdir -p $(MONITOR_CHECKS)
+	$(GDS_LAYERS) compare eco/monitor/release20_layers.txt $< > $(MONITOR_CHECKS)/layers.log 2>&1 \
+	    || (cat $(MONITOR_CHECKS)/layers.log; exit 1)
+	grep -v "^same" $(MONITOR_CHECKS)/layers.log
+
+# The ECO's own checks: its netlist equals the patched RTL (scan held off),
+# the used spare cells are listed and wired and the rest tied, hold buffers
+# (spares used as hold buffers among them) within 1.0%, no banned cell.
+MONITOR_NETLIST = $(MONITOR_RESULTS)/6_final.v
+
+.PHONY: equiv-monitor monitor-banned-cells monitor-own-checks signoff-monitor
+
+equiv-monitor: $(MONITOR_STAMP)
+	@test -f $(MONITOR_NETLIST) || (echo "no netlist $(MONITOR_NETLIST): make monitor-eco first"; exit 1)
+	$(EQUIV) -scan $(if $(wildcard $(EQUIV_STAGES)/ladder.txt),-stages $(EQUIV_STAGES)) \
+	    $(EQUIV_WORK)/monitor $(MONITOR_NETLIST) $(MONITOR_RTL)
+
+monitor-banned-cells: $(KIT_DIR)/banned.txt
+	tclsh checks/banned_cells.tcl $(MONITOR_RESULTS)/6_final.def $(KIT_DIR)/banned.txt
+
+monitor-own-checks: $(MONITOR_STAMP)
+	$(MAKE) --no-print-directory own-checks CHECKS_LAYOUT=$(MONITOR_RESULTS) CHECKS_WORK=$(MONITOR_CHECKS) \
+	    XPROP_RTL="$(MONITOR_RTL)" GRID_IR=build/signoff/rag_guard_monitor/ir SPARE_USED=$(MONITOR_USED)
+
+# the whole sign-off of the release 2.1 database and its own checks
+signoff-monitor: $(MONITOR_STAMP) $(MONITOR_SYNTH_NETLIST) $(MONITOR_RESULTS)/6_final.gds
+	signoff run signoff/rag_guard_monitor.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory monitor-own-checks
+	$(MAKE) --no-print-directory monitor-banned-cells monitor-layers monitor-used equiv-monitor
+
 include eco/monitor_bench.mk
 
 .DEFAULT_GOAL := $(monitor_default_goal)
