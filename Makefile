@@ -166,6 +166,22 @@ check-lockstep: lockstep
 
 check-lockstep-bad: lockstep-bad-caught
 
+check-monitor-src: monitor-src
+
+check-monitor-start: monitor-start-check
+
+check-monitor-start-bad: monitor-start-check-bad-caught
+
+check-monitor-eco: monitor-eco
+
+check-monitor-used: monitor-used
+
+check-monitor-layers: monitor-layers
+
+check-monitor-layers-bad: monitor-layers-bad-caught
+
+check-equiv-monitor: equiv-monitor
+
 check-bench-runs: bench-runs
 
 check-bench-runs-bad: bench-runs-bad-caught

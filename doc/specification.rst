@@ -1775,3 +1775,128 @@ Spare logic cells are used in the same way: inputs are cut from their tie
 nets and wired, and outputs are wired to their loads. The cells in use then
 no longer meet the tie rules of the spare cell check, which reports each of
 them by name.
+
+Release 2.1: monitor mode by a metal-only ECO
+---------------------------------------------
+
+Release 2.1 adds a log-only mode, in which the switch forwards what the
+guard would drop and logs it from the reason code and the counters, so that
+a policy can be tried before it is enforced. It is made as a metal-only ECO
+on the signed-off release 2.0 database from that database's spare cells, so
+only the metal and via masks change. The head's rtl/, model/, tb/ and
+design.json stay release 2.0, and ``make hold`` rebuilds the release 2.0
+database unchanged. The RTL, model, testbench, design.json and interface
+changes stand as patches in eco/monitor/, which ``make monitor-src`` applies
+to a copy under build/monitor/src.
+
+Function
+~~~~~~~~
+
+CTRL bit 1, ``monitor``, is read-write and reset to 0 by the core reset like
+CTRL bit 0. While it is 1, a verdict that would leave as drop leaves as pass
+with the drop's reason code. Verdict code 1 (drop) is the only one with bit 0
+set, so the change is one gate on bit 0 of the verdict's output register:
+``out_verdict[0]`` takes ``s15_verdict[0] & ~monitor``. Holds, tags, resume
+offsets and every other output are unchanged, and the counters, fragment
+records, pending entries and lookups behave as with ``monitor`` at 0,
+because nothing upstream of the output register reads it. The ID register's
+revision field becomes 2. Latency stays 16 cycles and throughput one window
+a cycle. The interface gives the outcome of a CTRL write for each bit, the
+software rule of one bit per write, and what each reset does to a monitored
+trial (Interface, release 2.1 version, sections Monitor mode, Changing CTRL
+and Resets).
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+Eleven cells of five groups are used. ``eco/monitor/edits.tcl`` names each
+cell, its function and its nets. The ECO writes the used-spares list from
+it, and ``eco/monitor/used_spares.txt`` is that list, committed and compared
+with every build.
+
+=================== ================ ==================== ==============================================
+Cell                Position (um)    Kind                 Function
+=================== ================ ==================== ==============================================
+spare_group58_flop0 895.2, 2101.7    sg13g2_sdfrbpq_2     monitor register
+spare_group58_mux2  911.5, 2109.2    sg13g2_mux2_1        write select, on enable's write strobe
+spare_group58_nand2 895.2, 2105.5    sg13g2_nand2_1       CTRL read of monitor, on enable's word 1 decode
+spare_group58_and2  899.0, 2105.5    sg13g2_and2_1        joins it to the read data terms of bit 1
+spare_group58_inv0  920.6, 2105.5    sg13g2_inv_2         word 0 decode, inverted
+spare_group68_and2  1028.6, 2071.4   sg13g2_and2_1        clears the ID's bit 4
+spare_group46_and2  699.4, 2105.5    sg13g2_and2_1        sets the ID's bit 5
+spare_group58_buf1  920.2, 2109.2    sg13g2_buf_4         repeater of monitor at the register
+spare_group66_buf1  1042.1, 1421.3   sg13g2_buf_4         repeater of monitor, halfway
+spare_group70_inv0  1336.3, 842.9    sg13g2_inv_2         monitor, inverted beside the verdict register
+spare_group70_and2  1320.5, 842.9    sg13g2_and2_1        verdict gate on bit 0
+=================== ================ ==================== ==============================================
+
+Group 58 stands beside CTRL.enable, so the monitor register is its spare
+flip-flop. It stays on its ungated ``clk`` leaf (``clknet_leaf_180_clk``,
+the leaf of CTRL.enable) and on its scan chain, and RESET_B moves from its
+tie-hi to the core reset leaf ``clknet_leaf_206__004860_``, 19 um away,
+which had 7 loads and now has 8, the fanout limit. The leaf of CTRL.enable
+was full. Every other tapped net stays under the limit: the write strobe
+``_033891_`` goes from 2 to 3 loads, ``req_wdata[1]`` from 4 to 5, the word
+1 decode from 2 to 3 and the word 0 decode from 4 to 5. The four read and
+verdict gates each take the pin that they feed from its old net, which keeps
+its load count. No spare cell serves as a hold buffer.
+
+The read data is a sum of products per bit, and each product is the
+register's bit and its word's decode. The monitor term joins bit 1's
+products at the same level as AGE's bit 1, behind the register page's read
+qualification, exactly as CTRL.enable's term does on bit 0. The ID's bit 4
+was the word 0 decode ORed into the AGE term, and the ECO ANDs that sum with
+the inverted decode, which leaves AGE's term alone. Bit 5 gains the word 0
+decode as one more product.
+
+New paths
+~~~~~~~~~
+
+Every new path is a single-cycle path of ``clk`` and has no exception.
+Setup and hold slack (ns) come from ``make monitor-paths`` on the sign-off
+extraction of the ECO database, the worst over the path group:
+
+=========================================== ======== ========== ===========
+Paths                                       Mode     Setup slow Hold fast
+=========================================== ======== ========== ===========
+write: ``req_wdata[1]``, strobe, monitor     func     3.099      0.287
+to the monitor register
+verdict: ``s15_verdict[0]`` and monitor to  func     3.945      0.263
+``out_verdict[0]``
+read bit 1: monitor to ``core_rdata[1]``    func     1.657      0.800
+read ID: word 0 decode to ``core_rdata[4]``  func     1.462      0.931
+and ``[5]``
+reset: core reset to the monitor register   func     3.869      0.843
+=========================================== ======== ========== ===========
+
+The verdict gate's input travels about 1.7 mm from group 58 to group 70
+through two drive-4 buffers of the spare groups. In shift mode the same
+paths have at least 35 ns of setup slack and the same hold slack, and the
+reset path is not timed, since ``test_mode`` takes the resets from the port.
+
+ECO procedure
+~~~~~~~~~~~~~
+
+1. The start is the release 2.0 database that ``make hold`` builds. Its DEF
+   digest and the digest of each GDS layer were recorded once from a clean
+   build of commit 676b614 (``eco/monitor/release20_def.md5``,
+   ``eco/monitor/release20_layers.txt``, written by
+   ``scripts/gds_layers.py``). ``scripts/eco_start.sh`` compares the start
+   with them, and the ECO does not run unless both are equal, so new metal
+   is never fitted to a rebuild whose base layers differ.
+2. ``flow/monitor_eco.tcl`` opens that database, applies
+   ``eco/monitor/edits.tcl`` (cut the spare cells' inputs from their tie
+   nets, wire them, move the four pins that the new gates feed), and fails
+   if a used cell keeps a tied input or if a tapped net reaches the fanout
+   limit.
+3. The changed nets lose their wires and are routed again by an incremental
+   global route and the detailed router, with the Metal1 keep-out ring
+   round each SRAM. Antenna faults stop the ECO, since a diode would be a
+   new cell.
+4. The script compares every cell's master, place and orientation with the
+   start and stops on any difference, then writes the used-spares list.
+5. The GDS is written as for release 2.0, and ``make monitor-layers``
+   compares its layers with the record: a base layer that differs fails.
+
+Masks that change: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4
+and Metal5. The ECO changes 29 nets, 19 of which had wires.

@@ -114,6 +114,16 @@ monitor-layers: $(MONITOR_RESULTS)/6_final.gds
 	    || (cat $(MONITOR_CHECKS)/layers.log; exit 1)
 	grep -v "^same" $(MONITOR_CHECKS)/layers.log
 
+# the record with the Activ layer's digest changed
+monitor-layers-bad-caught: $(MONITOR_RESULTS)/6_final.gds
+	mkdir -p $(MONITOR_CHECKS)
+	sed -f tests/cases/changed_base_layer.sed eco/monitor/release20_layers.txt > $(MONITOR_CHECKS)/bad_layers.txt
+	! cmp -s eco/monitor/release20_layers.txt $(MONITOR_CHECKS)/bad_layers.txt
+	! $(GDS_LAYERS) compare $(MONITOR_CHECKS)/bad_layers.txt $< > $(MONITOR_CHECKS)/layers_bad.log 2>&1
+	grep "^FAIL" $(MONITOR_CHECKS)/layers_bad.log
+	grep -q "^FAIL layers: base layer 1/0 differs" $(MONITOR_CHECKS)/layers_bad.log
+	@echo "the layer comparison fails on a changed base layer, as it must"
+
 # The ECO's own checks: its netlist equals the patched RTL (scan held off),
 # the used spare cells are listed and wired and the rest tied, hold buffers
 # (spares used as hold buffers among them) within 1.0%, no banned cell.
@@ -138,6 +148,38 @@ signoff-monitor: $(MONITOR_STAMP) $(MONITOR_SYNTH_NETLIST) $(MONITOR_RESULTS)/6_
 	signoff run signoff/rag_guard_monitor.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory monitor-own-checks
 	$(MAKE) --no-print-directory monitor-banned-cells monitor-layers monitor-used equiv-monitor
+
+# setup and hold of the new paths in both modes at every corner
+MONITOR_TIMING = build/signoff/monitor_timing
+MONITOR_PATH_GROUPS = write spare_group58_mux2/X; \
+    verdict spare_group70_and2/X; \
+    read_bit1 spare_group58_and2/X; \
+    read_id spare_group68_and2/X spare_group46_and2/X; \
+    reset spare_group58_flop0/RESET_B
+
+.PHONY: monitor-paths
+
+monitor-paths: $(MONITOR_RESULTS)/6_final.gds flow/eco_paths.tcl
+	test -f $(MONITOR_TIMING)/parasitics/slow_1p08V_125C.spef || \
+	    signoff run signoff/rag_guard_monitor.toml -j $(SIGNOFF_THREADS) --only parasitics --out $(MONITOR_TIMING)
+	$(FLOW) FLOW_VARIANT=monitor run RUN_SCRIPT=$(CURDIR)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths \
+	    CORNERS="slow typ fast" TYP_LIB_FILES='$$(LIB_FILES)' ECO_PATHS_ODB=$(MONITOR_RESULTS)/6_final.odb \
+	    ECO_PATHS_SPEF_SLOW=$(CURDIR)/$(MONITOR_TIMING)/parasitics/slow_1p08V_125C.spef \
+	    ECO_PATHS_SPEF_TYP=$(CURDIR)/$(MONITOR_TIMING)/parasitics/typ_1p20V_25C.spef \
+	    ECO_PATHS_SPEF_FAST=$(CURDIR)/$(MONITOR_TIMING)/parasitics/fast_1p32V_m40C.spef \
+	    ECO_PATHS_ROOT=$(CURDIR) ECO_PATHS_GROUPS="$(MONITOR_PATH_GROUPS)" ECO_PATHS_OUT=$(CURDIR)/$(MONITOR_CHECKS)/paths.tsv
+
+# picture of the release 2.1 layout, the used spare cells marked in red
+.PHONY: monitor-picture
+
+monitor-picture: $(MONITOR_RESULTS)/6_final.gds
+	$(FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	    RUN_LOG_NAME_STEM=monitor_picture DEF_FILE=$(MONITOR_RESULTS)/6_final.def \
+	    IMAGE_FILE=$(FLOW_WORK)/rag_guard_monitor.png
+	IMAGE_FILE=$(FLOW_WORK)/rag_guard_monitor.png NAMES_FILE=$(MONITOR_USED) DEF_FILE=$(MONITOR_RESULTS)/6_final.def \
+	    MARKED_FILE=$(FLOW_WORK)/rag_guard_monitor_marked.png klayout -zz -r flow/mark_picture.py
+	IMAGE_FILE=$(FLOW_WORK)/rag_guard_monitor_marked.png SMALL_IMAGE_FILE=$(FLOW_WORK)/rag_guard_monitor_small.png FACTOR=2 \
+	    klayout -zz -r flow/shrink_picture.py
 
 include eco/monitor_bench.mk
 

@@ -6,7 +6,15 @@ import re
 import pya
 
 image = pya.PixelBuffer.read_png(os.environ["IMAGE_FILE"])
-prefix = os.environ["PREFIX"]
+prefix = os.environ.get("PREFIX", "")
+
+# or the cells named in the first column of a list, such as the used spares
+names = None
+if os.environ.get("NAMES_FILE"):
+    with open(os.environ["NAMES_FILE"]) as listing:
+        names = {line.split("\t")[0] for line in listing if line.strip() and not line.startswith(("#", "instance"))}
+    if not names:
+        raise SystemExit("no cell names in " + os.environ["NAMES_FILE"])
 
 die = None
 places = []
@@ -33,7 +41,7 @@ with open(os.environ["DEF_FILE"]) as handle:
             continue
         match = re.match(r"\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement, re.S)
         statement = ""
-        if match and match.group(1).startswith(prefix):
+        if match and (match.group(1) in names if names is not None else match.group(1).startswith(prefix)):
             places.append((float(match.group(2)) / units, float(match.group(3)) / units))
 
 # the die's outline in pixels

@@ -36,6 +36,8 @@ started=$SECONDS
 if [ -n "${CHECK_STEPS:-}" ]; then
     run_steps $CHECK_STEPS
 else
+    # the release 2.1 sources are patched once, ahead of both lanes
+    run_steps monitor-src
     run_steps function bench-runs bench-runs-bad bench-valid-bad lockstep lockstep-bad &
     function_lane=$!
 
@@ -50,8 +52,13 @@ else
         run_steps scan-shift xprop own-bad
     ) &
     side=$!
-    run_steps banned-cells banned-cells-bad hold-share spare-cells-final equiv-hold
+    (
+        run_steps monitor-start monitor-eco monitor-used monitor-layers monitor-layers-bad equiv-monitor
+    ) &
+    monitor_lane=$!
+    run_steps banned-cells banned-cells-bad hold-share spare-cells-final equiv-hold monitor-start-bad
     wait $side
+    wait $monitor_lane
     wait $function_lane
 fi
 
