@@ -51,20 +51,20 @@
 +the verdict leaves (stage S16). A CTRL write reaches the register at one
 +``clk`` edge, and its acknowledge crosses back to ``pclk`` through two
 +stages, so the edge cannot be seen at the ports. Let *A* be the ``pclk``
-+edge that completes the write, the first at which ``apb_ready`` is sampled
-+high. The register takes the new value at a ``clk`` edge between 66.45 ns
-+and 86.45 ns (10.3 to 13.4 ``clk`` periods) before *A*, by the phase of the
-+clocks. For each bit, verdicts leaving in the range below may show the old or
-+the new setting, and the order within the range is free. Outside it the
-+setting is fixed:
++edge that drives ``apb_ready`` high for the write, one ``pclk`` period
++before the edge that completes it. The register takes the new value at a
++``clk`` edge between 46.45 ns and 66.45 ns (7.2 to 10.3 ``clk`` periods)
++before *A*, by the phase of the clocks. For each bit, verdicts leaving in the
++range below may show the old or the new setting, and the order within the
++range is free. Outside it the setting is fixed:
 +
 +======== ============================================== ===============================================
 +Bit      Old setting                                    New setting
 +======== ============================================== ===============================================
-+monitor  verdicts leaving more than 14 ``clk`` periods  verdicts leaving from 9 ``clk`` periods before
++monitor  verdicts leaving more than 11 ``clk`` periods  verdicts leaving from 6 ``clk`` periods before
 +         before *A*                                     *A* on
-+enable   verdicts leaving more than 5 ``clk`` periods   verdicts leaving at *A* or later
-+         before *A*
++enable   verdicts leaving more than 2 ``clk`` periods   verdicts leaving from 3 ``clk`` periods after
++         before *A*                                     *A* on
 +======== ============================================== ===============================================
 +
 +Software changes one bit per write. From reset a trial sets ``monitor``,
