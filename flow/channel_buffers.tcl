@@ -6,37 +6,14 @@
 # through both mouths: 1.3 mm of wire for 0.3 mm, 4 ns of setup).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(max($::env(MACRO_CHANNEL), $::env(MACRO_CHANNEL_BACK_END)) * $dbu)}]
 set buffer_master [[ord::get_db] findMaster $::env(CHANNEL_BUFFER)]
 
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros $inst
-    }
-}
-
 # the channel in front of each SRAM: its west end and its vertical span
+source $::env(FLOW_SCRIPTS)/sram_channels.tcl
 set channel_of [dict create]
-foreach inst $macros {
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "R0"} {
-        lassign [list [$box yMin] -1] edge side
-    } else {
-        lassign [list [$box yMax] 1] edge side
-    }
-    set far [expr {$edge + $side * $reach}]
-    set span [list [expr {min($edge, $far)}] [expr {max($edge, $far)}]]
-    set west [$box xMin]
-    foreach other $macros {
-        set other_box [$other getBBox]
-        if {$other ne $inst && [$other_box yMin] <= max($edge, $far) && [$other_box yMax] >= min($edge, $far)} {
-            set span [list [expr {min($edge, $side < 0 ? [$other_box yMax] : [$other_box yMin])}] \
-                [expr {max($edge, $side < 0 ? [$other_box yMax] : [$other_box yMin])}]]
-            set west [expr {min($west, [$other_box xMin])}]
-        }
-    }
-    dict set channel_of $inst [list $west {*}$span]
+foreach entry [sram_channels [sram_macros]] {
+    lassign $entry inst west low high
+    dict set channel_of $inst [list $west $low $high]
 }
 
 set count 0

@@ -6,37 +6,15 @@
 # mouth after the repairs on the global routes, and the route did not close.
 # These cells are moved west of the mouth before each legalization.
 
-# closed channels as {west low high sram sram}
+source $::env(FLOW_SCRIPTS)/sram_channels.tcl
+
+# closed channels as {west low high sram sram}, each pair once
 proc closed_channels {} {
-    set block [ord::get_db_block]
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend macros $inst
-        }
-    }
     set channels {}
-    foreach inst $macros {
-        if {[$inst getOrient] ne "MX"} {
-            continue
-        }
-        set box [$inst getBBox]
-        set facing {}
-        set gap {}
-        foreach other $macros {
-            set other_box [$other getBBox]
-            if {$other eq $inst || [$other getOrient] ne "R0" || [$other_box yMin] < [$box yMax]} {
-                continue
-            }
-            set distance [expr {[$other_box yMin] - [$box yMax]}]
-            if {$gap eq "" || $distance < $gap} {
-                set gap $distance
-                set facing $other
-            }
-        }
-        if {$facing ne ""} {
-            set west [expr {min([$box xMin], [[$facing getBBox] xMin])}]
-            lappend channels [list $west [$box yMax] [[$facing getBBox] yMin] $inst $facing]
+    foreach entry [sram_channels [sram_macros]] {
+        lassign $entry inst west low high partner
+        if {$partner ne "" && [$inst getOrient] eq "MX"} {
+            lappend channels [list $west $low $high $inst $partner]
         }
     }
     return $channels

@@ -57,19 +57,21 @@ $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/rag_guard.sdc flow/con
 	$(FLOW) do-yosys do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl flow/tracks.tcl \
-        flow/routing.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pins.txt flow/pdn.tcl flow/parasitics.tcl
+        flow/routing.tcl flow/scan_swap.tcl flow/macros.tcl flow/sram_channels.tcl flow/pins.tcl flow/pins.txt flow/pdn.tcl \
+        flow/parasitics.tcl
 	$(FLOW) do-floorplan
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/channel_buffers.tcl flow/capture_flops.tcl flow/spare_cells.tcl \
-        flow/scan_stitch.tcl flow/buffer_trees.tcl
+        flow/scan_stitch.tcl flow/buffer_trees.tcl flow/sram_channels.tcl
 	$(FLOW) do-place
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/gate_place.tcl flow/post_cts.tcl flow/clock_measure.tcl \
-        flow/channel_strangers.tcl \
+        flow/channel_strangers.tcl flow/sram_channels.tcl \
         constraints/rag_guard.sdc tools/tools.mk
 	$(FLOW) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/routing.tcl flow/post_grt.tcl flow/channel_strangers.tcl tools/tools.mk \
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/routing.tcl flow/post_grt.tcl flow/channel_strangers.tcl \
+        flow/sram_channels.tcl tools/tools.mk \
         tools/post_route.tcl
 	$(FLOW) do-route
 

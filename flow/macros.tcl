@@ -116,31 +116,18 @@ foreach entry $back_end_plan gap $back_end_gaps {
 # more tracks than its end has (GRT-1285), so a blockage keeps its middle
 # empty, and cells stand only in a strip of CHANNEL_STRIP along each row of
 # pins, where the read data is captured and the tied pins get their ties.
+source $::env(FLOW_SCRIPTS)/sram_channels.tcl
 set macros [concat $tables $back_end]
 set channels {}
-foreach inst $macros {
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "R0"} {
-        lassign [list [$box yMin] -1] edge side
-    } else {
-        lassign [list [$box yMax] 1] edge side
-    }
-    set far [expr {$edge + $side * max($channel, $back_end_channel)}]
-    set closed 0
-    foreach other $macros {
-        set other_box [$other getBBox]
-        if {$other ne $inst && [$other_box yMin] <= max($edge, $far) && [$other_box yMax] >= min($edge, $far)} {
-            set far [expr {$side < 0 ? max($far, [$other_box yMax]) : min($far, [$other_box yMin])}]
-            set closed 1
-        }
-    }
-    if {$closed} {
-        dict lappend channels [list [expr {min($edge, $far)}] [expr {max($edge, $far)}]] $inst
+foreach entry [sram_channels $macros] {
+    lassign $entry inst west low high partner
+    if {$partner ne ""} {
+        dict lappend channels [list $west $low $high] $inst
     }
 }
 set strip [expr {round($::env(CHANNEL_STRIP) * $dbu)}]
 dict for {span owners} $channels {
-    lassign $span low high
+    lassign $span west low high
     set bottom [expr {$low + $halo}]
     set top [expr {$high - $halo}]
     foreach inst $owners {
@@ -150,7 +137,6 @@ dict for {span owners} $channels {
             set bottom [expr {$bottom + $strip}]
         }
     }
-    set west [tcl::mathfunc::min {*}[lmap inst $owners {[$inst getBBox] xMin}]]
     if {$top > $bottom} {
         odb::dbBlockage_create $block $west $bottom [$core xMax] $top
     }
