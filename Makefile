@@ -10,7 +10,8 @@ include flow/handoff.mk
 SIGNOFF_CONFIG = signoff/rag_guard.toml
 SIGNOFF_THREADS = 8
 
-.PHONY: check check-bench-valid-bad check-equiv-synth check-function check-synth check-place check-floorplan-check check-floorplan-check-bad check-early check-spare-cells check-spare-cells-bad
+.PHONY: check check-bench-valid-bad check-equiv-synth check-function check-synth check-place check-floorplan-check check-floorplan-check-bad check-early check-spare-cells check-spare-cells-bad \
+    check-spare-cells-strip-bad
 
 check:
 	scripts/check.sh
@@ -146,6 +147,9 @@ check-spare-cells: $(FLOW_DEF)/3_place.def
 
 check-spare-cells-bad: $(FLOW_DEF)/3_place.def
 	$(MAKE) --no-print-directory spare-cells-bad-caught SPARE_DEF=$<
+
+check-spare-cells-strip-bad:
+	$(MAKE) --no-print-directory spare-cells-strip-bad-caught CHECKS_LAYOUT=$(HOLD_RESULTS)
 
 check-hold: hold
 

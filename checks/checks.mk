@@ -19,7 +19,7 @@ CHECKS_OPENROAD = openroad -exit -no_init -threads $(CHECKS_THREADS)
 .PHONY: scan-shift scan-shift-bad scan-shift-bad-caught xprop xprop-bad xprop-bad-caught
 .PHONY: lockstep lockstep-bad lockstep-bad-caught
 .PHONY: hold-share hold-share-bad hold-share-bad-caught grid-current grid-current-bad grid-current-bad-caught
-.PHONY: spare-cells spare-cells-bad spare-cells-bad-caught
+.PHONY: spare-cells spare-cells-bad spare-cells-bad-caught spare-cells-strip-bad spare-cells-strip-bad-caught
 
 own-checks: scan-shift xprop lockstep hold-share grid-current spare-cells
 
@@ -215,6 +215,23 @@ spare-cells-bad-caught:
 	    grep -q "^FAIL $$topic:" $(CHECKS_WORK)/spare_cells_bad.log || { echo "the spare cell check missed $$topic"; exit 1; }; \
 	done
 	@echo "the spare cell check fails on tests/cases/bad_spare_cells.tcl, as it must"
+
+# the pin strip of u_src_way3, which faces the verdict region, with its small
+# groups taken out
+spare-cells-strip-bad:
+	@test -f $(SPARE_DEF) || (echo "no layout $(SPARE_DEF): give SPARE_DEF=FILE"; exit 1)
+	mkdir -p $(SPARE_BAD)
+	CHECK_DEF=$(SPARE_DEF) CHECK_LEFS="$(CHECKS_LEFS)" BAD_DEF=$(SPARE_BAD)/strip_bad.def \
+	    $(CHECKS_OPENROAD) tests/cases/bad_strip_groups.tcl
+	CHECK_DEF=$(SPARE_BAD)/strip_bad.def CHECK_LEFS="$(CHECKS_LEFS)" $(SPARE_CELLS)
+
+spare-cells-strip-bad-caught:
+	mkdir -p $(CHECKS_WORK)
+	! $(CHECKS_MAKE) spare-cells-strip-bad > $(CHECKS_WORK)/spare_cells_strip_bad.log 2>&1
+	grep "^FAIL" $(CHECKS_WORK)/spare_cells_strip_bad.log
+	grep -q "^FAIL strip: pin strip of [^ ]*u_src_way3[^ ]*, no small group between" $(CHECKS_WORK)/spare_cells_strip_bad.log
+	! grep "^FAIL strip:" $(CHECKS_WORK)/spare_cells_strip_bad.log | grep -v u_src_way3
+	@echo "the spare cell check fails on tests/cases/bad_strip_groups.tcl, as it must"
 
 # the testbench runs of design.json against those of release 1.1
 .PHONY: bench-runs bench-runs-bad-caught bench-runs-list

@@ -2,6 +2,7 @@
 
 # the specification's figures
 set minimum_groups 70
+set strip_depth 12.0
 set strip_spacing 250.0
 set reach 140.0
 set banned {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_dfrbp_1 sg13g2_dfrbpq_1
@@ -126,9 +127,10 @@ foreach inst $spare_cells {
     }
 }
 
-# Channel strips: the free band in front of an SRAM's pins up to the next
-# obstacle, where narrower than 50 um. The pins' side is found from their
-# shapes.
+# Pin strips: the first strip_depth of the free band in front of each SRAM's
+# pins, up to the next obstacle. The pins' side is found from their shapes.
+# Every SRAM has a strip, whether it faces the other SRAM of a pair or open
+# core.
 set macros {}
 set obstacles {}
 foreach inst [$block getInsts] {
@@ -144,6 +146,7 @@ foreach blockage [$block getBlockages] {
         lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
+set depth [expr {round($strip_depth * $dbu)}]
 set strips {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -157,6 +160,7 @@ foreach inst $macros {
         }
     }
     if {!$pin_count} {
+        fail strip "[$inst getName] has no signal pins"
         continue
     }
     set side [expr {$pin_y / $pin_count > ([$box yMin] + [$box yMax]) / 2 ? 1 : -1}]
@@ -178,7 +182,7 @@ foreach inst $macros {
             }
         }
     }
-    set end [expr {$side > 0 ? [$core yMax] : [$core yMin]}]
+    set end [expr {$side > 0 ? min([$core yMax], $start + $depth) : max([$core yMin], $start - $depth)}]
     foreach obstacle $obstacles {
         lassign $obstacle left bottom right top
         if {$left >= [$box xMax] || $right <= [$box xMin]} {
@@ -190,13 +194,19 @@ foreach inst $macros {
             set end [expr {max($end, $top)}]
         }
     }
-    if {abs($end - $start) > 0 && abs($end - $start) < 50 * $dbu} {
-        lappend strips [list [$inst getName] [$box xMin] [expr {min($start, $end)}] [$box xMax] [expr {max($start, $end)}]]
+    if {$end == $start} {
+        fail strip "no free core in front of the pins of [$inst getName]"
+        continue
     }
+    lappend strips [list [$inst getName] [$box xMin] [expr {min($start, $end)}] [$box xMax] [expr {max($start, $end)}]]
 }
-puts "channel strips: [llength $strips]"
-if {[llength $macros] && ![llength $strips]} {
-    fail strip "no channel strip found in front of the [llength $macros] SRAMs"
+if {![llength $macros]} {
+    fail strip "no SRAM in $::env(CHECK_DEF)"
+}
+puts "pin strips: [llength $strips] of [llength $macros] SRAMs"
+foreach strip $strips {
+    lassign $strip name left bottom right top
+    puts "  [format %-34s $name] x [microns $left] to [microns $right], y [microns $bottom] to [microns $top] um"
 }
 
 # A small group in every stretch of a strip of at most 250 um. Its row may
@@ -219,7 +229,7 @@ foreach strip $strips {
             }
         }
         if {!$found} {
-            fail strip "in front of $name, no small group between x [microns $low] and [microns $high] um"
+            fail strip "pin strip of $name, no small group between x [microns $low] and [microns $high] um"
         }
     }
 }

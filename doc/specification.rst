@@ -1677,7 +1677,11 @@ The spare cell check (``make spare-cells``, on the final layout, or
 ``SPARE_DEF=FILE``) fails when:
 
 * there are fewer than 70 complete full groups, or a group lacks a cell;
-* a stretch of a channel strip of at most 250 um has no small group;
+* an SRAM has no pin strip, or a stretch of at most 250 um of a pin strip
+  has no small group. The check finds every SRAM's strip itself, as the
+  first 12 um of free core in front of the pins, on the side that the pin
+  shapes give, so the strip of ``u_src_way3`` is held to the rule like the
+  channel strips;
 * a standard cell is more than 140 um from the nearest spare cell (cell
   middle to cell middle);
 * a spare cell's data input is not on a tie cell, a flip-flop's RESET_B is
