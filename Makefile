@@ -11,7 +11,7 @@ SIGNOFF_CONFIG = signoff/rag_guard.toml
 SIGNOFF_THREADS = 8
 
 .PHONY: check check-bench-valid-bad check-equiv-synth check-function check-synth check-place check-floorplan-check check-floorplan-check-bad check-early check-spare-cells check-spare-cells-bad \
-    check-spare-cells-strip-bad
+    check-spare-cells-strip-bad check-spare-cells-used-bad
 
 check:
 	scripts/check.sh
@@ -150,6 +150,9 @@ check-spare-cells-bad: $(FLOW_DEF)/3_place.def
 
 check-spare-cells-strip-bad:
 	$(MAKE) --no-print-directory spare-cells-strip-bad-caught CHECKS_LAYOUT=$(HOLD_RESULTS)
+
+check-spare-cells-used-bad:
+	$(MAKE) --no-print-directory spare-cells-used-bad-caught CHECKS_LAYOUT=$(HOLD_RESULTS)
 
 check-hold: hold
 

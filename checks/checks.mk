@@ -15,11 +15,16 @@ CHECKS_LEFS = $(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/sg13g2_stdcell.lef \
     $(foreach macro,$(CHECKS_MACROS),$(CHECKS_SRAM)/lef/$(macro).lef)
 CHECKS_OPENROAD = openroad -exit -no_init -threads $(CHECKS_THREADS)
 
+# the used-spares list of a metal-only ECO; none means that no spare cell is
+# in use
+SPARE_USED =
+
 .PHONY: own-checks own-checks-bad
 .PHONY: scan-shift scan-shift-bad scan-shift-bad-caught xprop xprop-bad xprop-bad-caught
 .PHONY: lockstep lockstep-bad lockstep-bad-caught
 .PHONY: hold-share hold-share-bad hold-share-bad-caught grid-current grid-current-bad grid-current-bad-caught
 .PHONY: spare-cells spare-cells-bad spare-cells-bad-caught spare-cells-strip-bad spare-cells-strip-bad-caught
+.PHONY: spare-cells-used-bad spare-cells-used-bad-caught
 
 own-checks: scan-shift xprop lockstep hold-share grid-current spare-cells
 
@@ -197,7 +202,7 @@ SPARE_CELLS = $(CHECKS_OPENROAD) checks/spare_cells.tcl
 spare-cells:
 	@test -f $(SPARE_DEF) || (echo "no layout $(SPARE_DEF): give SPARE_DEF=FILE"; exit 1)
 	mkdir -p $(CHECKS_WORK)
-	CHECK_DEF=$(SPARE_DEF) CHECK_LEFS="$(CHECKS_LEFS)" PENDING=tb/pending $(SPARE_CELLS) > $(CHECKS_WORK)/spare_cells.log 2>&1; status=$$?; \
+	CHECK_DEF=$(SPARE_DEF) CHECK_LEFS="$(CHECKS_LEFS)" CHECK_USED=$(SPARE_USED) PENDING=tb/pending $(SPARE_CELLS) > $(CHECKS_WORK)/spare_cells.log 2>&1; status=$$?; \
 	    grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(CHECKS_WORK)/spare_cells.log; exit $$status
 
 spare-cells-bad:
@@ -232,6 +237,34 @@ spare-cells-strip-bad-caught:
 	grep -q "^FAIL strip: pin strip of [^ ]*u_src_way3[^ ]*, no small group between" $(CHECKS_WORK)/spare_cells_strip_bad.log
 	! grep "^FAIL strip:" $(CHECKS_WORK)/spare_cells_strip_bad.log | grep -v u_src_way3
 	@echo "the spare cell check fails on tests/cases/bad_strip_groups.tcl, as it must"
+
+# one spare NAND2 wired by a metal-only ECO: it passes with the list that
+# names it, fails once when the list is empty, and the list fails on the
+# layout in which that cell is still tied
+SPARE_USED_BAD = $(CHECKS_OPENROAD) tests/cases/bad_used_spare.tcl
+
+spare-cells-used-bad:
+	@test -f $(SPARE_DEF) || (echo "no layout $(SPARE_DEF): give SPARE_DEF=FILE"; exit 1)
+	mkdir -p $(SPARE_BAD)
+	CHECK_DEF=$(SPARE_DEF) CHECK_LEFS="$(CHECKS_LEFS)" BAD_DEF=$(SPARE_BAD)/used_bad.def USED_LIST=$(SPARE_BAD)/used_bad.txt \
+	    $(SPARE_USED_BAD)
+	CHECK_DEF=$(SPARE_BAD)/used_bad.def CHECK_LEFS="$(CHECKS_LEFS)" CHECK_USED=tests/cases/used_spares_empty.txt $(SPARE_CELLS)
+
+spare-cells-used-bad-caught:
+	mkdir -p $(CHECKS_WORK)
+	! $(CHECKS_MAKE) spare-cells-used-bad > $(CHECKS_WORK)/spare_cells_used_bad.log 2>&1
+	grep "^FAIL" $(CHECKS_WORK)/spare_cells_used_bad.log
+	test $$(grep -c "^FAIL" $(CHECKS_WORK)/spare_cells_used_bad.log) -eq 1
+	grep -q "^FAIL used: spare_group0_nand2 is wired (A=.*) but not in the used-spares list" $(CHECKS_WORK)/spare_cells_used_bad.log
+	CHECK_DEF=$(SPARE_BAD)/used_bad.def CHECK_LEFS="$(CHECKS_LEFS)" CHECK_USED=$(SPARE_BAD)/used_bad.txt $(SPARE_CELLS) \
+	    > $(CHECKS_WORK)/spare_cells_used_listed.log 2>&1
+	grep -q "^used spares: 1 listed" $(CHECKS_WORK)/spare_cells_used_listed.log
+	! CHECK_DEF=$(SPARE_DEF) CHECK_LEFS="$(CHECKS_LEFS)" CHECK_USED=$(SPARE_BAD)/used_bad.txt $(SPARE_CELLS) \
+	    > $(CHECKS_WORK)/spare_cells_used_tied.log 2>&1
+	grep "^FAIL" $(CHECKS_WORK)/spare_cells_used_tied.log
+	grep -q "^FAIL used: spare_group0_nand2 is listed as used, but every input that it ties is on its tie" \
+	    $(CHECKS_WORK)/spare_cells_used_tied.log
+	@echo "the spare cell check fails on tests/cases/bad_used_spare.tcl with an empty list, and on a listed cell that is still tied, as it must"
 
 # the testbench runs of design.json against those of release 1.1
 .PHONY: bench-runs bench-runs-bad-caught bench-runs-list

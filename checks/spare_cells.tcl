@@ -1,4 +1,5 @@
-# Run in openroad with CHECK_DEF and CHECK_LEFS (technology LEF first).
+# Run in openroad with CHECK_DEF and CHECK_LEFS (technology LEF first), and
+# CHECK_USED for a used-spares list.
 
 # the specification's figures
 set minimum_groups 70
@@ -59,6 +60,18 @@ if {![llength $spare_cells]} {
     fail count "no spare cells in $::env(CHECK_DEF)"
 }
 
+# used-spares list; none given reads as an empty one
+set used {}
+set used_source "no list"
+if {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""} {
+    set used_source $::env(CHECK_USED)
+    source [file join [file dirname [info script]] used_spares.tcl]
+    if {[catch {read_used_spares $::env(CHECK_USED)} used]} {
+        fail used "$::env(CHECK_USED): $used"
+        set used {}
+    }
+}
+
 # contents of each group
 set families {
     flop {^sg13g2_sdfrbpq?_}
@@ -78,6 +91,7 @@ set small_contents {flop 1 nand2 1 buffer 1}
 set full_groups 0
 set small_groups 0
 set small_flops {}
+set family_of {}
 dict for {group cells} $groups {
     set counts {}
     foreach inst $cells {
@@ -93,6 +107,7 @@ dict for {group cells} $groups {
             continue
         }
         dict incr counts $family
+        dict set family_of $inst $family
         if {$family eq "flop" && [string match spare_strip* $group]} {
             lappend small_flops $inst
         }
@@ -247,6 +262,7 @@ set worst 0.0
 set worst_cell ""
 set far 0
 set checked 0
+set cell_points {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]
@@ -257,6 +273,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend cell_points [$inst getName] $x $y
     set column [expr {$x / int($bucket)}]
     set row [expr {$y / int($bucket)}]
     set nearest Inf
@@ -363,7 +380,93 @@ proc tie_of {iterm} {
     return ""
 }
 
-# ties, clock, scan and open outputs
+# The inputs that a spare cell ties while unused: every input of a logic
+# cell, D and RESET_B of a flip-flop. Those on a net that no tie cell drives
+# are wired, as {pin net}.
+proc wired_pins {inst} {
+    set wired {}
+    set is_flop [string match sg13g2_sdf* [master_of $inst]]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal] || ($is_flop && $pin ni {D RESET_B})} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [tie_of $iterm] eq ""} {
+            dict set wired $pin [$net getName]
+        }
+    }
+    return $wired
+}
+
+proc pairs {pins} {
+    join [lmap {pin net} $pins {string cat $pin = $net}] ,
+}
+
+# A spare cell is in use when it is wired, and then it must be listed. A
+# listed cell must be wired, and the list must give its place, cell and the
+# nets of its wired pins as they are in the layout.
+set in_use {}
+foreach inst $spare_cells {
+    set name [$inst getName]
+    if {[string match sg13g2_tie* [master_of $inst]]} {
+        if {[dict exists $used $name]} {
+            fail used "$name is a tie cell, which the list cannot hold"
+        }
+        continue
+    }
+    set wired [wired_pins $inst]
+    set listed [dict exists $used $name]
+    if {[dict size $wired] && !$listed} {
+        fail used "$name is wired ([pairs $wired]) but not in the used-spares list"
+    } elseif {$listed && ![dict size $wired]} {
+        fail used "$name is listed as used, but every input that it ties is on its tie"
+    }
+    if {[dict size $wired] || $listed} {
+        dict set in_use $name 1
+    }
+    if {!$listed} {
+        continue
+    }
+    set entry [dict get $used $name]
+    if {![regexp {^(spare_[a-z]+[0-9]+)_} $name -> group]} {
+        set group ""
+    }
+    lassign [$inst getLocation] x y
+    if {[dict get $entry group] ne $group} {
+        fail used "$name is listed in [dict get $entry group], not in $group"
+    }
+    if {[dict get $entry cell] ne [master_of $inst]} {
+        fail used "$name is listed as [dict get $entry cell], not [master_of $inst]"
+    }
+    if {abs([dict get $entry x] * $dbu - $x) > 1 || abs([dict get $entry y] * $dbu - $y) > 1} {
+        fail used "$name is listed at ([dict get $entry x], [dict get $entry y]), not at ([microns $x], [microns $y])"
+    }
+    dict for {pin net} [dict get $entry nets] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            fail used "$name has no pin $pin"
+        } elseif {[$iterm getNet] eq "NULL"} {
+            fail used "$name/$pin is open, not on $net as listed"
+        } elseif {[[$iterm getNet] getName] ne $net} {
+            fail used "$name/$pin is on [[$iterm getNet] getName], not on $net as listed"
+        }
+    }
+    dict for {pin net} $wired {
+        if {![dict exists [dict get $entry nets] $pin]} {
+            fail used "$name/$pin is wired to $net, which the list does not give"
+        }
+    }
+}
+dict for {name entry} $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match spare_* $name]} {
+        fail used "$name is listed but is no spare cell of the layout"
+    }
+}
+
+# ties, clock, scan and open outputs; a cell in use keeps only its clock and
+# chain rules, and may be clocked from a gated leaf
 set flops 0
 set ties_checked 0
 set misnamed {}
@@ -373,6 +476,7 @@ foreach inst $spare_cells {
         continue
     }
     set is_flop [string match sg13g2_sdf* $master]
+    set is_used [dict exists $in_use [$inst getName]]
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {[$iterm getSigType] in {POWER GROUND}} {
@@ -386,7 +490,7 @@ foreach inst $spare_cells {
                 continue
             }
             set net [$iterm getNet]
-            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            if {!$is_used && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
                 fail output "[pin_name $iterm] is connected, on [$net getName]"
             }
             continue
@@ -400,7 +504,7 @@ foreach inst $spare_cells {
             }
             if {[lindex $source 0] ne "port" || [lindex $source 1] ni {clk pclk}} {
                 fail clock "[pin_name $iterm] is on no clock"
-            } elseif {$gates} {
+            } elseif {$gates && !$is_used} {
                 fail clock "[pin_name $iterm] is on a gated branch of [lindex $source 1]"
             }
         } elseif {$is_flop && $pin eq "SCE"} {
@@ -417,6 +521,8 @@ foreach inst $spare_cells {
             if {!$on_chain} {
                 fail chain "[pin_name $iterm] takes no scan flop's Q or scan_in port"
             }
+        } elseif {$is_used} {
+            continue
         } elseif {$is_flop && $pin eq "RESET_B"} {
             set tie [tie_of $iterm]
             if {$tie eq "" || [master_of $tie] ne "sg13g2_tiehi"} {
@@ -436,6 +542,136 @@ foreach inst $spare_cells {
     incr flops $is_flop
 }
 puts "ties: $ties_checked data inputs, $flops flip-flops"
+
+# Distance from a point to the nearest of the points in buckets, searched
+# ring by ring; it stops once no farther ring can hold a nearer point, or
+# one within enough.
+proc nearest_point {x y buckets size {enough 0.0}} {
+    set column [expr {int($x / $size)}]
+    set row [expr {int($y / $size)}]
+    set rings [expr {int(hypot([$::core xMax], [$::core yMax]) / $size) + 2}]
+    set nearest Inf
+    for {set ring 0} {$ring <= $rings} {incr ring} {
+        for {set dx -$ring} {$dx <= $ring} {incr dx} {
+            set step [expr {abs($dx) == $ring ? 1 : max(1, 2 * $ring)}]
+            for {set dy -$ring} {$dy <= $ring} {incr dy $step} {
+                set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+                if {[dict exists $buckets $key]} {
+                    foreach {px py} [dict get $buckets $key] {
+                        set nearest [expr {min($nearest, hypot($x - $px, $y - $py))}]
+                    }
+                }
+            }
+        }
+        if {$nearest <= $ring * $size || $nearest <= $enough} {
+            break
+        }
+    }
+    return $nearest
+}
+
+# Farthest standard cell from the nearest of points, as {distance name}.
+# Buckets of cells are taken in order of the bound that their middle gives,
+# and the search ends when no bucket can beat the worst cell so far.
+set bucket_size [expr {50.0 * $dbu}]
+set cell_buckets {}
+foreach {name x y} $cell_points {
+    dict lappend cell_buckets [list [expr {int($x / $bucket_size)}] [expr {int($y / $bucket_size)}]] $name $x $y
+}
+proc farthest_cell {points} {
+    if {![llength $points]} {
+        return {Inf ""}
+    }
+    set size $::bucket_size
+    set buckets {}
+    foreach {x y} $points {
+        dict lappend buckets [list [expr {int($x / $size)}] [expr {int($y / $size)}]] $x $y
+    }
+    set half_diagonal [expr {$size / sqrt(2.0)}]
+    set bounds {}
+    dict for {key cells} $::cell_buckets {
+        lassign $key column row
+        set distance [nearest_point [expr {($column + 0.5) * $size}] [expr {($row + 0.5) * $size}] $buckets $size]
+        lappend bounds [list $key [expr {$distance + $half_diagonal}]]
+    }
+    set worst 0.0
+    set worst_name ""
+    foreach bound [lsort -real -decreasing -index 1 $bounds] {
+        lassign $bound key limit
+        if {$limit <= $worst} {
+            break
+        }
+        foreach {name x y} [dict get $::cell_buckets $key] {
+            set distance [nearest_point $x $y $buckets $size $worst]
+            if {$distance > $worst} {
+                set worst $distance
+                set worst_name $name
+            }
+        }
+    }
+    list $worst $worst_name
+}
+
+proc middle {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# What is left for later changes: whole groups with no cell in use, unused
+# cells by kind, and how far the farthest standard cell stands from each.
+# The coverage rule above counts every spare cell; these are figures.
+set full_count 0
+set small_count 0
+set free_full 0
+set free_small 0
+set free_groups {}
+dict for {group cells} $groups {
+    if {[string match spare_group* $group]} {
+        incr full_count
+    } else {
+        incr small_count
+    }
+    set free 1
+    foreach inst $cells {
+        if {[dict exists $in_use [$inst getName]]} {
+            set free 0
+        }
+    }
+    if {!$free} {
+        continue
+    }
+    if {[string match spare_group* $group]} {
+        incr free_full
+        foreach inst $cells {
+            lappend free_groups {*}[middle $inst]
+        }
+    } else {
+        incr free_small
+    }
+}
+set free_cells {}
+set free_any {}
+foreach inst $spare_cells {
+    if {![dict exists $family_of $inst] || [dict get $family_of $inst] eq "tie" || [dict exists $in_use [$inst getName]]} {
+        continue
+    }
+    dict lappend free_cells [dict get $family_of $inst] {*}[middle $inst]
+    lappend free_any {*}[middle $inst]
+}
+puts "used spares: [dict size $used] listed ($used_source), [dict size $in_use] in use"
+puts "unused groups: $free_full of $full_count full, $free_small of $small_count small"
+puts [format "%-20s %6s  %s" "unused" count "farthest standard cell"]
+proc remaining {label count points} {
+    lassign [farthest_cell $points] distance name
+    set figure [expr {$distance == Inf ? "none left" : "[microns $distance] um ($name)"}]
+    puts [format "%-20s %6d  %s" $label $count $figure]
+}
+foreach family {flop nand2 nor2 and2 or2 xor2 mux2 aoi21 inverter buffer} {
+    set points [expr {[dict exists $free_cells $family] ? [dict get $free_cells $family] : {}}]
+    remaining $family [expr {[llength $points] / 2}] $points
+}
+remaining "full groups" $free_full $free_groups
+remaining "any spare cell" [expr {[llength $free_any] / 2}] $free_any
 
 # a listed miss of coverage (key spare_coverage) is reported and passes
 source [file join [file dirname [info script]] pending.tcl]

@@ -1776,6 +1776,77 @@ Moving CLK to a gated leaf has these consequences:
   a ``clk`` chain and chains never mix clocks.
 
 Spare logic cells are used in the same way: inputs are cut from their tie
-nets and wired, and outputs are wired to their loads. The cells in use then
-no longer meet the tie rules of the spare cell check, which reports each of
-them by name.
+nets and wired, and outputs are wired to their loads.
+
+A cell is in use when one of the inputs that it ties while unused (every
+input of a logic cell, D and RESET_B of a flip-flop) is on a net that no tie
+cell drives. Every cell in use is named in the used-spares list, a
+tab-separated file with ``#`` comment lines, one header line and one line a
+cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - ``instance``
+     - the spare cell, which keeps its name
+   * - ``group``
+     - its group, for example ``spare_group12`` or ``spare_strip34``
+   * - ``x_um``, ``y_um``
+     - the cell's origin
+   * - ``cell``
+     - its master
+   * - ``function``
+     - free text; that of a hold buffer begins with ``hold buffer``
+   * - ``nets``
+     - the nets of its wired pins, as ``PIN=NET`` joined by commas
+
+The spare cell check reads the list (``make spare-cells
+SPARE_USED=FILE``; no list reads as an empty one). It fails when a cell in
+use is not listed, when a listed cell is not in use, when the list's group,
+place, master or nets differ from the layout, and on a line that does not
+parse. A cell in use keeps the clock, scan enable and chain rules and may be
+clocked from a gated leaf. The tie and open-output rules apply to the cells
+that are not in use. The coverage rule of 140 um counts every spare cell.
+The check then reports what is left for later changes: the groups with no
+cell in use, the unused cells of each kind, and the farthest standard cell
+from an unused cell of each kind and from a whole unused full group.
+
+On release 2.0's final layout with an empty list (the release run of commit
+676b614, which equals run 14e's database) every group is whole:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unused
+     - Cells
+     - Farthest standard cell (um)
+   * - Flip-flops
+     - 198
+     - 143.4
+   * - NAND2
+     - 125
+     - 146.6
+   * - Buffers
+     - 198
+     - 150.7
+   * - NOR2, AND2, OR2, XOR2, MUX2, AOI21
+     - 73 each
+     - 805.7 to 824.0
+   * - Inverters
+     - 146
+     - 801.2
+   * - Full groups
+     - 73
+     - 800.9
+   * - Any spare cell
+     - 1,105
+     - 132.6
+
+The cells farthest from a full group are at the east ends of the SRAM pin
+strips, where only small groups (a flip-flop, a buffer and a NAND2) stand.
+New logic there takes its other gates from full groups up to about 820 um
+away.

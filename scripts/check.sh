@@ -50,7 +50,8 @@ else
         run_steps scan-shift xprop own-bad
     ) &
     side=$!
-    run_steps banned-cells banned-cells-bad hold-share spare-cells-final spare-cells-strip-bad equiv-hold
+    run_steps banned-cells banned-cells-bad hold-share spare-cells-final spare-cells-strip-bad spare-cells-used-bad \
+        equiv-hold
     wait $side
     wait $function_lane
 fi
