@@ -150,7 +150,7 @@ HOLD_SHARE = HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) $(CHECKS_OPENROAD) checks/hold
 hold-share:
 	@test -f $(HOLD_DEF) || (echo "no layout $(HOLD_DEF): give HOLD_DEF=FILE"; exit 1)
 	mkdir -p $(CHECKS_WORK)
-	CHECK_DEF=$(HOLD_DEF) CHECK_LEFS="$(CHECKS_LEFS)" PENDING=tb/pending $(HOLD_SHARE) > $(CHECKS_WORK)/hold_share.log 2>&1; status=$$?; \
+	CHECK_DEF=$(HOLD_DEF) CHECK_LEFS="$(CHECKS_LEFS)" CHECK_USED=$(SPARE_USED) PENDING=tb/pending $(HOLD_SHARE) > $(CHECKS_WORK)/hold_share.log 2>&1; status=$$?; \
 	    grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(CHECKS_WORK)/hold_share.log; exit $$status
 
 hold-share-bad:
@@ -166,7 +166,15 @@ hold-share-bad-caught:
 	! $(CHECKS_MAKE) hold-share-bad HOLD_SHARE_LIMIT=2.0 > $(CHECKS_WORK)/hold_share_bad.log 2>&1
 	grep "hold share\|^FAIL" $(CHECKS_WORK)/hold_share_bad.log
 	grep -q "^hold buffers      4," $(CHECKS_WORK)/hold_share_bad.log
-	@echo "the hold share check passes tests/cases/hold_light.def at 2% and fails it at 1%, and fails hold_heavy.def, as it must"
+	CHECK_DEF=tests/cases/hold_spare.def CHECK_LEFS="$(CHECKS_LEFS)" HOLD_SHARE_LIMIT=2.0 $(CHECKS_OPENROAD) checks/hold_share.tcl \
+	    > $(CHECKS_WORK)/hold_share_spare.log 2>&1
+	! CHECK_DEF=tests/cases/hold_spare.def CHECK_LEFS="$(CHECKS_LEFS)" CHECK_USED=tests/cases/hold_spare_used.txt HOLD_SHARE_LIMIT=2.0 \
+	    $(CHECKS_OPENROAD) checks/hold_share.tcl > $(CHECKS_WORK)/hold_share_spare_used.log 2>&1
+	grep "^hold\|^  spare\|^FAIL" $(CHECKS_WORK)/hold_share_spare_used.log
+	grep -q "^  spare cells listed as hold buffers  1" $(CHECKS_WORK)/hold_share_spare_used.log
+	grep -q "^FAIL hold buffers take 2.64% of the cell area" $(CHECKS_WORK)/hold_share_spare_used.log
+	@echo "the hold share check passes tests/cases/hold_light.def at 2% and fails it at 1%, fails hold_heavy.def," \
+	    "and fails hold_spare.def at 2% only with its spare hold buffer listed, as it must"
 
 # power grid current against the kit's limits, from the IR step of a sign-off run
 GRID_DEF = $(CHECKS_LAYOUT)/6_final.def

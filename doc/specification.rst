@@ -1814,6 +1814,10 @@ The check then reports what is left for later changes: the groups with no
 cell in use, the unused cells of each kind, and the farthest standard cell
 from an unused cell of each kind and from a whole unused full group.
 
+The hold share check counts the listed cells whose function begins with
+``hold buffer`` as hold buffers (``make hold-share SPARE_USED=FILE``),
+because they keep their ``spare_*`` names.
+
 On release 2.0's final layout with an empty list (the release run of commit
 676b614, which equals run 14e's database) every group is whole:
 
