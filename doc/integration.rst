@@ -176,8 +176,9 @@ Specification, section SRAM read path). That branch sets the block's minimum
 insertion delay, and the top must not balance against it. The port
 registers are on the main tree, and sign-off bounds their skew from the mean
 arrival to 500 ps. They are placed for their logic, not at their pins: in
-run 13j's layout the verdict registers stood 225 to 2,358 um from their pins,
-within the output budget. In release 2.0 the window
+release 2.0's final layout the verdict registers stand 216 to 2,352 um from
+their pins, and the output budget leaves at least 1.120 ns at the slow corner
+(Specification, section Port budgets). In release 2.0 the window
 stages S0 to S2 are clocked ahead of the mean, so that the window inputs
 meet hold without hold chains, and the farthest port register is an S0
 window register 0.344 ns ahead of the mean at the slow corner

@@ -721,7 +721,57 @@ window input and verdict output is registered at the port.
 Both core budgets leave ample time. What binds at the ports is the skew of
 the port registers against the mean clock arrival, which sign-off bounds, and
 the hold against input and output delays of 0. Port registers are therefore
-placed next to their pins on the main tree.
+on the main tree. They are placed for their logic and not next to their
+pins, because the budgets leave room for the wire.
+
+In release 2.0's final layout (run 14e's database, which the release run of
+commit 676b614 rebuilt unchanged) the 44 verdict registers stand 216 to
+2,352 um from their pins, and the output budget still leaves at least
+1.120 ns. ``flow/port_distance.tcl`` (``make port-distance``) traces each
+``vd_*`` output to the flip-flop that drives it, measures the Manhattan
+distance from the flip-flop's middle to the pin's middle, and times the
+output at the slow corner. The figures below use sign-off's extraction of
+that database (``PORT_SPEF=build/signoff/rag_guard/parasitics/slow_1p08V_125C.spef``),
+and sign-off's own timing gives the same worst slack. With the flow's
+extraction the worst slack is 1.123 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 36
+
+   * - Ports
+     - Bits
+     - Register to pin (um)
+     - Output setup slack, slow corner (ns)
+   * - ``vd_handle``
+     - 16
+     - 216 to 2,352
+     - 1.120 (``vd_handle[7]``, 2,147 um) to 2.588
+   * - ``vd_resume``
+     - 11
+     - 300 to 572
+     - 2.233 to 2.590
+   * - ``vd_tag``
+     - 10
+     - 466 to 536
+     - 2.518 to 2.589
+   * - ``vd_reason``
+     - 4
+     - 386 to 470
+     - 2.572 to 2.670
+   * - ``vd_verdict``
+     - 2
+     - 459 to 479
+     - 2.549 to 2.567
+   * - ``vd_valid``
+     - 1
+     - 261
+     - 2.589
+
+Fifteen of the ``out_handle`` registers stand 1,304 to 2,352 um from their
+pins: thirteen in the north of the west region (die y 2,039 to 2,187 um)
+and two at about die y 1,300 to 1,400 um. Each drives its pin through one
+buffer, and ``out_handle[3]`` through two.
 
 Outline
 ~~~~~~~

@@ -186,3 +186,20 @@ correlation:
 	        > /dev/null || exit 1; \
 	    grep "^\(flow\|signoff\) " $(CORRELATION_LOGS)/correlation_$${mode}$(if $(CORRELATION_SPEF_DIR),_signoff).log; \
 	done
+
+# distance from each verdict output pin to the register that drives it, and
+# the output budget's slack, on a final layout at the slow corner; by default
+# release 2.0's database with the flow's extraction
+PORT_LAYOUT = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/hold
+PORT_SPEF = $(PORT_LAYOUT)/6_final.spef
+PORT_LIBS = $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(CHECKS_MACROS),$(CHECKS_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+.PHONY: port-distance
+port-distance:
+	@test -f $(PORT_LAYOUT)/6_final.def -a -f $(PORT_SPEF) || \
+	    (echo "no $(PORT_LAYOUT)/6_final.def or $(PORT_SPEF): give PORT_LAYOUT=DIR, PORT_SPEF=FILE"; exit 1)
+	mkdir -p $(FLOW_WORK)
+	PORT_DEF=$(PORT_LAYOUT)/6_final.def PORT_LEFS="$(CHECKS_LEFS)" PORT_LIBS="$(PORT_LIBS)" PORT_SPEF=$(PORT_SPEF) \
+	    PORT_SDC=constraints/rag_guard.sdc PORT_PATTERN='vd_*' openroad -exit -no_init -threads 4 flow/port_distance.tcl \
+	    > $(FLOW_WORK)/port_distance.log 2>&1; status=$$?; \
+	    grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(FLOW_WORK)/port_distance.log; exit $$status
