@@ -252,7 +252,8 @@ minutes beside a release build.
 | `make correlation`, `make clocks-signoff` | the flow's slack per mode and corner, and the clock figures, beside sign-off's extraction |
 | `make picture` | the layout picture |
 | `make bench` | the testbench's twelve runs in the simulator |
-| `make own-checks` | scan shift, reset X check, lockstep with release 1.1, hold-buffer share, grid current density, spare cells |
+| `make own-checks` | scan shift, reset X check, lockstep with release 1.1, hold-buffer share, grid current density, spare cells; `SPARE_USED=FILE` gives the spare cell and hold share checks a used-spares list |
+| `make port-distance` | each verdict pin's register, its distance from the pin and the output budget's slack, on the release 2.0 database |
 
 `build/` holds every output and is never committed.
 
