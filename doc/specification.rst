@@ -721,7 +721,57 @@ window input and verdict output is registered at the port.
 Both core budgets leave ample time. What binds at the ports is the skew of
 the port registers against the mean clock arrival, which sign-off bounds, and
 the hold against input and output delays of 0. Port registers are therefore
-placed next to their pins on the main tree.
+on the main tree. They are placed for their logic and not next to their
+pins, because the budgets leave room for the wire.
+
+In release 2.0's final layout (run 14e's database, which the release run of
+commit 676b614 rebuilt unchanged) the 44 verdict registers stand 216 to
+2,352 um from their pins, and the output budget still leaves at least
+1.120 ns. ``flow/port_distance.tcl`` (``make port-distance``) traces each
+``vd_*`` output to the flip-flop that drives it, measures the Manhattan
+distance from the flip-flop's middle to the pin's middle, and times the
+output at the slow corner. The figures below use sign-off's extraction of
+that database (``PORT_SPEF=build/signoff/rag_guard/parasitics/slow_1p08V_125C.spef``),
+and sign-off's own timing gives the same worst slack. With the flow's
+extraction the worst slack is 1.123 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 36
+
+   * - Ports
+     - Bits
+     - Register to pin (um)
+     - Output setup slack, slow corner (ns)
+   * - ``vd_handle``
+     - 16
+     - 216 to 2,352
+     - 1.120 (``vd_handle[7]``, 2,147 um) to 2.588
+   * - ``vd_resume``
+     - 11
+     - 300 to 572
+     - 2.233 to 2.590
+   * - ``vd_tag``
+     - 10
+     - 466 to 536
+     - 2.518 to 2.589
+   * - ``vd_reason``
+     - 4
+     - 386 to 470
+     - 2.572 to 2.670
+   * - ``vd_verdict``
+     - 2
+     - 459 to 479
+     - 2.549 to 2.567
+   * - ``vd_valid``
+     - 1
+     - 261
+     - 2.589
+
+Fifteen of the ``out_handle`` registers stand 1,304 to 2,352 um from their
+pins: thirteen in the north of the west region (die y 2,039 to 2,187 um)
+and two at about die y 1,300 to 1,400 um. Each drives its pin through one
+buffer, and ``out_handle[3]`` through two.
 
 Outline
 ~~~~~~~
@@ -1677,7 +1727,11 @@ The spare cell check (``make spare-cells``, on the final layout, or
 ``SPARE_DEF=FILE``) fails when:
 
 * there are fewer than 70 complete full groups, or a group lacks a cell;
-* a stretch of a channel strip of at most 250 um has no small group;
+* an SRAM has no pin strip, or a stretch of at most 250 um of a pin strip
+  has no small group. The check finds every SRAM's strip itself, as the
+  first 12 um of free core in front of the pins, on the side that the pin
+  shapes give, so the strip of ``u_src_way3`` is held to the rule like the
+  channel strips;
 * a standard cell is more than 140 um from the nearest spare cell (cell
   middle to cell middle);
 * a spare cell's data input is not on a tie cell, a flip-flop's RESET_B is
@@ -1772,9 +1826,84 @@ Moving CLK to a gated leaf has these consequences:
   a ``clk`` chain and chains never mix clocks.
 
 Spare logic cells are used in the same way: inputs are cut from their tie
-nets and wired, and outputs are wired to their loads. The cells in use then
-no longer meet the tie rules of the spare cell check, which reports each of
-them by name.
+nets and wired, and outputs are wired to their loads.
+
+A cell is in use when one of the inputs that it ties while unused (every
+input of a logic cell, D and RESET_B of a flip-flop) is on a net that no tie
+cell drives. Every cell in use is named in the used-spares list, a
+tab-separated file with ``#`` comment lines, one header line and one line a
+cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - ``instance``
+     - the spare cell, which keeps its name
+   * - ``group``
+     - its group, for example ``spare_group12`` or ``spare_strip34``
+   * - ``x_um``, ``y_um``
+     - the cell's origin
+   * - ``cell``
+     - its master
+   * - ``function``
+     - free text; that of a hold buffer begins with ``hold buffer``
+   * - ``nets``
+     - the nets of its wired pins, as ``PIN=NET`` joined by commas
+
+The spare cell check reads the list (``make spare-cells
+SPARE_USED=FILE``; no list reads as an empty one). It fails when a cell in
+use is not listed, when a listed cell is not in use, when the list's group,
+place, master or nets differ from the layout, and on a line that does not
+parse. A cell in use keeps the clock, scan enable and chain rules and may be
+clocked from a gated leaf. The tie and open-output rules apply to the cells
+that are not in use. The coverage rule of 140 um counts every spare cell.
+The check then reports what is left for later changes: the groups with no
+cell in use, the unused cells of each kind, and the farthest standard cell
+from an unused cell of each kind and from a whole unused full group.
+
+The hold share check counts the listed cells whose function begins with
+``hold buffer`` as hold buffers (``make hold-share SPARE_USED=FILE``),
+because they keep their ``spare_*`` names.
+
+On release 2.0's final layout with an empty list (the release run of commit
+676b614, which equals run 14e's database) every group is whole:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unused
+     - Cells
+     - Farthest standard cell (um)
+   * - Flip-flops
+     - 198
+     - 143.4
+   * - NAND2
+     - 125
+     - 146.6
+   * - Buffers
+     - 198
+     - 150.7
+   * - NOR2, AND2, OR2, XOR2, MUX2, AOI21
+     - 73 each
+     - 805.7 to 824.0
+   * - Inverters
+     - 146
+     - 801.2
+   * - Full groups
+     - 73
+     - 800.9
+   * - Any spare cell
+     - 1,105
+     - 132.6
+
+The cells farthest from a full group are at the east ends of the SRAM pin
+strips, where only small groups (a flip-flop, a buffer and a NAND2) stand.
+New logic there takes its other gates from full groups up to about 820 um
+away.
 
 Release 2.1: monitor mode by a metal-only ECO
 ---------------------------------------------

@@ -129,7 +129,11 @@ monitor-layers-bad-caught: $(MONITOR_RESULTS)/6_final.gds
 # (spares used as hold buffers among them) within 1.0%, no banned cell.
 MONITOR_NETLIST = $(MONITOR_RESULTS)/6_final.v
 
-.PHONY: equiv-monitor monitor-banned-cells monitor-own-checks signoff-monitor
+.PHONY: equiv-monitor monitor-banned-cells monitor-own-checks monitor-spare-cells signoff-monitor
+
+monitor-spare-cells:
+	$(MAKE) --no-print-directory spare-cells CHECKS_LAYOUT=$(MONITOR_RESULTS) CHECKS_WORK=$(MONITOR_CHECKS) \
+	    SPARE_USED=$(MONITOR_USED)
 
 equiv-monitor: $(MONITOR_STAMP)
 	@test -f $(MONITOR_NETLIST) || (echo "no netlist $(MONITOR_NETLIST): make monitor-eco first"; exit 1)

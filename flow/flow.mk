@@ -57,19 +57,21 @@ $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/rag_guard.sdc flow/con
 	$(FLOW) do-yosys do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl flow/tracks.tcl \
-        flow/routing.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pins.txt flow/pdn.tcl flow/parasitics.tcl
+        flow/routing.tcl flow/scan_swap.tcl flow/macros.tcl flow/sram_channels.tcl flow/pins.tcl flow/pins.txt flow/pdn.tcl \
+        flow/parasitics.tcl
 	$(FLOW) do-floorplan
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/channel_buffers.tcl flow/capture_flops.tcl flow/spare_cells.tcl \
-        flow/scan_stitch.tcl flow/buffer_trees.tcl
+        flow/scan_stitch.tcl flow/buffer_trees.tcl flow/sram_channels.tcl
 	$(FLOW) do-place
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/gate_place.tcl flow/post_cts.tcl flow/clock_measure.tcl \
-        flow/channel_strangers.tcl \
+        flow/channel_strangers.tcl flow/sram_channels.tcl \
         constraints/rag_guard.sdc tools/tools.mk
 	$(FLOW) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/routing.tcl flow/post_grt.tcl flow/channel_strangers.tcl tools/tools.mk \
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/routing.tcl flow/post_grt.tcl flow/channel_strangers.tcl \
+        flow/sram_channels.tcl tools/tools.mk \
         tools/post_route.tcl
 	$(FLOW) do-route
 
@@ -184,3 +186,20 @@ correlation:
 	        > /dev/null || exit 1; \
 	    grep "^\(flow\|signoff\) " $(CORRELATION_LOGS)/correlation_$${mode}$(if $(CORRELATION_SPEF_DIR),_signoff).log; \
 	done
+
+# distance from each verdict output pin to the register that drives it, and
+# the output budget's slack, on a final layout at the slow corner; by default
+# release 2.0's database with the flow's extraction
+PORT_LAYOUT = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/hold
+PORT_SPEF = $(PORT_LAYOUT)/6_final.spef
+PORT_LIBS = $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(CHECKS_MACROS),$(CHECKS_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+.PHONY: port-distance
+port-distance:
+	@test -f $(PORT_LAYOUT)/6_final.def -a -f $(PORT_SPEF) || \
+	    (echo "no $(PORT_LAYOUT)/6_final.def or $(PORT_SPEF): give PORT_LAYOUT=DIR, PORT_SPEF=FILE"; exit 1)
+	mkdir -p $(FLOW_WORK)
+	PORT_DEF=$(PORT_LAYOUT)/6_final.def PORT_LEFS="$(CHECKS_LEFS)" PORT_LIBS="$(PORT_LIBS)" PORT_SPEF=$(PORT_SPEF) \
+	    PORT_SDC=constraints/rag_guard.sdc PORT_PATTERN='vd_*' openroad -exit -no_init -threads 4 flow/port_distance.tcl \
+	    > $(FLOW_WORK)/port_distance.log 2>&1; status=$$?; \
+	    grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(FLOW_WORK)/port_distance.log; exit $$status

@@ -53,10 +53,12 @@ else
     ) &
     side=$!
     (
-        run_steps monitor-start monitor-eco monitor-used monitor-layers monitor-layers-bad equiv-monitor
+        run_steps monitor-start monitor-eco monitor-used monitor-layers monitor-layers-bad equiv-monitor \
+            monitor-spare-cells
     ) &
     monitor_lane=$!
-    run_steps banned-cells banned-cells-bad hold-share spare-cells-final equiv-hold monitor-start-bad
+    run_steps banned-cells banned-cells-bad hold-share spare-cells-final spare-cells-strip-bad spare-cells-used-bad \
+        equiv-hold monitor-start-bad
     wait $side
     wait $monitor_lane
     wait $function_lane
