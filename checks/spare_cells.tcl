@@ -442,13 +442,14 @@ foreach inst $spare_cells {
     if {abs([dict get $entry x] * $dbu - $x) > 1 || abs([dict get $entry y] * $dbu - $y) > 1} {
         fail used "$name is listed at ([dict get $entry x], [dict get $entry y]), not at ([microns $x], [microns $y])"
     }
+    # the database escapes brackets in net names and the list does not
     dict for {pin net} [dict get $entry nets] {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} {
             fail used "$name has no pin $pin"
         } elseif {[$iterm getNet] eq "NULL"} {
             fail used "$name/$pin is open, not on $net as listed"
-        } elseif {[[$iterm getNet] getName] ne $net} {
+        } elseif {[string map {\\ {}} [[$iterm getNet] getName]] ne [string map {\\ {}} $net]} {
             fail used "$name/$pin is on [[$iterm getNet] getName], not on $net as listed"
         }
     }
