@@ -1,7 +1,53 @@
 # The testbench runs of a design.json against a list of runs:
 #   tclsh checks/bench_runs.tcl DESIGN_JSON LIST       compare
+#   tclsh checks/bench_runs.tcl DESIGN_JSON LIST KEPT  compare, and each run of KEPT
+#                                                      leads a run of DESIGN_JSON
 #   tclsh checks/bench_runs.tcl -write DESIGN_JSON     print the runs as a list
 package require json
+
+proc list_of {path} {
+    if {![file readable $path]} {
+        puts "FAIL bench runs: cannot read '$path'"
+        exit 1
+    }
+    set channel [open $path]
+    set runs {}
+    foreach line [split [read $channel] \n] {
+        if {$line ne "" && ![string match #* $line]} {
+            lappend runs $line
+        }
+    }
+    close $channel
+    return $runs
+}
+
+# A run keeps an older one when its tests begin with the older run's tests
+# and its other plusargs are the same, so that the older tests still run
+# first and from the same reset.
+proc keeps {run older} {
+    set tests {}
+    set others {}
+    foreach word $run {
+        if {[string match +test=* $word]} {
+            set tests [split [string range $word 6 end] ,]
+        } else {
+            lappend others $word
+        }
+    }
+    set older_tests {}
+    set older_others {}
+    foreach word $older {
+        if {[string match +test=* $word]} {
+            set older_tests [split [string range $word 6 end] ,]
+        } else {
+            lappend older_others $word
+        }
+    }
+    if {$others ne $older_others || [llength $older_tests] == 0} {
+        return 0
+    }
+    return [expr {[lrange $tests 0 [llength $older_tests]-1] eq $older_tests}]
+}
 
 proc runs_of {path} {
     if {![file readable $path]} {
@@ -29,20 +75,9 @@ if {[lindex $argv 0] eq "-write"} {
     exit 0
 }
 
-lassign $argv design_file list_file
+lassign $argv design_file list_file kept_file
 set runs [runs_of $design_file]
-if {![file readable $list_file]} {
-    puts "FAIL bench runs: cannot read '$list_file'"
-    exit 1
-}
-set channel [open $list_file]
-set expected {}
-foreach line [split [read $channel] \n] {
-    if {$line ne "" && ![string match #* $line]} {
-        lappend expected $line
-    }
-}
-close $channel
+set expected [list_of $list_file]
 
 set failures 0
 foreach run $expected {
@@ -61,7 +96,25 @@ if {[llength $runs] != [llength $expected]} {
     puts "FAIL bench runs: $design_file has [llength $runs] runs, the list [llength $expected]"
     incr failures
 }
+if {$kept_file ne ""} {
+    foreach older [list_of $kept_file] {
+        set kept 0
+        foreach run $runs {
+            if {[keeps $run $older]} {
+                set kept 1
+            }
+        }
+        if {!$kept} {
+            puts "FAIL bench runs: '$older' of $kept_file is kept by no run of $design_file"
+            incr failures
+        }
+    }
+}
 if {$failures} {
     exit 1
 }
-puts "PASS bench runs: the [llength $runs] runs of $design_file are those of $list_file"
+if {$kept_file ne ""} {
+    puts "PASS bench runs: the [llength $runs] runs of $design_file are those of $list_file and keep every run of $kept_file"
+} else {
+    puts "PASS bench runs: the [llength $runs] runs of $design_file are those of $list_file"
+}

@@ -1,0 +1,1 @@
+/"+test=fragments,monitor_records",/d
