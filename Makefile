@@ -170,6 +170,12 @@ check-bench-runs: bench-runs
 
 check-bench-runs-bad: bench-runs-bad-caught
 
+check-monitor-bench: monitor-bench
+
+check-monitor-bench-runs: monitor-bench-runs
+
+check-monitor-bench-runs-bad: monitor-bench-runs-bad-caught
+
 check-kit: kit
 
 check-kit-bad: kit-bad-caught

@@ -36,7 +36,8 @@ started=$SECONDS
 if [ -n "${CHECK_STEPS:-}" ]; then
     run_steps $CHECK_STEPS
 else
-    run_steps function bench-runs bench-runs-bad bench-valid-bad lockstep lockstep-bad &
+    run_steps function bench-runs bench-runs-bad bench-valid-bad lockstep lockstep-bad \
+        monitor-bench monitor-bench-runs monitor-bench-runs-bad &
     function_lane=$!
 
     run_steps kit kit-bad synth equiv-synth flow flow-bad floorplan-check floorplan-check-bad
