@@ -175,6 +175,8 @@ check-lockstep-bad: lockstep-bad-caught
 
 check-monitor-src: monitor-src
 
+check-monitor-function: monitor-function
+
 check-monitor-start: monitor-start-check
 
 check-monitor-start-bad: monitor-start-check-bad-caught
@@ -194,6 +196,12 @@ check-monitor-spare-cells: monitor-spare-cells
 check-bench-runs: bench-runs
 
 check-bench-runs-bad: bench-runs-bad-caught
+
+check-monitor-bench: monitor-bench
+
+check-monitor-bench-runs: monitor-bench-runs
+
+check-monitor-bench-runs-bad: monitor-bench-runs-bad-caught
 
 check-kit: kit
 

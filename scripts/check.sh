@@ -38,7 +38,8 @@ if [ -n "${CHECK_STEPS:-}" ]; then
 else
     # the release 2.1 sources are patched once, ahead of both lanes
     run_steps monitor-src
-    run_steps function bench-runs bench-runs-bad bench-valid-bad lockstep lockstep-bad &
+    run_steps function bench-runs bench-runs-bad bench-valid-bad lockstep lockstep-bad \
+        monitor-bench monitor-bench-runs monitor-bench-runs-bad monitor-function &
     function_lane=$!
 
     run_steps kit kit-bad synth equiv-synth flow flow-bad floorplan-check floorplan-check-bad
