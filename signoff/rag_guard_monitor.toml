@@ -3,12 +3,13 @@ design = "build/monitor/src/design.json"
 patience = 3
 
 # the layout judged: "monitor" is the release 2.0 database after the
-# metal-only ECO of release 2.1 (monitor mode)
+# metal-only ECO of release 2.1 (monitor mode); its reference netlist is the
+# release 2.0 synthesis with the ECO's cells joined (make monitor-synth-eco)
 [vars]
 variant = "monitor"
 
 [files]
-synth = "build/monitor/synth/rag_guard.v"
+synth = "build/monitor/synth_eco/rag_guard.v"
 def = "build/flow/results/ihp-sg13g2/rag_guard/$variant/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/rag_guard/$variant/6_final.gds"
 
