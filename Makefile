@@ -191,6 +191,8 @@ check-monitor-layers-bad: monitor-layers-bad-caught
 
 check-equiv-monitor: equiv-monitor
 
+check-equiv-monitor-synth: equiv-monitor-synth
+
 check-monitor-spare-cells: monitor-spare-cells
 
 check-bench-runs: bench-runs

@@ -428,3 +428,78 @@ difference at any output. A cover marked planned has not run yet.
      - minor
      - Run record of the release 2.0 layouts.
      - Run record Release 2.0 layout
+
+Release 2.1: monitor mode by a metal-only ECO
+---------------------------------------------
+
+The plan of release 2.1 (Specification, section Release 2.1: monitor mode by
+a metal-only ECO) was reviewed by working cases through the plan, the
+interface and specification of release 2.0, the verdict stages, the
+configuration registers and APB slave of the RTL, the spare cell script and
+the release 2.0 sign-off configuration. Rows M1 to M5 come from that review.
+Rows F1 to F5 are the project's own findings on release 2.0, fixed in this
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 33 8 24 16
+
+   * - Row
+     - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ECO fitted to a rebuild
+     - A later flow change moves one hold buffer in the rebuilt release
+       2.0. The ECO maps onto the rebuild, and the frozen check and the
+       layer comparison compare with that same rebuild and pass, although
+       the base layers differ from the signed-off database.
+     - serious
+     - The DEF digest and every GDS layer's digest of a clean build of
+       commit 676b614 are committed; the ECO stops unless its start equals
+       them, and the layer comparison is made against that record.
+     - ``make monitor-start-check`` and its rejection of a mirrored filler
+       cell (CI); ``make monitor-layers`` and its rejection of a changed
+       Activ digest (CI)
+   * - M2
+     - Fanout of a tapped net
+     - The reset leaf of CTRL.enable has 8 sinks, so the monitor register's
+       RESET_B on it makes 9.
+     - minor
+     - The ECO stops on a tapped net at the limit. RESET_B takes
+       ``clknet_leaf_206__004860_`` (7 loads, 19 um away); no tapped net
+       passes 8.
+     - the ECO's own fanout stop; sign-off's electrical check on the ECO
+       database
+   * - M3
+     - Spare hold buffers outside the hold share
+     - A spare buffer used for hold keeps its ``spare_*`` name, and the
+       hold share counted only ``hold*`` instances.
+     - minor
+     - The hold share check counts listed spares whose function begins with
+       ``hold buffer``. No spare serves as a hold buffer in release 2.1:
+       the new paths hold by 0.263 ns or more at the fast corner.
+     - ``make hold-share-bad-caught`` with a listed spare buffer; the hold
+       share of the ECO database
+   * - M4
+     - Core reset in a log-only trial
+     - With CTRL = 3, ``rst_n`` alone clears CTRL and guarded packets leave
+       as DISABLED drops until CTRL is written again.
+     - minor
+     - No change to the function: the guard fails closed. The interface's
+       reset section states the outcome.
+     - bench test ``monitor_core_reset`` (core reset in mid-traffic, access
+       in the first cycle after it); ``monitor_apb_reset`` for ``presetn``
+   * - M5
+     - CTRL writes and their timing
+     - A write from monitor alone to enable alone drops the nine windows
+       between S7 and S16 as DISABLED, and ``apb_ready`` rises 7 to 10
+       ``clk`` cycles after the register changes.
+     - minor
+     - The interface gives, for each bit, the range of verdicts around a
+       CTRL write that may show either setting; software changes one bit
+       per write.
+     - bench test ``monitor_ctrl`` (the six one-bit transitions under one
+       window a cycle, checked against the ranges)

@@ -54,7 +54,7 @@ else
     ) &
     side=$!
     (
-        run_steps monitor-start monitor-eco monitor-used monitor-layers monitor-layers-bad equiv-monitor \
+        run_steps monitor-start monitor-eco monitor-used monitor-layers monitor-layers-bad equiv-monitor equiv-monitor-synth \
             monitor-spare-cells
     ) &
     monitor_lane=$!
