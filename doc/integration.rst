@@ -202,18 +202,23 @@ Every window input and verdict output is registered with no logic between,
 except ``hdr_valid``, which also enables the clock gate of the S0 stage. The budgets are the external share of the cycle, counted from
 the mean register arrival as above. Minimum delays are 0 on every port, every
 input is driven by ``sg13g2_buf_2``, and the loads apply to the outputs.
+In mode ``shift``, ``scan_en`` follows the scan enable protocol instead
+(section Resets and test), with its delays counted from the clock pins.
 
-================================== ======= ========================= =====
-Ports                              Clock   Maximum delay             Load
-================================== ======= ========================= =====
-``hdr_*``, in                      clk     2.6 ns
-``vd_*``, out                      clk     2.9 ns                    40 fF
-``apb_*``, in                      pclk    9.0 ns
-``apb_*``, out                     pclk    9.0 ns                    20 fF
-``scan_in``, ``scan_out`` 0 to 15  clk     a quarter of the period   20 fF
-``scan_in``, ``scan_out`` 16       pclk    a quarter of the period   20 fF
-``scan_en``, ``test_mode``, in     clk     a tenth of the period
-================================== ======= ========================= =====
+================================== ========== ========================= =====
+Ports                              Clock      Maximum delay             Load
+================================== ========== ========================= =====
+``hdr_*``, in                      clk        2.6 ns
+``vd_*``, out                      clk        2.9 ns                    40 fF
+``apb_*``, in                      pclk       9.0 ns
+``apb_*``, out                     pclk       9.0 ns                    20 fF
+``scan_in``, ``scan_out`` 0 to 15  clk        a quarter of the period   20 fF
+``scan_in``, ``scan_out`` 16       pclk       a quarter of the period   20 fF
+``test_mode``, in                  clk        a tenth of the period
+``scan_en``, in, ``func``          clk        a tenth of the period
+``scan_en``, in, ``shift``         clk, pclk  30 ns from the pin edge
+                                              (minimum 10 ns)
+================================== ========== ========================= =====
 
 What the block leaves inside each cycle is derived in the Specification,
 section Port budgets. The hand-off of release 2.0 compared the slow model
@@ -265,10 +270,12 @@ check. What a reset of one domain alone does is given in the Interface
 document, section Resets.
 
 ``scan_en`` and ``test_mode`` are held at 0 in mode ``func``. In mode
-``shift`` both are 1 and both clocks run at 25 MHz. The clock gates are then
-open, every SRAM is disabled, and the reset synchronizers are bypassed, so
-the reset ports reach the registers directly (the Specification, section
-Scan).
+``shift``, ``test_mode`` is 1 and both clocks run at 25 MHz. Every SRAM is
+then disabled and the reset synchronizers are bypassed, so the reset ports
+reach the registers directly (the Specification, section Scan), and the
+tester holds ``rst_n`` and ``presetn`` high. While ``scan_en`` is 1 the clock
+gates are open and the chains shift. While it is 0 the registers capture
+their functional inputs.
 
 ========= ======== ===================
 Chains    Clock    Flip-flops
@@ -284,6 +291,37 @@ spare ones included. Its scan shift check passed on the database of run
 13j and was not run on that of run 14e for this document, and its chain
 lengths are not given here. The chains are stitched in the layout, so the
 RTL ties ``scan_out`` to 0 and only the gate netlists carry them.
+
+``scan_en`` changes only between 10 ns and 30 ns after a rising edge of
+``clk`` at the block's pins, and ``pclk`` rises with ``clk``. It falls after
+the last shift edge of a load, before the capture edge, and rises after the
+capture edge, both times within that window. Testers drive a scan enable at
+a fixed point of the cycle, away from the clock edge, so a test program
+keeps the protocol by placing the change of ``scan_en`` at about 20 ns after
+the rising edge of both clocks in shift and capture cycles alike. The 10 ns
+on each side take up the tester's edge placement and the difference between
+the chip's paths from its pins to the block's ``scan_en``, ``clk`` and
+``pclk`` pins. The constraints of mode ``shift`` time ``scan_en`` against
+both clocks with these bounds as its minimum and maximum input delay,
+counted from the clock pins, while mode ``func`` holds it at 0.
+
+The scan enable is a buffer tree from the pin to all 17,242 flip-flops and
+145 clock gates. Since mode ``shift`` leaves it free, that mode also times
+the capture cycles, with ``test_mode`` at 1 and both clocks at 40 ns. With
+the protocol the paths from ``scan_en`` keep these worst slacks in release
+2.0 (the run record Scan enable in shift mode):
+
+=================== ============ ============
+Corner              Setup        Hold
+=================== ============ ============
+slow_1p08V_125C     +7.135 ns    +8.481 ns
+typ_1p20V_25C       +8.099 ns    +8.988 ns
+fast_1p32V_m40C     +8.547 ns    +9.269 ns
+=================== ============ ============
+
+The block would therefore also take a change of ``scan_en`` from about
+1.6 ns to 37 ns after the edge. The window is narrower because the tester
+and the chip need the margin, not the block.
 
 Views
 -----

@@ -5,8 +5,8 @@ rag_guard,bench_verdict_mpps,155.04
 rag_guard,cell_area_um2,1.74953e+06
 rag_guard,core_area_um2,4.36889e+06
 rag_guard,die_area_um2,4.45897e+06
-rag_guard,excepted_endpoints,4442
-rag_guard,exceptions,12
+rag_guard,excepted_endpoints,39216
+rag_guard,exceptions,11
 rag_guard,hold_slack_ns,0.029447
 rag_guard,latency_spread_cycles,0
 rag_guard,max_delays_ns,46.45
@@ -14,7 +14,7 @@ rag_guard,period_ns,6.45
 rag_guard,power_mw,79.7666
 rag_guard,setup_slack_ns,0.328373
 rag_guard,synth_cells,54395
-rag_guard,timed_endpoints,74583
+rag_guard,timed_endpoints,91970
 rag_guard,wire_length_um,7.2819e+06
 rag_guard_eco,bench_latency_max_cycles,16
 rag_guard_eco,bench_latency_min_cycles,16

@@ -104,8 +104,17 @@ name = "scan_out*"
 output_pct = [0.0, 25.0]
 load_ff = 20
 
+# the tester's scan enable protocol in shift mode, at the pins
 [[timing.port]]
 name = "scan_en"
+modes = ["shift"]
+input_ns = [10.0, 30.0]
+against = "pin"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
 input_pct = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 
@@ -129,6 +138,12 @@ reason = "APB addresses are word addresses, and bits 1:0 are ignored by the spec
 scheme = "synchroniser"
 from = ["u_apb.ack", "u_apb.idle", "u_apb.request"]
 reason = "the handshake's request (pclk to clk), acknowledge and idle flag (clk to pclk) each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn"]
+reason = "in shift mode test_mode passes both reset ports straight to the registers, and the tester holds them inactive while the chains shift"
 
 [[crossing]]
 scheme = "reset"
