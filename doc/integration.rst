@@ -385,18 +385,24 @@ File                           Check
 ``rag_guard_<corner>.spef``    the extraction read this DEF, the updated
                                technology LEF and the updated rules
 ``rag_guard_<mode>.sdc``       no ``source`` and no port-budget procedure, read
-                               back in a fresh session with the same commands,
-                               unconstrained endpoints and worst slacks
+                               back in a fresh session with the same commands
+                               and worst slacks, and no endpoint left untimed
 ``rag_guard_<corner>.lib``     1,238 pins, with arcs wherever the block times a
                                path
 ============================== ==================================================
 
 The functional SDC holds 2,274 input delays, 190 output delays, 1,141
-driving cells and 95 loads. It leaves four endpoints unconstrained
-(``apb_addr[1:0]``, which are unread, and the first stages of the two reset
-synchronizers), and the shift SDC one more, ``sync_first[2]`` of
-``u_apb.u_core_sync``. The worst slacks of the functional SDC in the
-session that wrote it, with the three corners loaded, are given below.
+driving cells and 95 loads, and the shift SDC two more input delays, since
+it times ``scan_en`` against both clocks. Every endpoint of both is timed.
+The first stages of the two reset synchronizers sample the reset ports, and
+so does ``sync_first[2]`` of ``u_apb.u_core_sync`` in mode ``shift``, where
+the bypass of the core reset synchronizer passes ``rst_n`` to it. Only the
+``set_max_delay`` on the reset ports bounds these paths. ``check_setup``
+lists such endpoints as unconstrained, so the check takes an endpoint as
+timed when a path with a required time reaches it, and fails on any other.
+``apb_addr[1:0]`` are unread and are no endpoints. The worst slacks of the
+functional SDC in the session that wrote it, with the three corners loaded,
+are given below.
 Sign-off picks the reference register at each corner on its own, yet the
 worst setup and hold over all corners come within 2 ps and 1 ps of the
 figures that the partial sign-off of run 14e recorded (+0.328 and +0.029

@@ -122,14 +122,16 @@ $(foreach variant,$(HANDOFF_VARIANTS),$(eval $(call handoff_variant,$(variant)))
 
 # The checks must fail on known faults: an abstract with another size, a pin
 # on Metal6 and a blockage on TopMetal1, constraints that source /opt/signoff and
-# lose one line, a model that lacks a pin and the verdict's arcs, a
-# technology LEF other than the extraction's, and the installed kit's
-# technology LEF and rules, which the head's database was not built on.
+# lose one line, constraints without the bound on the reset ports, which
+# leaves the reset synchronizers' first stages untimed, a model that lacks a
+# pin and the verdict's arcs, a technology LEF other than the extraction's,
+# and the installed kit's technology LEF and rules, which the head's database
+# was not built on.
 HANDOFF_BAD = $(HANDOFF)/bad
 HANDOFF_INSTALLED_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 HANDOFF_INSTALLED_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 handoff-bad: $(HANDOFF_hold_OUT)/rag_guard.lef $(HANDOFF_hold_OUT)/rag_guard_func.sdc \
-        $(HANDOFF_hold_OUT)/rag_guard_slow_1p08V_125C.lib
+        $(HANDOFF_hold_OUT)/rag_guard_slow_1p08V_125C.lib tests/cases/bad_handoff_sdc.sed
 	mkdir -p $(HANDOFF_BAD)
 	sed -e 's/^  SIZE .*/  SIZE 1851.84 BY 2400.00 ;/' -e '0,/LAYER Metal2 ;/s//LAYER Metal6 ;/' \
 	    -e 's/^    LAYER Metal5 ;/    LAYER TopMetal1 ;/' $(HANDOFF_hold_OUT)/rag_guard.lef > $(HANDOFF_BAD)/rag_guard.lef
@@ -146,6 +148,14 @@ handoff-bad: $(HANDOFF_hold_OUT)/rag_guard.lef $(HANDOFF_hold_OUT)/rag_guard_fun
 	    HANDOFF_SDC=$(CURDIR)/$(HANDOFF_BAD)/rag_guard_func.sdc > $(HANDOFF_BAD)/check_sdc.log 2>&1
 	grep -q "^FAIL  .*source /opt/signoff/sdc.tcl" $(HANDOFF_BAD)/check_sdc.log
 	grep -q "^FAIL  first session only: command set_clock_uncertainty" $(HANDOFF_BAD)/check_sdc.log
+	mkdir -p $(HANDOFF_BAD)/unbounded
+	cp $(HANDOFF_hold_WORK)/rag_guard_func.figures $(HANDOFF_hold_WORK)/rag_guard_func.written.sdc $(HANDOFF_BAD)/unbounded/
+	sed -f tests/cases/bad_handoff_sdc.sed $(HANDOFF_hold_OUT)/rag_guard_func.sdc > $(HANDOFF_BAD)/unbounded/rag_guard_func.sdc
+	! cmp -s $(HANDOFF_hold_OUT)/rag_guard_func.sdc $(HANDOFF_BAD)/unbounded/rag_guard_func.sdc
+	! $(HANDOFF_hold_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/check_sdc.tcl RUN_LOG_NAME_STEM=check_sdc_unbounded \
+	    HANDOFF_MODE=func HANDOFF_SPEF_DIR=$(CURDIR)/$(HANDOFF_hold_RC) HANDOFF_WORK=$(CURDIR)/$(HANDOFF_BAD)/unbounded \
+	    HANDOFF_SDC=$(CURDIR)/$(HANDOFF_BAD)/unbounded/rag_guard_func.sdc > $(HANDOFF_BAD)/check_sdc_unbounded.log 2>&1
+	grep -q "^FAIL  unconstrained endpoint u_core_reset.sync_first" $(HANDOFF_BAD)/check_sdc_unbounded.log
 	sed -e 's/pin("hdr_data\[0\]")/pin("hdr_data_0")/' -e 's/timing_type : rising_edge/timing_type : falling_edge/' \
 	    $(HANDOFF_hold_OUT)/rag_guard_slow_1p08V_125C.lib > $(HANDOFF_BAD)/rag_guard_slow_1p08V_125C.lib
 	cp $(HANDOFF_hold_WORK)/rag_guard_slow_1p08V_125C_model.sdc $(HANDOFF_BAD)/

@@ -37,6 +37,12 @@ if {[catch {quietly [list read_sdc $sdc]} error]} {
 write_sdc -digits 6 $work/rag_guard_$mode.reread.written.sdc
 write_figures $work/rag_guard_$mode.reread.figures
 
+# every endpoint timed
+set again [split [string trim [read_text $work/rag_guard_$mode.reread.figures]] \n]
+foreach line [lsearch -all -inline -regexp $again {^unconstrained }] {
+    lappend faults "unconstrained endpoint [lindex $line 1]"
+}
+
 set first [split [string trim [read_text $work/rag_guard_$mode.figures]] \n]
 set again [split [string trim [read_text $work/rag_guard_$mode.reread.figures]] \n]
 foreach line $first {

@@ -32,6 +32,15 @@ set header [list \
 set file [open $work/rag_guard_$mode.written.sdc]
 set text [read $file]
 close $file
+set pinned {}
+foreach line [split $text \n] {
+    if {[regexp {^set_input_delay .*\[get_ports \{(\S+)\}\]$} $line -> port] && ![string match *-reference_pin* $line]} {
+        lappend pinned $port
+    }
+}
+if {[llength $pinned]} {
+    lappend header "# The input delays of [join [lsort -unique $pinned] {, }] count from the clock pins."
+}
 set file [open $::env(HANDOFF_SDC) w]
 puts $file [join $header \n]
 puts -nonewline $file $text

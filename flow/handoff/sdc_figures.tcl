@@ -16,11 +16,24 @@ proc sdc_figures {written} {
         lappend figures "command $command $count"
     }
 
+    # An input port that drives nothing is no endpoint. A pin that only a
+    # set_max_delay from an asynchronous port bounds, such as a reset
+    # synchronizer's first stage, is timed all the same, though check_setup
+    # lists it.
     tee -quiet -variable report {check_setup -verbose -unconstrained_endpoints}
     foreach line [split $report \n] {
-        if {[regexp {^\s+(\S+)$} $line -> name]} {
-            lappend figures "unconstrained $name"
+        if {![regexp {^\s+(\S+)$} $line -> name]} {
+            continue
         }
+        set port [get_ports -quiet $name]
+        if {$port ne "" && [get_property $port direction] eq "input"} {
+            continue
+        }
+        set pin [expr {$port ne "" ? $port : [get_pins -quiet $name]}]
+        if {$pin ne "" && [llength [find_timing_paths -to $pin -path_delay max]]} {
+            continue
+        }
+        lappend figures "unconstrained $name"
     }
 
     foreach corner [dict keys $::corner_libraries] {

@@ -1,0 +1,5 @@
+/^set_max_delay -ignore_clock_latency\\$/{
+N
+N
+/get_ports {rst_n}/d
+}
