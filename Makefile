@@ -79,8 +79,13 @@ SIGNOFF_FLAGS =
 RELEASE_DIR = build/release
 RELEASE_FROZEN_DEF = $(RELEASE_DIR)/1.1/build/flow/results/ihp-sg13g2/rag_guard/flags/6_final.def
 
-.PHONY: signoff
-signoff: $(SYNTH_NETLIST) $(HOLD_RESULTS)/6_final.gds $(RELEASE_FROZEN_DEF)
+# Both databases: release 2.0 (the head's layout) and release 2.1 (its
+# metal-only ECO), each with its own checks.
+.PHONY: signoff signoff-head
+signoff: signoff-head
+	$(MAKE) --no-print-directory signoff-monitor
+
+signoff-head: $(SYNTH_NETLIST) $(HOLD_RESULTS)/6_final.gds $(RELEASE_FROZEN_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks CHECKS_LAYOUT=$(HOLD_RESULTS)
 

@@ -17,7 +17,8 @@ export TREE_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
 RTL_FILES = $(sort $(wildcard rtl/*.v))
 SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/rag_guard.v
-CONSTRAINTS = $(wildcard constraints/*.sdc)
+# what synthesis reads: the function mode, which sources the common file
+CONSTRAINTS = constraints/func.sdc constraints/rag_guard.sdc
 
 .PHONY: synth synth-modules floorplan place cts route gds picture timing clocks clocks-signoff ir signoff-early check-floorplan \
     check-floorplan-bad check-flow check-flow-bad
