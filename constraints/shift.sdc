@@ -7,10 +7,12 @@ source constraints/rag_guard.sdc
 
 # scan enable
 # The tester moves scan_en only between 10 and 30 ns after a rising edge at
-# the clk and pclk pins, which run in phase, so its delays count from the
-# pins and not from the mean register arrival. They replace the functional
-# budget set above, and pclk's registers get the same protocol.
-set_input_delay -clock clk -min 10.0 [get_ports scan_en]
-set_input_delay -clock clk -max 30.0 [get_ports scan_en]
-set_input_delay -clock pclk -min 10.0 -add_delay [get_ports scan_en]
-set_input_delay -clock pclk -max 30.0 -add_delay [get_ports scan_en]
+# the clk and pclk pins, which run in phase. The delays count from the mean
+# register arrival like every other port's, so the minimum is 7.5 ns, which
+# stays below 10 ns at the pins for up to 2.5 ns of insertion delay (2.07 ns
+# at the slow corner). They replace the functional budget set above, and
+# pclk's registers get the same protocol.
+set_input_delay {*}$core -min 7.5 [get_ports scan_en]
+set_input_delay {*}$core -max 30.0 [get_ports scan_en]
+set_input_delay {*}$apb -min 7.5 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -max 30.0 -add_delay [get_ports scan_en]

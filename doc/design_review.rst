@@ -503,3 +503,53 @@ release.
        per write.
      - bench test ``monitor_ctrl`` (the six one-bit transitions under one
        window a cycle, checked against the ranges)
+   * - F1
+     - Scan enable timed in no mode
+     - Both modes held ``scan_en`` by case analysis, so no transition of it
+       was timed, and no protocol said when the tester may move it.
+     - serious
+     - The protocol is stated (10 to 30 ns after the edge at the pins);
+       mode ``shift`` times ``scan_en`` against it with a budget of 7.5 to
+       30 ns from the mean clock arrival, in both databases. The tree
+       meets it with more than 7 ns of setup and hold slack, so nothing is
+       pending.
+     - Run record Scan enable in shift mode; sign-off slack, sdc and
+       constrained checks of both databases
+   * - F2
+     - Unconstrained endpoint in the hand-off SDC
+     - Read back, the shift view left
+       ``u_apb.u_core_sync.sync_first[2]`` unconstrained: the view check
+       took the timer's raw list, which counts pins reached only by a
+       bounded reset path.
+     - minor
+     - The view check counts an endpoint as timed when a path with a
+       required time reaches it, and fails on any other; views of both
+       releases rewritten.
+     - ``make handoff`` (both releases) and ``make handoff-bad``, whose
+       view without the reset bound fails on two unconstrained endpoints
+   * - F3
+     - Strip rule of the spare cell check
+     - The rule saw 12 of the 13 SRAM pin strips and missed
+       ``u_src_way3``'s, which faces the verdict region.
+     - minor
+     - Strips are found from every SRAM's pin edge.
+     - ``make spare-cells-strip-bad-caught`` (CI): the check fails with
+       that strip's small groups removed
+   * - F4
+     - Port registers described as placed at their pins
+     - Release 2.0 places the verdict registers 216 to 2,352 um from their
+       pins; the specification still said they stand next to them.
+     - minor
+     - Text corrected with the figures of ``make port-distance``
+       (worst output slack 1.120 ns at ``vd_handle[7]``).
+     - ``make port-distance`` on release 2.0's final layout
+   * - F5
+     - Channel finding in three copies
+     - The SRAM channel mouths were found separately by the macro
+       placement, the channel buffers and the channel eviction, which
+       could drift apart.
+     - minor
+     - One procedure, ``flow/sram_channels.tcl``, used by all three; the
+       spare cell check keeps its own free-core finding.
+     - a rebuild of release 2.0 from synthesis: DEF and every GDS layer
+       equal to the record of commit 676b614 (the ECO's start check)

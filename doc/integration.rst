@@ -204,7 +204,7 @@ except ``hdr_valid``, which also enables the clock gate of the S0 stage. The bud
 the mean register arrival as above. Minimum delays are 0 on every port, every
 input is driven by ``sg13g2_buf_2``, and the loads apply to the outputs.
 In mode ``shift``, ``scan_en`` follows the scan enable protocol instead
-(section Resets and test), with its delays counted from the clock pins.
+(section Resets and test).
 
 ================================== ========== ========================= =====
 Ports                              Clock      Maximum delay             Load
@@ -217,8 +217,7 @@ Ports                              Clock      Maximum delay             Load
 ``scan_in``, ``scan_out`` 16       pclk       a quarter of the period   20 fF
 ``test_mode``, in                  clk        a tenth of the period
 ``scan_en``, in, ``func``          clk        a tenth of the period
-``scan_en``, in, ``shift``         clk, pclk  30 ns from the pin edge
-                                              (minimum 10 ns)
+``scan_en``, in, ``shift``         clk, pclk  30 ns (minimum 7.5 ns)
 ================================== ========== ========================= =====
 
 What the block leaves inside each cycle is derived in the Specification,
@@ -303,8 +302,10 @@ the rising edge of both clocks in shift and capture cycles alike. The 10 ns
 on each side take up the tester's edge placement and the difference between
 the chip's paths from its pins to the block's ``scan_en``, ``clk`` and
 ``pclk`` pins. The constraints of mode ``shift`` time ``scan_en`` against
-both clocks with these bounds as its minimum and maximum input delay,
-counted from the clock pins, while mode ``func`` holds it at 0.
+both clocks with a minimum input delay of 7.5 ns and a maximum of 30 ns,
+counted from the mean register arrival like every port budget, while mode
+``func`` holds it at 0. The minimum stays below the protocol's 10 ns at the
+pins for any insertion delay up to 2.5 ns (2.07 ns at the slow corner).
 
 The scan enable is a buffer tree from the pin to all 17,242 flip-flops and
 145 clock gates. Since mode ``shift`` leaves it free, that mode also times

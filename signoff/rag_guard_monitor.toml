@@ -106,12 +106,12 @@ name = "scan_out*"
 output_pct = [0.0, 25.0]
 load_ff = 20
 
-# the tester's scan enable protocol in shift mode, at the pins
+# the tester's scan enable protocol in shift mode (10 to 30 ns after the
+# edge at the pins), from the mean clock arrival with 2.5 ns for insertion
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [10.0, 30.0]
-against = "pin"
+input_ns = [7.5, 30.0]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
