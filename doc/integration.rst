@@ -310,20 +310,15 @@ pins for any insertion delay up to 2.5 ns (2.07 ns at the slow corner).
 The scan enable is a buffer tree from the pin to all 17,242 flip-flops and
 145 clock gates. Since mode ``shift`` leaves it free, that mode also times
 the capture cycles, with ``test_mode`` at 1 and both clocks at 40 ns. With
-the protocol the paths from ``scan_en`` keep these worst slacks in release
-2.0 (the run record Scan enable in shift mode):
-
-=================== ============ ============
-Corner              Setup        Hold
-=================== ============ ============
-slow_1p08V_125C     +7.135 ns    +8.481 ns
-typ_1p20V_25C       +8.099 ns    +8.988 ns
-fast_1p32V_m40C     +8.547 ns    +9.269 ns
-=================== ============ ============
-
-The block would therefore also take a change of ``scan_en`` from about
-1.6 ns to 37 ns after the edge. The window is narrower because the tester
-and the chip need the margin, not the block.
+the protocol's budget the worst setup slack of mode ``shift``, which is a
+path from ``scan_en``, is +5.722, +7.172 and +8.017 ns at the slow, typical
+and fast corners on release 2.1's database (the run record Scan enable in
+shift mode, run 18b). The hold slack at the scan enable pins was +8.481 ns
+at the slow corner and +9.269 ns at the fast one with the minimum counted
+from the pins (run 18a); counting it from the mean arrival lowers it by the
+insertion delay less 2.5 ns, to about +8.05 and +7.74 ns (estimates from
+those figures). The window is narrower than the block needs because the
+tester and the chip need the margin.
 
 Views
 -----

@@ -112,6 +112,39 @@ fail only for a change of ``scan_en`` earlier than about 1.6 ns after the
 edge at the slow corner, and setup for one later than about 37 ns, so the
 tree meets the protocol with margin and nothing is added to signoff/pending.
 
+Budget from the mean arrival (run 18b)
+--------------------------------------
+
+The whole sign-off of release 2.1 then failed its lock check::
+
+   FAIL  lock         2 of 3 items passed, 0 s
+           fail against: 1 files that are not locked set timing.port.against, which moves the locked budgets: signoff/rag_guard_monitor.toml
+
+A budget counted from the pins may only be set in the locked limits, so
+both configurations now give ``scan_en`` in ``shift`` ``input_ns = [7.5,
+30.0]`` from the mean clock arrival, like every other port, and
+``constraints/shift.sdc`` sets the same delays from the mean arrival. The
+minimum stays below the protocol's 10 ns at the pins for up to 2.5 ns of
+insertion delay (2.07 ns at the slow corner, 0.97 ns at the fast one), and
+the maximum of 30 ns from the mean arrival is later than 30 ns at the pins,
+so both bounds are at least as hard as the protocol. ``signoff run
+signoff/rag_guard_monitor.toml --only lock,sdc,slack,constrained,crossings``
+on release 2.1's database (run 18b)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  crossings    12 of 12 items passed, 49 s
+   PASS  slack        39 of 39 items passed, 149 s
+   PASS  constrained  19 of 19 items passed, 904 s
+   PASS  sdc          21 of 21 items passed, 905 s
+   figures: period_ns=6.45 setup_slack_ns=0.32838 hold_slack_ns=0.029447 timed_endpoints=91974
+
+The worst setup of mode ``shift``, a ``scan_en`` path, is +5.722, +7.172 and
++8.017 ns at the slow, typical and fast corners. The hold at the scan enable
+pins was not reported apart from the rest of the mode, whose worst hold is
+still the scan path's +0.029 ns at the fast corner. From run 18a's figures
+it falls by the insertion delay less 2.5 ns, to about +8.05 ns (slow) and
++7.74 ns (fast); these two are estimates.
+
 Hand-off constraints
 --------------------
 

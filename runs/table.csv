@@ -46,3 +46,4 @@ run,record,stage reached,placed setup WNS ns,flow setup WNS ns,flow setup TNS ns
 14e,14_hold_and_channels,gds,,0.33,0,0.03,754,1593,0,1749532,0.51%,0.328,0.029,capture flip-flops behind buffers kept; spare groups in every SRAM pin strip
 17a,17_monitor_eco,gds (ECO),,,,,,,0,1749532,0.51%,0.328,0.029,release 2.1 metal-only ECO on the release 2.0 database: 11 spare cells wired; only the changed nets routed
 18a,18_scan_enable,sign-off timing,,,,,,,,,,0.328,0.029,run 14e's database timed with scan_en free in shift mode against the tester's protocol; reset bypass listed as a shift-mode crossing
+18b,18_scan_enable,sign-off timing,,,,,,,,,,0.328,0.029,release 2.1 database; scan_en budget from the mean clock arrival (7.5 to 30 ns) after the lock refused one set against the pins
