@@ -336,6 +336,7 @@ that commit, run in that folder, write their three folders there:
 Database                                 Kit        Folder                                  Target
 ======================================== ========== ======================================= ========================
 release 2.0 (the head)                   updated    build/handoff/hold/                     ``make handoff``
+release 2.1 (monitor mode, metal ECO)    updated    build/handoff/monitor/                  ``make handoff``
 frozen (release 1.0)                     installed  build/release/1.1/build/handoff/hold/   ``make handoff-hold``
 kit-update ECO (release 1.0, taped out)  updated    build/release/1.1/build/handoff/eco/    ``make handoff-eco``
 release 1.1 (RA flag policy ECO)         updated    build/release/1.1/build/handoff/flags/  ``make handoff-flags``
@@ -419,6 +420,27 @@ not rest on the kit's SRAM models. Any model figure whose path passes an
 SRAM rests on the kit's SRAM Liberty views and is an estimate. At the fast
 corner those views are characterized at -55 C while the cells are at
 -40 C.
+
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only ECO of release 2.0. For the chip top:
+
+* Masks. Metal1 to Metal5 and Via1 to Via4 change. Every base layer, the
+  TopMetal1 grid and its pins, and the TopVia1 layer are those of release
+  2.0 (the layer comparison in the Specification, section Release 2.1), so
+  a revision takes new metal and via masks only.
+* Pins. Ports, pin shapes and their order, the outline and the supply feed
+  points are those of release 2.0, and ``make handoff`` writes a LEF
+  abstract equal to release 2.0's byte for byte. The port budgets and the clock figures at the
+  ports are unchanged, and the slow model again matches the flat block
+  within 4 ps.
+* Register. CTRL bit 1, ``monitor``, turns drops into passes with their
+  reason codes, for a log-only trial; the ID register reads revision 2
+  (Interface, release 2.1 version). Software of release 2.0 that writes 0
+  to CTRL's reserved bits sees no change.
+* Views. ``make handoff`` writes them into build/handoff/monitor/, checked
+  as those of release 2.0.
 
 Not checked at block level
 --------------------------
