@@ -9,20 +9,99 @@ allowed prefixes, tracks fragments, and returns a pass, drop or hold verdict
 with a reason code exactly 16 cycles later. It is one flat block on IHP
 SG13G2 at 155 MHz with 13 SRAM macros.
 
-![layout](runs/14_layout.png)
+![layout](runs/17_layout.png)
 
-The picture is the release 2.0 layout of run 14e (Run record, Hold buffers
-and channel strangers), drawn by `make picture`: the nine table SRAMs in
-face-to-face pairs down the north-east, with their pin channels opening to
-the west, the fragment, counter and pending SRAMs in the south-east, and the
-window logic in the west. The 1,067 window pins stand on the west edge, the
-44 verdict pins on the east edge between the two SRAM groups, and the
-clocks, resets, APB and scan pins on the north edge, all where release 1.1
-has them.
+The picture is the release 2.1 layout (Run record, Release 2.1), drawn by
+`make monitor-picture`, with the eleven spare cells that its metal-only ECO
+uses marked in red: the nine table SRAMs in face-to-face pairs down the
+north-east, with their pin channels opening to the west, the fragment,
+counter and pending SRAMs in the south-east, and the window logic in the
+west. The 1,067 window pins stand on the west edge, the 44 verdict pins on
+the east edge between the two SRAM groups, and the clocks, resets, APB and
+scan pins on the north edge, all where release 1.1 has them.
 
 ## Status
 
-The head builds release 2.0, a fresh layout of the release 1.1 function on
+The head builds two databases: release 2.0, the power respin of the release
+1.1 function on the updated kit (`make hold`), and release 2.1, a log-only
+monitor mode added to it by a metal-only ECO from its spare cells (`make
+monitor-eco`; Specification, section Release 2.1: monitor mode by a
+metal-only ECO). The head's rtl/, model/, tb/ and design.json stay release
+2.0; release 2.1's RTL, model, testbench, design.json and interface changes
+are patches in eco/monitor/, applied to a copy by `make monitor-src`.
+`make signoff` signs off both databases with their own checks. Releases
+1.0, 1.1 and 2.0 are marked below; 1.0 and 1.1 build from their own
+commits.
+
+RELEASE21_RUN
+
+The ECO starts only from a release 2.0 database whose DEF and GDS layers
+equal those recorded from a clean build of 676b614, and it wires eleven
+spare cells of five groups (the monitor register, its write select, the
+CTRL read-back, the ID revision and the verdict gate, with two repeaters):
+no cell added, moved or resized, no spare used for hold, only Metal1 to
+Metal5 and Via1 to Via4 changed (Run record, Release 2.1). Its netlist is
+proved equal to the patched RTL, and to a reference netlist made of the
+release 2.0 synthesis with the same edits.
+
+| Work | State |
+|---|---|
+| Locked bench with the fragment valid test | taken by the lock sync; the bench's rejection of an inverted valid bit stays in CI (`make bench-valid-bad`) |
+| Release 2.1 function, interface and review (M1 to M5) | done (Interface, release 2.1 version in eco/monitor/interface.patch; Specification; Design review) |
+| Release 2.1 bench: every drop reason under monitor, records and counters, the six one-bit CTRL writes against the stated ranges, ID and read-back, both resets alone | 12 runs pass on the patched RTL; the new tests are appended to release 1.1's runs, since sign-off takes at most 12; coverage 100% lines, 98.6% branches; mutants 30 of 30 and 19 of 20 |
+| Metal-only ECO (start check, edits, route, used-spares list, layer comparison) | done; in CI with its rejection cases |
+| Equivalence of the ECO netlist | equal to the patched RTL (equivalence checking) and to its reference netlist (sign-off's equiv) |
+| New paths | setup at least +1.462 ns, hold at least +0.263 ns, every corner, both modes, no exception |
+| Release 2.1 hand-off views | written; slow model within 4 ps of the flat block; the LEF abstract equals release 2.0's |
+| Findings of the release 2.0 review (F1 to F5) | fixed: scan enable timed in shift mode against the tester's protocol; hand-off SDC check fails on an unconstrained endpoint; spare check sees every SRAM pin strip; verdict register distances measured (216 to 2,352 um, worst output slack 1.120 ns); one channel procedure, release 2.0 rebuilt equal to its record |
+
+Open, carried to a later respin (their figures are release 2.0's, which
+release 2.1 keeps):
+
+- The first pass of the global route ends with 754 tracks over the
+  adjusted capacity (aim 0), all on edges with free tracks.
+- The strip spare flip-flops are reached up to 0.98 ns after the mean clock
+  arrival, with 132.6 ps of slew (limit 150), which gives 1.325 ns of
+  register skew at the slow corner.
+- The SRAM clock pins come 0.385 to 0.499 ns ahead at the slow corner,
+  against 0.58 ns asked.
+- The S0 to S6 window copies still take 34.4 mW of gated flip-flop power
+  (the specification's lever 3, not built).
+- Where only small strip groups stand, at the east ends of the SRAM pin
+  strips, the nearest unused AND2, MUX2 or inverter is up to 835 um away.
+
+## Targets and results
+
+Frozen figures come from run 07b (commit 8d7c0c6; the same layout as the
+clean sign-off of c9e3a83), ECO figures from run 08h (commit dd31047),
+release 1.1 figures from run 10c (the working build of commit cad56d1),
+release 2.0 figures from its release run (the clean checkout of commit
+676b614, whose layout equals run 14e's).
+
+| Target | Required | Frozen layout | ECO database | Release 1.1 database | Release 2.0 database |
+|---|---|---|---|---|---|
+| Core clock | 155 MHz (6.45 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | met: +0.156 ns | met: +0.100 ns | met: +0.328 ns |
+| Hold | slow and fast corners, 50 ps uncertainty | met: +0.021 ns (fast) | met: +0.023 ns (fast) | met: +0.024 ns (fast) | met: +0.029 ns (fast) |
+| APB clock, scan shift | 50 MHz, 25 MHz | met in modes func and shift, every corner | met | met | met |
+| Throughput | one window a cycle, 155 Mpps | 155.04 Mpps (bench workload run) | same RTL, netlist equivalent | 155.04 Mpps, also with flag policies set | 155.04 Mpps (bench workload run) |
+| Verdict latency | fixed, at most 17 cycles | 16 cycles for every verdict, continuations included | same | same | 16 cycles for every verdict |
+| Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation | same netlist | 53,580 cells in the reference netlist (the patch adds 185) | 54,395 cells synthesized (the clock gates add about 600); 1,447 spare cells not counted |
+| Outline | 1.3 tall to wide, 62% starting utilization, at most 4,459,000 um2 | 1851.84 x 2407.86 um, 4,458,971 um2 | kept | kept | release 1.1's, kept; 63.2% starting utilization in it |
+| Static IR drop | 2% per rail | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW | 0.171% (2.05 mV) at 95.61 mW | 0.085% (1.02 mV) at 79.77 mW |
+| Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% | worst 34.5% | worst 38.9% (Metal1) |
+| Hold buffers | under 2% of cell area | 1.91% | 1.64% | 1.63% | met: 0.51% (964 buffers; aim 1.0%) |
+| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps | met; 90.1 ps | met; 132.6 ps |
+| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required | as required | as required | as required |
+| DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) | same | same | same |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | 100% lines, 98.6% branches; 30 of 30 and 18 of 20 caught (bars 26 and 14); a bench patch catches one survivor, the other leaves the age of a freed entry, which no output reads |
+| Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (equivalence checking and sign-off's equiv) | none; equal to the patched RTL and to its reference netlist (equivalence checking and sign-off's equiv) | none; equal to the head's RTL (CI); lockstep with release 1.1's RTL |
+| Workload power | release 2.0: at most 86.0 mW, same run and corner as release 1.1 | 93.07 mW | 95.27 mW | 95.61 mW | met: 79.77 mW |
+| Spare cells | about 75 groups, every cell within about 140 um | | | | 73 groups and 52 strip groups, 1.46% of cell area at placement; worst cell 132.6 um |
+| Unchanged part | outside the listed edits, the kit-update ECO netlist | | | structural comparison passes: 209 cells added, 20 pins moved as listed, no cell moved or resized | ports, pins, pin order and outline as release 1.1 (frozen check) |
+
+## Release 2.0
+
+Release 2.0 is a fresh layout of the release 1.1 function on
 the updated kit that drops into release 1.1's slot in the chip top, with
 its workload power cut by 17% (95.61 to 79.77 mW; 10% asked) and spare cells for metal-only ECOs
 (Specification, section Release 2.0: power recovery respin). Releases 1.0
@@ -30,8 +109,8 @@ and 1.1 are marked below and build from their own commits: `make
 release-1.1` extracts commit 5bf0f6b under `build/release/1.1` and runs its
 build and release sign-off there, which holds all three 1.x databases.
 
-Release 2.0 is the commit that brings this version of the section; its
-build files equal those of commit 676b614. A clean checkout of 676b614
+Release 2.0 is commit 883376b; its build files equal those of commit
+676b614. A clean checkout of 676b614
 with an empty build folder and an empty `HOME` built release 1.1's databases
 (`make release-build-1.1`, for the frozen check) and its own (`make hold`)
 side by side, and then ran `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF
@@ -48,6 +127,10 @@ stages S0 to S2 ahead of the mean register arrival and keeps the closed
 SRAM channels to their own cells, which took the hold buffers from 6,540
 (3.31%, run 13j) to 964 (0.51%) and the workload power from 85.23 to 79.77
 mW (Run record, Hold buffers and channel strangers). `tb/pending` is empty.
+Since then, the channel finding became one procedure and the head rebuilds
+the release 2.0 database with its DEF and every GDS layer equal to the
+record of 676b614, and mode `shift` times `scan_en` (Run record, Scan
+enable in shift mode).
 
 | Work | State |
 |---|---|
@@ -99,35 +182,6 @@ empty.
 | Release 1.1 RTL, model and testbench patches | done; 12 runs pass, mutants and coverage pass |
 | Release 1.1 ECO, whole sign-off | SIGNOFF PASS on the updated kit (run 10c) |
 | Release 1.1 | marked below; the release run of all three databases passes on a clean checkout of c88cc78 |
-
-## Targets and results
-
-Frozen figures come from run 07b (commit 8d7c0c6; the same layout as the
-clean sign-off of c9e3a83), ECO figures from run 08h (commit dd31047),
-release 1.1 figures from run 10c (the working build of commit cad56d1),
-release 2.0 figures from its release run (the clean checkout of commit
-676b614, whose layout equals run 14e's).
-
-| Target | Required | Frozen layout | ECO database | Release 1.1 database | Release 2.0 database |
-|---|---|---|---|---|---|
-| Core clock | 155 MHz (6.45 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | met: +0.156 ns | met: +0.100 ns | met: +0.328 ns |
-| Hold | slow and fast corners, 50 ps uncertainty | met: +0.021 ns (fast) | met: +0.023 ns (fast) | met: +0.024 ns (fast) | met: +0.029 ns (fast) |
-| APB clock, scan shift | 50 MHz, 25 MHz | met in modes func and shift, every corner | met | met | met |
-| Throughput | one window a cycle, 155 Mpps | 155.04 Mpps (bench workload run) | same RTL, netlist equivalent | 155.04 Mpps, also with flag policies set | 155.04 Mpps (bench workload run) |
-| Verdict latency | fixed, at most 17 cycles | 16 cycles for every verdict, continuations included | same | same | 16 cycles for every verdict |
-| Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation | same netlist | 53,580 cells in the reference netlist (the patch adds 185) | 54,395 cells synthesized (the clock gates add about 600); 1,447 spare cells not counted |
-| Outline | 1.3 tall to wide, 62% starting utilization, at most 4,459,000 um2 | 1851.84 x 2407.86 um, 4,458,971 um2 | kept | kept | release 1.1's, kept; 63.2% starting utilization in it |
-| Static IR drop | 2% per rail | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW | 0.171% (2.05 mV) at 95.61 mW | 0.085% (1.02 mV) at 79.77 mW |
-| Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% | worst 34.5% | worst 38.9% (Metal1) |
-| Hold buffers | under 2% of cell area | 1.91% | 1.64% | 1.63% | met: 0.51% (964 buffers; aim 1.0%) |
-| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps | met; 90.1 ps | met; 132.6 ps |
-| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required | as required | as required | as required |
-| DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) | same | same | same |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | 100% lines, 98.6% branches; 30 of 30 and 18 of 20 caught (bars 26 and 14); a bench patch catches one survivor, the other leaves the age of a freed entry, which no output reads |
-| Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (equivalence checking and sign-off's equiv) | none; equal to the patched RTL and to its reference netlist (equivalence checking and sign-off's equiv) | none; equal to the head's RTL (CI); lockstep with release 1.1's RTL |
-| Workload power | release 2.0: at most 86.0 mW, same run and corner as release 1.1 | 93.07 mW | 95.27 mW | 95.61 mW | met: 79.77 mW |
-| Spare cells | about 75 groups, every cell within about 140 um | | | | 73 groups and 52 strip groups, 1.46% of cell area at placement; worst cell 132.6 um |
-| Unchanged part | outside the listed edits, the kit-update ECO netlist | | | structural comparison passes: 209 cells added, 20 pins moved as listed, no cell moved or resized | ports, pins, pin order and outline as release 1.1 (frozen check) |
 
 ## Release 1.0
 
@@ -232,7 +286,17 @@ the RTL; the last repairs on the sign-off extraction (`make hold`) and the
 equivalence of their netlist; the banned-cell check and its rejection; the
 hold share; the scan shift simulation through all 17 chains, which also
 fails on a flip-flop off every chain; the four-state reset check; and each
-own check's rejection of its bad input. The function checks run beside the
+own check's rejection of its bad input. For release 2.1 it also runs the
+patched bench's twelve runs, the comparison of its runs with release 1.1's
+(every release 1.1 run still leads one) and its rejection of a dropped run,
+and the sign-off command's function checks of the patched design (bench,
+coverage, mutants); on the release 2.0 database that it builds, the ECO's
+start check and its rejection of a changed start, the ECO itself, the
+comparison of the used-spares list, the layer comparison and its rejection
+of a changed base layer, the equivalence of the ECO netlist with the patched
+RTL and of the reference netlist with it, and the spare cell check with the
+used-spares list; and the spare cell check's rejections of a missing strip
+group and of an unlisted used spare. The function checks run beside the
 layout chain (6 and 8 threads). CI on a clean checkout of commit 226ce95
 (run 13j's flow) passed in 1,052 seconds, 17.5 minutes, within the aim of
 30 minutes; a clean checkout's `make hold` of run 14e's flow took 12
@@ -244,7 +308,13 @@ minutes beside a release build.
 | `make synth` | synthesis to `build/synth/rag_guard.v` on the updated kit |
 | `make floorplan`, `place`, `cts`, `grt`, `route`, `gds` | the layout flow, each stage redone only when its inputs change (`grt` stops after global routing) |
 | `make hold` | the last repairs of the routed design on the sign-off extraction, which give the release 2.0 database |
-| `make signoff` | the whole sign-off of the release 2.0 database and its own checks; release 1.1's database is built from its commit first, for the frozen check |
+| `make signoff` | the whole sign-offs of the release 2.0 and 2.1 databases, each with its own checks; release 1.1's database is built from its commit first, for release 2.0's frozen check |
+| `make monitor-src`, `monitor-bench`, `monitor-function` | release 2.1's patched sources, its bench runs, and the sign-off command's function checks of them |
+| `make monitor-eco` | the metal-only ECO of release 2.1 on the release 2.0 database, after its start check (`monitor-start-check`) |
+| `make monitor-layers`, `monitor-used`, `monitor-paths`, `monitor-picture` | the masks that change, the used-spares list against the committed one, setup and hold of the new paths, and the picture with the used spares marked |
+| `make equiv-monitor`, `equiv-monitor-synth` | the ECO netlist and the reference netlist against the patched RTL |
+| `make signoff-monitor` | the whole sign-off of the release 2.1 database and its own checks |
+| `make handoff` | the views of releases 2.0 and 2.1 for the chip top |
 | `make release-1.1`, `release-1.0` | a release commit's files extracted under `build/release/`, built and signed off there with the release bars (`release-build-1.1` builds only) |
 | `make power-breakdown POWER_DIR=... POWER_DEF=...` | sign-off's power by group and unit |
 | `make pin-list` | the pin list of release 1.1, from its final database |
@@ -262,10 +332,10 @@ minutes beside a release build.
 | Document | Contents |
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | the design: pipeline, units, memories, clocks, floorplan, budgets |
-| [doc/interface.rst](doc/interface.rst) | ports, registers, verdicts, reason codes, and the outcome where requests meet |
+| [doc/interface.rst](doc/interface.rst) | ports, registers, verdicts, reason codes, and the outcome where requests meet; release 2.1's version is written by `make monitor-src` from `eco/monitor/interface.patch` |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | the chip team's notes: outline, pins, supply feed, clocks, budgets, test, views |
 | [doc/pin_map.rst](doc/pin_map.rst) | the pin map by edge, generated from the frozen database |
-| [runs/](runs/) | the record of each run that decided something, and `table.csv` of all layout runs; release 1.1 in `runs/10_flags_eco.rst`, release 2.0 in `runs/12_power_breakdown.rst` and `runs/13_release20_layout.rst` |
+| [runs/](runs/) | the record of each run that decided something, and `table.csv` of all layout runs; release 1.1 in `runs/10_flags_eco.rst`, release 2.0 in `runs/12_power_breakdown.rst` to `runs/14_hold_and_channels.rst`, release 2.1 in `runs/17_monitor_eco.rst` and `runs/18_scan_enable.rst` |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which one runs each step |
 | [tb/pending](tb/pending) | every item not yet met, with its figure |
