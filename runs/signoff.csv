@@ -50,3 +50,20 @@ rag_guard_flags,setup_slack_ns,0.099722
 rag_guard_flags,synth_cells,53580
 rag_guard_flags,timed_endpoints,73963
 rag_guard_flags,wire_length_um,7.17867e+06
+rag_guard_monitor,bench_latency_max_cycles,16
+rag_guard_monitor,bench_latency_min_cycles,16
+rag_guard_monitor,bench_verdict_mpps,155.04
+rag_guard_monitor,cell_area_um2,1.74953e+06
+rag_guard_monitor,core_area_um2,4.36889e+06
+rag_guard_monitor,die_area_um2,4.45897e+06
+rag_guard_monitor,excepted_endpoints,39218
+rag_guard_monitor,exceptions,11
+rag_guard_monitor,hold_slack_ns,0.029447
+rag_guard_monitor,latency_spread_cycles,0
+rag_guard_monitor,max_delays_ns,46.45
+rag_guard_monitor,period_ns,6.45
+rag_guard_monitor,power_mw,79.7737
+rag_guard_monitor,setup_slack_ns,0.328383
+rag_guard_monitor,synth_cells,54406
+rag_guard_monitor,timed_endpoints,91974
+rag_guard_monitor,wire_length_um,7.28516e+06
