@@ -2029,3 +2029,60 @@ ECO procedure
 
 Masks that change: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4
 and Metal5. The ECO changes 29 nets, 19 of which had wires.
+
+Verification of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference netlist of release 2.1 is the release 2.0 synthesis with the
+ECO's cells joined by the same edits (``eco/monitor/splice.tcl``, the spare
+flip-flop as its non-scan twin), and equivalence checking proves it equal to
+the patched RTL. The ECO netlist is proved equal to the patched RTL by
+equivalence checking and to the reference netlist by the sign-off command's
+own check. A fresh synthesis of the patched RTL maps the pending entries'
+count apart from release 2.0's, and sign-off's check left five of its
+registers undecided against it, as in release 1.1.
+
+The patched testbench keeps release 1.1's twelve runs and appends the
+release 2.1 tests to them, since the sign-off command takes at most twelve
+runs. Each release 1.1 test runs first in its run, from the same reset and
+seed, and ``make monitor-bench-runs`` checks that every release 1.1 run
+still leads one. The release 1.1 tests change only where release 2.1
+changes the register map: the expected ID, and a write of all ones to CTRL,
+which would now set ``monitor``, is made with bit 1 clear.
+
+============================ ==================================================================
+Test                         What it checks
+============================ ==================================================================
+``monitor_verdicts``         every drop reason leaves as pass with its code under monitor;
+                             holds keep their tags and resume offsets; continuations
+``monitor_records``          counters and fragment records as with monitor at 0; a non-first
+                             fragment of a first fragment recorded under monitor is dropped
+                             once monitor is 0
+``monitor_ctrl``             ID with revision 2, CTRL read-back, the six one-bit CTRL writes
+                             under one window a cycle, each verdict against the interface's
+                             ranges
+``monitor_core_reset``       ``rst_n`` alone with CTRL = 3 in mid-traffic, an access in the
+                             first cycle after it, DISABLED drops until CTRL is written
+``monitor_apb_reset``        ``presetn`` alone in a monitored flood, an access right after it;
+                             CTRL keeps its value
+``monitor_workload``         the workload with CTRL = 3: 155.04 Mpps, latency 16 for every
+                             verdict, no drop shown
+``monitor_random``           random traffic and configuration with random one-bit monitor
+                             flips
+============================ ==================================================================
+
+In ``monitor_ctrl`` the monitor setting changed between 9.66 and 7.41
+``clk`` periods before the edge that drives ``apb_ready`` high, and the
+enable setting between 0.25 periods before and 0.98 after it, within the
+stated ranges. The sign-off command's mutants on the patched RTL caught 30
+of 30 and 19 of 20 in control logic. None fell in the new logic, so six
+hand-made faults of it (gate removed, reset lost, read-back without bit 1,
+revision 1, monitor three cycles late, gate also clearing holds) were run
+once in scratch copies and each failed a test; they are not committed. The
+surviving control mutant (bit 1 of the age of pending entry 55 stuck at 1
+when the entry is freed) is in release 2.0's logic and is judged equivalent
+(the age of a freed entry is never read before allocation resets it), not
+proved.
+
+The lockstep simulation against release 1.1's RTL does not apply to
+release 2.1, whose ID and verdicts under monitor differ by design.
