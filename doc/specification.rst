@@ -2012,7 +2012,11 @@ ECO procedure
    ``eco/monitor/release20_layers.txt``, written by
    ``scripts/gds_layers.py``). ``scripts/eco_start.sh`` compares the start
    with them, and the ECO does not run unless both are equal, so new metal
-   is never fitted to a rebuild whose base layers differ.
+   is never fitted to a rebuild whose base layers differ. While the head's
+   flow is release 2.0's, ``make hold`` builds the start. Once a change of
+   the head's flow moves the release 2.0 database, the start check fails,
+   and the start is then to be built from commit 676b614, as releases 1.0
+   and 1.1 are built from theirs.
 2. ``flow/monitor_eco.tcl`` opens that database, applies
    ``eco/monitor/edits.tcl`` (cut the spare cells' inputs from their tie
    nets, wire them, move the four pins that the new gates feed), and fails
