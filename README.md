@@ -40,7 +40,8 @@ the record written), and every own check passed: scan shift through 17
 chains, the four-state reset check, hold buffers 0.51%, grid current, the
 spare cells with the used-spares list, no banned cell, the layer comparison
 (no base layer changed) and both equivalences. The lines are in
-`runs/17_signoff_excerpt.txt`. RELEASE_RUN_STATE
+`runs/17_signoff_excerpt.txt`. The release run of both databases from a clean checkout of commit cf346be
+had not finished when this was written, so release 2.1 is not yet marked.
 
 The ECO starts only from a release 2.0 database whose DEF and GDS layers
 equal those recorded from a clean build of 676b614, and it wires eleven
@@ -50,6 +51,13 @@ no cell added, moved or resized, no spare used for hold, only Metal1 to
 Metal5 and Via1 to Via4 changed (Run record, Release 2.1). Its netlist is
 proved equal to the patched RTL, and to a reference netlist made of the
 release 2.0 synthesis with the same edits.
+
+| Release | Commit | Build files equal to | Databases |
+|---|---|---|---|
+| 1.0 | 89622fe | dd31047 | frozen layout, kit-update ECO |
+| 1.1 | 5bf0f6b | c88cc78 | the two of 1.0 and the RA flag policy ECO |
+| 2.0 | 883376b | 676b614 | the power respin on the updated kit |
+| 2.1 | not yet marked | | release 2.0 and its monitor mode ECO |
 
 | Work | State |
 |---|---|
