@@ -40,8 +40,18 @@ the record written), and every own check passed: scan shift through 17
 chains, the four-state reset check, hold buffers 0.51%, grid current, the
 spare cells with the used-spares list, no banned cell, the layer comparison
 (no base layer changed) and both equivalences. The lines are in
-`runs/17_signoff_excerpt.txt`. The release run of both databases from a clean checkout of commit cf346be
-had not finished when this was written, so release 2.1 is not yet marked.
+`runs/17_signoff_excerpt.txt`. Release 2.1 is the commit that brings this version of the section; its
+build files equal those of commit cf346be. A clean checkout of cf346be with
+an empty build folder and an empty `HOME` built release 1.1's databases and
+release 2.0's side by side (27 minutes), then ran `make signoff
+SIGNOFF_FLAGS=--release`, which signs off both databases with the release
+bars and runs their own checks (84 minutes in all): SIGNOFF PASS for
+release 2.0 and for release 2.1, 30 checks each and nothing pending (lock,
+rebuilt, levels and faults not applicable; the record check passed), and
+every own check passed, the ECO's start check, layer comparison, used-spares
+list and both equivalences included. Its DEFs equal the working build's by
+content (release 2.0 33a25b66..., release 2.1 26483a13...), so the figures
+below are this run's. The lines are in `runs/19_release21_excerpt.txt`.
 
 The ECO starts only from a release 2.0 database whose DEF and GDS layers
 equal those recorded from a clean build of 676b614, and it wires eleven
@@ -57,7 +67,7 @@ release 2.0 synthesis with the same edits.
 | 1.0 | 89622fe | dd31047 | frozen layout, kit-update ECO |
 | 1.1 | 5bf0f6b | c88cc78 | the two of 1.0 and the RA flag policy ECO |
 | 2.0 | 883376b | 676b614 | the power respin on the updated kit |
-| 2.1 | not yet marked | | release 2.0 and its monitor mode ECO |
+| 2.1 | the commit of this section | cf346be | release 2.0 and its monitor mode ECO |
 
 | Work | State |
 |---|---|
@@ -91,8 +101,10 @@ Frozen figures come from run 07b (commit 8d7c0c6; the same layout as the
 clean sign-off of c9e3a83), ECO figures from run 08h (commit dd31047),
 release 1.1 figures from run 10c (the working build of commit cad56d1),
 release 2.0 figures from its release run (the clean checkout of commit
-676b614, whose layout equals run 14e's), release 2.1 figures from its whole
-sign-off in the working build (commit cf346be, `runs/17_signoff_excerpt.txt`).
+676b614, whose layout equals run 14e's), release 2.1 figures from its
+release run (the clean checkout of commit cf346be,
+`runs/19_release21_excerpt.txt`), whose databases equal those of the
+working build's whole sign-off (`runs/17_signoff_excerpt.txt`).
 
 | Target | Required | Frozen layout | ECO database | Release 1.1 database | Release 2.0 database | Release 2.1 database |
 |---|---|---|---|---|---|---|
