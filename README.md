@@ -40,7 +40,9 @@ the record written), and every own check passed: scan shift through 17
 chains, the four-state reset check, hold buffers 0.51%, grid current, the
 spare cells with the used-spares list, no banned cell, the layer comparison
 (no base layer changed) and both equivalences. The lines are in
-`runs/17_signoff_excerpt.txt`. Release 2.1 is the commit that brings this version of the section; its
+`runs/17_signoff_excerpt.txt`.
+
+Release 2.1 is the commit that brings this version of the section; its
 build files equal those of commit cf346be. A clean checkout of cf346be with
 an empty build folder and an empty `HOME` built release 1.1's databases and
 release 2.0's side by side (27 minutes), then ran `make signoff
@@ -86,8 +88,10 @@ release 2.1 keeps):
 - The first pass of the global route ends with 754 tracks over the
   adjusted capacity (aim 0), all on edges with free tracks.
 - The strip spare flip-flops are reached up to 0.98 ns after the mean clock
-  arrival, with 132.6 ps of slew (limit 150), which gives 1.325 ns of
-  register skew at the slow corner.
+  arrival, with 132.6 ps of slew (limit 150; 129.6 ps in release 2.1), which
+  gives 1.325 ns of register skew at the slow corner. Since `scan_en` is a
+  timed port in mode `shift`, whose registers include them, sign-off's port
+  skew figure is 0.98 ns (0.344 ns before); the clocks check passes.
 - The SRAM clock pins come 0.385 to 0.499 ns ahead at the slow corner,
   against 0.58 ns asked.
 - The S0 to S6 window copies still take 34.4 mW of gated flip-flop power
