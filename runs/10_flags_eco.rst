@@ -93,12 +93,12 @@ Run What changed                                           Result
                                                            slew over 850 um), -1.80 to -1.96 ns on four APB
                                                            read data bits behind the taps, which the
                                                            legalizer had put far away
-10b flip-flops moved beside their leaf's nearest           eqcheck: not equivalent at bit 4 of the APB
+10b flip-flops moved beside their leaf's nearest           equivalence: not equal at bit 4 of the APB
     flip-flop, taps placed, repairs of the new nets        read data: the refuse register presets to 1, so
                                                            the netlist holds its complement, and the patch
                                                            read it as the flag
-10c the patch reads the complement                         every sign-off timing item passes; eqcheck
-                                                           equivalent to the patched RTL
+10c the patch reads the complement                         every sign-off timing item passes; the
+                                                           netlist equal to the patched RTL
 === ====================================================== ================================================
 
 In run 10a the placement put each new flip-flop where its data pulled it,
@@ -111,10 +111,10 @@ Sign-off's equivalence against a fresh synthesis of the patched RTL left
 five registers undecided (``u_pending.pend_in_use[1:5]``, the count of
 pending entries in use): that synthesis maps the 64-input count apart from
 the release 1.0 synthesis (315 against 329 cells in its cone), and its
-solver gave up at 50,000 conflicts. eqcheck also had no answer after 890
+solver gave up at 50,000 conflicts. Equivalence checking also had no answer after 890
 s. The reference netlist of release 1.1 is therefore the release 1.0
 synthesis with the synthesized patch logic joined by the same edits
-(``eco/flags/splice.tcl``). eqcheck proves it equal to the patched RTL
+(``eco/flags/splice.tcl``). Equivalence checking proves it equal to the patched RTL
 (9 s), and the ECO netlist equal to it (3 s) and to the patched RTL
 (32 s).
 
