@@ -330,9 +330,9 @@ RTL and of the reference netlist with it, and the spare cell check with the
 used-spares list; and the spare cell check's rejections of a missing strip
 group and of an unlisted used spare. The function checks run beside the
 layout chain (6 and 8 threads). `make check` on a clean clone of commit
-0fbdbef (the release 2.1 steps included) with an empty `HOME` passed
-43 steps in 853 seconds, 14.2 minutes, beside a whole sign-off run, within
-the aim of 30 minutes. The landing of commit 1f4a859 passed CI in 547
+9576158 (the release 2.1 steps included) with an empty `HOME` passed
+43 steps in 758 seconds, 12.6 minutes, within the aim of 30 minutes (853
+seconds for commit 0fbdbef beside a whole sign-off run). The landing of commit 1f4a859 passed CI in 547
 seconds.
 
 | Target | What it does |
