@@ -3,7 +3,6 @@ include flow/flow.mk
 include tb/bench.mk
 include checks/checks.mk
 include eco/eco.mk
-include eco/monitor.mk
 include flow/handoff.mk
 
 # checks of every landing (the README's test command is `make check`)
@@ -37,7 +36,7 @@ check-early: signoff-early
 check-equiv-synth: equiv-synth
 
 # hold fix on the routed design with the sign-off extraction of the flow's
-# result; its database is release 2.0's
+# result; its database is the head's release
 HOLD_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/hold
 SIGNOFF_RC = build/signoff/rc
 HOLD_MARGIN = 0.02
@@ -75,33 +74,32 @@ $(KIT_FILES) &: eco/kit_update.tcl
 # checks; SIGNOFF_FLAGS=--release for a release run
 SIGNOFF_FLAGS =
 
-# release 1.1's final layout, which the sign-off's frozen check compares with
+# release 2.1's final layout, which the sign-off's frozen check compares with
 RELEASE_DIR = build/release
-RELEASE_FROZEN_DEF = $(RELEASE_DIR)/1.1/build/flow/results/ihp-sg13g2/rag_guard/flags/6_final.def
+RELEASE_FROZEN_DEF = $(RELEASE_DIR)/2.1/build/flow/results/ihp-sg13g2/rag_guard/monitor/6_final.def
 
-# Both databases: release 2.0 (the head's layout) and release 2.1 (its
-# metal-only ECO), each with its own checks.
-.PHONY: signoff signoff-head
-signoff: signoff-head
-	$(MAKE) --no-print-directory signoff-monitor
-
-signoff-head: $(SYNTH_NETLIST) $(HOLD_RESULTS)/6_final.gds $(RELEASE_FROZEN_DEF)
+.PHONY: signoff
+signoff: $(SYNTH_NETLIST) $(HOLD_RESULTS)/6_final.gds $(RELEASE_FROZEN_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks CHECKS_LAYOUT=$(HOLD_RESULTS)
 
-# Releases 1.0 and 1.1 build from their own commits: the files of the commit
-# are extracted into build/release/NAME, whose make signoff builds and signs
-# off its databases with the release bars. Release 1.1's commit builds all
-# three databases of releases 1.0 and 1.1.
+# Earlier releases build from their own commits: the files of the commit are
+# extracted into build/release/NAME, whose make signoff builds and signs off
+# its databases with the release bars. Release 1.1's commit builds the three
+# databases of releases 1.0 and 1.1, and release 2.1's commit those of
+# releases 2.0 and 2.1.
+RELEASE_COMMIT_2.1 = cf346be
 RELEASE_COMMIT_1.1 = 5bf0f6b
 RELEASE_COMMIT_1.0 = 89622fe
+RELEASE_TARGETS_2.1 = hold monitor-eco
+RELEASE_TARGETS_1.1 = hold eco flags-eco
+RELEASE_TARGETS_1.0 = hold eco
 RELEASE_SIGNOFF_FLAGS = --release
 
-RELEASES = 1.0 1.1
-
+RELEASES = 1.0 1.1 2.1
 
 $(RELEASE_FROZEN_DEF):
-	$(MAKE) --no-print-directory release-build-1.1
+	$(MAKE) --no-print-directory release-build-2.1
 
 define release_rules
 .PHONY: release-$(1) release-build-$(1)
@@ -109,7 +107,7 @@ release-build-$(1):
 	rm -rf $(RELEASE_DIR)/$(1)
 	mkdir -p $(RELEASE_DIR)/$(1)
 	git archive --format=tar $(RELEASE_COMMIT_$(1)) | tar -x -C $(RELEASE_DIR)/$(1)
-	$$(MAKE) -C $(RELEASE_DIR)/$(1) hold eco $(if $(filter 1.1,$(1)),flags-eco)
+	$$(MAKE) -C $(RELEASE_DIR)/$(1) $(RELEASE_TARGETS_$(1))
 
 release-$(1): release-build-$(1)
 	$$(MAKE) -C $(RELEASE_DIR)/$(1) signoff SIGNOFF_FLAGS=$(RELEASE_SIGNOFF_FLAGS)
@@ -178,37 +176,9 @@ check-lockstep: lockstep
 
 check-lockstep-bad: lockstep-bad-caught
 
-check-monitor-src: monitor-src
-
-check-monitor-function: monitor-function
-
-check-monitor-start: monitor-start-check
-
-check-monitor-start-bad: monitor-start-check-bad-caught
-
-check-monitor-eco: monitor-eco
-
-check-monitor-used: monitor-used
-
-check-monitor-layers: monitor-layers
-
-check-monitor-layers-bad: monitor-layers-bad-caught
-
-check-equiv-monitor: equiv-monitor
-
-check-equiv-monitor-synth: equiv-monitor-synth
-
-check-monitor-spare-cells: monitor-spare-cells
-
 check-bench-runs: bench-runs
 
 check-bench-runs-bad: bench-runs-bad-caught
-
-check-monitor-bench: monitor-bench
-
-check-monitor-bench-runs: monitor-bench-runs
-
-check-monitor-bench-runs-bad: monitor-bench-runs-bad-caught
 
 check-kit: kit
 

@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.45,
-      "target_ns": 6.45
+      "period_ns": 5.714,
+      "target_ns": 5.714
     },
     {
       "port": "pclk",
@@ -62,17 +62,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ra_policy,raflags",
+      "+test=ra_policy,raflags,monitor_verdicts",
       "+test=dhcp",
       "+test=chains",
       "+test=options",
-      "+test=fragments",
+      "+test=fragments,monitor_records",
       "+test=pending",
-      "+test=tables,raflags_tables",
-      "+test=counters,raflags_workload",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=random,raflags_random +seed=7"
+      "+test=tables,raflags_tables,monitor_ctrl",
+      "+test=counters,raflags_workload,monitor_workload",
+      "+test=core_reset,monitor_core_reset",
+      "+test=apb_reset,monitor_apb_reset",
+      "+test=random,raflags_random,monitor_random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

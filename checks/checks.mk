@@ -276,15 +276,22 @@ spare-cells-used-bad-caught:
 
 # the testbench runs of design.json against those of release 1.1
 .PHONY: bench-runs bench-runs-bad-caught bench-runs-list
+# the runs of design.json: the committed list, in which every run of release
+# 1.1 still leads a run
+BENCH_RUNS_LIST = checks/bench_runs.txt
+BENCH_RUNS_RELEASE11 = checks/bench_runs_release11.txt
+
 bench-runs:
-	tclsh checks/bench_runs.tcl design.json checks/bench_runs.txt
+	tclsh checks/bench_runs.tcl design.json $(BENCH_RUNS_LIST) $(BENCH_RUNS_RELEASE11)
 
 bench-runs-bad-caught:
 	mkdir -p $(CHECKS_WORK)
 	sed -f tests/cases/bench_runs_dropped.sed design.json > $(CHECKS_WORK)/design_dropped.json
-	! tclsh checks/bench_runs.tcl $(CHECKS_WORK)/design_dropped.json checks/bench_runs.txt > $(CHECKS_WORK)/bench_runs_bad.log
+	! cmp -s design.json $(CHECKS_WORK)/design_dropped.json
+	! tclsh checks/bench_runs.tcl $(CHECKS_WORK)/design_dropped.json $(BENCH_RUNS_LIST) $(BENCH_RUNS_RELEASE11) \
+	    > $(CHECKS_WORK)/bench_runs_bad.log
 	cat $(CHECKS_WORK)/bench_runs_bad.log
-	grep -q "^FAIL bench runs: '+test=fragments' is missing" $(CHECKS_WORK)/bench_runs_bad.log
+	grep -q "^FAIL bench runs: '+test=fragments' of $(BENCH_RUNS_RELEASE11) is kept by no run" $(CHECKS_WORK)/bench_runs_bad.log
 	@echo "the bench runs check fails on tests/cases/bench_runs_dropped.sed, as it must"
 
 BENCH_RUNS_COMMIT = 5bf0f6b
@@ -292,7 +299,7 @@ bench-runs-list:
 	mkdir -p $(CHECKS_WORK)
 	git show $(BENCH_RUNS_COMMIT):eco/flags/design.json > $(CHECKS_WORK)/design_release.json
 	{ echo "# the testbench runs of release 1.1 (commit $(BENCH_RUNS_COMMIT), eco/flags/design.json),"; \
-	  echo "# written by make bench-runs-list; release 2.0 keeps them"; \
-	  tclsh checks/bench_runs.tcl -write $(CHECKS_WORK)/design_release.json; } > checks/bench_runs.txt
+	  echo "# written by make bench-runs-list; every later release keeps them"; \
+	  tclsh checks/bench_runs.tcl -write $(CHECKS_WORK)/design_release.json; } > $(BENCH_RUNS_RELEASE11)
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module xprop_tb;
-  localparam real CLK_NS = 6.45;
+  localparam real CLK_NS = 5.714;
   localparam real PCLK_NS = 20.0;
 
   logic clk = 0;

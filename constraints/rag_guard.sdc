@@ -1,7 +1,7 @@
 if {![info exists mode]} {
     set mode func
 }
-set core_period [dict get {func 6.45 shift 40.0} $mode]
+set core_period [dict get {func 5.714 shift 40.0} $mode]
 set apb_period [dict get {func 20.0 shift 40.0} $mode]
 
 # clocks

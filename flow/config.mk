@@ -18,7 +18,7 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/rag_guard.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/rag_guard.sdc
 export DESIGN_SDC = $(SDC_FILE)
-export ABC_CLOCK_PERIOD_IN_PS = 6450
+export ABC_CLOCK_PERIOD_IN_PS = 5714
 
 # SRAM views from the kit, since the flow platform's copies of the single-port
 # Liberty files give DOUT a capacitance limit of "6.4e-14", read as pF

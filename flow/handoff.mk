@@ -1,6 +1,6 @@
 # views for the chip top, one folder a database: build/handoff/VARIANT/
 HANDOFF = build/handoff
-HANDOFF_VARIANTS = hold monitor
+HANDOFF_VARIANTS = hold
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift
 HANDOFF_DIE = 1851.84 2407.86
@@ -12,15 +12,10 @@ HANDOFF_COMPARE_CORNER = slow_1p08V_125C
 # stops the hand-off instead of starting a layout run.
 HANDOFF_RESULTS = build/flow/results/ihp-sg13g2/rag_guard
 
-# head's database (release 2.0), on the updated kit
+# head's database, on the updated kit
 HANDOFF_hold_CONFIG = signoff/rag_guard.toml
 HANDOFF_hold_TECH_LEF = $(KIT_DIR)/sg13g2_tech.lef
 HANDOFF_hold_RULES = $(KIT_DIR)/rcx_patterns.rules
-
-# release 2.1, the metal-only ECO of release 2.0, on the same kit
-HANDOFF_monitor_CONFIG = signoff/rag_guard_monitor.toml
-HANDOFF_monitor_TECH_LEF = $(KIT_DIR)/sg13g2_tech.lef
-HANDOFF_monitor_RULES = $(KIT_DIR)/rcx_patterns.rules
 
 HANDOFF_SCRIPTS = flow/handoff/corners.tcl
 

@@ -14,6 +14,7 @@ module rag_config #(
     output wire         req_error,
 
     output wire         cfg_enable,
+    output wire         cfg_monitor,
     output wire [15:0]  cfg_age,
     output wire [127:0] cfg_roles,
     input  wire [6:0]   pend_in_use,
@@ -38,7 +39,7 @@ module rag_config #(
     output reg          cnt_clear
 );
 
-    localparam [3:0]  REVISION = 4'd1;
+    localparam [3:0]  REVISION = 4'd2;
     localparam [31:0] ID_VALUE = 32'h5241_4700 + {24'd0, REVISION, 4'd0} + OPTION_SLOTS;
 
     // address decode
@@ -64,6 +65,7 @@ module rag_config #(
 
     // control registers
     reg         enable;
+    reg         monitor;
     reg  [15:0] age;
 
     always @(posedge clk or negedge rst_n) begin
@@ -71,6 +73,13 @@ module rag_config #(
             enable <= 1'b0;
         else if (register_write & sel_ctrl)
             enable <= req_wdata[0];
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            monitor <= 1'b0;
+        else if (register_write & sel_ctrl)
+            monitor <= req_wdata[1];
     end
 
     // gates open until the edge after the reset, as in rag_pending
@@ -126,7 +135,8 @@ module rag_config #(
         end
     endgenerate
 
-    assign cfg_enable = enable;
+    assign cfg_enable  = enable;
+    assign cfg_monitor = monitor;
     assign cfg_age    = age;
 
     // commands
@@ -208,7 +218,7 @@ module rag_config #(
     always @(*) begin
         case (word)
             4'd0:    register_data = ID_VALUE;
-            4'd1:    register_data = {31'd0, enable};
+            4'd1:    register_data = {30'd0, monitor, enable};
             4'd3:    register_data = {17'd0, pend_in_use, 7'd0, clear_running};
             4'd4:    register_data = {16'd0, age};
             4'd8:    register_data = cfg_roles[31:0];

@@ -103,6 +103,7 @@ module rag_guard #(
 
     // configuration and table access
     wire         cfg_enable;
+    wire         cfg_monitor;
     wire [15:0]  cfg_age;
     wire [127:0] cfg_roles;
     wire [6:0]   pend_in_use;
@@ -138,6 +139,7 @@ module rag_guard #(
         .req_rdata    (req_rdata),
         .req_error    (req_error),
         .cfg_enable   (cfg_enable),
+        .cfg_monitor  (cfg_monitor),
         .cfg_age      (cfg_age),
         .cfg_roles    (cfg_roles),
         .pend_in_use  (pend_in_use),
@@ -731,7 +733,8 @@ module rag_guard #(
     reg  [9:0]  out_tag;
     reg  [10:0] out_resume;
 
-    // invalid stages carry zeros, so the verdict port is 0 between verdicts
+    // invalid stages carry zeros, so the verdict port is 0 between verdicts;
+    // in monitor mode a drop (verdict bit 0) leaves the output register as a pass
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             s14_valid      <= 1'b0;
@@ -771,7 +774,7 @@ module rag_guard #(
             s15_resume     <= s14_resume;
             out_valid      <= s15_valid;
             out_handle     <= s15_handle;
-            out_verdict    <= s15_verdict;
+            out_verdict    <= {s15_verdict[1], s15_verdict[0] & ~cfg_monitor};
             out_reason     <= s15_reason;
             out_tag        <= s15_tag;
             out_resume     <= s15_resume;

@@ -36,10 +36,7 @@ started=$SECONDS
 if [ -n "${CHECK_STEPS:-}" ]; then
     run_steps $CHECK_STEPS
 else
-    # the release 2.1 sources are patched once, ahead of both lanes
-    run_steps monitor-src
-    run_steps function bench-runs bench-runs-bad bench-valid-bad lockstep lockstep-bad \
-        monitor-bench monitor-bench-runs monitor-bench-runs-bad monitor-function &
+    run_steps function bench-runs bench-runs-bad bench-valid-bad lockstep lockstep-bad &
     function_lane=$!
 
     run_steps kit kit-bad synth equiv-synth flow flow-bad floorplan-check floorplan-check-bad
@@ -53,15 +50,9 @@ else
         run_steps scan-shift xprop own-bad
     ) &
     side=$!
-    (
-        run_steps monitor-start monitor-eco monitor-used monitor-layers monitor-layers-bad equiv-monitor equiv-monitor-synth \
-            monitor-spare-cells
-    ) &
-    monitor_lane=$!
     run_steps banned-cells banned-cells-bad hold-share spare-cells-final spare-cells-strip-bad spare-cells-used-bad \
-        equiv-hold monitor-start-bad
+        equiv-hold
     wait $side
-    wait $monitor_lane
     wait $function_lane
 fi
 

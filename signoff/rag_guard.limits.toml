@@ -3,7 +3,7 @@ kit = "ihp-sg13g2"
 cells = 210000
 
 [limits]
-ir_drop_pct = 2
+ir_drop_pct = 1
 
 [routing]
 top_layer = "Metal5"
@@ -27,7 +27,7 @@ rc = "min"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 6.45
+period_ns = 5.714
 uncertainty_ns = [0.05, 0.19]
 
 [[timing.clock]]
@@ -70,7 +70,7 @@ load_ff = 20
 
 [[goal]]
 figure = "bench_verdict_mpps"
-min = 155.0
+min = 175.0
 
 [[goal]]
 figure = "bench_latency_max_cycles"
@@ -84,3 +84,7 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 4459000.0
+
+[[goal]]
+figure = "power_mw"
+max = 90.0

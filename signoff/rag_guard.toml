@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 # the layout judged: "hold" is the routed design after the hold fix on the
-# sign-off extraction (the release 2.0 database), "base" the flow's own result
+# sign-off extraction (the head's database), "base" the flow's own result
 [vars]
 variant = "hold"
 
@@ -29,16 +29,11 @@ rcx = "build/kit/rcx_patterns.rules"
 name = "fast_1p32V_m40C"
 rcx = "build/kit/rcx_patterns.rules"
 
-# release 1.1's database, built from its own commit by make release-build-1.1
+# release 2.1's database, built from its own commit by make release-build-2.1
 [frozen]
-start = "build/release/1.1/build/flow/results/ihp-sg13g2/rag_guard/flags/6_final.def"
+start = "build/release/2.1/build/flow/results/ihp-sg13g2/rag_guard/monitor/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is a drop-in for release 1.1's slot in the chip top, so its ports, pin shapes and order, and outline are those of release 1.1; its placement is new"
-
-# workload power 10% under release 1.1's 95.61 mW, same run and corner
-[[goal]]
-figure = "power_mw"
-max = 86.0
+reason = "release 3.0 is a drop-in for release 2.1's slot in the chip top, so its ports, pin shapes and order, and outline are those of release 2.1; its placement is new"
 
 [[mode]]
 name = "func"

@@ -5,7 +5,7 @@ BENCH_TOP = rag_guard_tb
 BENCH_SOURCES = model/rag_model.sv tb/rag_packet_pkg.sv tb/rag_bench_if.sv tb/rag_bench_pkg.sv \
                 tb/rag_guard_tests.sv tb/rag_guard_tb.sv
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_PERIOD_NS = 6.45
+BENCH_PERIOD_NS = 5.714
 BENCH_JOBS = 4
 
 # models of the macros and of the clock gate cell

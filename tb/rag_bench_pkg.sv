@@ -50,6 +50,7 @@ package rag_bench_pkg;
     int latency_min = 1 << 30;
     int latency_max = -1;
     longint verdict_count = 0;
+    longint drop_count = 0;
     int reason_count[16];
     int busy_count = 0;
     int table_accesses = 0;
@@ -162,6 +163,7 @@ package rag_bench_pkg;
       if (vif.vd_valid) begin
         verdict_edges[cycle] = 1;
         verdict_count++;
+        if (vif.vd_verdict == DROP) drop_count++;
         if (vif.vd_reason < 16) reason_count[vif.vd_reason]++;
         if (vif.vd_reason == R_BUSY) busy_count++;
         if (sampled_by_handle.exists(vif.vd_handle)) begin
@@ -633,8 +635,9 @@ package rag_bench_pkg;
       apb_write_word(A_ROLE0 + 4 * register, word);
     endtask
 
+    // keeps CTRL.monitor, so that the write changes one bit
     task set_enable(bit enable);
-      apb_write_word(A_CTRL, {31'h0, enable});
+      apb_write_word(A_CTRL, {30'h0, model.latest().monitor, enable});
     endtask
 
     task clear_tables();

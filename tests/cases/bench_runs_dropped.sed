@@ -1,1 +1,1 @@
-/"+test=fragments",/d
+/"+test=fragments,monitor_records",/d

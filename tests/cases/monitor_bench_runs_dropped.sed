@@ -1,1 +1,0 @@
-/"+test=fragments,monitor_records",/d
