@@ -16,7 +16,7 @@ export DONT_USE_CELLS = $(shell cat $(KIT_DIR)/banned.txt)
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/rag_guard.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(PROJECT_DIR)/constraints/rag_guard.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export DESIGN_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 5714
 
@@ -105,10 +105,15 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/buffer_trees.tcl
 # to 2.94 ns of latency, with a quarter more hold buffers. The tree builder's
 # own options, which replace these, are in the tool settings.
 export CTS_CLUSTER_SIZE = 8
-# The SRAM clock pins are to arrive 0.4 to 0.6 ns ahead of the mean register
-# arrival at the slow corner. The tree is built on estimates, and the routed
-# advance came out up to 0.2 ns short of the one asked for.
-export SRAM_CLOCK_ADVANCE = 0.58
+# The SRAM clock pins arrive ahead of the mean register arrival at the slow
+# corner, on a branch of their own from the clock port (the specification's
+# SRAM clock advance gives the least figure of each macro type).
+export SRAM_CLOCK_ADVANCE = 0.95
+export SRAM_CLOCK_ROOT_CELL = sg13g2_buf_16
+export SRAM_CLOCK_TRUNK_CELL = sg13g2_buf_8
+export SRAM_CLOCK_TRUNK_STEP = 400
+export SRAM_CLOCK_PAD_CELL = sg13g2_buf_2
+export SRAM_CLOCK_PAD_DELAY = 0.12
 # The window's first stages are clocked ahead of the mean register arrival,
 # in ns at the slow corner. The header inputs' hold budget counts from the
 # mean with no common clock path to share: with S0 near the mean (run 13j)

@@ -54,7 +54,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/rag_guard.sdc flow/config.mk $(KIT_FILES)
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) constraints/flow.sdc constraints/rag_guard.sdc flow/config.mk $(KIT_FILES)
 	$(FLOW) do-yosys do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl flow/tracks.tcl \
@@ -66,9 +66,9 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/post_global_pl
         flow/scan_stitch.tcl flow/buffer_trees.tcl flow/sram_channels.tcl
 	$(FLOW) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/gate_place.tcl flow/post_cts.tcl flow/clock_measure.tcl \
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/gate_place.tcl flow/post_cts.tcl flow/clock_measure.tcl flow/sram_clock_branch.tcl flow/spare_clock.tcl \
         flow/channel_strangers.tcl flow/sram_channels.tcl \
-        constraints/rag_guard.sdc tools/tools.mk
+        constraints/flow.sdc constraints/rag_guard.sdc tools/tools.mk
 	$(FLOW) do-cts
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/routing.tcl flow/post_grt.tcl flow/channel_strangers.tcl \
@@ -89,13 +89,13 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/rag_guard/base
 CHECK_FLOW = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl PENDING=$(CURDIR)/tb/pending
 check-flow: $(FLOW_RESULTS)/6_final.gds
 	$(CHECK_FLOW) RUN_LOG_NAME_STEM=check_flow CHECK_ODB=$(FLOW_RESULTS)/6_final.odb \
-	    CHECK_SDC=$(CURDIR)/constraints/rag_guard.sdc CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    CHECK_SDC=$(CURDIR)/constraints/flow.sdc CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	    CHECK_DRC=$(FLOW_REPORTS)/5_route_drc.rpt
 
 check-flow-bad: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(FLOW_WORK)/bad
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/bad_flow.tcl RUN_LOG_NAME_STEM=bad_flow \
-	    CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/constraints/rag_guard.sdc \
+	    CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/constraints/flow.sdc \
 	    CHECK_DRC=$(FLOW_REPORTS)/5_route_drc.rpt BAD_DIR=$(FLOW_WORK)/bad
 	! $(CHECK_FLOW) RUN_LOG_NAME_STEM=check_flow_bad CHECK_ODB=$(FLOW_WORK)/bad/6_final.odb \
 	    CHECK_SDC=$(FLOW_WORK)/bad/rag_guard.sdc CHECK_DRC=$(FLOW_WORK)/bad/5_route_drc.rpt \
@@ -204,3 +204,15 @@ port-distance:
 	    PORT_SDC=constraints/rag_guard.sdc PORT_PATTERN='vd_*' openroad -exit -no_init -threads 4 flow/port_distance.tcl \
 	    > $(FLOW_WORK)/port_distance.log 2>&1; status=$$?; \
 	    grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(FLOW_WORK)/port_distance.log; exit $$status
+
+# every failing setup endpoint of a final layout at the slow corner in the
+# function mode, grouped by stage and kind; by default the head's database
+ENDPOINT_VARIANT = hold
+ENDPOINT_OUT = $(FLOW_WORK)/endpoints/$(ENDPOINT_VARIANT)
+.PHONY: endpoint-groups
+endpoint-groups:
+	mkdir -p $(ENDPOINT_OUT)
+	$(FLOW) FLOW_VARIANT=$(ENDPOINT_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/endpoint_slack.tcl \
+	    RUN_LOG_NAME_STEM=endpoint_slack ENDPOINT_SDC=$(CURDIR)/constraints/func.sdc \
+	    ENDPOINT_TABLE=$(abspath $(ENDPOINT_OUT))/endpoints.tsv > $(ENDPOINT_OUT)/run.log 2>&1 || (tail -20 $(ENDPOINT_OUT)/run.log; exit 1)
+	grep "^setup\|failing endpoints" $(ENDPOINT_OUT)/run.log

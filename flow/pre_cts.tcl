@@ -2,16 +2,14 @@ source $::env(FLOW_SCRIPTS)/channel_strangers.tcl
 evict_channel_strangers
 source $::env(FLOW_SCRIPTS)/gate_place.tcl
 
-# SRAM clock pins ahead of the registers: the read path from clock to DOUT
-# takes most of the period, and the advance also covers most of the SRAM input
-# hold. It is given as a latency on the pins, which the tree builder builds as
-# skew and then removes.
+# The SRAM clock pins get a branch of their own after the register tree
+# (sram_clock_branch.tcl), so the tree is built without them.
 source $::env(FLOW_SCRIPTS)/clock_measure.tcl
-set_clock_latency -$::env(SRAM_CLOCK_ADVANCE) [sram_clock_pins]
-puts "SRAM clock pins: [llength [sram_clock_pins]], $::env(SRAM_CLOCK_ADVANCE) ns ahead"
+source $::env(FLOW_SCRIPTS)/sram_clock_branch.tcl
+detach_sram_clock_buffers
 
-# first window stages ahead of the mean, built by the tree like the SRAM
-# advance
+# first window stages ahead of the mean, given as latencies that the tree
+# builder builds as skew
 foreach {gate advance} $::env(WINDOW_CLOCK_ADVANCE) {
     set pins [gated_registers $gate]
     set_clock_latency -$advance [get_pins $pins]
