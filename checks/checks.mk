@@ -224,7 +224,7 @@ spare-cells-bad-caught:
 	mkdir -p $(CHECKS_WORK)
 	! $(CHECKS_MAKE) spare-cells-bad > $(CHECKS_WORK)/spare_cells_bad.log 2>&1
 	grep "^FAIL" $(CHECKS_WORK)/spare_cells_bad.log
-	for topic in count coverage strip tie output reset clock scan_enable chain banned name; do \
+	for topic in count coverage strip tie output reset clock scan_enable chain banned name reach; do \
 	    grep -q "^FAIL $$topic:" $(CHECKS_WORK)/spare_cells_bad.log || { echo "the spare cell check missed $$topic"; exit 1; }; \
 	done
 	@echo "the spare cell check fails on tests/cases/bad_spare_cells.tcl, as it must"

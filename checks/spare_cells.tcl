@@ -6,6 +6,7 @@ set minimum_groups 70
 set strip_depth 12.0
 set strip_spacing 250.0
 set reach 140.0
+set kind_reach 300.0
 set banned {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_dfrbp_1 sg13g2_dfrbpq_1
     sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1 sg13g2_buf_1 sg13g2_inv_1}
 
@@ -87,7 +88,7 @@ set families {
     tie {^sg13g2_tie(lo|hi)$}
 }
 set full_contents {flop 2 nand2 1 nor2 1 and2 1 or2 1 xor2 1 mux2 1 aoi21 1 inverter 2 buffer 2}
-set small_contents {flop 1 nand2 1 buffer 1}
+set small_contents {flop 1 nand2 1 and2 1 mux2 1 inverter 1 buffer 1}
 set full_groups 0
 set small_groups 0
 set small_flops {}
@@ -666,10 +667,16 @@ proc remaining {label count points} {
     lassign [farthest_cell $points] distance name
     set figure [expr {$distance == Inf ? "none left" : "[microns $distance] um ($name)"}]
     puts [format "%-20s %6d  %s" $label $count $figure]
+    list $distance $name
 }
 foreach family {flop nand2 nor2 and2 or2 xor2 mux2 aoi21 inverter buffer} {
     set points [expr {[dict exists $free_cells $family] ? [dict get $free_cells $family] : {}}]
-    remaining $family [expr {[llength $points] / 2}] $points
+    lassign [remaining $family [expr {[llength $points] / 2}] $points] distance name
+    # an unused AND2, MUX2 and inverter near every cell, for a later metal-only change
+    if {$family in {and2 mux2 inverter} && $distance > $kind_reach * $dbu} {
+        set figure [expr {$distance == Inf ? "no unused one" : "[microns $distance] um"}]
+        fail reach "$name stands $figure from the nearest unused $family spare, over $kind_reach um"
+    }
 }
 remaining "full groups" $free_full $free_groups
 remaining "any spare cell" [expr {[llength $free_any] / 2}] $free_any

@@ -126,6 +126,31 @@ foreach entry [sram_channels $macros] {
     }
 }
 set strip [expr {round($::env(CHANNEL_STRIP) * $dbu)}]
+
+# Rows in the blocked middle of a channel end at its mouth. Their rails would
+# bring the grid's via stacks into the channel, one at every TopMetal1 strap
+# in every row, each taking horizontal tracks from the channel's only way out.
+proc cut_channel_rows {west bottom top} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $bottom || [$box yMax] > $top || [$box xMax] <= $west} {
+            continue
+        }
+        set site [$row getSite]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set spacing [$row getSpacing]
+        set x [$box xMin]
+        set y [$box yMin]
+        set count [expr {($west - $x) / $spacing}]
+        odb::dbRow_destroy $row
+        if {$count > 0} {
+            odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $spacing
+        }
+    }
+}
+
 dict for {span owners} $channels {
     lassign $span west low high
     set bottom [expr {$low + $halo}]
@@ -139,6 +164,7 @@ dict for {span owners} $channels {
     }
     if {$top > $bottom} {
         odb::dbBlockage_create $block $west $bottom [$core xMax] $top
+        cut_channel_rows $west $bottom $top
     }
 
     # Every net of the channel fans out west of its mouth, so cells there

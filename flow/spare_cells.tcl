@@ -274,6 +274,7 @@ set full_group {
 }
 set small_group {
     flop0 sg13g2_sdfrbpq_2 buf0 sg13g2_buf_2 nand2 sg13g2_nand2_1
+    and2 sg13g2_and2_1 mux2 sg13g2_mux2_1 inv0 sg13g2_inv_2
 }
 
 set clock_net [[$block findBTerm clk] getNet]

@@ -1,6 +1,7 @@
 # A placed layout with known spare cell faults, for the spare cell check:
 #   full groups nearest a point of the west region removed until 69 are left
-#   the small group spare_strip0 removed
+#   the small group spare_strip0 removed, and the AND2 of every other small
+#   group
 #   in the first five remaining full groups, by name:
 #     1st: its NAND2's B untied, and its XOR2 driving its first inverter
 #     2nd: the first flop's RESET_B on a tie-lo
@@ -33,6 +34,12 @@ foreach entry [lrange [lsort -real -index 1 $groups] 0 [expr {$removed - 1}]] {
     remove_group [lindex $entry 0]
 }
 remove_group spare_strip0
+foreach inst [$block getInsts] {
+    if {[string match spare_strip*_and2 [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+    }
+}
 
 set left [lsort -dictionary [lmap entry [lrange [lsort -real -index 1 $groups] $removed end] {lindex $entry 0}]]
 lassign $left first second third fourth fifth
