@@ -171,6 +171,29 @@ check-floorplan-bad: $(FLOW_DEF)/3_place.def
 	grep -q "die aspect" $(FLOW_DEF)/check_bad.log
 	@echo "the floorplan check fails on tests/cases/bad_floorplan.tcl, as it must"
 
+# SRAM read paths of a final layout at the slow corner at 5.714 ns, and the
+# clock advance that each macro type needs, from its Liberty at that layout's
+# slew and load; by default release 2.1's database from make release-build-2.1
+SRAM_READ_LAYOUT = $(RELEASE_DIR)/2.1/build/flow/results/ihp-sg13g2/rag_guard/monitor
+SRAM_READ_NAME = release 2.1's final layout
+SRAM_READ = flow/sram_read.txt
+SRAM_ADVANCE = flow/sram_advance.txt
+.PHONY: sram-read sram-advance
+sram-read:
+	@test -f $(SRAM_READ_LAYOUT)/6_final.odb || (echo "no $(SRAM_READ_LAYOUT)/6_final.odb: give SRAM_READ_LAYOUT=DIR"; exit 1)
+	$(FLOW) FLOW_VARIANT=sram_read RESULTS_DIR=$(abspath $(SRAM_READ_LAYOUT)) run RUN_SCRIPT=$(CURDIR)/flow/sram_read.tcl \
+	    RUN_LOG_NAME_STEM=sram_read SRAM_READ_SPEF=$(abspath $(SRAM_READ_LAYOUT))/6_final.spef \
+	    SRAM_READ_SDC=$(CURDIR)/constraints/func.sdc SRAM_READ_OUT=$(CURDIR)/$(SRAM_READ) \
+	    SRAM_READ_NAME="$(SRAM_READ_NAME)" > /dev/null
+	tail -1 $(FLOW_WORK)/logs/ihp-sg13g2/rag_guard/sram_read/sram_read.log
+
+sram-advance:
+	python3 scripts/sram_advance.py --read $(SRAM_READ) --sdc constraints/rag_guard.sdc \
+	    --cells $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --macros $(foreach macro,$(CHECKS_MACROS),$(CHECKS_SRAM)/lib/$(macro)_slow_1p08V_125C.lib) \
+	    --out $(SRAM_ADVANCE)
+	cat $(SRAM_ADVANCE)
+
 # worst slack of a final layout in each mode and corner on the flow's
 # extraction, or on sign-off's with CORRELATION_SPEF_DIR=build/signoff/NAME/parasitics,
 # beside sign-off's figures of the same layout
