@@ -194,6 +194,24 @@ sram-advance:
 	    --out $(SRAM_ADVANCE)
 	cat $(SRAM_ADVANCE)
 
+# Release 2.1's tree leaves the SRAM clock pins short of the advance that
+# 5.714 ns needs, so the clock check must fail on its final layout. Its
+# extraction is linked, not scaled in place, since every corner's factor is 1.
+CLOCKS_BAD_LAYOUT = $(SRAM_READ_LAYOUT)
+CLOCKS_BAD_DIR = $(FLOW_WORK)/clocks_advance_bad
+.PHONY: clocks-advance-bad-caught
+clocks-advance-bad-caught:
+	@test -f $(CLOCKS_BAD_LAYOUT)/6_final.odb || (echo "no $(CLOCKS_BAD_LAYOUT)/6_final.odb: give CLOCKS_BAD_LAYOUT=DIR"; exit 1)
+	mkdir -p $(CLOCKS_BAD_DIR)
+	ln -sf $(abspath $(CLOCKS_BAD_LAYOUT))/6_final.spef $(CLOCKS_BAD_DIR)/slow_1p08V_125C.spef
+	ln -sf $(abspath $(CLOCKS_BAD_LAYOUT))/6_final.spef $(CLOCKS_BAD_DIR)/fast_1p32V_m40C.spef
+	! $(FLOW) FLOW_VARIANT=clocks_bad RESULTS_DIR=$(abspath $(CLOCKS_BAD_LAYOUT)) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_advance_bad TIMING_STAGE=6_final \
+	    CLOCK_SPEF_DIR=$(abspath $(CLOCKS_BAD_DIR)) > $(CLOCKS_BAD_DIR)/clocks.log 2>&1
+	grep "needed: \|^SRAM clock advance" $(CLOCKS_BAD_DIR)/clocks.log
+	grep -q "^SRAM clock advance: FAIL, [1-9][0-9]* pins short" $(CLOCKS_BAD_DIR)/clocks.log
+	@echo "the clock check fails on release 2.1's tree at 5.714 ns, as it must"
+
 # worst slack of a final layout in each mode and corner on the flow's
 # extraction, or on sign-off's with CORRELATION_SPEF_DIR=build/signoff/NAME/parasitics,
 # beside sign-off's figures of the same layout

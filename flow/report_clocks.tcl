@@ -25,18 +25,66 @@ foreach scene {slow fast} {
     }
 }
 
-# SRAM clock pins, ahead of the mean register arrival
+# advance that each SRAM type's read path needs at the slow corner
+if {[info exists ::env(SRAM_ADVANCE_TABLE)]} {
+    set table_file $::env(SRAM_ADVANCE_TABLE)
+} else {
+    set table_file [file join [file dirname [info script]] sram_advance.txt]
+}
+set needed {}
+set handle [open $table_file]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(RM_\S+) .* ([0-9.]+)$} $line -> macro figure]} {
+        dict set needed $macro $figure
+    }
+}
+close $handle
+puts "SRAM advance needed, from $table_file: $needed"
+
+# SRAM clock pins, ahead of the mean register arrival and of the earliest
+# register that captures their read data, at the slow corner
+set short 0
 foreach scene {slow fast} {
     set advances {}
     dict for {pin time} [macro_arrivals clk $scene] {
         lappend advances [expr {$mean(clk,$scene) - $time}]
-        if {$scene eq "slow"} {
-            puts [format "  %-45s %.3f ns, %.3f ns ahead" $pin $time [lindex $advances end]]
+        if {$scene ne "slow"} {
+            continue
+        }
+        set inst [get_property [get_pins $pin] instance]
+        set macro [get_property [get_property $inst liberty_cell] name]
+        regexp {/([AB])_CLK$} $pin -> port
+        set outputs [get_pins -quiet "[get_full_name $inst]/${port}_DOUT*"]
+        set captures {}
+        if {[llength $outputs]} {
+            foreach end [get_fanout -from $outputs -endpoints_only] {
+                set clock_pin [get_pins -quiet "[get_full_name [get_property $end instance]]/CLK"]
+                if {$clock_pin ne ""} {
+                    lappend captures [clock_arrival $clock_pin slow]
+                }
+            }
+        }
+        set line [format "  %-45s %.3f ns, %.3f ns ahead" $pin $time [lindex $advances end]]
+        if {![llength $captures] && $port eq "B"} {
+            puts "$line, write port with no read data"
+        } elseif {![llength $captures] || ![dict exists $needed $macro]} {
+            puts "$line, FAIL: no capture register or no figure for $macro"
+            incr short
+        } else {
+            set ahead [expr {[tcl::mathfunc::min {*}$captures] - $time}]
+            set need [dict get $needed $macro]
+            set verdict [expr {$ahead >= $need ? "PASS" : "FAIL"}]
+            if {$verdict eq "FAIL"} {
+                incr short
+            }
+            puts [format "%s, %.3f ns ahead of the earliest of %d capture registers, %.3f needed: %s" \
+                $line $ahead [llength $captures] $need $verdict]
         }
     }
     puts [format "SRAM clock pins %-5s %d pins, %.3f to %.3f ns ahead of the mean" $scene [llength $advances] \
         [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances]]
 }
+puts [format "SRAM clock advance: %s, %d pins short of their type's figure" [expr {$short ? "FAIL" : "PASS"}] $short]
 
 # registers on port paths, against the mean (sign-off allows 3% of the period
 # or 500 ps where there are macros)
@@ -72,3 +120,7 @@ foreach scene {slow fast} {
 }
 
 report_window_stages
+
+if {$short} {
+    exit 1
+}
