@@ -2090,3 +2090,149 @@ proved.
 
 The lockstep simulation against release 1.1's RTL does not apply to
 release 2.1, whose ID and verdicts under monitor differ by design.
+
+Release 3.0
+-----------
+
+SRAM clock advance at 5.714 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM read is captured by a register one period after the macro's
+clock edge, so at the slow corner the SRAM clock pin must arrive ahead of
+its capture register by
+
+.. math::
+
+   A = 1.05\,t_{CD} + t_{wire} + t_{select} + t_{setup} + 0.19 - 5.714 + t_{derate}
+
+where clock to DOUT (:math:`t_{CD}`) is read from the macro's slow Liberty
+(1.08 V, 125 C) at the clock slew of its clock pin and the whole capacitance
+of its DOUT net, and carries the 5% late derate. The capture register's
+setup is read from the cell Liberty at its own clock and D slews, for the
+edge that arrives. The wire includes the repair buffers on it, and the
+select is the logic in front of the pending buffer's register, both with
+their derate as timed. The clock path derate is 5% of the latency beyond
+the common point on each side, late on the SRAM's and early on the
+register's. The SRAM clock pins are on a branch of their own from the root
+of the tree (the output of ``clkbuf_0_clk``, 0.169 ns), so with a capture
+latency :math:`L` the derate is 0.05 (L - 0.169) + 0.05 (L - 0.169 - A),
+and A is solved from both.
+
+The slews, loads, wires, selects and capture latencies are those of
+release 2.1's final layout with its own extraction and the 5.714 ns
+constraints. ``flow/sram_read.tcl`` (``make sram-read``) writes them for
+each of the 727 DOUT pins that feed a register, and
+``scripts/sram_advance.py`` (``make sram-advance``) computes each pin's
+figure and keeps the worst pin of each macro type in ``flow/sram_advance.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 8 8 8 8 8 12
+
+   * - Type (worst pin)
+     - Clock slew (ns)
+     - DOUT load (fF)
+     - Clock to DOUT, derated (ns)
+     - Setup (ns)
+     - Uncertainty (ns)
+     - Clock derate (ns)
+     - Wire (ns)
+     - Select (ns)
+     - Advance needed (ns)
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``, nine table macros (``u_src_way0`` ``A_DOUT[18]``)
+     - 0.048
+     - 5.1
+     - 5.445
+     - 0.354
+     - 0.190
+     - 0.163
+     - 0.527
+     - 0
+     - 0.965
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, fragment ways and counters (``u_frag_way0`` ``A_DOUT[22]``)
+     - 0.061
+     - 18.6
+     - 5.593
+     - 0.381
+     - 0.190
+     - 0.148
+     - 0.264
+     - 0
+     - 0.863
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``, pending buffer (``u_pend`` ``A_DOUT[6]``)
+     - 0.067
+     - 31.2
+     - 5.516
+     - 0.411
+     - 0.190
+     - 0.149
+     - 0.013
+     - 0.413
+     - 0.978
+
+The pending buffer's register ``p2_entry`` takes either a held slot entry
+(on a bypass) or the macro's read data, so the routed netlist has two gates
+between ``A_DOUT`` and the register. At ``A_DOUT[6]`` they are an
+``sg13g2_inv_4`` and an ``sg13g2_o21ai_1``, whose 0.32 ns edge at D also
+raises the register's setup to 0.41 ns. Other bits have an
+``sg13g2_nand2b_2`` and an ``sg13g2_nand2_1``.
+
+The table and two-port figures are set by long DOUT wires. In release
+2.1's layout 94 DOUT wires of the table and two-port macros take more than
+0.1 ns, and the worst takes 0.527 ns (``u_src_way0``). Over the pins whose
+wire takes at most 0.1 ns the figures are 0.537 ns for the tables and
+0.612 ns for the two-port macros, while the pending buffer stays at
+0.978 ns because of its select. A layout whose capture registers stand in
+front of their pins therefore needs much less advance on the table and
+two-port branches than the table above gives.
+
+The same figures give release 2.1's slack at 5.714 ns on its read paths
+within 2 ps, with that layout's own advance over each capture register and
+its own common clock points. The worst path of each macro of the six that
+fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro (pin)
+     - Advance over the capture register (ns)
+     - Slack, timer (ns)
+     - Slack from the figures (ns)
+   * - ``u_pend`` (``A_DOUT[6]``)
+     - 0.557
+     - -0.407
+     - -0.408
+   * - ``u_src_way0`` (``A_DOUT[18]``)
+     - 0.607
+     - -0.342
+     - -0.342
+   * - ``u_frag_way0`` (``A_DOUT[22]``)
+     - 0.519
+     - -0.327
+     - -0.327
+   * - ``u_pfx_bank4`` (``A_DOUT[7]``)
+     - 0.504
+     - -0.320
+     - -0.320
+   * - ``u_frag_way1`` (``A_DOUT[3]``)
+     - 0.531
+     - -0.183
+     - -0.183
+   * - ``u_cnt`` (``A_DOUT[4]``)
+     - 0.593
+     - -0.178
+     - -0.178
+
+The clock figures check (``make clocks``, ``make clocks-signoff``) compares
+each SRAM read clock pin's advance over the earliest of its capture
+registers at the slow corner with its type's figure, reports PASS or FAIL
+for each pin, and exits with an error on any shortfall. On release 2.1's
+final layout (``make clocks-advance-bad-caught``) every one of the 13 read
+clock pins fails, at 0.482 to 0.575 ns against 0.863 to 0.978 ns.
+
+The figures rest on release 2.1's wires, slews and capture latencies, and
+``make sram-read SRAM_READ_LAYOUT=DIR`` followed by ``make sram-advance``
+gives them for another routed layout. Clock to DOUT is read at the whole
+DOUT net capacitance, where the timer drives an effective capacitance, so
+it comes out up to 6 ps above the timer's.

@@ -1,6 +1,7 @@
 # Clock tree figures of a saved stage: register arrivals of each clock, the
-# SRAM clock pins against the mean, the port registers, and skew and hold
-# between the gated branches of consecutive window stages.
+# SRAM clock pins against the mean and against the advance that their read
+# paths need, the port registers, and skew and hold between the gated
+# branches of consecutive window stages.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_measure.tcl]
 load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
