@@ -171,6 +171,47 @@ check-floorplan-bad: $(FLOW_DEF)/3_place.def
 	grep -q "die aspect" $(FLOW_DEF)/check_bad.log
 	@echo "the floorplan check fails on tests/cases/bad_floorplan.tcl, as it must"
 
+# SRAM read paths of a final layout at the slow corner at 5.714 ns, and the
+# clock advance that each macro type needs, from its Liberty at that layout's
+# slew and load; by default release 2.1's database from make release-build-2.1
+SRAM_READ_LAYOUT = $(RELEASE_DIR)/2.1/build/flow/results/ihp-sg13g2/rag_guard/monitor
+SRAM_READ_NAME = release 2.1's final layout
+SRAM_READ = flow/sram_read.txt
+SRAM_ADVANCE = flow/sram_advance.txt
+.PHONY: sram-read sram-advance
+sram-read:
+	@test -f $(SRAM_READ_LAYOUT)/6_final.odb || (echo "no $(SRAM_READ_LAYOUT)/6_final.odb: give SRAM_READ_LAYOUT=DIR"; exit 1)
+	$(FLOW) FLOW_VARIANT=sram_read RESULTS_DIR=$(abspath $(SRAM_READ_LAYOUT)) run RUN_SCRIPT=$(CURDIR)/flow/sram_read.tcl \
+	    RUN_LOG_NAME_STEM=sram_read SRAM_READ_SPEF=$(abspath $(SRAM_READ_LAYOUT))/6_final.spef \
+	    SRAM_READ_SDC=$(CURDIR)/constraints/func.sdc SRAM_READ_OUT=$(CURDIR)/$(SRAM_READ) \
+	    SRAM_READ_NAME="$(SRAM_READ_NAME)" > /dev/null
+	tail -1 $(FLOW_WORK)/logs/ihp-sg13g2/rag_guard/sram_read/sram_read.log
+
+sram-advance:
+	python3 scripts/sram_advance.py --read $(SRAM_READ) --sdc constraints/rag_guard.sdc \
+	    --cells $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --macros $(foreach macro,$(CHECKS_MACROS),$(CHECKS_SRAM)/lib/$(macro)_slow_1p08V_125C.lib) \
+	    --out $(SRAM_ADVANCE)
+	cat $(SRAM_ADVANCE)
+
+# Release 2.1's tree leaves the SRAM clock pins short of the advance that
+# 5.714 ns needs, so the clock check must fail on its final layout. Its
+# extraction is linked, not scaled in place, since every corner's factor is 1.
+CLOCKS_BAD_LAYOUT = $(SRAM_READ_LAYOUT)
+CLOCKS_BAD_DIR = $(FLOW_WORK)/clocks_advance_bad
+.PHONY: clocks-advance-bad-caught
+clocks-advance-bad-caught:
+	@test -f $(CLOCKS_BAD_LAYOUT)/6_final.odb || (echo "no $(CLOCKS_BAD_LAYOUT)/6_final.odb: give CLOCKS_BAD_LAYOUT=DIR"; exit 1)
+	mkdir -p $(CLOCKS_BAD_DIR)
+	ln -sf $(abspath $(CLOCKS_BAD_LAYOUT))/6_final.spef $(CLOCKS_BAD_DIR)/slow_1p08V_125C.spef
+	ln -sf $(abspath $(CLOCKS_BAD_LAYOUT))/6_final.spef $(CLOCKS_BAD_DIR)/fast_1p32V_m40C.spef
+	! $(FLOW) FLOW_VARIANT=clocks_bad RESULTS_DIR=$(abspath $(CLOCKS_BAD_LAYOUT)) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_advance_bad TIMING_STAGE=6_final \
+	    CLOCK_SPEF_DIR=$(abspath $(CLOCKS_BAD_DIR)) > $(CLOCKS_BAD_DIR)/clocks.log 2>&1
+	grep "needed: \|^SRAM clock advance" $(CLOCKS_BAD_DIR)/clocks.log
+	grep -q "^SRAM clock advance: FAIL, [1-9][0-9]* pins short" $(CLOCKS_BAD_DIR)/clocks.log
+	@echo "the clock check fails on release 2.1's tree at 5.714 ns, as it must"
+
 # worst slack of a final layout in each mode and corner on the flow's
 # extraction, or on sign-off's with CORRELATION_SPEF_DIR=build/signoff/NAME/parasitics,
 # beside sign-off's figures of the same layout
