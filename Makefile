@@ -66,6 +66,39 @@ $(HOLD_RESULTS)/6_final.gds: $(HOLD_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=hold do-6_report do-gds
 	cp $(HOLD_RESULTS)/6_1_fill.sdc $(HOLD_RESULTS)/6_final.sdc
 
+# Release 2.1's final database repaired for setup at the head's core period,
+# whose power beside that of the start is the cost of a faster layout. The
+# start is a copy of the database that make release-build-2.1 builds, so
+# that sign-off can read it as variant monitor. On the updated kit sign-off
+# extracts once and writes the same file for each corner.
+SETUP_START = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/monitor
+SETUP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/setup
+SETUP_RC = build/signoff/setup_rc
+SETUP_SPEF = $(CURDIR)/$(SETUP_RC)/parasitics/typ_1p20V_25C.spef
+SETUP_THREADS = 4
+
+.PHONY: setup
+setup: $(SETUP_RESULTS)/6_final.gds
+
+$(SETUP_START)/6_final.odb:
+	@test -f $(RELEASE_FROZEN_DEF) || { echo "no $(RELEASE_FROZEN_DEF): make release-build-2.1 builds it"; exit 1; }
+	mkdir -p $(SETUP_START)
+	cp $(dir $(RELEASE_FROZEN_DEF))6_final.* $(SETUP_START)/
+
+$(SETUP_SPEF): $(SETUP_START)/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SETUP_THREADS) -D variant=monitor --only parasitics --out $(SETUP_RC)
+
+$(SETUP_RESULTS)/6_1_fill.odb: $(SETUP_START)/6_final.odb $(SETUP_SPEF) flow/setup_fix.tcl
+	mkdir -p $(SETUP_RESULTS)
+	$(FLOW) FLOW_VARIANT=setup NUM_CORES=$(SETUP_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/setup_fix.tcl \
+	    RUN_LOG_NAME_STEM=setup_fix SETUP_ODB=$(SETUP_START)/6_final.odb SETUP_SDC=constraints/func.sdc \
+	    SETUP_SPEF_SLOW=$(SETUP_SPEF) SETUP_SPEF_FAST=$(SETUP_SPEF) SETUP_MARGIN=0.05 \
+	    SETUP_HOLD_MARGIN=$(HOLD_MARGIN) SETUP_OUT_ODB=$@ SETUP_OUT_SDC=$(SETUP_RESULTS)/6_1_fill.sdc
+
+$(SETUP_RESULTS)/6_final.gds: $(SETUP_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=setup NUM_CORES=$(SETUP_THREADS) do-6_report do-gds
+	cp $(SETUP_RESULTS)/6_1_fill.sdc $(SETUP_RESULTS)/6_final.sdc
+
 # the kit update, from the installed kit; release 2.0 is built on it
 $(KIT_FILES) &: eco/kit_update.tcl
 	tclsh eco/kit_update.tcl -out $(KIT_DIR)
