@@ -47,3 +47,5 @@ run,record,stage reached,placed setup WNS ns,flow setup WNS ns,flow setup TNS ns
 17a,17_monitor_eco,gds (ECO),,,,,,,0,1749532,0.51%,0.328,0.029,release 2.1 metal-only ECO on the release 2.0 database: 11 spare cells wired; only the changed nets routed
 18a,18_scan_enable,sign-off timing,,,,,,,,,,0.328,0.029,run 14e's database timed with scan_en free in shift mode against the tester's protocol; reset bypass listed as a shift-mode crossing
 18b,18_scan_enable,sign-off timing,,,,,,,,,,0.328,0.029,release 2.1 database; scan_en budget from the mean clock arrival (7.5 to 30 ns) after the lock refused one set against the pins
+20a,20_power_baseline,sign-off power,,-0.409,-24.871,0.029,,,0,1749532,0.51%,not run,not run,release 2.1 database (run 17a) with the constraints and testbench at 5.714 ns: 84.529 mW against 79.774 mW at 6.45 ns; flow timer on sign-off's extraction
+20b,20_power_baseline,gds (repair),,-0.409,-24.868,0.029,,,0,1749532,0.51%,not run,not run,setup repair of run 20a's database at 5.714 ns on sign-off's extraction: no step kept; 442 nets routed again; 84.529 mW
