@@ -108,7 +108,7 @@ export CTS_CLUSTER_SIZE = 8
 # The SRAM clock pins arrive ahead of the mean register arrival at the slow
 # corner, on a branch of their own from the clock port (the specification's
 # SRAM clock advance gives the least figure of each macro type).
-export SRAM_CLOCK_ADVANCE = 0.95
+export SRAM_CLOCK_ADVANCE = 1.05
 export SRAM_CLOCK_ROOT_CELL = sg13g2_buf_16
 export SRAM_CLOCK_TRUNK_CELL = sg13g2_buf_8
 export SRAM_CLOCK_TRUNK_STEP = 400

@@ -58,6 +58,7 @@ proc rehang_strip_spare_flops {} {
 
         # a leaf left without sinks goes with its driver
         if {[llength [$old getITerms]] == 1} {
+            dict unset leaves [$old getName]
             set driver [[lindex [$old getITerms] 0] getInst]
             odb::dbInst_destroy $driver
             odb::dbNet_destroy $old

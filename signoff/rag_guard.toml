@@ -35,6 +35,12 @@ start = "build/release/2.1/build/flow/results/ihp-sg13g2/rag_guard/monitor/6_fin
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 3.0 is a drop-in for release 2.1's slot in the chip top, so its ports, pin shapes and order, and outline are those of release 2.1; its placement is new"
 
+# workload power of release 2.1's final database at 5.714 ns on the same run
+# and corner (run 20a), under the locked ceiling
+[[goal]]
+figure = "power_mw"
+max = 84.53
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
