@@ -176,3 +176,34 @@ reason = "address, direction and write data are held in pclk while the request i
 scheme = "qualified"
 from = ["u_apb.core_rdata", "u_apb.core_error"]
 reason = "read data and error are held in clk while the acknowledge is up, and pclk takes them only after the synchronized acknowledge"
+
+# hand-made faults of the monitor logic
+[[fault]]
+# the verdict gate removed
+patch = "tests/cases/fault_monitor_gate_removed.patch"
+fails = "bench:run/test=ra_policy,raflags,monitor_verdicts"
+
+[[fault]]
+# the monitor bit without its core reset
+patch = "tests/cases/fault_monitor_reset_lost.patch"
+fails = "bench:run/test=core_reset,monitor_core_reset"
+
+[[fault]]
+# CTRL read back without bit 1
+patch = "tests/cases/fault_monitor_readback_bit1.patch"
+fails = "bench:run/test=tables,raflags_tables,monitor_ctrl"
+
+[[fault]]
+# ID revision field 1
+patch = "tests/cases/fault_monitor_revision_1.patch"
+fails = "bench:run/test=tables,raflags_tables,monitor_ctrl"
+
+[[fault]]
+# the gate using the monitor bit three cycles late, which the bench misses
+patch = "tests/cases/fault_monitor_late.patch"
+fails = "bench"
+
+[[fault]]
+# the gate also turning holds into passes
+patch = "tests/cases/fault_monitor_gate_clears_holds.patch"
+fails = "bench:run/test=ra_policy,raflags,monitor_verdicts"
