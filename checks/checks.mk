@@ -93,28 +93,30 @@ xprop-bad-caught:
 	grep "XPROP FAIL" $(CHECKS_WORK)/xprop_bad.log
 	@echo "the four-state check fails on tests/cases/bad_apb_reset.sed, as it must"
 
-# release 2.0 against release 1.1, output by output at every clock edge
-# Release 1.1 is the RTL of the commit before the clock gates of written
-# registers. Its top and the five modules that the gates changed are taken
-# from that commit with a suffix on every module name, so that both releases
-# elaborate in one simulation.
+# the head's RTL against release 2.1's RTL, output by output at every clock edge
+# Release 2.1's RTL is rtl/ of commit f958add, where its patches were folded
+# in. Every module of that rtl/ is taken with a suffix on every module name,
+# so that both elaborate in one simulation. The SRAM wrappers of both copies
+# share the macro models.
 LOCKSTEP_WORK = $(CHECKS_WORK)/lockstep
 LOCKSTEP_BAD = $(CHECKS_WORK)/lockstep_bad
-LOCKSTEP_RELEASE = 63e2939
-LOCKSTEP_MODULES = rag_guard rag_apb rag_config rag_counters rag_fragtrack rag_pending
-LOCKSTEP_RENAME = $(foreach module,$(LOCKSTEP_MODULES),-e 's/\<$(module)\>/$(module)_r11/g')
+LOCKSTEP_RELEASE = f958add
+LOCKSTEP_SUFFIX = _r21
 LOCKSTEP_CYCLES = 600000
 
 # LOCKSTEP_RUN WORK RTL...
 define LOCKSTEP_RUN
-mkdir -p $(1)/release11
-for module in $(LOCKSTEP_MODULES); do \
-    git show $(LOCKSTEP_RELEASE):rtl/$$module.v > $(1)/release11/$$module.v || exit 1; \
-    sed $(LOCKSTEP_RENAME) $(1)/release11/$$module.v > $(1)/release11/$${module}_r11.v || exit 1; \
-    grep -q "^module $${module}_r11\b" $(1)/release11/$${module}_r11.v || exit 1; \
-done
-printf '%s\n' $(XPROP_MODELS) $(foreach module,$(LOCKSTEP_MODULES),$(1)/release11/$(module)_r11.v) $(2) \
-    tb/rag_packet_pkg.sv checks/lockstep_tb.sv > $(1)/files.f
+rm -rf $(1)/release21
+mkdir -p $(1)/release21
+modules=$$(git ls-tree --name-only $(LOCKSTEP_RELEASE) rtl/ | sed -n 's|^rtl/\(.*\)\.v$$|\1|p'); \
+    test -n "$$modules" || { echo "no modules in rtl/ of commit $(LOCKSTEP_RELEASE)"; exit 1; }; \
+    rename=$$(for module in $$modules; do printf ' -e s/\\<%s\\>/%s$(LOCKSTEP_SUFFIX)/g' $$module $$module; done); \
+    for module in $$modules; do \
+        git show $(LOCKSTEP_RELEASE):rtl/$$module.v | sed $$rename > $(1)/release21/$${module}$(LOCKSTEP_SUFFIX).v || exit 1; \
+        grep -q "^module $${module}$(LOCKSTEP_SUFFIX)\b" $(1)/release21/$${module}$(LOCKSTEP_SUFFIX).v || exit 1; \
+    done; \
+    echo "release 2.1: $$(echo $$modules | wc -w) modules from rtl/ of commit $(LOCKSTEP_RELEASE)"
+printf '%s\n' $(XPROP_MODELS) $(1)/release21/*.v $(2) tb/rag_packet_pkg.sv checks/lockstep_tb.sv > $(1)/files.f
 start=$$(date +%s); \
     $(call lockstep_sim,$(1)/files.f,lockstep_tb,$(CHECKS_THREADS)) +cycles=$(LOCKSTEP_CYCLES) > $(1)/lockstep.log 2>&1; \
     status=$$?; \
@@ -137,7 +139,7 @@ lockstep-bad-caught:
 	mkdir -p $(CHECKS_WORK)
 	! $(CHECKS_MAKE) lockstep-bad > $(CHECKS_WORK)/lockstep_bad.log 2>&1
 	grep "^FAIL\|^LOCKSTEP" $(CHECKS_WORK)/lockstep_bad.log
-	grep -q "^FAIL vd_tag at 13470.826 ns after clk rise, clk cycle 2089: release 1.1 12, release 2.0 22" \
+	grep -q "^FAIL vd_tag at 13905.020 ns after clk rise, clk cycle 2434: release 2.1 2, head 72" \
 	    $(CHECKS_WORK)/lockstep_bad.log
 	grep -q "^LOCKSTEP FAIL: " $(CHECKS_WORK)/lockstep_bad.log
 	@echo "the lockstep check fails on tests/cases/lockstep_no_ageing.sed, as it must"

@@ -3,7 +3,7 @@
 module lockstep_tb;
   import rag_packet_pkg::*;
 
-  localparam real CLK_NS = 6.45;
+  localparam real CLK_NS = 5.714;
   localparam real PCLK_NS = 20.0;
   localparam real SHIFT_NS = 40.0;
   localparam int PROFILES = 4;
@@ -13,7 +13,7 @@ module lockstep_tb;
   int cycles = 600000;
   int apb_timeout = 400;
 
-  // inputs, shared by both releases
+  // inputs, shared by both copies
   logic clk = 0;
   logic pclk = 0;
   logic rst_n = 0;
@@ -35,7 +35,7 @@ module lockstep_tb;
   logic test_mode = 0;
   logic [16:0] scan_in = '0;
 
-  // outputs, [0] release 1.1 and [1] release 2.0
+  // outputs, [0] release 2.1 and [1] the head
   wire vd_valid [2];
   wire [15:0] vd_handle [2];
   wire [1:0] vd_verdict [2];
@@ -47,7 +47,7 @@ module lockstep_tb;
   wire apb_slverr [2];
   wire [16:0] scan_out [2];
 
-  rag_guard_r11 u_release11 (
+  rag_guard_r21 u_release21 (
     .clk(clk), .rst_n(rst_n), .pclk(pclk), .presetn(presetn),
     .hdr_valid(hdr_valid), .hdr_data(hdr_data), .hdr_port(hdr_port), .hdr_profile(hdr_profile),
     .hdr_handle(hdr_handle), .hdr_ipv4(hdr_ipv4), .hdr_cont(hdr_cont), .hdr_tag(hdr_tag),
@@ -58,7 +58,7 @@ module lockstep_tb;
     .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in), .scan_out(scan_out[0])
   );
 
-  rag_guard u_release20 (
+  rag_guard u_head (
     .clk(clk), .rst_n(rst_n), .pclk(pclk), .presetn(presetn),
     .hdr_valid(hdr_valid), .hdr_data(hdr_data), .hdr_port(hdr_port), .hdr_profile(hdr_profile),
     .hdr_handle(hdr_handle), .hdr_ipv4(hdr_ipv4), .hdr_cont(hdr_cont), .hdr_tag(hdr_tag),
@@ -100,8 +100,8 @@ module lockstep_tb;
   real first_mismatch [string];
 
   // comparison of every output, just after each edge of either clock and each reset edge
-  task automatic compare_port(string name, logic [31:0] release11, logic [31:0] release20, string edge_name);
-    if (release11 !== release20) begin
+  task automatic compare_port(string name, logic [31:0] release21, logic [31:0] head, string edge_name);
+    if (release21 !== head) begin
       if (!port_mismatches.exists(name)) begin
         port_mismatches[name] = 0;
         first_mismatch[name] = $realtime;
@@ -109,8 +109,8 @@ module lockstep_tb;
       port_mismatches[name]++;
       mismatches++;
       if (mismatches <= MISMATCH_LINES)
-        $display("FAIL %s at %.3f ns after %s, clk cycle %0d: release 1.1 %0h, release 2.0 %0h", name, $realtime,
-                 edge_name, clk_cycles, release11, release20);
+        $display("FAIL %s at %.3f ns after %s, clk cycle %0d: release 2.1 %0h, head %0h", name, $realtime,
+                 edge_name, clk_cycles, release21, head);
     end
   endtask
 
@@ -363,7 +363,7 @@ module lockstep_tb;
 
   held waiting [$];
 
-  // holds, taken from release 1.1's verdicts between the edges
+  // holds, taken from release 2.1's verdicts between the edges
   always @(negedge clk) begin
     if (vd_valid[0] === 1'b1) begin
       verdicts[vd_reason[0]]++;
@@ -649,7 +649,7 @@ module lockstep_tb;
     line = "";
     foreach (verdicts[i])
       if (verdicts[i] != 0) line = {line, $sformatf(" %s=%0d", reason_names[i], verdicts[i])};
-    $display("verdicts of release 1.1:%s", line);
+    $display("verdicts of release 2.1:%s", line);
     $display("stimulus: %0d windows (%0d continuations, %0d holds seen), %0d table writes, %0d APB errors, %0d APB transfers abandoned, %0d shift stretches",
              windows, continuations, holds, table_writes, apb_errors, apb_aborted, shift_stretches);
     if (comparisons == 0 || windows == 0 || apb_transfers == 0 || core_resets == 0 || apb_resets == 0
@@ -662,7 +662,7 @@ module lockstep_tb;
                  first_mismatch[name]);
       $display("LOCKSTEP FAIL: %0d mismatches in %0d comparisons over %0d clk cycles", mismatches, comparisons,
                clk_cycles);
-      $error("release 2.0 differs from release 1.1");
+      $error("the head differs from release 2.1");
     end else begin
       $display("LOCKSTEP PASS: %0d clk cycles (%0d in shift mode), %0d core resets, %0d APB resets, %0d APB transfers, %0d comparisons of every output",
                clk_cycles, shift_cycles, core_resets, apb_resets, apb_transfers, comparisons);
