@@ -139,7 +139,7 @@ lockstep-bad-caught:
 	mkdir -p $(CHECKS_WORK)
 	! $(CHECKS_MAKE) lockstep-bad > $(CHECKS_WORK)/lockstep_bad.log 2>&1
 	grep "^FAIL\|^LOCKSTEP" $(CHECKS_WORK)/lockstep_bad.log
-	grep -q "^FAIL vd_tag at 13905.020 ns after clk rise, clk cycle 2434: release 2.1 2, head 72" \
+	grep -q "^FAIL vd_tag at 13813.596 ns after clk rise, clk cycle 2418: release 2.1 5, head 23" \
 	    $(CHECKS_WORK)/lockstep_bad.log
 	grep -q "^LOCKSTEP FAIL: " $(CHECKS_WORK)/lockstep_bad.log
 	@echo "the lockstep check fails on tests/cases/lockstep_no_ageing.sed, as it must"

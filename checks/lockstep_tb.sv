@@ -84,16 +84,26 @@ module lockstep_tb;
   longint clk_cycles = 0;
   longint shift_cycles = 0;
   int core_resets = 0;
+  int core_resets_monitored = 0;
   int apb_resets = 0;
+  int reset_windows = 0;
+  int first_accesses [3];
+  int first_errors [3];
   int shift_stretches = 0;
+  int shift_resets = 0;
   int windows = 0;
   int continuations = 0;
   int holds = 0;
   int apb_transfers = 0;
+  int apb_writes = 0;
   int apb_errors = 0;
   int apb_aborted = 0;
   int table_writes = 0;
+  int counter_reads = 0;
+  int ctrl_writes = 0;
+  int verdict_count = 0;
   int verdicts [16];
+  int monitored_drops = 0;
   longint comparisons = 0;
   longint mismatches = 0;
   int port_mismatches [string];
@@ -114,8 +124,19 @@ module lockstep_tb;
     end
   endtask
 
+  // an output that is unknown in both copies compares equal, so release 2.1's
+  // outputs must be known in functional mode
+  bit functional = 0;
+  longint unknown_outputs = 0;
+  real first_unknown = 0;
+
   task automatic compare(string edge_name);
     comparisons++;
+    if (functional && $isunknown({vd_valid[0], vd_handle[0], vd_verdict[0], vd_reason[0], vd_tag[0], vd_resume[0],
+                                  apb_rdata[0], apb_ready[0], apb_slverr[0], scan_out[0]})) begin
+      if (unknown_outputs == 0) first_unknown = $realtime;
+      unknown_outputs++;
+    end
     compare_port("vd_valid", vd_valid[0], vd_valid[1], edge_name);
     compare_port("vd_handle", vd_handle[0], vd_handle[1], edge_name);
     compare_port("vd_verdict", vd_verdict[0], vd_verdict[1], edge_name);
@@ -134,6 +155,31 @@ module lockstep_tb;
   always @(negedge pclk) #0.001 compare("pclk fall");
   always @(rst_n) #0.001 compare("rst_n edge");
   always @(presetn) #0.001 compare("presetn edge");
+
+  // changes of CTRL, counted in release 2.1's register, whose hierarchy is fixed
+  wire [1:0] reference_ctrl = {u_release21.u_config.monitor, u_release21.u_config.enable};
+  logic [1:0] ctrl_before = 2'b00;
+  int monitor_sets = 0;
+  int monitor_clears = 0;
+  int enable_sets = 0;
+  int enable_clears = 0;
+  int ctrl_resets = 0;
+  int ctrl_double = 0;
+
+  always @(posedge clk) #0.002 begin
+    if (reference_ctrl !== ctrl_before && !$isunknown(reference_ctrl)) begin
+      if (u_release21.core_rst_n !== 1'b1) begin
+        ctrl_resets++;
+      end else begin
+        if (reference_ctrl[1] && !ctrl_before[1]) monitor_sets++;
+        if (!reference_ctrl[1] && ctrl_before[1]) monitor_clears++;
+        if (reference_ctrl[0] && !ctrl_before[0]) enable_sets++;
+        if (!reference_ctrl[0] && ctrl_before[0]) enable_clears++;
+        if (reference_ctrl == ~ctrl_before) ctrl_double++;
+      end
+    end
+    ctrl_before = reference_ctrl;
+  end
 
   // table contents that the packets are made to match
   function automatic bit [63:0] router_id(int profile, int way);
@@ -366,7 +412,9 @@ module lockstep_tb;
   // holds, taken from release 2.1's verdicts between the edges
   always @(negedge clk) begin
     if (vd_valid[0] === 1'b1) begin
+      verdict_count++;
       verdicts[vd_reason[0]]++;
+      if (vd_verdict[0] === 2'd0 && vd_reason[0] >= 4'd3) monitored_drops++;
       if (vd_verdict[0] === 2'd2 && packet_of[vd_handle[0]] != null) begin
         automatic held hold = new();
         automatic int delay = $urandom_range(0, 99);
@@ -383,12 +431,19 @@ module lockstep_tb;
     end
   end
 
-  // windows on clk: new packets, due continuations and stray continuations
+  // windows on clk: new packets, due continuations and stray continuations.
+  // While rst_n is low and at the first edges after it rises, a window is sent
+  // at every edge, so that the edge at which the block starts taking windows
+  // has one.
   bit traffic = 0;
   bit [15:0] next_handle = 0;
+  int core_release_edges = 1000;
 
   always @(posedge clk) begin
+    automatic bit around_reset = traffic && (!rst_n || core_release_edges < 4);
+    if (rst_n && core_release_edges < 3 && hdr_valid) reset_windows++;
     clk_cycles <= clk_cycles + 1;
+    if (core_release_edges < 1000) core_release_edges <= core_release_edges + 1;
     if (scan_en) shift_cycles <= shift_cycles + 1;
     scan_in <= $urandom;
     hdr_valid <= 0;
@@ -398,7 +453,7 @@ module lockstep_tb;
     hdr_port <= $urandom;
     hdr_profile <= $urandom;
     hdr_handle <= $urandom;
-    if (traffic && $urandom_range(0, 9) < 8) begin
+    if (traffic && (around_reset || $urandom_range(0, 9) < 8)) begin
       automatic rag_packet packet = null;
       automatic bit [5:0] port = 0;
       automatic bit [7:0] profile = $urandom_range(0, PROFILES - 1);
@@ -450,60 +505,129 @@ module lockstep_tb;
     while (waiting.size() > 200) waiting.pop_front();
   end
 
-  // core resets at random phases, in mid-traffic
-  bit core_setup = 0;
+  // resets of one domain at a time, in mid-traffic, at random phases. The APB
+  // master is parked before the release, so that its next transfer starts at
+  // the first pclk edge after it.
+  localparam int CORE = 0;
+  localparam int APB = 1;
+  localparam int BOTH = 2;
+
+  bit apb_park = 0;
+  bit apb_parked = 0;
+  int released = CORE;
 
   task automatic random_phase(real period_ns);
     #($urandom_range(1, int'(period_ns * 1000) - 1) / 1000.0);
   endtask
 
-  initial begin
-    repeat (20) @(posedge clk);
-    random_phase(CLK_NS);
+  task automatic park_master();
+    apb_park = 1;
+    wait (apb_parked);
+  endtask
+
+  task automatic core_reset();
+    random_phase(2 * clk_half);
+    rst_n = 0;
+    core_resets++;
+    if (reference_ctrl[1] === 1'b1) core_resets_monitored++;
+    repeat ($urandom_range(1, 12)) @(posedge clk);
+    park_master();
+    random_phase(2 * clk_half);
     rst_n = 1;
-    forever begin
-      repeat ($urandom_range(2000, 9000)) @(posedge clk);
-      random_phase(2 * clk_half);
-      rst_n = 0;
-      core_resets++;
-      repeat ($urandom_range(1, 12)) @(posedge clk);
-      random_phase(2 * clk_half);
-      rst_n = 1;
-      core_setup = 1;
-    end
-  end
+    core_release_edges = 0;
+    released = CORE;
+    apb_park = 0;
+  endtask
 
-  initial begin
-    repeat (10) @(posedge pclk);
-    random_phase(PCLK_NS);
+  task automatic apb_reset();
+    random_phase(2 * pclk_half);
+    presetn = 0;
+    apb_resets++;
+    repeat ($urandom_range(1, 6)) @(posedge pclk);
+    park_master();
+    random_phase(2 * pclk_half);
     presetn = 1;
-    forever begin
-      repeat ($urandom_range(500, 3000)) @(posedge pclk);
-      random_phase(2 * pclk_half);
-      presetn = 0;
-      apb_resets++;
-      repeat ($urandom_range(1, 6)) @(posedge pclk);
-      random_phase(2 * pclk_half);
-      presetn = 1;
-    end
-  end
+    released = APB;
+    apb_park = 0;
+  endtask
 
-  // shift-mode stretches; the mode changes while clk is low
+  // a shift-mode stretch in mid-traffic, changing mode while clk is low, at
+  // times with a reset of one domain inside it. Unknown values can reach the
+  // APB crossing in test_mode, and a reset of one domain does not clear them,
+  // because each half of the crossing feeds the other. The stretch therefore
+  // ends as a tester leaves it, with both resets.
+  task automatic shift_stretch();
+    functional = 0;
+    @(negedge clk);
+    scan_en = 1;
+    test_mode = 1;
+    clk_half = SHIFT_NS / 2;
+    pclk_half = SHIFT_NS / 2;
+    shift_stretches++;
+    repeat ($urandom_range(25, 200)) @(posedge clk);
+    case ($urandom_range(0, 3))
+      0: begin
+        random_phase(2 * clk_half);
+        rst_n = 0;
+        repeat ($urandom_range(1, 12)) @(posedge clk);
+        random_phase(2 * clk_half);
+        rst_n = 1;
+        shift_resets++;
+      end
+      1: begin
+        random_phase(2 * pclk_half);
+        presetn = 0;
+        repeat ($urandom_range(1, 6)) @(posedge pclk);
+        random_phase(2 * pclk_half);
+        presetn = 1;
+        shift_resets++;
+      end
+      default: ;
+    endcase
+    repeat ($urandom_range(25, 200)) @(posedge clk);
+    @(negedge clk);
+    scan_en = 0;
+    test_mode = 0;
+    clk_half = CLK_NS / 2;
+    pclk_half = PCLK_NS / 2;
+    repeat ($urandom_range(0, 3)) @(posedge clk);
+    random_phase(2 * clk_half);
+    rst_n = 0;
+    presetn = 0;
+    repeat ($urandom_range(2, 12)) @(posedge clk);
+    park_master();
+    random_phase(2 * pclk_half);
+    rst_n = 1;
+    presetn = 1;
+    core_release_edges = 1000;
+    released = BOTH;
+    apb_park = 0;
+    repeat (4) @(posedge clk);
+    functional = 1;
+  endtask
+
   initial begin
+    fork
+      begin
+        repeat (20) @(posedge clk);
+        random_phase(CLK_NS);
+        rst_n = 1;
+      end
+      begin
+        repeat (10) @(posedge pclk);
+        random_phase(PCLK_NS);
+        presetn = 1;
+      end
+    join
+    wait (traffic);
+    functional = 1;
     forever begin
-      repeat ($urandom_range(8000, 20000)) @(posedge clk);
-      @(negedge clk);
-      scan_en = 1;
-      test_mode = 1;
-      clk_half = SHIFT_NS / 2;
-      pclk_half = SHIFT_NS / 2;
-      shift_stretches++;
-      repeat ($urandom_range(50, 400)) @(posedge clk);
-      @(negedge clk);
-      scan_en = 0;
-      test_mode = 0;
-      clk_half = CLK_NS / 2;
-      pclk_half = PCLK_NS / 2;
+      repeat ($urandom_range(1000, 5000)) @(posedge clk);
+      case ($urandom_range(0, 9))
+        0, 1: shift_stretch();
+        2, 3, 4, 5: core_reset();
+        default: apb_reset();
+      endcase
     end
   end
 
@@ -531,11 +655,13 @@ module lockstep_tb;
       waited++;
       if (!ready && (!presetn || waited > apb_timeout)) begin
         apb_aborted++;
+        error = 1;
         break;
       end
       @(posedge pclk);
       if (ready) begin
         apb_transfers++;
+        if (write) apb_writes++;
         if (error) apb_errors++;
         break;
       end
@@ -546,20 +672,28 @@ module lockstep_tb;
     apb_addr <= $urandom;
   endtask
 
-  task automatic apb_write_word(bit [15:0] address, bit [31:0] data);
+  task automatic apb_write_word(bit [15:0] address, bit [31:0] data, output bit error);
     bit [31:0] read_data;
-    bit error;
     apb_transfer(1, address, data, read_data, error);
   endtask
 
+  task automatic apb_write_quiet(bit [15:0] address, bit [31:0] data);
+    bit error;
+    apb_write_word(address, data, error);
+  endtask
+
+  task automatic apb_read_word(bit [15:0] address, output bit [31:0] data, output bit error);
+    apb_transfer(0, address, 0, data, error);
+  endtask
+
   task automatic write_source(int profile, int way, bit [63:0] key);
-    apb_write_word(16'h4000 + 16'h800 * way + 8 * profile, key[31:0]);
-    apb_write_word(16'h4000 + 16'h800 * way + 8 * profile + 4, key[63:32]);
+    apb_write_quiet(16'h4000 + 16'h800 * way + 8 * profile, key[31:0]);
+    apb_write_quiet(16'h4000 + 16'h800 * way + 8 * profile + 4, key[63:32]);
     table_writes += 2;
   endtask
 
   task automatic write_prefix_word(int profile, int bank, int half, bit [319:0] row);
-    apb_write_word(16'h8000 + 16'h800 * bank + 8 * profile + 4 * half, row[64 * bank + 32 * half +: 32]);
+    apb_write_quiet(16'h8000 + 16'h800 * bank + 8 * profile + 4 * half, row[64 * bank + 32 * half +: 32]);
     table_writes++;
   endtask
 
@@ -571,41 +705,120 @@ module lockstep_tb;
       for (int half = 0; half < 2; half++) write_prefix_word(profile, bank, half, row);
   endtask
 
+  task automatic read_counter();
+    bit [31:0] read_data;
+    bit error;
+    if ($urandom_range(0, 2) == 0) apb_read_word(16'h1000 + 4 * {2'($urandom), 3'd0, 3'($urandom)}, read_data, error);
+    else apb_read_word(16'h1000 + 4 * $urandom_range(0, 255), read_data, error);
+    counter_reads++;
+  endtask
+
+  // one CTRL bit per write, by read, modify and write. Enable is cleared
+  // seldom, so that most guarded windows meet the policy.
+  task automatic change_ctrl();
+    bit [31:0] ctrl;
+    bit error;
+    apb_read_word(16'h0004, ctrl, error);
+    if (error) return;
+    if (!ctrl[0] && $urandom_range(0, 3) != 0) ctrl[0] = 1;
+    else if (ctrl[0] && $urandom_range(0, 4) == 0) ctrl[0] = 0;
+    else ctrl[1] = ~ctrl[1];
+    apb_write_word(16'h0004, {30'h0, ctrl[1:0]}, error);
+    ctrl_writes++;
+  endtask
+
+  // registers after a core reset, written again while the core still answers
+  // with apb_slverr. From 0, CTRL either enables at once or starts a monitored
+  // trial (monitor, then enable).
   task automatic write_registers();
-    apb_write_word(16'h0010, 16'($urandom_range(6, 40)));
-    for (int word = 0; word < 4; word++) apb_write_word(16'h0020 + 4 * word, (word == 0) ? ROLES : 32'h0);
-    apb_write_word(16'h0004, 32'h1);
+    bit error;
+    bit failed;
+    bit [31:0] ctrl;
+    do begin
+      failed = 0;
+      apb_write_word(16'h0010, 16'($urandom_range(6, 40)), error);
+      failed |= error;
+      for (int word = 0; word < 4; word++) begin
+        apb_write_word(16'h0020 + 4 * word, (word == 0) ? ROLES : 32'h0, error);
+        failed |= error;
+      end
+      if (!failed) begin
+        ctrl = $urandom_range(0, 1) ? 32'h1 : 32'h2;
+        apb_write_word(16'h0004, ctrl, error);
+        ctrl_writes++;
+        failed |= error;
+      end
+    end while (failed && presetn && !apb_park);
+    if (!failed && ctrl == 32'h2) begin
+      repeat ($urandom_range(0, 100)) @(posedge pclk);
+      apb_write_quiet(16'h0004, 32'h3);
+      ctrl_writes++;
+    end
+  endtask
+
+  // one transfer of the kinds that software starts with
+  task automatic first_access();
+    bit [31:0] read_data;
+    bit error;
+    int profile = $urandom_range(0, PROFILES - 1);
+    int way = $urandom_range(0, 3);
+    bit [63:0] key = source_key(profile, way);
+    case ($urandom_range(0, 6))
+      0: apb_read_word(16'h000c, read_data, error);
+      1: apb_read_word(16'h0004, read_data, error);
+      2: begin
+        apb_read_word(16'h1000 + 4 * $urandom_range(0, 255), read_data, error);
+        counter_reads++;
+      end
+      3: begin
+        apb_write_word(16'h4000 + 16'h800 * way + 8 * profile + 4, key[63:32], error);
+        table_writes++;
+      end
+      4: apb_write_word(16'h0020, ROLES, error);
+      5: apb_write_word(16'h0010, 16'($urandom_range(6, 40)), error);
+      default: apb_write_word(16'h0008, 32'h2, error);
+    endcase
+    first_accesses[released]++;
+    if (error) first_errors[released]++;
   endtask
 
   task automatic random_access();
     bit [31:0] read_data;
     bit error;
+    bit [15:0] address;
     int profile = $urandom_range(0, PROFILES - 1);
-    case ($urandom_range(0, 39))
-      0, 1, 2, 3, 4, 5, 6, 7: apb_transfer(0, 16'h000c, 0, read_data, error);
-      8, 9, 10, 11, 12: apb_transfer(0, 16'h1000 + 4 * $urandom_range(0, 255), 0, read_data, error);
-      13, 14: apb_transfer(0, 16'h1000 + 4 * {2'($urandom), 3'd0, 3'($urandom)}, 0, read_data, error);
+    case ($urandom_range(0, 41))
+      0, 1, 2, 3, 4, 5, 6, 7: apb_read_word(16'h000c, read_data, error);
+      8, 9, 10, 11, 12, 13, 14: read_counter();
       15, 16, 17: begin
         int age = $urandom_range(0, 9);
-        apb_write_word(16'h0010, (age == 0) ? 0 : (age == 1) ? 4096 : (age < 5) ? $urandom_range(1, 12)
-                                 : $urandom_range(13, 200));
+        apb_write_quiet(16'h0010, (age == 0) ? 0 : (age == 1) ? 4096 : (age < 5) ? $urandom_range(1, 12)
+                                  : $urandom_range(13, 200));
       end
-      18, 19: apb_write_word(16'h0020 + 4 * $urandom_range(0, 3), ($urandom_range(0, 2) == 0) ? $urandom : ROLES);
-      20: apb_write_word(16'h0004, $urandom_range(0, 7) != 0);
-      21, 22: apb_write_word(16'h0008, 32'h2);
-      23: if ($urandom_range(0, 9) == 0) apb_write_word(16'h0008, 32'h1);
+      18, 19: apb_write_quiet(16'h0020 + 4 * $urandom_range(0, 3), ($urandom_range(0, 2) == 0) ? $urandom : ROLES);
+      20, 40, 41: change_ctrl();
+      21, 22: apb_write_quiet(16'h0008, 32'h2);
+      23: if ($urandom_range(0, 9) == 0) apb_write_quiet(16'h0008, 32'h1);
       24, 25, 26: write_source(profile, $urandom_range(0, 3), ($urandom_range(0, 3) == 0) ? {$urandom, $urandom}
                                                                : source_key(profile, $urandom_range(0, 3)));
       27, 28, 29: write_prefix_word(profile, $urandom_range(0, 4), $urandom_range(0, 1),
                                     prefix_row(profile, ($urandom_range(0, 1) == 0) ? 4'($urandom) : 4'd0));
       30: write_tables(profile);
-      31, 32: apb_transfer(0, 16'h4000 + 16'h800 * $urandom_range(0, 3) + 8 * profile + 4 * $urandom_range(0, 1), 0,
-                           read_data, error);
-      33, 34: apb_transfer(0, 16'h8000 + 16'h800 * $urandom_range(0, 4) + 8 * profile + 4 * $urandom_range(0, 1), 0,
-                           read_data, error);
-      35, 36: apb_transfer(0, 4 * $urandom_range(0, 12), 0, read_data, error);
-      37: apb_transfer($urandom_range(0, 1), $urandom, $urandom, read_data, error);
-      default: apb_transfer(1, 4 * $urandom_range(0, 3), $urandom, read_data, error);
+      31, 32: apb_read_word(16'h4000 + 16'h800 * $urandom_range(0, 3) + 8 * profile + 4 * $urandom_range(0, 1),
+                            read_data, error);
+      33, 34: apb_read_word(16'h8000 + 16'h800 * $urandom_range(0, 4) + 8 * profile + 4 * $urandom_range(0, 1),
+                            read_data, error);
+      35, 36: apb_read_word(4 * $urandom_range(0, 12), read_data, error);
+      37: begin
+        // any address but CTRL's
+        do address = $urandom; while (address[15:6] == 0 && address[5:2] == 1);
+        apb_transfer($urandom_range(0, 1), address, $urandom, read_data, error);
+      end
+      38, 39: begin
+        address = 4 * $urandom_range(0, 3);
+        if (address == 16'h0004) change_ctrl();
+        else apb_write_quiet(address, $urandom);
+      end
     endcase
   endtask
 
@@ -617,22 +830,29 @@ module lockstep_tb;
     repeat (8) @(posedge pclk);
 
     // tables cleared and loaded before the traffic starts
-    apb_write_word(16'h0008, 32'h1);
+    apb_write_quiet(16'h0008, 32'h1);
     do begin
-      apb_transfer(0, 16'h000c, 0, status, error);
+      apb_read_word(16'h000c, status, error);
     end while (status[0] !== 1'b0 || error);
     for (int profile = 0; profile < PROFILES; profile++) write_tables(profile);
     write_registers();
     traffic = 1;
 
     forever begin
-      if (core_setup && rst_n) begin
-        core_setup = 0;
-        write_registers();
+      if (apb_park) begin
+        apb_parked = 1;
+        wait (!apb_park);
+        apb_parked = 0;
+        if (released == BOTH) begin
+          write_registers();
+        end else begin
+          first_access();
+          if (released == CORE) write_registers();
+        end
+      end else begin
+        random_access();
+        repeat ($urandom_range(0, 3)) @(posedge pclk);
       end
-      if (!presetn) wait (presetn);
-      random_access();
-      repeat ($urandom_range(0, 3)) @(posedge pclk);
     end
   end
 
@@ -649,13 +869,29 @@ module lockstep_tb;
     line = "";
     foreach (verdicts[i])
       if (verdicts[i] != 0) line = {line, $sformatf(" %s=%0d", reason_names[i], verdicts[i])};
-    $display("verdicts of release 2.1:%s", line);
-    $display("stimulus: %0d windows (%0d continuations, %0d holds seen), %0d table writes, %0d APB errors, %0d APB transfers abandoned, %0d shift stretches",
-             windows, continuations, holds, table_writes, apb_errors, apb_aborted, shift_stretches);
+    $display("verdicts of release 2.1: %0d compared, %0d drops left as passes under monitor;%s", verdict_count,
+             monitored_drops, line);
+    $display("stimulus: %0d windows (%0d continuations, %0d holds seen, %0d sampled at the first three edges after a core reset)",
+             windows, continuations, holds, reset_windows);
+    $display("stimulus: %0d shift stretches (%0d with a reset of one domain inside), each ended by both resets",
+             shift_stretches, shift_resets);
+    $display("stimulus: %0d core resets alone (%0d with monitor set), %0d APB resets alone; first transfer after them %0d and %0d (%0d and %0d with apb_slverr)",
+             core_resets, core_resets_monitored, apb_resets, first_accesses[CORE], first_accesses[APB],
+             first_errors[CORE], first_errors[APB]);
+    $display("stimulus: %0d APB transfers (%0d writes, %0d table writes, %0d counter reads, %0d CTRL writes, %0d with apb_slverr, %0d abandoned)",
+             apb_transfers, apb_writes, table_writes, counter_reads, ctrl_writes, apb_errors, apb_aborted);
+    $display("stimulus: CTRL of release 2.1 changed by writes: monitor set %0d, cleared %0d; enable set %0d, cleared %0d; both bits at once %0d; cleared by a core reset %0d",
+             monitor_sets, monitor_clears, enable_sets, enable_clears, ctrl_double, ctrl_resets);
     if (comparisons == 0 || windows == 0 || apb_transfers == 0 || core_resets == 0 || apb_resets == 0
-        || shift_cycles == 0 || holds == 0) begin
+        || shift_cycles == 0 || holds == 0 || reset_windows == 0 || first_accesses[CORE] == 0
+        || first_accesses[APB] == 0 || monitor_sets == 0 || monitor_clears == 0 || enable_sets == 0
+        || enable_clears == 0 || core_resets_monitored == 0 || monitored_drops == 0) begin
       $display("LOCKSTEP FAIL: the run exercised too little (%0d comparisons)", comparisons);
       $error("lockstep run incomplete");
+    end else if (unknown_outputs != 0) begin
+      $display("LOCKSTEP FAIL: outputs of release 2.1 unknown at %0d comparisons in functional mode, first at %.3f ns",
+               unknown_outputs, first_unknown);
+      $error("unknown outputs hide differences");
     end else if (mismatches != 0) begin
       foreach (port_mismatches[name])
         $display("FAIL %s differs at %0d comparisons, first at %.3f ns", name, port_mismatches[name],
