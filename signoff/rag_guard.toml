@@ -205,9 +205,17 @@ patch = "tests/cases/fault_monitor_revision_1.patch"
 fails = "bench:run/test=tables,raflags_tables,monitor_ctrl"
 
 [[fault]]
-# the gate using the monitor bit three cycles late, which the bench misses
+# the gate using the monitor bit three cycles late, which the bench misses at
+# 5.714 ns (listed in tb/pending)
 patch = "tests/cases/fault_monitor_late.patch"
 fails = "bench"
+
+[[fault]]
+# the same fault against release 2.1's RTL in the lockstep
+name = "fault_monitor_late_lockstep"
+patch = "tests/cases/fault_monitor_late.patch"
+command = "make lockstep"
+says = "LOCKSTEP FAIL"
 
 [[fault]]
 # the gate also turning holds into passes
