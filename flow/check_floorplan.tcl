@@ -80,6 +80,7 @@ foreach column $columns {
     lassign $column direction inward outward names
     set previous ""
     set index 0
+    set channel_index 0
     foreach name $names {
         set inst [macro_named $name]
         if {$inst eq ""} {
@@ -103,8 +104,12 @@ foreach column $columns {
             set before [$previous getBBox]
             set gap [um [expr {$direction eq "down" ? [$before yMin] - [$box yMax] : [$box yMin] - [$before yMax]}]]
             set pins_between [expr {[$previous getOrient] eq $inward || [$inst getOrient] eq $outward}]
-            set channel [expr {$direction eq "up" ? $::env(MACRO_CHANNEL_BACK_END) : $::env(MACRO_CHANNEL)}]
+            set widths [expr {$direction eq "up" ? $::env(MACRO_CHANNEL_BACK_END) : $::env(MACRO_CHANNEL)}]
+            set channel [lindex $widths [expr {min($channel_index, [llength $widths] - 1)}]]
             set wanted [expr {$pins_between ? $channel : $::env(MACRO_BACK_GAP)}]
+            if {$pins_between} {
+                incr channel_index
+            }
             if {abs($gap - $wanted) > 1.0} {
                 fail [format "%s stands %.1f um from %s, not %s um" $name $gap [[$previous getMaster] getName] $wanted]
             }

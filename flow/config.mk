@@ -114,6 +114,8 @@ export SRAM_CLOCK_TRUNK_CELL = sg13g2_buf_8
 export SRAM_CLOCK_TRUNK_STEP = 400
 export SRAM_CLOCK_PAD_CELL = sg13g2_buf_2
 export SRAM_CLOCK_PAD_DELAY = 0.12
+# reach of a strip spare flip-flop to the leaf that clocks it (spare_clock.tcl)
+export SPARE_CLOCK_REACH = 300
 # The window's first stages are clocked ahead of the mean register arrival,
 # in ns at the slow corner. The header inputs' hold budget counts from the
 # mean with no common clock path to share: with S0 near the mean (run 13j)

@@ -229,22 +229,39 @@ correlation:
 	    grep "^\(flow\|signoff\) " $(CORRELATION_LOGS)/correlation_$${mode}$(if $(CORRELATION_SPEF_DIR),_signoff).log; \
 	done
 
-# distance from each verdict output pin to the register that drives it, and
-# the output budget's slack, on a final layout at the slow corner; by default
-# release 2.0's database with the flow's extraction
+# distance from each verdict output pin to the register that drives it, with
+# the output's setup slack at the slow corner and hold slack at the fast one,
+# on a final layout with sign-off's extraction; by default the head's
+# database and the extraction of the hold stage
 PORT_LAYOUT = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/hold
-PORT_SPEF = $(PORT_LAYOUT)/6_final.spef
+PORT_RC = build/signoff/rc/parasitics
+PORT_SPEF = $(PORT_RC)/slow_1p08V_125C.spef
+PORT_SPEF_FAST = $(PORT_RC)/fast_1p32V_m40C.spef
+PORT_SDC = constraints/func.sdc
 PORT_LIBS = $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,$(CHECKS_MACROS),$(CHECKS_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
-.PHONY: port-distance
+PORT_LIBS_FAST = $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach macro,$(CHECKS_MACROS),$(CHECKS_SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+PORT_LOG = $(FLOW_WORK)/port_distance.log
+port_distance_run = PORT_DEF=$(PORT_LAYOUT)/6_final.def PORT_LEFS="$(CHECKS_LEFS)" PORT_LIBS="$(PORT_LIBS)" \
+    PORT_LIBS_FAST="$(PORT_LIBS_FAST)" PORT_SPEF=$(PORT_SPEF) PORT_SPEF_FAST=$(PORT_SPEF_FAST) \
+    PORT_SDC=$(1) PORT_PATTERN='vd_*' openroad -exit -no_init -threads 4 flow/port_distance.tcl > $(2) 2>&1; status=$$?; \
+    grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(2); exit $$status
+.PHONY: port-distance port-distance-bad-caught
 port-distance:
-	@test -f $(PORT_LAYOUT)/6_final.def -a -f $(PORT_SPEF) || \
-	    (echo "no $(PORT_LAYOUT)/6_final.def or $(PORT_SPEF): give PORT_LAYOUT=DIR, PORT_SPEF=FILE"; exit 1)
+	@test -f $(PORT_LAYOUT)/6_final.def -a -f $(PORT_SPEF) -a -f $(PORT_SPEF_FAST) || \
+	    (echo "no $(PORT_LAYOUT)/6_final.def or its extraction in $(PORT_RC): give PORT_LAYOUT=DIR, PORT_RC=DIR"; exit 1)
 	mkdir -p $(FLOW_WORK)
-	PORT_DEF=$(PORT_LAYOUT)/6_final.def PORT_LEFS="$(CHECKS_LEFS)" PORT_LIBS="$(PORT_LIBS)" PORT_SPEF=$(PORT_SPEF) \
-	    PORT_SDC=constraints/rag_guard.sdc PORT_PATTERN='vd_*' openroad -exit -no_init -threads 4 flow/port_distance.tcl \
-	    > $(FLOW_WORK)/port_distance.log 2>&1; status=$$?; \
-	    grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(FLOW_WORK)/port_distance.log; exit $$status
+	$(call port_distance_run,$(PORT_SDC),$(PORT_LOG))
+
+# the same with the verdict's output budget raised until its setup fails
+port-distance-bad-caught:
+	mkdir -p $(FLOW_WORK)
+	! $(MAKE) --no-print-directory port-distance PORT_SDC=tests/cases/port_distance_late.sdc PORT_LOG=$(FLOW_WORK)/port_distance_bad.log \
+	    > /dev/null 2>&1
+	grep "^FAIL vd_" $(FLOW_WORK)/port_distance_bad.log | head -3
+	grep -q "^FAIL port distance" $(FLOW_WORK)/port_distance_bad.log
+	@echo "the port distance check fails on tests/cases/port_distance_late.sdc, as it must"
 
 # every failing setup endpoint of a final layout at the slow corner in the
 # function mode, grouped by stage and kind; by default the head's database
@@ -257,3 +274,6 @@ endpoint-groups:
 	    RUN_LOG_NAME_STEM=endpoint_slack ENDPOINT_SDC=$(CURDIR)/constraints/func.sdc \
 	    ENDPOINT_TABLE=$(abspath $(ENDPOINT_OUT))/endpoints.tsv > $(ENDPOINT_OUT)/run.log 2>&1 || (tail -20 $(ENDPOINT_OUT)/run.log; exit 1)
 	grep "^setup\|failing endpoints" $(ENDPOINT_OUT)/run.log
+	python3 scripts/endpoint_groups.py $(ENDPOINT_OUT)/endpoints.tsv > $(ENDPOINT_OUT)/groups.part
+	mv $(ENDPOINT_OUT)/groups.part $(ENDPOINT_OUT)/groups.txt
+	cat $(ENDPOINT_OUT)/groups.txt

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set channel [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
-set back_end_channel [expr {round($::env(MACRO_CHANNEL_BACK_END) * $dbu)}]
+set back_end_channels [lmap width $::env(MACRO_CHANNEL_BACK_END) {expr {round($width * $dbu)}}]
 set back_gap [expr {round($::env(MACRO_BACK_GAP) * $dbu)}]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 
@@ -38,8 +38,9 @@ set back_end [list \
 
 # Orientations and the gaps behind each SRAM of a column, in its order from
 # the core edge. An SRAM that faces away from the edge has its channel behind
-# it, and so does one whose next neighbour faces it.
-proc column_plan {macros inward outward channel back_gap} {
+# it, and so does one whose next neighbour faces it. The column's channels
+# take their widths from the list in order, the last one for the rest.
+proc column_plan {macros inward outward channels back_gap} {
     set plan {}
     set count [llength $macros]
     for {set index 0} {$index < $count} {incr index} {
@@ -47,11 +48,13 @@ proc column_plan {macros inward outward channel back_gap} {
         lappend plan [list [lindex $macros $index] $facing]
     }
     set gaps {}
+    set channel_index 0
     for {set index 0} {$index < $count} {incr index} {
         set facing [lindex $plan $index 1]
         set next [expr {$index + 1 < $count ? [lindex $plan [expr {$index + 1}] 1] : ""}]
         if {$facing eq $inward || $next eq $outward} {
-            lappend gaps $channel
+            lappend gaps [lindex $channels [expr {min($channel_index, [llength $channels] - 1)}]]
+            incr channel_index
         } elseif {$next eq ""} {
             lappend gaps 0
         } else {
@@ -60,7 +63,6 @@ proc column_plan {macros inward outward channel back_gap} {
     }
     list $plan $gaps
 }
-
 # height of a column, without the channel that its last SRAM may face
 proc column_height {plan gaps} {
     set height 0
@@ -71,7 +73,7 @@ proc column_height {plan gaps} {
 }
 
 lassign [column_plan $tables R0 MX $channel $back_gap] table_plan table_gaps
-lassign [column_plan $back_end MX R0 $back_end_channel $back_gap] back_end_plan back_end_gaps
+lassign [column_plan $back_end MX R0 $back_end_channels $back_gap] back_end_plan back_end_gaps
 
 # height check: both columns and room for the verdict logic between them
 set table_height [column_height $table_plan $table_gaps]

@@ -26,6 +26,24 @@ foreach scene {slow fast} {
     }
 }
 
+# strip spare flip-flops against the other registers of clk
+foreach scene {slow fast} {
+    set others {}
+    set spares {}
+    dict for {pin time} [register_arrivals clk $scene] {
+        if {[string match spare_strip* $pin]} {
+            lappend spares $time
+        } else {
+            lappend others $time
+        }
+    }
+    if {[llength $spares]} {
+        puts [format "strip spare flip-flops %-5s %d, arrival %.3f to %.3f ns, other registers %.3f to %.3f ns" $scene \
+            [llength $spares] [tcl::mathfunc::min {*}$spares] [tcl::mathfunc::max {*}$spares] \
+            [tcl::mathfunc::min {*}$others] [tcl::mathfunc::max {*}$others]]
+    }
+}
+
 # advance that each SRAM type's read path needs at the slow corner
 if {[info exists ::env(SRAM_ADVANCE_TABLE)]} {
     set table_file $::env(SRAM_ADVANCE_TABLE)

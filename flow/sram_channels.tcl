@@ -14,7 +14,7 @@ proc sram_macros {} {
 # (west) and span.
 proc sram_channels {macros} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set reach [expr {max(round($::env(MACRO_CHANNEL) * $dbu), round($::env(MACRO_CHANNEL_BACK_END) * $dbu))}]
+    set reach [expr {round(max($::env(MACRO_CHANNEL), [tcl::mathfunc::max {*}$::env(MACRO_CHANNEL_BACK_END)]) * $dbu)}]
     set channels {}
     foreach inst $macros {
         set box [$inst getBBox]
