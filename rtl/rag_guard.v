@@ -622,7 +622,6 @@ module rag_guard #(
         s12_reason      <= s11_reason;
         s12_class       <= s11_class;
         s12_frag_lookup <= s11_frag_lookup;
-        s12_hold_entry  <= s11_hold_entry;
         s12_resume      <= s11_resume;
 
         s13_handle      <= s12_handle;
@@ -631,9 +630,34 @@ module rag_guard #(
         s13_reason      <= s12_reason;
         s13_class       <= s12_class;
         s13_frag_lookup <= s12_frag_lookup;
-        s13_hold_entry  <= s12_hold_entry;
         s13_resume      <= s12_resume;
     end
+
+    // hold entries, loaded only for a hold
+    // An entry keeps the last hold's value between holds. The pending buffer reads it only on
+    // an allocation, which needs a hold in S13.
+    wire s12_hold_gclk;
+    wire s13_hold_gclk;
+
+    rag_clock_gate u_s12_hold_gate (
+        .clk     (clk),
+        .enable  (s11_valid & (s11_verdict == 2'd2)),
+        .scan_en (scan_en),
+        .gclk    (s12_hold_gclk)
+    );
+
+    rag_clock_gate u_s13_hold_gate (
+        .clk     (clk),
+        .enable  (s12_valid & (s12_verdict == 2'd2)),
+        .scan_en (scan_en),
+        .gclk    (s13_hold_gclk)
+    );
+
+    always @(posedge s12_hold_gclk)
+        s12_hold_entry <= s11_hold_entry;
+
+    always @(posedge s13_hold_gclk)
+        s13_hold_entry <= s12_hold_entry;
 
     rag_fragtrack u_fragtrack (
         .clk             (clk),
