@@ -37,6 +37,8 @@ module rag_classify (
     input  wire [15:0]   s5_dhcp6_port,
 
     output wire          c6_lookup,
+    output wire          c6_need_source,
+    output wire          c6_need_prefix,
 
     output reg           s6_valid,
     output reg  [1023:0] s6_window,
@@ -85,6 +87,14 @@ module rag_classify (
     wire c6_chain_err = s5_auth_error | c6_seventh | (c6_open & s5_chain_cont);
 
     assign c6_lookup = s5_valid & (c6_ra | c6_dhcp6 | s5_v4_dhcp | s5_opt_cont | (c6_open & ~s5_chain_cont));
+
+    // tables whose read a lookup needs
+    // An RA that fails the hop limit or link-local check is dropped at S7 before any table result
+    // counts, and a continuation takes its source hits from the pending entry.
+    wire c6_ra_dropped = c6_ra & ~(s5_hop255 & s5_linklocal);
+
+    assign c6_need_source = ~s5_opt_cont & ~s5_chain_cont & ~c6_ra_dropped;
+    assign c6_need_prefix = (c6_ra & ~c6_ra_dropped) | s5_opt_cont;
 
     wire [2:0] c6_class = c6_non_first ? 3'd4
                         : (c6_ra | s5_opt_cont) ? 3'd1

@@ -110,6 +110,8 @@ module rag_guard #(
 
     wire         c6_lookup;
     wire         c6_lookup_go;
+    wire         c6_need_source;
+    wire         c6_need_prefix;
     wire         s6_busy;
     wire         tbl_grant;
     wire         tbl_write;
@@ -393,6 +395,8 @@ module rag_guard #(
         .s5_ra_type          (s5_ra_type),
         .s5_dhcp6_port       (s5_dhcp6_port),
         .c6_lookup           (c6_lookup),
+        .c6_need_source      (c6_need_source),
+        .c6_need_prefix      (c6_need_prefix),
         .s6_valid            (s6_valid),
         .s6_window           (s6_window),
         .s6_handle           (s6_handle),
@@ -474,41 +478,44 @@ module rag_guard #(
     wire [2:0] s9_src_hit;
 
     rag_srctable u_srctable (
-        .clk          (clk),
-        .rst_n        (core_rst_n),
-        .scan_en      (scan_en),
-        .test_mode    (test_mode),
-        .c6_lookup_go (c6_lookup_go),
-        .s5_profile   (s5_profile),
-        .s6_src_key   (s6_src_key),
-        .tbl_grant    (tbl_grant),
-        .tbl_write    (tbl_write),
-        .tbl_clear    (tbl_clear),
-        .tbl_mem      (tbl_mem),
-        .tbl_row      (tbl_row),
-        .tbl_half     (tbl_half),
-        .tbl_wdata    (tbl_wdata),
-        .s8_pfx_row   (s8_pfx_row),
-        .s8_src_data  (s8_src_data),
-        .s9_src_hit   (s9_src_hit)
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .c6_lookup_go   (c6_lookup_go),
+        .c6_need_source (c6_need_source),
+        .s5_profile     (s5_profile),
+        .s6_src_key     (s6_src_key),
+        .tbl_grant      (tbl_grant),
+        .tbl_write      (tbl_write),
+        .tbl_clear      (tbl_clear),
+        .tbl_mem        (tbl_mem),
+        .tbl_row        (tbl_row),
+        .tbl_half       (tbl_half),
+        .tbl_wdata      (tbl_wdata),
+        .s8_pfx_row     (s8_pfx_row),
+        .s8_src_data    (s8_src_data),
+        .s9_src_hit     (s9_src_hit)
     );
 
     rag_pfxtable u_pfxtable (
-        .clk          (clk),
-        .rst_n        (core_rst_n),
-        .scan_en      (scan_en),
-        .test_mode    (test_mode),
-        .c6_lookup_go (c6_lookup_go),
-        .s5_profile   (s5_profile),
-        .tbl_grant    (tbl_grant),
-        .tbl_write    (tbl_write),
-        .tbl_clear    (tbl_clear),
-        .tbl_mem      (tbl_mem),
-        .tbl_row      (tbl_row),
-        .tbl_half     (tbl_half),
-        .tbl_wdata    (tbl_wdata),
-        .s8_pfx_row   (s8_pfx_row),
-        .s9_pfx_row   (s9_pfx_row)
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .c6_lookup_go   (c6_lookup_go),
+        .c6_need_source (c6_need_source),
+        .c6_need_prefix (c6_need_prefix),
+        .s5_profile     (s5_profile),
+        .tbl_grant      (tbl_grant),
+        .tbl_write      (tbl_write),
+        .tbl_clear      (tbl_clear),
+        .tbl_mem        (tbl_mem),
+        .tbl_row        (tbl_row),
+        .tbl_half       (tbl_half),
+        .tbl_wdata      (tbl_wdata),
+        .s8_pfx_row     (s8_pfx_row),
+        .s9_pfx_row     (s9_pfx_row)
     );
 
     // policy, S11

@@ -4,6 +4,8 @@ module rag_pfxtable (
     input  wire         scan_en,
     input  wire         test_mode,
     input  wire         c6_lookup_go,
+    input  wire         c6_need_source,
+    input  wire         c6_need_prefix,
     input  wire [7:0]   s5_profile,
     input  wire         tbl_grant,
     input  wire         tbl_write,
@@ -17,15 +19,18 @@ module rag_pfxtable (
 );
 
     // memory pins, loaded at edge 6 (banks 0 to 4 are memories 4 to 8)
+    // Bank 0 holds prefix bits alone. Banks 1 to 4 also hold the valid and kind bits that the
+    // source compare reads, so a source lookup reads them too.
     wire       c6_access = c6_lookup_go | tbl_grant;
     wire [4:0] c6_enable;
+    wire [4:0] c6_bank_lookup = {{4{c6_need_source | c6_need_prefix}}, c6_need_prefix};
 
     genvar b;
     generate
         for (b = 0; b < 5; b = b + 1) begin : g_enable
             localparam [3:0] MEMORY = 4 + b;
 
-            assign c6_enable[b] = c6_lookup_go | (tbl_grant & (tbl_clear | (tbl_mem == MEMORY)));
+            assign c6_enable[b] = (c6_lookup_go & c6_bank_lookup[b]) | (tbl_grant & (tbl_clear | (tbl_mem == MEMORY)));
         end
     endgenerate
 

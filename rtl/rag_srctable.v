@@ -4,6 +4,7 @@ module rag_srctable (
     input  wire         scan_en,
     input  wire         test_mode,
     input  wire         c6_lookup_go,
+    input  wire         c6_need_source,
     input  wire [7:0]   s5_profile,
     input  wire [63:0]  s6_src_key,
     input  wire         tbl_grant,
@@ -27,7 +28,7 @@ module rag_srctable (
         for (w = 0; w < 4; w = w + 1) begin : g_enable
             localparam [3:0] MEMORY = w;
 
-            assign c6_enable[w] = c6_lookup_go | (tbl_grant & (tbl_clear | (tbl_mem == MEMORY)));
+            assign c6_enable[w] = (c6_lookup_go & c6_need_source) | (tbl_grant & (tbl_clear | (tbl_mem == MEMORY)));
         end
     endgenerate
 
