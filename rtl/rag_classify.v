@@ -5,6 +5,7 @@ module rag_classify (
 
     input  wire          s5_valid,
     input  wire [1023:0] s5_window,
+    input  wire [7:0]    s5_last_length,
     input  wire [15:0]   s5_handle,
     input  wire [5:0]    s5_port,
     input  wire          s5_ipv4,
@@ -111,7 +112,6 @@ module rag_classify (
     assign c6_position_number[3] = |(s5_position & 16'hff00);
 
     wire [7:0]  next_header_at [0:15];
-    wire [7:0]  length_at [0:15];
     wire [31:0] ident_at [0:15];
     wire [15:0] code_column [0:7];
 
@@ -120,7 +120,6 @@ module rag_classify (
     generate
         for (k = 0; k < 16; k = k + 1) begin : g_field
             assign next_header_at[k] = s5_window[1023-64*k -: 8];
-            assign length_at[k]      = s5_window[1015-64*k -: 8];
             assign ident_at[k]       = s5_window[991-64*k -: 32];
         end
 
@@ -177,9 +176,8 @@ module rag_classify (
     // resume at the header behind the last one walked
     wire [4:0]  c6_last_after = {1'b0, s5_last_position} + 5'd1;
     wire [11:0] c6_resume_base = {1'b0, s5_base} + {4'd0, c6_last_after, 3'd0};
-    wire [7:0]  c6_last_length = length_at[s5_last_position];
-    wire [7:0]  c6_last_skip = (s5_last_kind == 2'd0) ? c6_last_length
-                             : (s5_last_kind == 2'd1) ? {1'b0, c6_last_length[7:1]}
+    wire [7:0]  c6_last_skip = (s5_last_kind == 2'd0) ? s5_last_length
+                             : (s5_last_kind == 2'd1) ? {1'b0, s5_last_length[7:1]}
                              : 8'd0;
     wire [12:0] c6_resume_sum = {1'b0, c6_resume_base} + {2'b00, c6_last_skip, 3'd0};
     wire [11:0] c6_resume = c6_resume_sum[12] ? 12'hfff : c6_resume_sum[11:0];

@@ -226,6 +226,7 @@ module rag_guard #(
     wire [15:0]   s2_frag_more;
     wire          s5_valid;
     wire [1023:0] s5_window;
+    wire [7:0]    s5_last_length;
     wire [15:0]   s5_handle;
     wire [5:0]    s5_port;
     wire          s5_ipv4;
@@ -325,6 +326,7 @@ module rag_guard #(
         .p2_base          (p2_base),
         .s5_valid         (s5_valid),
         .s5_window        (s5_window),
+        .s5_last_length   (s5_last_length),
         .s5_handle        (s5_handle),
         .s5_port          (s5_port),
         .s5_profile       (s5_profile),
@@ -364,6 +366,7 @@ module rag_guard #(
         .scan_en             (scan_en),
         .s5_valid            (s5_valid),
         .s5_window           (s5_window),
+        .s5_last_length      (s5_last_length),
         .s5_handle           (s5_handle),
         .s5_port             (s5_port),
         .s5_ipv4             (s5_ipv4),

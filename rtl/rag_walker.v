@@ -30,7 +30,8 @@ module rag_walker (
     input  wire [10:0]   p2_base,
 
     output reg           s5_valid,
-    output reg  [1023:0] s5_window,
+    output wire [1023:0] s5_window,
+    output wire [7:0]    s5_last_length,
     output reg  [15:0]   s5_handle,
     output reg  [5:0]    s5_port,
     output reg  [7:0]    s5_profile,
@@ -339,8 +340,53 @@ module rag_walker (
         end
     endgenerate
 
+    // window store, S3 to S5
+    // A window is written once, as it enters S3, into the entry that store_next marks, and S4
+    // and S5 read it there. Valid windows take the three entries in turn, so an entry is
+    // rewritten by the third window after its own at the earliest, at the edge at which S6
+    // takes its copy from S5.
+    reg  [2:0]    store_next;
+    wire [3071:0] store_window;
+    wire [23:0]   store_last_length;
+    reg  [3:0]    s5_length_position;
+    reg  [2:0]    s5_length_select;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            store_next <= 3'b001;
+        end else if (s2_valid) begin
+            store_next <= {store_next[1:0], store_next[2]};
+        end
+    end
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 3; entry = entry + 1) begin : g_store
+            reg  [1023:0] window;
+            wire          store_gclk;
+            wire [7:0]    length_at [0:15];
+
+            rag_clock_gate u_store_gate (
+                .clk     (clk),
+                .enable  (s2_valid & store_next[entry]),
+                .scan_en (scan_en),
+                .gclk    (store_gclk)
+            );
+
+            always @(posedge store_gclk)
+                window <= s2_window;
+
+            for (p = 0; p < 16; p = p + 1) begin : g_length
+                assign length_at[p] = window[1015-64*p -: 8];
+            end
+
+            assign store_window[1024*entry +: 1024] = window;
+            assign store_last_length[8*entry +: 8]  = length_at[s5_length_position];
+        end
+    endgenerate
+
     // S3 register
-    reg  [1023:0] s3_window;
+    reg  [2:0]    s3_entry;
     reg  [15:0]   s3_handle;
     reg  [5:0]    s3_port;
     reg  [7:0]    s3_profile;
@@ -369,7 +415,7 @@ module rag_walker (
     );
 
     always @(posedge s3_gclk) begin
-        s3_window        <= s2_window;
+        s3_entry         <= store_next;
         s3_handle        <= s2_handle;
         s3_port          <= s2_port;
         s3_profile       <= s2_profile;
@@ -408,7 +454,9 @@ module rag_walker (
     end
 
     // S4 register
-    reg  [1023:0] s4_window;
+    // The entry select of S4 and S5 is kept once for each quarter of the window, so that it
+    // reaches its multiplexers through few buffers.
+    reg  [11:0]   s4_select;
     reg  [15:0]   s4_handle;
     reg  [5:0]    s4_port;
     reg  [7:0]    s4_profile;
@@ -437,7 +485,7 @@ module rag_walker (
     );
 
     always @(posedge s4_gclk) begin
-        s4_window        <= s3_window;
+        s4_select        <= {4{s3_entry}};
         s4_handle        <= s3_handle;
         s4_port          <= s3_port;
         s4_profile       <= s3_profile;
@@ -475,6 +523,32 @@ module rag_walker (
         s4_walk          <= s3_walk;
     end
 
+    // windows of S4 and S5, read in place
+    reg  [11:0]   s5_select;
+    wire [1023:0] s4_window;
+
+    genvar quarter;
+    generate
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_read
+            wire [2:0] s4_entry = s4_select[3*quarter +: 3];
+            wire [2:0] s5_entry = s5_select[3*quarter +: 3];
+
+            assign s4_window[256*quarter +: 256] = ({256{s4_entry[0]}} & store_window[256*quarter +: 256])
+                                                 | ({256{s4_entry[1]}} & store_window[1024+256*quarter +: 256])
+                                                 | ({256{s4_entry[2]}} & store_window[2048+256*quarter +: 256]);
+            assign s5_window[256*quarter +: 256] = ({256{s5_entry[0]}} & store_window[256*quarter +: 256])
+                                                 | ({256{s5_entry[1]}} & store_window[1024+256*quarter +: 256])
+                                                 | ({256{s5_entry[2]}} & store_window[2048+256*quarter +: 256]);
+        end
+    endgenerate
+
+    // The resume sum is the one S5 path with little slack, so its length byte is selected in
+    // each entry first, by copies of the position and entry select, and the entry select
+    // comes last, on eight bits.
+    assign s5_last_length = ({8{s5_length_select[0]}} & store_last_length[7:0])
+                          | ({8{s5_length_select[1]}} & store_last_length[15:8])
+                          | ({8{s5_length_select[2]}} & store_last_length[23:16]);
+
     // upper-layer fields at every position, S5
     wire [15:0] c5_ra_type;
     wire [15:0] c5_dhcp6_port;
@@ -500,7 +574,9 @@ module rag_walker (
     );
 
     always @(posedge s5_gclk) begin
-        s5_window        <= s4_window;
+        s5_select        <= s4_select;
+        s5_length_position <= g_step[5].out_last_position;
+        s5_length_select   <= s4_select[2:0];
         s5_handle        <= s4_handle;
         s5_port          <= s4_port;
         s5_profile       <= s4_profile;
