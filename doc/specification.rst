@@ -2090,3 +2090,178 @@ proved.
 
 The lockstep simulation against release 1.1's RTL does not apply to
 release 2.1, whose ID and verdicts under monitor differ by design.
+
+Release 3.0: 175 MHz speed grade
+--------------------------------
+
+Release 3.0 runs the release 2.1 function at 5.714 ns (175 MHz), with the
+latency of 16 cycles and one window a cycle. Its workload power may not
+exceed what release 2.1's layout draws at 5.714 ns, so the RTL carries the
+power levers below.
+
+Power levers
+~~~~~~~~~~~~
+
+Each lever removes clock edges or macro reads whose result no later stage
+uses, and keeps its number from release 1.1's breakdown. In functional mode
+every output is the same in every cycle as with release 2.1's RTL. The
+savings are estimates for the workload run at 5.714 ns, which lasts 11,946
+cycles (68.26 us) with a window in 3,462 of them (29.0%). They take the
+per-flip-flop figures of release 1.1's power breakdown (run record Release
+1.1 power breakdown), whose run lasted 10,998 cycles at 6.45 ns (70.94 us)
+with 3,458 windows. A flip-flop clocked in every cycle scales with the clock
+rate, by 1.129, and one clocked once a window with the windows per second,
+by 1.040, since the window share falls from 31.5% to 29.0%.
+
+===== ============================================ ========== ==============================================
+Lever Change                                       Saving, mW Basis
+===== ============================================ ========== ==============================================
+5     ``s12_hold_entry`` and ``s13_hold_entry``    0.9        128 x (7.37 - 1.0) uW x 1.129, less two gates
+      (128 flip-flops) loaded only for a hold                 of 4 uW
+7     table macros read only where the lookup's    1.8        2,462 of 12,051 table reads left out, at
+      result is used                                          49.32 pJ each, over 68.26 us
+3     the S3 to S5 window copies replaced by a     7.6        (11.68 + 2.64) mW x (1 - 1,058 / 3,048), less
+      three-entry store read in place                         2.0 mW for the read selects and the idle
+                                                              entries' D pins, x 1.040, less three gates
+                                                              and the 3 flip-flops of ``store_next``
+total                                              10.3
+===== ============================================ ========== ==============================================
+
+Lever 7's read counts come from a simulation of the testbench's workload
+run with a counter on every macro enable, and its energy from the macro's
+typical Liberty (clock edge with ``A_MEN`` and ``A_REN`` 49.63 pJ, with
+``A_REN`` alone 0.31 pJ). The same figure gives 0.94 mW of the 1.14 mW that
+each table macro took in release 1.1's breakdown. Lever 3's 2.0 mW is
+release 1.1's figure for a four-entry store, kept for three entries. None
+of the levers has been measured on a layout.
+
+Hold entries
+^^^^^^^^^^^^
+
+``s12_hold_entry`` and ``s13_hold_entry`` were plain registers on the
+ungated clock. Each now has its own ``rag_clock_gate``, with the test enable
+on ``scan_en``, opened when the stage ahead holds a valid window with a hold
+verdict (S11 for ``s12_hold_entry``, S12 for ``s13_hold_entry``). Between
+holds an entry keeps the last hold's value. The pending buffer reads
+``s13_hold_entry`` only when it queues an allocation, which needs a valid
+hold in S13, and that window loaded the entry at the edge before from the
+``s12_hold_entry`` that it had loaded in S12. No output depends on an entry
+left from an earlier hold.
+
+Table reads
+^^^^^^^^^^^
+
+A lookup read all nine table macros. It now reads these:
+
+================================================== =========== ============= ===================
+Window of the lookup                               Source ways Prefix bank 0 Prefix banks 1 to 4
+================================================== =========== ============= ===================
+RA, first window, hop limit 255, link-local source yes         yes           yes
+RA, chain continuation, same checks passed         no          yes           yes
+RA that fails the hop limit or link-local check    no          no            no
+option continuation                                no          yes           yes
+DHCPv6 or DHCPv4 server message, first window      yes         no            yes
+DHCPv6 server message, chain continuation          no          no            no
+first window of a chain that runs past the window  yes         no            yes
+================================================== =========== ============= ===================
+
+S10 needs a source hit only for a first window that is not a chain
+continuation, and a chain hold stores the hits of its first window in its
+pending entry, so a continuation of either kind takes its hits from the
+entry. Bank 0 holds prefix bits alone (bits 63:0 of entry 0), which only
+the option slots of an RA window read. Banks 1 to 4 also hold the valid and
+kind bits of every entry (row bits 72 to 74 of each), which the source
+compare reads, and bank 1 the RA flag policy (row bits 78:75). An RA that
+fails the hop limit or the link-local check is dropped at S7, before any
+table result is read. The read enables come from the same S5 fields as the
+lookup request (``c6_lookup``) and are registered with it, so the lookup,
+the arbitration with APB, table writes, clears and APB reads are unchanged.
+
+A macro that is not read keeps its last read data on its outputs, so
+``s8_src_data`` and bits 63:0 of ``s8_pfx_row`` can hold an earlier
+lookup's data, and ``s9_src_hit`` and the slots' prefix results can follow
+from it. Each of them is used only for a window whose lookup read the
+macros in question, as the table above shows. No output depends on the
+older data.
+
+The fragment ways could also skip a way whose valid bit is clear, and the
+pending buffer a continuation whose tag fails or whose entry is still
+queued. Either enable would pass a 256-to-1 or 64-to-1 select in front of
+the macro pin, which takes about 3 ns of the 4 ns of slack that the
+synthesis estimate gives there, before the SRAM clock advance, and both
+cases are rare in the workload. They are not built.
+
+Window store
+^^^^^^^^^^^^
+
+The S3, S4 and S5 window copies are replaced by a store of three entries in
+``rag_walker``. A window entering S3 is written once, into the entry that
+``store_next`` marks, and the S4 and S5 readers (the upper-layer compares
+and everything that ``rag_classify`` reads or copies into S6) read it there.
+
+====================== ========== ================================ ========================================
+Register               Bits       Clock                            Loaded with
+====================== ========== ================================ ========================================
+``g_store[*].window``  3 x 1,024  a gate for each entry            the S2 window, when the entry is next
+``store_next``         3          ``clk``, reset to entry 0        the next entry, at each valid S2 window
+``s3_entry``           3          S3 gate                          ``store_next``
+``s4_select``          12         S4 gate                          four copies of ``s3_entry``
+``s5_select``          12         S5 gate                          ``s4_select``
+``s5_length_position`` 4          S5 gate                          the same value as ``s5_last_position``
+``s5_length_select``   3          S5 gate                          the same value as ``s5_select[2:0]``
+====================== ========== ================================ ========================================
+
+A window written at edge e is read by S4 in the next cycle and by S5 in the
+one after, and S6 takes its copy at edge e+3. Valid windows take the entries
+in turn, at most one a cycle, so the entry of that window is next written by
+the third valid window after it, at edge e+3 at the earliest, the edge at
+which S6 takes its copy. This is the same register-to-register relation as
+the S5 copy had to S6, whose source was reloaded at that edge too. Two
+entries would let the second window after it overwrite the entry at e+2,
+while it is still in S5. A fourth entry would add 1,024 flip-flops and a
+fourth select input for a cycle of margin that no reader needs.
+
+Every entry keeps 1,024 bits. S5 reads 1,000 of them, as the S5 copy held
+them, and the S4 readers also read byte 3 of positions 0, 1 and 15. A
+window clocks 1,024 entry flip-flops and 34 select flip-flops, where it
+clocked 3,048 in the three copies after synthesis. ``store_next`` is on the
+ungated clock.
+
+An entry that has not been rewritten holds an older window, and the select
+registers of an empty stage hold an older entry number, so the S4 and S5
+selects can show a stale window in a cycle in which that stage has no valid
+window. Every register fed from them (``s5_ra_type``, ``s5_dhcp6_port`` and
+the S6 registers of ``rag_classify``) is loaded only when its stage holds a
+valid window, and the lookup request and the table read enables read no
+window bits. No output depends on a stale entry.
+
+The S4 and S5 readers see one more level of logic, an AND-OR select (in
+synthesis a two-input AND-OR-invert and a NAND) whose one-hot select comes
+straight from a register. Each quarter of the window has its own copy of the
+select, so a copy drives at most 256 selects. The resume sum is the one S5
+path with little slack. Its length byte is selected in each entry by a copy
+of the last position, as before, and the entry select follows on eight bits
+from its own register. The synthesis estimate (wires by fan-out, no layout)
+gives these worst slacks at 5.714 ns:
+
+========================================== ============= ============
+Paths                                      Release 2.1   Release 3.0
+========================================== ============= ============
+S5 to S6, resume sum, from the walk state  -0.12 ns      -0.26 ns
+S5 to S6, from the window                  +0.83 ns      +0.85 ns
+S5 to S6, from the entry selects           none          +2.02 ns
+S4 to S5, from the window and its selects  +3.91 ns      +2.70 ns
+========================================== ============= ============
+
+Shift mode
+^^^^^^^^^^
+
+The levers change what the RTL computes in shift mode for a window or APB
+read in flight, though not what the circuit does. With ``test_mode`` high
+every macro enable is low, so each macro keeps its last read, which a left
+out read makes older. With ``scan_en`` high every entry gate is open, so all
+three entries load the S2 window at each edge, where the copies moved one
+stage. In the circuit every flip-flop loads from its chain in shift mode,
+so a window in flight across a shift stretch has no defined verdict in
+either release. A comparison of the two RTL releases must therefore hold
+windows and APB transfers off from before a shift stretch until after it.
