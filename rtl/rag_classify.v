@@ -5,6 +5,7 @@ module rag_classify (
 
     input  wire          s5_valid,
     input  wire [1023:0] s5_window,
+    input  wire [7:0]    s5_last_length,
     input  wire [15:0]   s5_handle,
     input  wire [5:0]    s5_port,
     input  wire          s5_ipv4,
@@ -37,6 +38,8 @@ module rag_classify (
     input  wire [15:0]   s5_dhcp6_port,
 
     output wire          c6_lookup,
+    output wire          c6_need_source,
+    output wire          c6_need_prefix,
 
     output reg           s6_valid,
     output reg  [1023:0] s6_window,
@@ -86,6 +89,14 @@ module rag_classify (
 
     assign c6_lookup = s5_valid & (c6_ra | c6_dhcp6 | s5_v4_dhcp | s5_opt_cont | (c6_open & ~s5_chain_cont));
 
+    // tables whose read a lookup needs
+    // An RA that fails the hop limit or link-local check is dropped at S7 before any table result
+    // counts, and a continuation takes its source hits from the pending entry.
+    wire c6_ra_dropped = c6_ra & ~(s5_hop255 & s5_linklocal);
+
+    assign c6_need_source = ~s5_opt_cont & ~s5_chain_cont & ~c6_ra_dropped;
+    assign c6_need_prefix = (c6_ra & ~c6_ra_dropped) | s5_opt_cont;
+
     wire [2:0] c6_class = c6_non_first ? 3'd4
                         : (c6_ra | s5_opt_cont) ? 3'd1
                         : c6_dhcp6 ? 3'd2
@@ -101,7 +112,6 @@ module rag_classify (
     assign c6_position_number[3] = |(s5_position & 16'hff00);
 
     wire [7:0]  next_header_at [0:15];
-    wire [7:0]  length_at [0:15];
     wire [31:0] ident_at [0:15];
     wire [15:0] code_column [0:7];
 
@@ -110,7 +120,6 @@ module rag_classify (
     generate
         for (k = 0; k < 16; k = k + 1) begin : g_field
             assign next_header_at[k] = s5_window[1023-64*k -: 8];
-            assign length_at[k]      = s5_window[1015-64*k -: 8];
             assign ident_at[k]       = s5_window[991-64*k -: 32];
         end
 
@@ -167,9 +176,8 @@ module rag_classify (
     // resume at the header behind the last one walked
     wire [4:0]  c6_last_after = {1'b0, s5_last_position} + 5'd1;
     wire [11:0] c6_resume_base = {1'b0, s5_base} + {4'd0, c6_last_after, 3'd0};
-    wire [7:0]  c6_last_length = length_at[s5_last_position];
-    wire [7:0]  c6_last_skip = (s5_last_kind == 2'd0) ? c6_last_length
-                             : (s5_last_kind == 2'd1) ? {1'b0, c6_last_length[7:1]}
+    wire [7:0]  c6_last_skip = (s5_last_kind == 2'd0) ? s5_last_length
+                             : (s5_last_kind == 2'd1) ? {1'b0, s5_last_length[7:1]}
                              : 8'd0;
     wire [12:0] c6_resume_sum = {1'b0, c6_resume_base} + {2'b00, c6_last_skip, 3'd0};
     wire [11:0] c6_resume = c6_resume_sum[12] ? 12'hfff : c6_resume_sum[11:0];

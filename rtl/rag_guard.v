@@ -110,6 +110,8 @@ module rag_guard #(
 
     wire         c6_lookup;
     wire         c6_lookup_go;
+    wire         c6_need_source;
+    wire         c6_need_prefix;
     wire         s6_busy;
     wire         tbl_grant;
     wire         tbl_write;
@@ -224,6 +226,7 @@ module rag_guard #(
     wire [15:0]   s2_frag_more;
     wire          s5_valid;
     wire [1023:0] s5_window;
+    wire [7:0]    s5_last_length;
     wire [15:0]   s5_handle;
     wire [5:0]    s5_port;
     wire          s5_ipv4;
@@ -323,6 +326,7 @@ module rag_guard #(
         .p2_base          (p2_base),
         .s5_valid         (s5_valid),
         .s5_window        (s5_window),
+        .s5_last_length   (s5_last_length),
         .s5_handle        (s5_handle),
         .s5_port          (s5_port),
         .s5_profile       (s5_profile),
@@ -362,6 +366,7 @@ module rag_guard #(
         .scan_en             (scan_en),
         .s5_valid            (s5_valid),
         .s5_window           (s5_window),
+        .s5_last_length      (s5_last_length),
         .s5_handle           (s5_handle),
         .s5_port             (s5_port),
         .s5_ipv4             (s5_ipv4),
@@ -393,6 +398,8 @@ module rag_guard #(
         .s5_ra_type          (s5_ra_type),
         .s5_dhcp6_port       (s5_dhcp6_port),
         .c6_lookup           (c6_lookup),
+        .c6_need_source      (c6_need_source),
+        .c6_need_prefix      (c6_need_prefix),
         .s6_valid            (s6_valid),
         .s6_window           (s6_window),
         .s6_handle           (s6_handle),
@@ -474,41 +481,44 @@ module rag_guard #(
     wire [2:0] s9_src_hit;
 
     rag_srctable u_srctable (
-        .clk          (clk),
-        .rst_n        (core_rst_n),
-        .scan_en      (scan_en),
-        .test_mode    (test_mode),
-        .c6_lookup_go (c6_lookup_go),
-        .s5_profile   (s5_profile),
-        .s6_src_key   (s6_src_key),
-        .tbl_grant    (tbl_grant),
-        .tbl_write    (tbl_write),
-        .tbl_clear    (tbl_clear),
-        .tbl_mem      (tbl_mem),
-        .tbl_row      (tbl_row),
-        .tbl_half     (tbl_half),
-        .tbl_wdata    (tbl_wdata),
-        .s8_pfx_row   (s8_pfx_row),
-        .s8_src_data  (s8_src_data),
-        .s9_src_hit   (s9_src_hit)
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .c6_lookup_go   (c6_lookup_go),
+        .c6_need_source (c6_need_source),
+        .s5_profile     (s5_profile),
+        .s6_src_key     (s6_src_key),
+        .tbl_grant      (tbl_grant),
+        .tbl_write      (tbl_write),
+        .tbl_clear      (tbl_clear),
+        .tbl_mem        (tbl_mem),
+        .tbl_row        (tbl_row),
+        .tbl_half       (tbl_half),
+        .tbl_wdata      (tbl_wdata),
+        .s8_pfx_row     (s8_pfx_row),
+        .s8_src_data    (s8_src_data),
+        .s9_src_hit     (s9_src_hit)
     );
 
     rag_pfxtable u_pfxtable (
-        .clk          (clk),
-        .rst_n        (core_rst_n),
-        .scan_en      (scan_en),
-        .test_mode    (test_mode),
-        .c6_lookup_go (c6_lookup_go),
-        .s5_profile   (s5_profile),
-        .tbl_grant    (tbl_grant),
-        .tbl_write    (tbl_write),
-        .tbl_clear    (tbl_clear),
-        .tbl_mem      (tbl_mem),
-        .tbl_row      (tbl_row),
-        .tbl_half     (tbl_half),
-        .tbl_wdata    (tbl_wdata),
-        .s8_pfx_row   (s8_pfx_row),
-        .s9_pfx_row   (s9_pfx_row)
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .c6_lookup_go   (c6_lookup_go),
+        .c6_need_source (c6_need_source),
+        .c6_need_prefix (c6_need_prefix),
+        .s5_profile     (s5_profile),
+        .tbl_grant      (tbl_grant),
+        .tbl_write      (tbl_write),
+        .tbl_clear      (tbl_clear),
+        .tbl_mem        (tbl_mem),
+        .tbl_row        (tbl_row),
+        .tbl_half       (tbl_half),
+        .tbl_wdata      (tbl_wdata),
+        .s8_pfx_row     (s8_pfx_row),
+        .s9_pfx_row     (s9_pfx_row)
     );
 
     // policy, S11
@@ -622,7 +632,6 @@ module rag_guard #(
         s12_reason      <= s11_reason;
         s12_class       <= s11_class;
         s12_frag_lookup <= s11_frag_lookup;
-        s12_hold_entry  <= s11_hold_entry;
         s12_resume      <= s11_resume;
 
         s13_handle      <= s12_handle;
@@ -631,9 +640,34 @@ module rag_guard #(
         s13_reason      <= s12_reason;
         s13_class       <= s12_class;
         s13_frag_lookup <= s12_frag_lookup;
-        s13_hold_entry  <= s12_hold_entry;
         s13_resume      <= s12_resume;
     end
+
+    // hold entries, loaded only for a hold
+    // An entry keeps the last hold's value between holds. The pending buffer reads it only on
+    // an allocation, which needs a hold in S13.
+    wire s12_hold_gclk;
+    wire s13_hold_gclk;
+
+    rag_clock_gate u_s12_hold_gate (
+        .clk     (clk),
+        .enable  (s11_valid & (s11_verdict == 2'd2)),
+        .scan_en (scan_en),
+        .gclk    (s12_hold_gclk)
+    );
+
+    rag_clock_gate u_s13_hold_gate (
+        .clk     (clk),
+        .enable  (s12_valid & (s12_verdict == 2'd2)),
+        .scan_en (scan_en),
+        .gclk    (s13_hold_gclk)
+    );
+
+    always @(posedge s12_hold_gclk)
+        s12_hold_entry <= s11_hold_entry;
+
+    always @(posedge s13_hold_gclk)
+        s13_hold_entry <= s12_hold_entry;
 
     rag_fragtrack u_fragtrack (
         .clk             (clk),
