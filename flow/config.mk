@@ -68,10 +68,13 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 # macros and pins
 export MACRO_PAIRS = 1
 export MACRO_CHANNEL = 80
-# The back end's face-to-face pairs each hold a two-port counter SRAM, with
-# about twice the pins of a table SRAM. At 100 um the back-end column's
-# keep-out still ends below the lowest verdict pin of the list.
-export MACRO_CHANNEL_BACK_END = 120
+# The back end's face-to-face pairs each hold a two-port SRAM, with about
+# twice the pins of a table SRAM. The first, the pending buffer and the
+# counters, also passes the held entry in and the pending entry out through
+# its mouth: at 120 um its global routes detoured round the pending buffer
+# through the die's margins. The column keeps its height of 240 um of
+# channel, so the verdict pins keep their side of it.
+export MACRO_CHANNEL_BACK_END = 140 100
 export MOUTH_DEPTH = 40
 export CHANNEL_BUFFER = sg13g2_buf_8
 export CHANNEL_BUFFER_SETBACK = 60
