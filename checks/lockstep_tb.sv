@@ -551,12 +551,20 @@ module lockstep_tb;
     apb_park = 0;
   endtask
 
-  // a shift-mode stretch in mid-traffic, changing mode while clk is low, at
-  // times with a reset of one domain inside it. Unknown values can reach the
+  // a shift-mode stretch, changing mode while clk is low, at times with a
+  // reset of one domain inside it. Unknown values can reach the
   // APB crossing in test_mode, and a reset of one domain does not clear them,
   // because each half of the crossing feeds the other. The stretch therefore
   // ends as a tester leaves it, with both resets.
+  // Windows and APB transfers stop well ahead of a stretch and start again
+  // after it. While scan_en opens every clock gate the two releases load
+  // different registers (release 3.0's window store fills all its entries),
+  // so a window in flight across a stretch has no defined verdict in either.
   task automatic shift_stretch();
+    apb_park = 1;
+    wait (apb_parked);
+    traffic = 0;
+    repeat (300) @(posedge clk);
     functional = 0;
     @(negedge clk);
     scan_en = 1;
@@ -600,8 +608,10 @@ module lockstep_tb;
     rst_n = 1;
     presetn = 1;
     core_release_edges = 1000;
+    repeat (50) @(posedge clk);
     released = BOTH;
     apb_park = 0;
+    traffic = 1;
     repeat (4) @(posedge clk);
     functional = 1;
   endtask
