@@ -101,6 +101,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # the scan enable and the resets
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/buffer_trees.tcl
+# the clock buffer beside each small spare group's flip-flop
+export STRIP_CLOCK_CELL = sg13g2_buf_4
 
 # clock tree
 # The cells' fanout limit of 8 binds the leaves. No buffer distance is set:
@@ -111,14 +113,12 @@ export CTS_CLUSTER_SIZE = 8
 # The SRAM clock pins arrive ahead of the mean register arrival at the slow
 # corner, on a branch of their own from the clock port (the specification's
 # SRAM clock advance gives the least figure of each macro type).
-export SRAM_CLOCK_ADVANCE = 1.05
+export SRAM_CLOCK_ADVANCE = 1.10
 export SRAM_CLOCK_ROOT_CELL = sg13g2_buf_16
-export SRAM_CLOCK_TRUNK_CELL = sg13g2_buf_8
+export SRAM_CLOCK_TRUNK_CELL = sg13g2_buf_16
 export SRAM_CLOCK_TRUNK_STEP = 400
 export SRAM_CLOCK_PAD_CELL = sg13g2_buf_2
 export SRAM_CLOCK_PAD_DELAY = 0.12
-# reach of a strip spare flip-flop to the leaf that clocks it (spare_clock.tcl)
-export SPARE_CLOCK_REACH = 300
 # The window's first stages are clocked ahead of the mean register arrival,
 # in ns at the slow corner. The header inputs' hold budget counts from the
 # mean with no common clock path to share: with S0 near the mean (run 13j)

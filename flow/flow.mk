@@ -66,7 +66,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/post_global_pl
         flow/scan_stitch.tcl flow/buffer_trees.tcl flow/sram_channels.tcl
 	$(FLOW) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/gate_place.tcl flow/post_cts.tcl flow/clock_measure.tcl flow/sram_clock_branch.tcl flow/spare_clock.tcl \
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/gate_place.tcl flow/post_cts.tcl flow/clock_measure.tcl flow/sram_clock_branch.tcl \
         flow/channel_strangers.tcl flow/sram_channels.tcl \
         constraints/flow.sdc constraints/rag_guard.sdc tools/tools.mk
 	$(FLOW) do-cts

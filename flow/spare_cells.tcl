@@ -407,11 +407,28 @@ proc cut_blockages {pocket} {
     }
 }
 
+# The flip-flop of a small group stands deep in its channel, where the tree
+# builder can place no leaf: clustered with registers at the channel's mouth,
+# it was clocked 0.98 ns late in release 2.0, at the end of a leaf wire across
+# the channel. A clock buffer beside it in the pocket takes the tree's sink
+# in its place, so the long wire ends on one buffer input and the flip-flop
+# gets a short one.
+set strip_clock_master [[ord::get_db] findMaster $::env(STRIP_CLOCK_CELL)]
 set small_count 0
 foreach anchor $strip_anchors {
     lassign $anchor x y band side
     set cells [make_group spare_strip$small_count $small_group $clock_net $scan_enable]
     lappend spare_cells {*}$cells
+    set clock_buffer [odb::dbInst_create $block $strip_clock_master strip_clock_$small_count]
+    set local_clock [odb::dbNet_create $block strip_clock_${small_count}_net]
+    $local_clock setSigType CLOCK
+    [$clock_buffer findITerm A] connect $clock_net
+    [$clock_buffer findITerm X] connect $local_clock
+    set flop [lindex $cells 0]
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $local_clock
+    $clock_buffer setDoNotTouch 1
+    lappend cells $clock_buffer
     set width 0
     foreach inst $cells {
         incr width [[$inst getMaster] getWidth]
