@@ -110,10 +110,11 @@ export STRIP_CLOCK_CELL = sg13g2_buf_4
 # to 2.94 ns of latency, with a quarter more hold buffers. The tree builder's
 # own options, which replace these, are in the tool settings.
 export CTS_CLUSTER_SIZE = 8
-# The SRAM clock pins arrive ahead of the mean register arrival at the slow
-# corner, on a branch of their own from the clock port (the specification's
-# SRAM clock advance gives the least figure of each macro type).
-export SRAM_CLOCK_ADVANCE = 1.10
+# The SRAM clock pins arrive ahead of the earliest register that captures
+# their read data at the slow corner, on a branch of their own from the clock
+# port (the specification's SRAM clock advance gives the least figure of each
+# macro type).
+export SRAM_CLOCK_ADVANCE = 1.15
 export SRAM_CLOCK_ROOT_CELL = sg13g2_buf_16
 export SRAM_CLOCK_TRUNK_CELL = sg13g2_buf_16
 export SRAM_CLOCK_TRUNK_STEP = 400

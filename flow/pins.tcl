@@ -47,3 +47,31 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "pins: [dict size $listed] placed from $::env(PIN_LIST)"
+
+# The die's margin beside the east edge carries wires only where the east
+# pins stand. Below them it ran beside the back-end SRAMs, from the far end of
+# a channel to the logic above, and was the most crowded part of the global
+# routes; those wires now leave by the channels' mouths.
+set east_pins {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box xMax] == [$die xMax]} {
+                lappend east_pins [$box yMin] [$box yMax]
+            }
+        }
+    }
+}
+if {[llength $east_pins]} {
+    set core [$block getCoreArea]
+    set clearance [expr {round(10 * $dbu)}]
+    set low [expr {[tcl::mathfunc::min {*}$east_pins] - $clearance}]
+    set high [expr {[tcl::mathfunc::max {*}$east_pins] + $clearance}]
+    foreach name {Metal2 Metal3 Metal4 Metal5} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        odb::dbObstruction_create $block $layer [$core xMax] [$die yMin] [$die xMax] $low
+        odb::dbObstruction_create $block $layer [$core xMax] $high [$die xMax] [$die yMax]
+    }
+    puts [format "east margin: no signal wires below %.1f um or above %.1f um" [expr {double($low) / $dbu}] \
+        [expr {double($high) / $dbu}]]
+}

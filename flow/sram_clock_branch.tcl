@@ -3,7 +3,8 @@
 # a branch of their own from the clock port after it: a root buffer at the
 # port, a trunk of repeaters down the channel mouths, and delay pads in front
 # of each channel buffer, so that every SRAM clock pin arrives
-# SRAM_CLOCK_ADVANCE ahead of the mean register arrival at the slow corner.
+# SRAM_CLOCK_ADVANCE ahead of the earliest register that captures its read
+# data, at the slow corner.
 
 # channel buffers that drive SRAM clock pins
 proc sram_clock_buffers {} {
@@ -65,6 +66,33 @@ proc insert_before {inst net name master x y} {
     reconnect_input $inst $output
     place_branch_cell $buffer $x $y
     return $buffer
+}
+
+# earliest slow-corner arrival at the registers that capture the read data
+# of the SRAMs behind a channel buffer
+proc channel_capture {buffer} {
+    set earliest ""
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        regexp {^([AB])_CLK$} [[$iterm getMTerm] getName] -> port
+        set outputs [get_pins -quiet "[[$iterm getInst] getName]/${port}_DOUT*"]
+        if {![llength $outputs]} {
+            continue
+        }
+        foreach end [get_fanout -from $outputs -endpoints_only] {
+            set clock_pin [get_pins -quiet "[get_full_name [get_property $end instance]]/CLK"]
+            if {$clock_pin eq ""} {
+                continue
+            }
+            set time [clock_arrival $clock_pin slow]
+            if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
+                set earliest $time
+            }
+        }
+    }
+    return $earliest
 }
 
 # latest slow-corner arrival at the SRAM clock pins behind a channel buffer
@@ -130,11 +158,20 @@ proc build_sram_clock_branch {} {
     }
     puts "SRAM clock branch: root at the clock port, $count trunk repeaters, [llength $buffers] channel buffers"
 
-    # the mean register arrival does not move with the branch
+    # Each channel aims at its earliest capture register, which the branch
+    # does not move.
     estimate_parasitics -placement
     set mean [mean_of [dict values [register_arrivals clk slow]]]
-    set target [expr {$mean - $advance}]
-    puts [format "SRAM clock branch: mean register arrival %.3f ns, SRAM target %.3f ns" $mean $target]
+    set targets {}
+    foreach buffer $buffers {
+        set capture [channel_capture $buffer]
+        if {$capture eq ""} {
+            utl::error FLW 920 "no register captures the read data behind [$buffer getName]"
+        }
+        dict set targets $buffer [expr {$capture - $advance}]
+        puts [format "SRAM clock branch: %-18s earliest capture register %.3f ns, target %.3f ns" \
+            [$buffer getName] $capture [dict get $targets $buffer]]
+    }
 
     # Pads take each channel up to its target. The delay of a pad is taken
     # from the last round, so that two rounds settle.
@@ -144,7 +181,7 @@ proc build_sram_clock_branch {} {
         set added 0
         foreach buffer $buffers {
             set late [channel_arrival $buffer]
-            set short [expr {$target - $late}]
+            set short [expr {[dict get $targets $buffer] - $late}]
             set needed [expr {int(floor($short / $pad_delay + 0.5))}]
             if {$needed <= 0} {
                 continue
@@ -166,6 +203,7 @@ proc build_sram_clock_branch {} {
 
     foreach buffer $buffers {
         set late [channel_arrival $buffer]
-        puts [format "SRAM clock branch: %-18s arrival %.3f ns, %.3f ns ahead" [$buffer getName] $late [expr {$mean - $late}]]
+        puts [format "SRAM clock branch: %-18s arrival %.3f ns, %.3f ns ahead of its earliest capture register, %.3f ns of the mean" \
+            [$buffer getName] $late [expr {[dict get $targets $buffer] + $advance - $late}] [expr {$mean - $late}]]
     }
 }
