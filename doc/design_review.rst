@@ -553,3 +553,121 @@ release.
        spare cell check keeps its own free-core finding.
      - a rebuild of release 2.0 from synthesis: DEF and every GDS layer
        equal to the record of commit 676b614 (the ECO's start check)
+
+Release 3.0: 175 MHz speed grade
+--------------------------------
+
+The plan of release 3.0 (Specification, section Release 3.0: 175 MHz speed
+grade) was reviewed by working cases through the plan, the specification's
+SRAM read path, port budgets, clock tree and power breakdown, the interface,
+constraints, sign-off configurations and run records, the RTL of the window
+stages and the SRAM Liberty views. Rows G1 to G5 come from that review.
+Rows H1 to H4 are the project's own findings on the way to release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 33 8 24 16
+
+   * - Row
+     - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Power lever without a basis
+     - The plan credited the S0 to S6 window copies with 34.4 mW and asked
+       to cut their bytes. 34.41 mW is every gated flip-flop of release
+       2.0, the copies are 26.79 mW, and they keep only the bits that a
+       later stage reads, so the lever gives about nothing.
+     - serious
+     - Levers from release 1.1's breakdown: hold entries behind gates, table
+       reads only where their data is used, and the S3 to S5 copies as a
+       three-entry store (Specification, subsection Power levers); the
+       faster layout's cost taken from release 3.0's first layout.
+     - run records Release 2.1 power at 5.714 ns and Release 3.0 layout;
+       sign-off's power goal
+   * - G2
+     - Power goal not measured on the run
+     - Sign-off averages power over the whole workload run, most of whose
+       cycles are APB transfers paced by ``pclk``, so 90.0 mW was not
+       release 2.0's energy per window at 5.714 ns.
+     - serious
+     - Release 2.1's final database measured with sign-off's power at
+       5.714 ns on the same run and corner: 84.53 mW, the goal in
+       ``signoff/rag_guard.toml`` under the locked 90.0 mW ceiling.
+     - run record Release 2.1 power at 5.714 ns (run 20a); sign-off's
+       goals check
+   * - G3
+     - SRAM clock advance not derived
+     - The plan asked 0.75 to 0.95 ns, which its own budget does not
+       give, and would have cost every SRAM input path 0.2 ns.
+     - minor
+     - The advance of each macro type derived from its Liberty at the
+       layout's slew and load (0.863 to 0.978 ns on release 2.1's wires);
+       the SRAM clock pins on a branch of their own aimed 1.15 ns ahead of
+       their earliest capture register.
+     - ``make clocks-signoff`` (each pin against its type's figure, seen
+       failing on release 2.1's layout); sign-off's slack on the read paths
+   * - G4
+     - Verdict registers at their pins
+     - The output minimum delay of 0 counts from the mean clock arrival, so
+       a register right at its pin has almost no hold margin at the fast
+       corner.
+     - minor
+     - No verdict register is moved. The distance check fails on negative
+       setup slack at the slow corner or negative hold slack at the fast
+       corner, not on a distance, and reports both.
+     - ``make port-distance``, and ``make port-distance-bad-caught`` with
+       the output budget raised to 4.5 ns
+   * - G5
+     - The block kept the whole IR-drop limit
+     - The drops of the block's grid and the chip's TopMetal2 grid add, so
+       a block at 24 mV fails 2% with any chip drop.
+     - minor
+     - The block holds 1% (12 mV) from its feed points and the chip grid
+       the other 1%; the locked limit is 1%, and the specification and
+       integration notes state the split.
+     - sign-off's ir check
+   * - H1
+     - Global route over capacity at the channel mouths
+     - At 5.714 ns the first global route of release 3.0 ran 1,021 tracks
+       over the adjusted capacity, most at the mouth of the pending buffer
+       and counters' channel and in the die's east margin, where routes from
+       the channels' far ends ran north.
+     - minor
+     - Rows end at the mouths of the channels' blocked middles, so the
+       grid's via stacks leave their tracks; back-end channels of 140 and
+       100 um; the die's east margin closed to signal wires away from the
+       east pins.
+     - run record Release 3.0 layout (the first global route of each run)
+   * - H2
+     - Strip spare flip-flops on far leaves
+     - Deep in its channel a strip spare flip-flop hung on a leaf at the
+       channel's mouth, up to 0.98 ns late in release 2.0; moved to a
+       neighbour's leaf it came 0.24 ns early, on a leaf that fed clock
+       gates, with up to 192 ps of clock slew at typ.
+     - minor
+     - A clock buffer beside each strip spare flip-flop takes the tree's
+       sink in its place.
+     - ``make clocks-signoff`` (strip spare arrivals against the other
+       registers); sign-off's clocks check
+   * - H3
+     - Monitor fault three cycles late not caught by the bench
+     - At 5.714 ns the locked bench's CTRL writes land 9.42 to 9.97
+       periods before the acknowledge edge, so a setting three cycles late
+       stays inside the interface's range.
+     - minor
+     - Kept as a sign-off fault listed in ``tb/pending``; a second fault
+       entry shows the lockstep against release 2.1 catching it.
+     - sign-off's faults check
+   * - H4
+     - Lockstep through shift mode with the window store
+     - With ``scan_en`` high every entry gate of the window store opens, so
+       a window in flight across a shift stretch differs from release
+       2.1's copies, though neither has a defined verdict in the circuit.
+     - minor
+     - The lockstep stops windows and APB transfers 300 cycles before each
+       shift stretch and starts them 50 after it.
+     - ``make lockstep`` (600,000 cycles, 33 stretches) and
+       ``make lockstep-bad-caught``

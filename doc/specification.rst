@@ -2099,6 +2099,41 @@ latency of 16 cycles and one window a cycle. Its workload power may not
 exceed what release 2.1's layout draws at 5.714 ns, so the RTL carries the
 power levers below.
 
+Timing at 5.714 ns
+~~~~~~~~~~~~~~~~~~
+
+Before any change, release 2.1's final layout was timed at 5.714 ns with the
+flow's timer and extraction at the slow corner (``make endpoint-groups
+ENDPOINT_VARIANT=monitor``, which writes every failing setup endpoint and
+groups them with ``scripts/endpoint_groups.py``). 167 endpoints failed, worst
+-0.407 ns, total -24.28 ns. Kinds with no failing endpoint (compares,
+policy, fragments, counters, APB and ports) are left out.
+
+=============== ===== ===== ======== ================================ =====================================
+Kind            Stage Count Worst ns Source or path                   Fix
+=============== ===== ===== ======== ================================ =====================================
+SRAM read       P2    61    -0.407   ``u_pending.u_pend``             SRAM clock branch
+SRAM read       S8    25    -0.342   ``u_srctable.u_src_way0``        SRAM clock branch
+SRAM read       S13   16    -0.327   ``u_fragtrack.u_frag_way0``      SRAM clock branch
+SRAM read       S8    27    -0.320   ``u_pfxtable.u_pfx_bank4``       SRAM clock branch
+SRAM read       S13   18    -0.183   ``u_fragtrack.u_frag_way1``      SRAM clock branch
+SRAM read       S17   7     -0.178   ``u_counters.u_cnt``             SRAM clock branch
+slot extraction S9    1     -0.043   ``s8_slot_pos`` to slot 7's      placement and sizing of the new
+                                     ``s9_malformed``                 layout
+SRAM read       S8    4     -0.042   ``u_pfxtable.u_pfx_bank1``       SRAM clock branch
+walks           S8    2     -0.022   ``s7_start`` to ``s8_overrun``   placement and sizing
+SRAM read       S8    5     -0.012   ``u_pfxtable.u_pfx_bank0``       SRAM clock branch
+walks           S4    1     -0.003   ``s3_non_first`` to              placement and sizing
+                                     ``s4_position``
+=============== ===== ===== ======== ================================ =====================================
+
+Every SRAM read path failed by the advance that its clock pin lacked, so
+the fix at the cause is the SRAM clock branch below. The four logic paths
+missed by at most 0.043 ns, which a fresh placement and the flow's sizing
+make up. No work moved between stages, no compare tree was split and no
+register moved, since no path needed it, and no stage gained a timing
+exception. Latency stays 16 cycles.
+
 SRAM clock advance at 5.714 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2241,6 +2276,35 @@ The figures rest on release 2.1's wires, slews and capture latencies, and
 gives them for another routed layout. Clock to DOUT is read at the whole
 DOUT net capacitance, where the timer drives an effective capacitance, so
 it comes out up to 6 ps above the timer's.
+
+SRAM clock branch
+~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins hang on the seven channel buffers at the mouths of
+their pin channels (one buffer a channel, ``flow/channel_buffers.tcl``).
+Before the register tree is built the channel buffers are taken off the
+clock, so the tree builder neither balances nor delays them, and after it
+``flow/sram_clock_branch.tcl`` gives them a branch of their own from the
+clock port:
+
+* a root buffer (``sg13g2_buf_16``) 30 um inside the core below the ``clk``
+  pin, driven by the port itself;
+* a trunk of ``sg13g2_buf_16`` repeaters every 400 um down the column of
+  channel mouths, each channel buffer driven from the trunk segment beside
+  it;
+* delay pads (``sg13g2_buf_2``) in front of each channel buffer, so that
+  the channel's SRAM clock pins arrive ``SRAM_CLOCK_ADVANCE`` (1.15 ns)
+  ahead of the earliest register that captures their read data, at the
+  slow corner with the placement's wire estimates.
+
+The pads are set in up to three rounds, each from the delay that the
+round before measured, and each channel is aimed separately, since the
+trunk reaches the back end last. Every cell of the branch is kept from
+timing repair. The figure of 1.15 ns stands above the advance that each
+macro type needs (subsection SRAM clock advance at 5.714 ns), since the
+capture registers' arrivals and the wires move between the tree stage and
+the final extraction. More advance shortens the SRAM input paths and
+lengthens the read data's hold, which only gains.
 
 Power levers
 ~~~~~~~~~~~~
