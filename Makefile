@@ -198,6 +198,10 @@ check-equiv-hold:
 check-spare-cells-final:
 	$(MAKE) --no-print-directory spare-cells CHECKS_LAYOUT=$(HOLD_RESULTS)
 
+check-clocks-final: clocks-final
+
+check-port-distance: port-distance
+
 check-hold-share:
 	$(MAKE) --no-print-directory hold-share CHECKS_LAYOUT=$(HOLD_RESULTS)
 

@@ -26,9 +26,22 @@ SPARE_USED =
 .PHONY: spare-cells spare-cells-bad spare-cells-bad-caught spare-cells-strip-bad spare-cells-strip-bad-caught
 .PHONY: spare-cells-used-bad spare-cells-used-bad-caught
 
-own-checks: scan-shift xprop lockstep hold-share grid-current spare-cells
+own-checks: scan-shift xprop lockstep hold-share grid-current spare-cells sram-clock-advance verdict-distance
 
-own-checks-bad: scan-shift-bad-caught xprop-bad-caught lockstep-bad-caught hold-share-bad-caught grid-current-bad-caught spare-cells-bad-caught
+# the SRAM clock advance and the verdict register distances on sign-off's
+# extraction of the head's database
+SIGNOFF_PARASITICS = build/signoff/rag_guard/parasitics
+.PHONY: sram-clock-advance verdict-distance
+sram-clock-advance:
+	$(MAKE) --no-print-directory clocks-signoff CLOCK_VARIANT=hold CLOCK_SPEF_DIR=$(SIGNOFF_PARASITICS)
+	grep "^SRAM clock advance: PASS" $(FLOW_WORK)/logs/ihp-sg13g2/rag_guard/hold/clocks_signoff.log
+
+verdict-distance:
+	$(MAKE) --no-print-directory port-distance PORT_SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+	    PORT_SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+
+own-checks-bad: scan-shift-bad-caught xprop-bad-caught lockstep-bad-caught hold-share-bad-caught grid-current-bad-caught spare-cells-bad-caught \
+    port-distance-bad-caught
 
 # scan shift through every chain of a layout netlist
 SCAN_NETLIST = $(CHECKS_LAYOUT)/6_final.v

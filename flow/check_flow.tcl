@@ -165,6 +165,23 @@ if {![file exists $::env(CHECK_DRC)]} {
 }
 result drc $faults
 
+# the first global route, before any repair: no gcell edge over its
+# adjusted capacity
+set faults {}
+if {![file exists $::env(CHECK_GRT_LOG)]} {
+    lappend faults "no global route log $::env(CHECK_GRT_LOG)"
+} else {
+    set file [open $::env(CHECK_GRT_LOG)]
+    set text [read $file]
+    close $file
+    if {![regexp {GRT-9038\] Overflow of the first routes} $text]} {
+        lappend faults "no first routes in $::env(CHECK_GRT_LOG)"
+    } elseif {[regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $text -> edges tracks]} {
+        lappend faults "$edges gcell edges over their adjusted capacity by $tracks tracks"
+    }
+}
+result global_route $faults
+
 # slack at the end of the flow, on its own extraction
 if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
     read_corner_spef $::env(CHECK_SPEF)

@@ -101,8 +101,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # the scan enable and the resets
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/buffer_trees.tcl
-# the clock buffer beside each small spare group's flip-flop
+# the clock buffer beside each small spare group's flip-flop, and how late
+# after the mean register arrival its flip-flop may be clocked
 export STRIP_CLOCK_CELL = sg13g2_buf_4
+export SPARE_CLOCK_LATE = 0.15
 
 # clock tree
 # The cells' fanout limit of 8 binds the leaves. No buffer distance is set:
@@ -114,7 +116,7 @@ export CTS_CLUSTER_SIZE = 8
 # their read data at the slow corner, on a branch of their own from the clock
 # port (the specification's SRAM clock advance gives the least figure of each
 # macro type).
-export SRAM_CLOCK_ADVANCE = 1.15
+export SRAM_CLOCK_ADVANCE = 1.25
 export SRAM_CLOCK_ROOT_CELL = sg13g2_buf_16
 export SRAM_CLOCK_TRUNK_CELL = sg13g2_buf_16
 export SRAM_CLOCK_TRUNK_STEP = 400

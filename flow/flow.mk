@@ -66,7 +66,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/post_global_pl
         flow/scan_stitch.tcl flow/buffer_trees.tcl flow/sram_channels.tcl
 	$(FLOW) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/gate_place.tcl flow/post_cts.tcl flow/clock_measure.tcl flow/sram_clock_branch.tcl \
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/gate_place.tcl flow/post_cts.tcl flow/clock_measure.tcl flow/sram_clock_branch.tcl flow/spare_clock.tcl \
         flow/channel_strangers.tcl flow/sram_channels.tcl \
         constraints/flow.sdc constraints/rag_guard.sdc tools/tools.mk
 	$(FLOW) do-cts
@@ -86,7 +86,9 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 
 # checks of the flow's results, and the same on a layout with known faults
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/rag_guard/base
-CHECK_FLOW = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl PENDING=$(CURDIR)/tb/pending
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/rag_guard/base
+CHECK_FLOW = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl PENDING=$(CURDIR)/tb/pending \
+    CHECK_GRT_LOG=$(FLOW_LOGS)/5_1_grt.log
 check-flow: $(FLOW_RESULTS)/6_final.gds
 	$(CHECK_FLOW) RUN_LOG_NAME_STEM=check_flow CHECK_ODB=$(FLOW_RESULTS)/6_final.odb \
 	    CHECK_SDC=$(CURDIR)/constraints/flow.sdc CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
@@ -134,6 +136,14 @@ timing:
 clocks:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_$(TIMING_STAGE) \
 	    TIMING_STAGE=$(TIMING_STAGE)
+
+# the clock figures of the head's final layout on the flow's extraction, with
+# the SRAM clock advance check
+.PHONY: clocks-final
+clocks-final:
+	$(FLOW) FLOW_VARIANT=hold run RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_final \
+	    TIMING_STAGE=6_final > /dev/null; status=$$?; \
+	    grep -v "^read\|generated-by\|^\[INFO" $(FLOW_WORK)/logs/ihp-sg13g2/rag_guard/hold/clocks_final.log | grep -v "^ *$$"; exit $$status
 
 # the same on a final layout with sign-off's extraction of it:
 # make clocks-signoff CLOCK_VARIANT=hold CLOCK_SPEF_DIR=build/signoff/NAME/parasitics
@@ -231,12 +241,11 @@ correlation:
 
 # distance from each verdict output pin to the register that drives it, with
 # the output's setup slack at the slow corner and hold slack at the fast one,
-# on a final layout with sign-off's extraction; by default the head's
-# database and the extraction of the hold stage
+# on a final layout; by default the head's database with the flow's
+# extraction, which the updated kit makes the same at every corner
 PORT_LAYOUT = $(FLOW_WORK)/results/ihp-sg13g2/rag_guard/hold
-PORT_RC = build/signoff/rc/parasitics
-PORT_SPEF = $(PORT_RC)/slow_1p08V_125C.spef
-PORT_SPEF_FAST = $(PORT_RC)/fast_1p32V_m40C.spef
+PORT_SPEF = $(PORT_LAYOUT)/6_final.spef
+PORT_SPEF_FAST = $(PORT_SPEF)
 PORT_SDC = constraints/func.sdc
 PORT_LIBS = $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,$(CHECKS_MACROS),$(CHECKS_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
@@ -250,7 +259,7 @@ port_distance_run = PORT_DEF=$(PORT_LAYOUT)/6_final.def PORT_LEFS="$(CHECKS_LEFS
 .PHONY: port-distance port-distance-bad-caught
 port-distance:
 	@test -f $(PORT_LAYOUT)/6_final.def -a -f $(PORT_SPEF) -a -f $(PORT_SPEF_FAST) || \
-	    (echo "no $(PORT_LAYOUT)/6_final.def or its extraction in $(PORT_RC): give PORT_LAYOUT=DIR, PORT_RC=DIR"; exit 1)
+	    (echo "no $(PORT_LAYOUT)/6_final.def or its extraction: give PORT_LAYOUT=DIR, PORT_SPEF=FILE, PORT_SPEF_FAST=FILE"; exit 1)
 	mkdir -p $(FLOW_WORK)
 	$(call port_distance_run,$(PORT_SDC),$(PORT_LOG))
 

@@ -5,6 +5,8 @@ read_sdc $::env(DESIGN_SDC)
 source $::env(FLOW_SCRIPTS)/clock_measure.tcl
 source $::env(FLOW_SCRIPTS)/sram_clock_branch.tcl
 build_sram_clock_branch
+source $::env(FLOW_SCRIPTS)/spare_clock.tcl
+raise_strip_clock_buffers
 
 # SRAM inputs lose more hold than other ends between the global routes and
 # the routed extraction (one data pin lost the whole 0.05 ns margin), so the

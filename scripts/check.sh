@@ -51,7 +51,7 @@ else
     ) &
     side=$!
     run_steps banned-cells banned-cells-bad hold-share spare-cells-final spare-cells-strip-bad spare-cells-used-bad \
-        equiv-hold
+        clocks-final port-distance equiv-hold
     wait $side
     wait $function_lane
 fi
