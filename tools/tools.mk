@@ -6,8 +6,8 @@ SYNTH_CMD = gatesyn tools/synth.tcl
 # place and route, with OpenROAD's commands and the flow's scripts
 OPENROAD_EXE = /usr/local/bin/laypnr
 
-# clock tree: skew bounded, and the latency that the flow sets on the SRAM
-# clock pins built as skew
+# clock tree: skew bounded, and the latency that the flow sets on the first
+# window stages built as skew
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -latency_as_skew -buf_list "$(TREE_CELLS)"
 
 # Timing repair pads only the ends that miss the hold margin. By default it
