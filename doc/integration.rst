@@ -98,8 +98,11 @@ VSS    TopMetal1 216         18 pins x 12 straps, y = 150, 350 ... 2,350 um
 
 A chip grid at another pitch is not covered by that analysis, and the
 script writes the points again from its pitch argument for a rerun. The
-block's static drop is held within 2% per rail (24 mV at 1.20 V) from the
-feed points, and the chip's grid adds its own drop to that. At the
+drops of the block's grid and of the chip's TopMetal2 grid add, so the 2%
+per rail (24 mV at 1.20 V) at the cells is shared: from release 3.0 the
+block holds its static drop within 1% (12 mV) from the feed points, and the
+chip's grid may drop the other 1% up to them. Releases 1.0 to 2.1 were held
+within 2% from the feed points. At the
 workload's activity (93.07 mW at the typical corner) the frozen layout drops
 1.43 mV (0.119%) on ``VDD`` and 1.33 mV (0.111%) on ``VSS`` from these
 points (run record Closure of the frozen layout). The ECO database drops

@@ -167,18 +167,14 @@ result drc $faults
 
 # the first global route, before any repair: no gcell edge over its
 # adjusted capacity
+source $::env(ROUTE_LOG_TCL)
 set faults {}
 if {![file exists $::env(CHECK_GRT_LOG)]} {
     lappend faults "no global route log $::env(CHECK_GRT_LOG)"
-} else {
-    set file [open $::env(CHECK_GRT_LOG)]
-    set text [read $file]
-    close $file
-    if {![regexp {GRT-9038\] Overflow of the first routes} $text]} {
-        lappend faults "no first routes in $::env(CHECK_GRT_LOG)"
-    } elseif {[regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $text -> edges tracks]} {
-        lappend faults "$edges gcell edges over their adjusted capacity by $tracks tracks"
-    }
+} elseif {[catch {first_route_overflow $::env(CHECK_GRT_LOG)} overflow]} {
+    lappend faults $overflow
+} elseif {[llength $overflow]} {
+    lappend faults "[lindex $overflow 0] gcell edges over their adjusted capacity by [lindex $overflow 1] tracks"
 }
 result global_route $faults
 

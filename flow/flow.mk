@@ -88,7 +88,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/rag_guard/base
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/rag_guard/base
 CHECK_FLOW = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl PENDING=$(CURDIR)/tb/pending \
-    CHECK_GRT_LOG=$(FLOW_LOGS)/5_1_grt.log
+    CHECK_GRT_LOG=$(FLOW_LOGS)/5_1_grt.log ROUTE_LOG_TCL=$(CURDIR)/tools/route_log.tcl
 check-flow: $(FLOW_RESULTS)/6_final.gds
 	$(CHECK_FLOW) RUN_LOG_NAME_STEM=check_flow CHECK_ODB=$(FLOW_RESULTS)/6_final.odb \
 	    CHECK_SDC=$(CURDIR)/constraints/flow.sdc CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
