@@ -131,6 +131,11 @@ RELEASE_SIGNOFF_FLAGS = --release
 
 RELEASES = 1.0 1.1 2.1
 
+# A release's own release rules extract older commits with git archive,
+# which in a subfolder of this work tree would take only that subfolder, so
+# the release's make gets the repository's folder as its own.
+RELEASE_GIT_DIR := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
+
 $(RELEASE_FROZEN_DEF):
 	$(MAKE) --no-print-directory release-build-2.1
 
@@ -140,10 +145,10 @@ release-build-$(1):
 	rm -rf $(RELEASE_DIR)/$(1)
 	mkdir -p $(RELEASE_DIR)/$(1)
 	git archive --format=tar $(RELEASE_COMMIT_$(1)) | tar -x -C $(RELEASE_DIR)/$(1)
-	$$(MAKE) -C $(RELEASE_DIR)/$(1) $(RELEASE_TARGETS_$(1))
+	GIT_DIR=$(RELEASE_GIT_DIR) $$(MAKE) -C $(RELEASE_DIR)/$(1) $(RELEASE_TARGETS_$(1))
 
 release-$(1): release-build-$(1)
-	$$(MAKE) -C $(RELEASE_DIR)/$(1) signoff SIGNOFF_FLAGS=$(RELEASE_SIGNOFF_FLAGS)
+	GIT_DIR=$(RELEASE_GIT_DIR) $$(MAKE) -C $(RELEASE_DIR)/$(1) signoff SIGNOFF_FLAGS=$(RELEASE_SIGNOFF_FLAGS)
 endef
 
 $(foreach release,$(RELEASES),$(eval $(call release_rules,$(release))))
