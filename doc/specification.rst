@@ -1908,6 +1908,9 @@ away.
 Release 2.1: monitor mode by a metal-only ECO
 ---------------------------------------------
 
+Release 2.1 builds from its commit, cf346be (``make release-2.1``), and the
+ECO scripts and patches named in this section are in that commit.
+
 Release 2.1 adds a log-only mode, in which the switch forwards what the
 guard would drop and logs it from the reason code and the counters, so that
 a policy can be tried before it is enforced. It is made as a metal-only ECO
@@ -2306,6 +2309,77 @@ capture registers' arrivals and the wires move between the tree stage and
 the final extraction. More advance shortens the SRAM input paths and
 lengthens the read data's hold, which only gains.
 
+Floorplan and global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, pins and pin order are release 2.1's, and the SRAMs keep their
+two columns against the east edge. Three changes serve the global route,
+whose first pass ran 1,021 tracks over the adjusted capacity on release
+3.0's first layout (Run record, Release 3.0 layout):
+
+* Rows end at the mouth of each channel's blocked middle, where no cell
+  stands, so the grid's Metal1 rails and their via stacks to the TopMetal1
+  straps stay out of the channels' only way out on the horizontal layers.
+* The back end's channels are 140 um (pending buffer and counters) and 100
+  um (fragment ways), in place of 120 and 120 um. The first carries the
+  held entry into the pending buffer's select and the pending entry out,
+  besides both macros' pins. The column keeps its height of 725 um, so the
+  verdict pins keep their side of it.
+* The die's 10 um margin beside the east edge carries no signal wire below
+  and above the east pins (10 um clear of them), on Metal2 to Metal5, so
+  routes from the back-end channels' far ends leave by the channels' mouths.
+
+The first pass then ends 150 to 280 tracks over the adjusted capacity on
+edges that all have free tracks, and the detailed router ends with no
+violation. The flow check fails on any first-pass overflow, and
+``tb/pending`` lists it with its figure.
+
+Strip spare flip-flops
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each small spare group's flip-flop is clocked through a buffer of its own
+(``strip_clock_N``, ``sg13g2_buf_4``) beside it in the group's pocket. The
+buffer takes the tree's sink, so the leaf wire from the channel's mouth
+ends on one buffer input and the flip-flop gets a short wire and a sharp
+edge. After the tree, a buffer whose flip-flop is clocked more than 0.15 ns
+after the mean register arrival moves up to the net that drives its leaf,
+one level a round for up to three rounds, while that net has room for one
+more sink and its driver is a buffer. The spare cell check follows the
+flip-flop's clock through the buffer to the ``clk`` port and fails it on a
+gated branch, as before. Each small group also holds an AND2, a MUX2 and an
+inverter, and the spare cell check fails any standard cell farther than
+300 um from an unused spare of each of those kinds.
+
+Ports
+~~~~~
+
+The budgets stay in nanoseconds: window inputs 2.6 ns, verdict outputs
+2.9 ns, APB 9 ns, so the block's share of each path shrinks by 0.736 ns.
+No verdict register is moved toward its pin: every output meets setup at
+the slow corner where synthesis and placement put it. The output minimum
+delay of 0 counts from the mean clock arrival, and a register at its pin
+would keep almost no hold at the fast corner, so the verdict distance check
+(``make port-distance``) fails a register on negative setup slack at the
+slow corner or negative hold slack at the fast corner, and reports both
+with its distance, rather than holding it to a distance.
+
+Power
+~~~~~
+
+The goal is release 2.1's final layout measured by sign-off's power at
+5.714 ns, with the testbench's workload run at 5.714 ns and the typical
+corner: 84.53 mW (Run record, Release 2.1 power at 5.714 ns), under the
+specification's ceiling of 90.0 mW. The faster layout alone, without the
+levers, drew 86.84 mW (run 21a), 2.31 mW over it.
+
+IR drop
+~~~~~~~
+
+The block's static drop is held within 1% per rail (12 mV at 1.20 V) from
+its TopMetal1 feed points, the block's share of the 2% at the cells, since
+the chip's TopMetal2 grid adds its own drop up to the feed points. The grid
+is release 2.1's.
+
 Power levers
 ~~~~~~~~~~~~
 
@@ -2472,3 +2546,37 @@ stage. In the circuit every flip-flop loads from its chain in shift mode,
 so a window in flight across a shift stretch has no defined verdict in
 either release. A comparison of the two RTL releases must therefore hold
 windows and APB transfers off from before a shift stretch until after it.
+
+Verification of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench and reference model are release 2.1's, run at
+5.714 ns: its twelve runs pass on the RTL and on the final netlist, the
+workload run gives 175.01 Mpps and a latency of 16 cycles for every verdict,
+coverage is 100% of lines and 98.6% of branches, and the mutants are caught
+30 of 30 and 19 of 20 (the survivor leaves the age of a freed pending entry,
+which no output reads, as in releases 2.0 and 2.1). Equivalence checking
+proves the synthesized and final netlists equal to the RTL, and the sign-off
+command's own equivalence, gate-level simulation and structure checks pass.
+Its comparison of the RTL with the synthesized netlist leaves 6 of 55,136
+compare points, the pending entries' in-use count, to 20,000 random cycles
+rather than a proof, as in releases 1.1 and 2.1.
+
+The lockstep simulation (``make lockstep``) runs the RTL against release
+2.1's (every module of ``rtl/`` at commit f958add, where the release 2.1
+patches were folded in), output by output at every edge of both clocks,
+over 600,000 ``clk`` cycles with resets of each domain alone in mid-traffic
+and an access right after each, APB traffic with table loads, counter reads
+and one-bit CTRL writes that set and clear ``monitor`` and ``enable``, and
+shift stretches with the traffic held off around them (subsection Shift
+mode). It fails on the RTL with the pending entries' ageing removed.
+
+Six faults of the monitor logic stand as sign-off faults: the gate removed,
+the monitor bit without reset, CTRL read back without bit 1, revision 1,
+the gate three cycles late, and the gate also turning holds into passes.
+The bench catches five. The sixth passes the bench at 5.714 ns, because its
+CTRL writes reach the register 9.42 to 9.97 periods before the ``pclk`` edge
+that raises ``apb_ready`` and the setting three cycles later still falls in
+the interface's range. The lockstep catches it, and ``tb/pending`` lists the
+bench's miss.
+
