@@ -128,7 +128,8 @@ block and the density check across it are left to the chip.
 Clocks
 ------
 
-``clk`` is the core clock at 155 MHz (6.45 ns), with 0.19 ns of setup
+``clk`` is the core clock at 175 MHz (5.714 ns; 155 MHz, 6.45 ns, before
+release 3.0), with 0.19 ns of setup
 uncertainty, and ``pclk`` the APB clock at 50 MHz (20 ns), with 0.6 ns. Hold
 uncertainty is 0.05 ns on both. The two are asynchronous, so the chip need
 not balance one against the other. Both run at 25 MHz (40 ns) in mode
@@ -268,7 +269,7 @@ ignored until the third rising edge of ``clk`` after ``rst_n`` rises.
 ``presetn`` resets the APB slave at once and releases it through two
 ``pclk`` stages, and it resets the core half of the crossing through two
 ``clk`` stages. The constraints bound each reset port by ``set_max_delay``
-to one core period (6.45 ns in ``func``, 40 ns in ``shift``), with no hold
+to one core period (5.714 ns in ``func``, 40 ns in ``shift``), with no hold
 check. What a reset of one domain alone does is given in the Interface
 document, section Resets.
 

@@ -79,7 +79,7 @@ Clock, reset and test
 ============== ===== =========================================================
 Port           Width Meaning
 ============== ===== =========================================================
-clk            1     core clock, 155 MHz
+clk            1     core clock, 175 MHz
 rst_n          1     core reset, active low
 scan_en        1     scan shift enable; also the test enable of every clock gate
 test_mode      1     test mode: resets come straight from the ports, SRAMs disabled
@@ -409,7 +409,7 @@ the verdict leaves (stage S16). A CTRL write reaches the register at one
 stages, so the edge cannot be seen at the ports. Let *A* be the ``pclk``
 edge that drives ``apb_ready`` high for the write, one ``pclk`` period
 before the edge that completes it. The register takes the new value at a
-``clk`` edge between 46.45 ns and 66.45 ns (7.2 to 10.3 ``clk`` periods)
+``clk`` edge between 45.71 ns and 65.71 ns (8.0 to 11.5 ``clk`` periods)
 before *A*, by the phase of the clocks. For each bit, verdicts leaving in the
 range below may show the old or the new setting, and the order within the
 range is free. Outside it the setting is fixed:
@@ -417,9 +417,9 @@ range is free. Outside it the setting is fixed:
 ======== ============================================== ===============================================
 Bit      Old setting                                    New setting
 ======== ============================================== ===============================================
-monitor  verdicts leaving more than 11 ``clk`` periods  verdicts leaving from 6 ``clk`` periods before
+monitor  verdicts leaving more than 12 ``clk`` periods  verdicts leaving from 7 ``clk`` periods before
          before *A*                                     *A* on
-enable   verdicts leaving more than 2 ``clk`` periods   verdicts leaving from 3 ``clk`` periods after
+enable   verdicts leaving more than 3 ``clk`` periods   verdicts leaving from 2 ``clk`` periods after
          before *A*                                     *A* on
 ======== ============================================== ===============================================
 

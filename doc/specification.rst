@@ -7,8 +7,10 @@ uplinks. The switch's parser presents one 128-byte header window per ``clk``
 cycle, aligned at the L3 header, and the block returns a pass, drop or hold
 verdict with a reason code for it 16 cycles later. Every window takes the same
 16 cycles, continuations included, and neither side can stall the other. At
-155 MHz the block accepts 155 million windows a second, against the switch's
-131 Mpps at minimum frame size.
+155 MHz (releases 1.0 to 2.1) the block accepts 155 million windows a
+second, against the switch's 131 Mpps at minimum frame size; release 3.0
+runs at 175 MHz for a derivative with six 10 GbE uplinks and 160.7 Mpps
+(section Release 3.0: 175 MHz speed grade).
 
 The block is one flat level on IHP SG13G2 with 13 SRAM macros and 53,378
 cells at trial synthesis (the run record Trial synthesis at OPTION_SLOTS = 8).
@@ -481,7 +483,7 @@ Clocks, resets and modes
      - Uncertainty (setup, hold)
      - Sinks
    * - ``clk``
-     - 6.45 ns in ``func``, 40 ns in ``shift``
+     - 5.714 ns in ``func`` (6.45 ns before release 3.0), 40 ns in ``shift``
      - 0.19 ns, 0.05 ns
      - Datapath, tables, configuration, every SRAM, core half of the crossing
    * - ``pclk``
@@ -561,7 +563,7 @@ access short and none starts in reset.
    * - ``func``
      - 0
      - 0
-     - ``clk`` at 155 MHz, ``pclk`` at 50 MHz
+     - ``clk`` at 175 MHz (155 MHz before release 3.0), ``pclk`` at 50 MHz
    * - ``shift``
      - 1
      - 1
