@@ -446,6 +446,31 @@ Release 2.1 is a metal-only ECO of release 2.0. For the chip top:
 * Views. ``make handoff`` writes them into build/handoff/monitor/, checked
   as those of release 2.0.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of the release 2.1 function at 175 MHz for the
+derivative with six 10 GbE uplinks, in release 2.1's slot. For the chip
+top:
+
+* Clock. ``clk`` runs at 5.714 ns. ``pclk`` (20 ns), the scan shift clock
+  (40 ns), the uncertainties, corners and OCV are unchanged, and so are the
+  port budgets in nanoseconds (window inputs 2.6 ns, verdict outputs 2.9 ns,
+  APB 9 ns), so the parser and the channel to the forwarding lookup keep
+  their share of each path.
+* Timing model. ``make handoff`` writes new Liberty views at the three
+  corners, a new netlist, SPEF and SDC by mode (build/handoff/hold/). The
+  top times the block with them at 5.714 ns.
+* Pins. Ports, pin shapes and their order, the outline and the supply feed
+  points are release 2.1's (the sign-off's frozen check against release
+  2.1's final DEF). @LEF_NOTE@
+* Function. Release 2.1's, with the register map and the ID (revision 2);
+  latency 16 cycles and one window a cycle. The interface gives the range
+  of verdicts around a CTRL write at 5.714 ns.
+* Supply. The block holds its static drop within 1% (12 mV) from the feed
+  points (section Supply), @IR_NOTE@, and its workload power is @POWER@ mW
+  at the typical corner.
+
 Not checked at block level
 --------------------------
 

@@ -101,10 +101,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # the scan enable and the resets
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/buffer_trees.tcl
-# the clock buffer beside each small spare group's flip-flop, and how late
-# after the mean register arrival its flip-flop may be clocked
+# the clock buffer beside each small spare group's flip-flop, and when it
+# moves up the tree: its flip-flop later than this after the mean register
+# arrival on the tree's estimates. The routes across the channel add about
+# 0.3 ns to those estimates, so the figure is below 0.
 export STRIP_CLOCK_CELL = sg13g2_buf_4
-export SPARE_CLOCK_LATE = 0.15
+export SPARE_CLOCK_LATE = -0.10
 
 # clock tree
 # The cells' fanout limit of 8 binds the leaves. No buffer distance is set:

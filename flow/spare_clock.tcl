@@ -2,8 +2,9 @@
 # the tree builder hangs on a leaf at the channel's mouth. That leaf's wire
 # across the channel and the buffer put the flip-flop up to 0.49 ns after the
 # mean register arrival. A buffer whose flip-flop arrives later than
-# SPARE_CLOCK_LATE after the mean moves up to the net that drives its leaf,
-# one level a round, while that net has room for one more sink.
+# SPARE_CLOCK_LATE after the mean on the placement's estimates moves up to
+# the net that drives its leaf, one level a round, while that net has room
+# for one more sink.
 proc raise_strip_clock_buffers {} {
     set block [ord::get_db_block]
     set fanout_limit 8

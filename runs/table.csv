@@ -49,3 +49,7 @@ run,record,stage reached,placed setup WNS ns,flow setup WNS ns,flow setup TNS ns
 18b,18_scan_enable,sign-off timing,,,,,,,,,,0.328,0.029,release 2.1 database; scan_en budget from the mean clock arrival (7.5 to 30 ns) after the lock refused one set against the pins
 20a,20_power_baseline,sign-off power,,-0.409,-24.871,0.029,,,0,1749532,0.51%,not run,not run,release 2.1 database (run 17a) with the constraints and testbench at 5.714 ns: 84.529 mW against 79.774 mW at 6.45 ns; flow timer on sign-off's extraction
 20b,20_power_baseline,gds (repair),,-0.409,-24.868,0.029,,,0,1749532,0.51%,not run,not run,setup repair of run 20a's database at 5.714 ns on sign-off's extraction: no step kept; 442 nets routed again; 84.529 mW
+21a,21_release30_layout,sign-off,,0.268,0,0.035,1021,,0,1766542,,0.270,-0.008,first layout at 5.714 ns: release 2.1's RTL; SRAM clock branch 1.05 ns ahead of the mean; rows cut in the channel middles; 86.84 mW
+21b,21_release30_layout,gds (hold),,-0.045,-0.160,0.034,167,636,0,,,not run,not run,power levers; back-end channels 140 and 100 um
+21c,21_release30_layout,sign-off (part),,-0.075,-0.265,0.033,154,,0,,,-0.066,met,strip spare clock buffers; trunk of drive-16 repeaters; branch 1.10 ns ahead of the mean
+21d,21_release30_layout,sign-off,,0.074,0,0.032,222,,0,1809597,,0.073,0.032,branch 1.15 ns ahead of the earliest capture register; east margin closed to signal wires; 77.74 mW

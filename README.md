@@ -1,103 +1,74 @@
 # rag_guard
 
 `rag_guard` is the IPv6 router-advertisement guard and rogue-DHCP-server
-filter of a campus access switch (48 x 1 GbE, 4 x 10 GbE). It takes one
-128-byte header window per cycle from the parser, walks the IPv6 extension
-chain or the IPv4 header to the upper layer, checks RAs and DHCP server
-messages against per-port roles and per-VLAN tables of authorized sources and
-allowed prefixes, tracks fragments, and returns a pass, drop or hold verdict
-with a reason code exactly 16 cycles later. It is one flat block on IHP
-SG13G2 at 155 MHz with 13 SRAM macros.
+filter of a campus access switch. It takes one 128-byte header window per
+cycle from the parser, walks the IPv6 extension chain or the IPv4 header to
+the upper layer, checks RAs and DHCP server messages against per-port roles
+and per-VLAN tables of authorized sources and allowed prefixes, tracks
+fragments, and returns a pass, drop or hold verdict with a reason code
+exactly 16 cycles later. It is one flat block on IHP SG13G2 with 13 SRAM
+macros: at 155 MHz for the switch with 48 x 1 GbE and four 10 GbE uplinks
+(releases 1.0 to 2.1), and at 175 MHz for a derivative with six 10 GbE
+uplinks (release 3.0, the head).
 
-![layout](runs/17_layout.png)
+![layout](runs/21_layout.png)
 
-The picture is the release 2.1 layout (Run record, Release 2.1), drawn by
-`make monitor-picture`, with the eleven spare cells that its metal-only ECO
-uses marked in red: the nine table SRAMs in face-to-face pairs down the
-north-east, with their pin channels opening to the west, the fragment,
-counter and pending SRAMs in the south-east, and the window logic in the
-west. The 1,067 window pins stand on the west edge, the 44 verdict pins on
-the east edge between the two SRAM groups, and the clocks, resets, APB and
-scan pins on the north edge, all where release 1.1 has them.
+The picture is the release 3.0 layout (Run record, Release 3.0 layout),
+drawn by `make picture`: the nine table SRAMs in face-to-face pairs down
+the north-east, with their pin channels opening to the west and their
+blocked middles black, the pending buffer, counter and fragment SRAMs in
+the south-east, and the window logic in the west. The 1,067 window pins
+stand on the west edge, the 44 verdict pins on the east edge between the
+two SRAM groups, and the clocks, resets, APB and scan pins on the north
+edge, all where release 2.1 has them.
 
 ## Status
 
-The head builds two databases: release 2.0, the power respin of the release
-1.1 function on the updated kit (`make hold`), and release 2.1, a log-only
-monitor mode added to it by a metal-only ECO from its spare cells (`make
-monitor-eco`; Specification, section Release 2.1: monitor mode by a
-metal-only ECO). The head's rtl/, model/, tb/ and design.json stay release
-2.0; release 2.1's RTL, model, testbench, design.json and interface changes
-are patches in eco/monitor/, applied to a copy by `make monitor-src`.
-`make signoff` signs off both databases with their own checks. Releases
-1.0, 1.1 and 2.0 are marked below; 1.0 and 1.1 build from their own
-commits.
+The head builds release 3.0 (`make hold`): the release 2.1 function, with
+its monitor mode, at 5.714 ns on the updated kit, in release 2.1's outline
+and pins (Specification, section Release 3.0: 175 MHz speed grade). Its
+sources hold release 2.1's patches, folded in, and three power levers in
+the RTL. The SRAM clock pins have a branch of their own from the clock
+port, aimed 1.25 ns ahead of each channel's earliest capture register.
+Releases 2.0 and 2.1 build from their commit (`make release-2.1`), as 1.0
+and 1.1 do from theirs.
 
-The release 2.1 database passed its whole sign-off on the updated kit in
-the working build of commit cf346be (`make signoff-monitor`): SIGNOFF PASS
-with 30 checks passed (rebuilt, levels, faults and record not applicable,
-the record written), and every own check passed: scan shift through 17
-chains, the four-state reset check, hold buffers 0.51%, grid current, the
-spare cells with the used-spares list, no banned cell, the layer comparison
-(no base layer changed) and both equivalences. The lines are in
-`runs/17_signoff_excerpt.txt`.
-
-Release 2.1 is the commit that brings this version of the section; its
-build files equal those of commit cf346be. A clean checkout of cf346be with
-an empty build folder and an empty `HOME` built release 1.1's databases and
-release 2.0's side by side (27 minutes), then ran `make signoff
-SIGNOFF_FLAGS=--release`, which signs off both databases with the release
-bars and runs their own checks (84 minutes in all): SIGNOFF PASS for
-release 2.0 and for release 2.1, 30 checks each and nothing pending (lock,
-rebuilt, levels and faults not applicable; the record check passed), and
-every own check passed, the ECO's start check, layer comparison, used-spares
-list and both equivalences included. Its DEFs equal the working build's by
-content (release 2.0 33a25b66..., release 2.1 26483a13...), so the figures
-below are this run's. The lines are in `runs/19_release21_excerpt.txt`.
-
-The ECO starts only from a release 2.0 database whose DEF and GDS layers
-equal those recorded from a clean build of 676b614, and it wires eleven
-spare cells of five groups (the monitor register, its write select, the
-CTRL read-back, the ID revision and the verdict gate, with two repeaters):
-no cell added, moved or resized, no spare used for hold, only Metal1 to
-Metal5 and Via1 to Via4 changed (Run record, Release 2.1). Its netlist is
-proved equal to the patched RTL, and to a reference netlist made of the
-release 2.0 synthesis with the same edits.
+@STATUS_RUN@
 
 | Release | Commit | Build files equal to | Databases |
 |---|---|---|---|
 | 1.0 | 89622fe | dd31047 | frozen layout, kit-update ECO |
 | 1.1 | 5bf0f6b | c88cc78 | the two of 1.0 and the RA flag policy ECO |
 | 2.0 | 883376b | 676b614 | the power respin on the updated kit |
-| 2.1 | the commit of this section | cf346be | release 2.0 and its monitor mode ECO |
+| 2.1 | 1ba8d73 | cf346be | release 2.0 and its monitor mode ECO |
+| 3.0 | @R30_COMMIT@ | @R30_BUILD@ | the 175 MHz layout of the release 2.1 function |
 
 | Work | State |
 |---|---|
-| Locked bench with the fragment valid test | taken by the lock sync; the bench's rejection of an inverted valid bit stays in CI (`make bench-valid-bad`) |
-| Release 2.1 function, interface and review (M1 to M5) | done (Interface, release 2.1 version in eco/monitor/interface.patch; Specification; Design review) |
-| Release 2.1 bench: every drop reason under monitor, records and counters, the six one-bit CTRL writes against the stated ranges, ID and read-back, both resets alone | 12 runs pass on the patched RTL; the new tests are appended to release 1.1's runs, since sign-off takes at most 12; coverage 100% lines, 98.6% branches; mutants 30 of 30 and 19 of 20 |
-| Metal-only ECO (start check, edits, route, used-spares list, layer comparison) | done; in CI with its rejection cases |
-| Equivalence of the ECO netlist | equal to the patched RTL (equivalence checking) and to its reference netlist (sign-off's equiv) |
-| New paths | setup at least +1.462 ns, hold at least +0.263 ns, every corner, both modes, no exception |
-| Release 2.1 hand-off views | written; slow model within 4 ps of the flat block; the LEF abstract equals release 2.0's |
-| Findings of the release 2.0 review (F1 to F5) | fixed: scan enable timed in shift mode against the tester's protocol; hand-off SDC check fails on an unconstrained endpoint; spare check sees every SRAM pin strip; verdict register distances measured (216 to 2,352 um, worst output slack 1.120 ns); one channel procedure, release 2.0 rebuilt equal to its record |
+| Release 2.1 sources folded into rtl/, model/, tb/, design.json and the interface; locked bench and limits at 5.714 ns | done; the lock comparison passes in the working folder |
+| Releases 2.0 and 2.1 from their commit (`make release-2.1`) | @REL21_STATE@ |
+| Lockstep with release 2.1's RTL | passes over 600,000 cycles (resets of each domain alone, APB traffic, one-bit CTRL writes of both bits, 33 shift stretches); fails on the bad case |
+| Baselines | release 2.1 at 5.714 ns: 167 failing endpoints, 163 of them SRAM reads, worst -0.407 ns; power 84.53 mW (run 20a), the goal |
+| SRAM clock advance (G3) | derived per macro type; SRAM clock branch; the clock check fails a pin below its type's figure (seen on release 2.1's layout) |
+| Power levers (G1) | hold entries behind gates, table reads only where used, three-entry window store: estimated 10.3 mW; the faster layout alone cost 2.31 mW (run 21a) |
+| Timing at 5.714 ns | met at every corner in both modes, no exception added, latency 16 |
+| Ports (G4) | budgets in ns kept; no verdict register moved; the distance check fails on setup or hold, not on distance |
+| Global route from the floorplan | 1,021 tracks over on the first pass to @GRT@; not 0 (`tb/pending`) |
+| Strip spare flip-flops' clock | a clock buffer beside each; @SPARE_CLOCK@ |
+| Spare AND2, MUX2, inverter within 300 um | @SPARE_REACH@ |
+| Monitor faults as sign-off faults | six committed; the bench catches five, the lockstep the sixth (`tb/pending`) |
+| IR drop share (G5) | 1% for the block, stated in the specification and integration notes |
+| Sign-off, views | @SIGNOFF_STATE@ |
 
-Open, carried to a later respin (their figures are release 2.0's, which
-release 2.1 keeps):
+Open:
 
-- The first pass of the global route ends with 754 tracks over the
-  adjusted capacity (aim 0), all on edges with free tracks.
-- The strip spare flip-flops are reached up to 0.98 ns after the mean clock
-  arrival, with 132.6 ps of slew (limit 150; 129.6 ps in release 2.1), which
-  gives 1.325 ns of register skew at the slow corner. Since `scan_en` is a
-  timed port in mode `shift`, whose registers include them, sign-off's port
-  skew figure is 0.98 ns (0.344 ns before); the clocks check passes.
-- The SRAM clock pins come 0.385 to 0.499 ns ahead at the slow corner,
-  against 0.58 ns asked.
-- The S0 to S6 window copies still take 34.4 mW of gated flip-flop power
-  (the specification's lever 3, not built).
-- Where only small strip groups stand, at the east ends of the SRAM pin
-  strips, the nearest unused AND2, MUX2 or inverter is up to 835 um away.
+- The first global route ends @GRT@ over the adjusted capacity on edges
+  that all have free tracks (aim 0); the detailed router ends with no
+  violation. Three floorplan changes took it from 1,021 tracks.
+- The bench misses the monitor fault that reads the bit three cycles late
+  at 5.714 ns; the lockstep catches it.
+- Sign-off's RTL comparison leaves six compare points of the pending
+  entries' count to random simulation, as in releases 1.1 and 2.1.
 
 ## Targets and results
 
@@ -108,28 +79,56 @@ release 2.0 figures from its release run (the clean checkout of commit
 676b614, whose layout equals run 14e's), release 2.1 figures from its
 release run (the clean checkout of commit cf346be,
 `runs/19_release21_excerpt.txt`), whose databases equal those of the
-working build's whole sign-off (`runs/17_signoff_excerpt.txt`).
+working build's whole sign-off (`runs/17_signoff_excerpt.txt`), and release
+3.0 figures from @R30_SOURCE@.
 
-| Target | Required | Frozen layout | ECO database | Release 1.1 database | Release 2.0 database | Release 2.1 database |
-|---|---|---|---|---|---|---|
-| Core clock | 155 MHz (6.45 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | met: +0.156 ns | met: +0.100 ns | met: +0.328 ns | met: +0.328 ns |
-| Hold | slow and fast corners, 50 ps uncertainty | met: +0.021 ns (fast) | met: +0.023 ns (fast) | met: +0.024 ns (fast) | met: +0.029 ns (fast) | met: +0.029 ns (fast) |
-| APB clock, scan shift | 50 MHz, 25 MHz | met in modes func and shift, every corner | met | met | met | met; `scan_en` also timed in mode shift against the tester's protocol (setup +5.722 ns) |
-| Throughput | one window a cycle, 155 Mpps | 155.04 Mpps (bench workload run) | same RTL, netlist equivalent | 155.04 Mpps, also with flag policies set | 155.04 Mpps (bench workload run) | 155.04 Mpps (patched bench), also with monitor set |
-| Verdict latency | fixed, at most 17 cycles | 16 cycles for every verdict, continuations included | same | same | 16 cycles for every verdict | 16 cycles for every verdict |
-| Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation | same netlist | 53,580 cells in the reference netlist (the patch adds 185) | 54,395 cells synthesized (the clock gates add about 600); 1,447 spare cells not counted | release 2.0's cells; 11 spare cells wired, none added |
-| Outline | 1.3 tall to wide, 62% starting utilization, at most 4,459,000 um2 | 1851.84 x 2407.86 um, 4,458,971 um2 | kept | kept | release 1.1's, kept; 63.2% starting utilization in it | release 2.0's, kept (frozen check) |
-| Static IR drop | 2% per rail | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW | 0.171% (2.05 mV) at 95.61 mW | 0.085% (1.02 mV) at 79.77 mW | 0.085% (1.02 mV) at 79.77 mW |
-| Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% | worst 34.5% | worst 38.9% (Metal1) | worst 38.9% (Metal1) |
-| Hold buffers | under 2% of cell area | 1.91% | 1.64% | 1.63% | met: 0.51% (964 buffers; aim 1.0%) | met: 0.51%; no spare used for hold |
-| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps | met; 90.1 ps | met; 132.6 ps | met; 129.6 ps |
-| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required | as required | as required | as required | as required |
-| DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) | same | same | same | same |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | 100% lines, 98.6% branches; 30 of 30 and 18 of 20 caught (bars 26 and 14); a bench patch catches one survivor, the other leaves the age of a freed entry, which no output reads | 100% lines, 98.6% branches on the patched RTL; 30 of 30 and 19 of 20 caught |
-| Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (equivalence checking and sign-off's equiv) | none; equal to the patched RTL and to its reference netlist (equivalence checking and sign-off's equiv) | none; equal to the head's RTL (CI); lockstep with release 1.1's RTL | none; equal to the patched RTL (equivalence checking) and to its reference netlist (sign-off's equiv) |
-| Workload power | release 2.0: at most 86.0 mW, same run and corner as release 1.1 | 93.07 mW | 95.27 mW | 95.61 mW | met: 79.77 mW | met: 79.77 mW |
-| Spare cells | about 75 groups, every cell within about 140 um | | | | 73 groups and 52 strip groups, 1.46% of cell area at placement; worst cell 132.6 um | 11 used in 5 groups; 68 full and 52 strip groups whole; every cell within 132.6 um of an unused spare |
-| Unchanged part | outside the listed edits, the kit-update ECO netlist | | | structural comparison passes: 209 cells added, 20 pins moved as listed, no cell moved or resized | ports, pins, pin order and outline as release 1.1 (frozen check) | base layers, clock tree, ports, pins, pin order and outline as release 2.0 (frozen check); Metal1 to Metal5 and Via1 to Via4 change |
+| Target | Required | Frozen layout | ECO database | Release 1.1 database | Release 2.0 database | Release 2.1 database | Release 3.0 database |
+|---|---|---|---|---|---|---|---|
+| Core clock | 175 MHz (5.714 ns) from release 3.0, 155 MHz (6.45 ns) before; setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | met: +0.156 ns | met: +0.100 ns | met: +0.328 ns | met: +0.328 ns | met: +@SETUP@ ns |
+| Hold | slow and fast corners, 50 ps uncertainty | met: +0.021 ns (fast) | met: +0.023 ns (fast) | met: +0.024 ns (fast) | met: +0.029 ns (fast) | met: +0.029 ns (fast) | met: +@HOLD@ ns (fast) |
+| APB clock, scan shift | 50 MHz, 25 MHz | met in modes func and shift, every corner | met | met | met | met; `scan_en` also timed in mode shift against the tester's protocol (setup +5.722 ns) | met; `scan_en` timed in mode shift against the tester's protocol (setup +@SHIFT@ ns) |
+| Throughput | one window a cycle, 175 Mpps from release 3.0, 155 Mpps before | 155.04 Mpps (bench workload run) | same RTL, netlist equivalent | 155.04 Mpps, also with flag policies set | 155.04 Mpps (bench workload run) | 155.04 Mpps (patched bench), also with monitor set | 175.01 Mpps (bench workload run), also with monitor set |
+| Verdict latency | fixed, at most 17 cycles | 16 cycles for every verdict, continuations included | same | same | 16 cycles for every verdict | 16 cycles for every verdict | 16 cycles for every verdict |
+| Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation | same netlist | 53,580 cells in the reference netlist (the patch adds 185) | 54,395 cells synthesized (the clock gates add about 600); 1,447 spare cells not counted | release 2.0's cells; 11 spare cells wired, none added | @SYNTH@ cells synthesized (the power levers add about 4,600); spare cells not counted |
+| Outline | 1.3 tall to wide, 62% starting utilization, at most 4,459,000 um2 | 1851.84 x 2407.86 um, 4,458,971 um2 | kept | kept | release 1.1's, kept; 63.2% starting utilization in it | release 2.0's, kept (frozen check) | release 2.1's, kept (frozen check) |
+| Static IR drop | 1% per rail from release 3.0 (the block's share of 2%), 2% before | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW | 0.171% (2.05 mV) at 95.61 mW | 0.085% (1.02 mV) at 79.77 mW | 0.085% (1.02 mV) at 79.77 mW | @IR@ |
+| Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% | worst 34.5% | worst 38.9% (Metal1) | worst 38.9% (Metal1) | @GRID@ |
+| Hold buffers | under 2% of cell area | 1.91% | 1.64% | 1.63% | met: 0.51% (964 buffers; aim 1.0%) | met: 0.51%; no spare used for hold | @HOLDSHARE@ |
+| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps | met; 90.1 ps | met; 132.6 ps | met; 129.6 ps | met; @SLEW@ ps |
+| Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required | as required | as required | as required | as required | as required |
+| DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) | same | same | same | same | same |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | 100% lines, 98.6% branches; 30 of 30 and 18 of 20 caught (bars 26 and 14); a bench patch catches one survivor, the other leaves the age of a freed entry, which no output reads | 100% lines, 98.6% branches on the patched RTL; 30 of 30 and 19 of 20 caught | 100% lines, 98.6% branches; 30 of 30 and 19 of 20 caught |
+| Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (equivalence checking and sign-off's equiv) | none; equal to the patched RTL and to its reference netlist (equivalence checking and sign-off's equiv) | none; equal to the head's RTL (CI); lockstep with release 1.1's RTL | none; equal to the patched RTL (equivalence checking) and to its reference netlist (sign-off's equiv) | none; equal to the RTL (equivalence checking and sign-off's equiv); lockstep with release 2.1's RTL |
+| Workload power | release 3.0: at most 84.53 mW (release 2.1's layout at 5.714 ns, same run and corner) under the ceiling of 90.0 mW; release 2.0: at most 86.0 mW | 93.07 mW | 95.27 mW | 95.61 mW | met: 79.77 mW | met: 79.77 mW | met: @POWER@ mW |
+| Spare cells | about 75 groups, every cell within about 140 um; from release 3.0 an unused AND2, MUX2 and inverter within 300 um | | | | 73 groups and 52 strip groups, 1.46% of cell area at placement; worst cell 132.6 um | 11 used in 5 groups; 68 full and 52 strip groups whole; every cell within 132.6 um of an unused spare | @SPARE@ |
+| Unchanged part | outside the listed edits, the kit-update ECO netlist | | | structural comparison passes: 209 cells added, 20 pins moved as listed, no cell moved or resized | ports, pins, pin order and outline as release 1.1 (frozen check) | base layers, clock tree, ports, pins, pin order and outline as release 2.0 (frozen check); Metal1 to Metal5 and Via1 to Via4 change | ports, pins, pin order and outline as release 2.1 (frozen check) |
+
+## Release 2.1
+
+Release 2.1 adds a log-only monitor mode to release 2.0 by a metal-only ECO
+from its spare cells (Specification, section Release 2.1: monitor mode by a
+metal-only ECO). Release 2.1 is commit 1ba8d73; its build files equal those
+of commit cf346be, from which `make release-2.1` builds and signs off both
+databases under `build/release/2.1`. A clean checkout of cf346be with an
+empty build folder and an empty `HOME` built release 1.1's databases and
+release 2.0's side by side (27 minutes), then ran `make signoff
+SIGNOFF_FLAGS=--release`, which signs off both databases with the release
+bars and runs their own checks (84 minutes in all): SIGNOFF PASS for
+release 2.0 and for release 2.1, 30 checks each and nothing pending (lock,
+rebuilt, levels and faults not applicable; the record check passed), and
+every own check passed, the ECO's start check, layer comparison,
+used-spares list and both equivalences included. Its DEFs equal the working
+build's by content (release 2.0 33a25b66..., release 2.1 26483a13...). The
+lines are in `runs/19_release21_excerpt.txt`.
+
+The ECO starts only from a release 2.0 database whose DEF and GDS layers
+equal those recorded from a clean build of 676b614, and it wires eleven
+spare cells of five groups (the monitor register, its write select, the
+CTRL read-back, the ID revision and the verdict gate, with two repeaters):
+no cell added, moved or resized, no spare used for hold, only Metal1 to
+Metal5 and Via1 to Via4 changed (Run record, Release 2.1). Its netlist is
+proved equal to the patched RTL, and to a reference netlist made of the
+release 2.0 synthesis with the same edits.
 
 ## Release 2.0
 
@@ -302,61 +301,48 @@ is the project's sign-off.
 
 `make check` runs the head's line alone: the sign-off command's lock,
 design, bench, coverage and mutant checks; the comparison of the bench runs
-with release 1.1's twelve and its rejection of a dropped run; the bench's
-rejection of an inverted fragment valid bit (the fragments run); the lockstep
-simulation of release 1.1's RTL against the head's and its rejection of a
-gate without its ageing term; the kit update and its rejection of a bad
-technology LEF; synthesis and the equivalence of its netlist with the RTL;
-the layout flow through detailed routing and the flow check (unmatched
-constraints, unconstrained endpoints, macros, supplies, unrouted nets,
-router violations, negative slack) with its rejection of a bad layout; the
-floorplan check, which compares every pin with release 1.1's list, and its
-rejection of a bad floorplan; the sign-off command's early check of the
-placed design; the spare cell check on the placed and the final layout and
-its rejection of bad spare cells; the equivalence of the final netlist with
-the RTL; the last repairs on the sign-off extraction (`make hold`) and the
-equivalence of their netlist; the banned-cell check and its rejection; the
-hold share; the scan shift simulation through all 17 chains, which also
-fails on a flip-flop off every chain; the four-state reset check; and each
-own check's rejection of its bad input. For release 2.1 it also runs the
-patched bench's twelve runs, the comparison of its runs with release 1.1's
-(every release 1.1 run still leads one) and its rejection of a dropped run,
-and the sign-off command's function checks of the patched design (bench,
-coverage, mutants); on the release 2.0 database that it builds, the ECO's
-start check and its rejection of a changed start, the ECO itself, the
-comparison of the used-spares list, the layer comparison and its rejection
-of a changed base layer, the equivalence of the ECO netlist with the patched
-RTL and of the reference netlist with it, and the spare cell check with the
-used-spares list; and the spare cell check's rejections of a missing strip
-group and of an unlisted used spare. The function checks run beside the
-layout chain (6 and 8 threads). `make check` on a clean clone of commit
-9576158 (the release 2.1 steps included) with an empty `HOME` passed
-43 steps in 758 seconds, 12.6 minutes, within the aim of 30 minutes (853
-seconds for commit 0fbdbef beside a whole sign-off run). The landing of commit 1f4a859 passed CI in 547
-seconds.
+with release 2.1's twelve (every release 1.1 run still leads one) and its
+rejection of a dropped run; the bench's rejection of an inverted fragment
+valid bit; the lockstep simulation of release 2.1's RTL against the head's
+and its rejection of a gate without its ageing term; the kit update and its
+rejection of a bad technology LEF; synthesis and the equivalence of its
+netlist with the RTL; the layout flow through detailed routing and the flow
+check (unmatched constraints, unconstrained endpoints, macros, supplies,
+unrouted nets, router violations, the first global route's overflow,
+negative slack) with its rejection of a bad layout; the floorplan check,
+which compares every pin with the pin list, and its rejection of a bad
+floorplan; the sign-off command's early check of the placed design; the
+spare cell check on the placed and the final layout and its rejection of
+bad spare cells; the equivalence of the final netlist with the RTL; the last
+repairs on the sign-off extraction (`make hold`) and the equivalence of
+their netlist; the banned-cell check and its rejection; the hold share; the
+clock figures of the final layout with the SRAM clock advance check; the
+verdict register distances; the scan shift simulation through all 17
+chains, which also fails on a flip-flop off every chain; the four-state
+reset check; and each own check's rejection of its bad input. The function
+checks run beside the layout chain (6 and 8 threads). @CI_TIME@
 
 | Target | What it does |
 |---|---|
 | `make check` | the checks of every landing |
 | `make synth` | synthesis to `build/synth/rag_guard.v` on the updated kit |
 | `make floorplan`, `place`, `cts`, `grt`, `route`, `gds` | the layout flow, each stage redone only when its inputs change (`grt` stops after global routing) |
-| `make hold` | the last repairs of the routed design on the sign-off extraction, which give the release 2.0 database |
-| `make signoff` | the whole sign-offs of the release 2.0 and 2.1 databases, each with its own checks; release 1.1's database is built from its commit first, for release 2.0's frozen check |
-| `make monitor-src`, `monitor-bench`, `monitor-function` | release 2.1's patched sources, its bench runs, and the sign-off command's function checks of them |
-| `make monitor-eco` | the metal-only ECO of release 2.1 on the release 2.0 database, after its start check (`monitor-start-check`) |
-| `make monitor-layers`, `monitor-used`, `monitor-paths`, `monitor-picture` | the masks that change, the used-spares list against the committed one, setup and hold of the new paths, and the picture with the used spares marked |
-| `make equiv-monitor`, `equiv-monitor-synth` | the ECO netlist and the reference netlist against the patched RTL |
-| `make signoff-monitor` | the whole sign-off of the release 2.1 database and its own checks |
-| `make handoff` | the views of releases 2.0 and 2.1 for the chip top |
-| `make release-1.1`, `release-1.0` | a release commit's files extracted under `build/release/`, built and signed off there with the release bars (`release-build-1.1` builds only) |
+| `make hold` | the last repairs of the routed design on the sign-off extraction, which give the release 3.0 database |
+| `make signoff` | the whole sign-off of the release 3.0 database and its own checks; release 2.1's database is built from its commit first, for the frozen check |
+| `make handoff` | the views of release 3.0 for the chip top |
+| `make release-2.1`, `release-1.1`, `release-1.0` | a release commit's files extracted under `build/release/`, built and signed off there with the release bars (`release-build-NAME` builds only); 2.1's commit holds releases 2.0 and 2.1, 1.1's releases 1.0 and 1.1 |
+| `make endpoint-groups ENDPOINT_VARIANT=NAME` | every failing setup endpoint of a final layout at the slow corner, grouped by kind and stage |
+| `make sram-read SRAM_READ_LAYOUT=DIR`, `make sram-advance` | the SRAM read paths of a routed layout, and the clock advance that each macro type needs |
+| `make clocks-final`, `make clocks-signoff` | the clock figures with the SRAM clock advance check, on the flow's or sign-off's extraction |
+| `make port-distance` | each verdict pin's register, its distance from the pin, and the output's setup and hold slack |
 | `make power-breakdown POWER_DIR=... POWER_DEF=...` | sign-off's power by group and unit |
-| `make pin-list` | the pin list of release 1.1, from its final database |
-| `make bench-runs`, `make lockstep` | the bench runs against release 1.1's, and release 1.1's RTL against the head's in lockstep |
-| `make correlation`, `make clocks-signoff` | the flow's slack per mode and corner, and the clock figures, beside sign-off's extraction |
+| `make setup` | the setup repair of release 2.1's database at 5.714 ns (run record, Release 2.1 power at 5.714 ns) |
+| `make pin-list` | the pin list, from release 1.1's final database |
+| `make bench-runs`, `make lockstep` | the bench runs against release 2.1's, and release 2.1's RTL against the head's in lockstep |
+| `make correlation` | the flow's slack per mode and corner beside sign-off's extraction |
 | `make picture` | the layout picture |
 | `make bench` | the testbench's twelve runs in the simulator |
-| `make own-checks` | scan shift, reset X check, lockstep with release 1.1, hold-buffer share, grid current density, spare cells; `SPARE_USED=FILE` gives the spare cell and hold share checks a used-spares list |
-| `make port-distance` | each verdict pin's register, its distance from the pin and the output budget's slack, on the release 2.0 database |
+| `make own-checks` | scan shift, reset X check, lockstep with release 2.1, hold-buffer share, grid current density, spare cells, SRAM clock advance and verdict register distances on sign-off's extraction |
 
 `build/` holds every output and is never committed.
 
@@ -365,10 +351,10 @@ seconds.
 | Document | Contents |
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | the design: pipeline, units, memories, clocks, floorplan, budgets |
-| [doc/interface.rst](doc/interface.rst) | ports, registers, verdicts, reason codes, and the outcome where requests meet; release 2.1's version is written by `make monitor-src` from `eco/monitor/interface.patch` |
+| [doc/interface.rst](doc/interface.rst) | ports, registers, verdicts, reason codes, and the outcome where requests meet |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | the chip team's notes: outline, pins, supply feed, clocks, budgets, test, views |
 | [doc/pin_map.rst](doc/pin_map.rst) | the pin map by edge, generated from the frozen database |
-| [runs/](runs/) | the record of each run that decided something, and `table.csv` of all layout runs; release 1.1 in `runs/10_flags_eco.rst`, release 2.0 in `runs/12_power_breakdown.rst` to `runs/14_hold_and_channels.rst`, release 2.1 in `runs/17_monitor_eco.rst` and `runs/18_scan_enable.rst` |
+| [runs/](runs/) | the record of each run that decided something, and `table.csv` of all layout runs; release 1.1 in `runs/10_flags_eco.rst`, release 2.0 in `runs/12_power_breakdown.rst` to `runs/14_hold_and_channels.rst`, release 2.1 in `runs/17_monitor_eco.rst` and `runs/18_scan_enable.rst`, release 3.0 in `runs/20_power_baseline.rst` and `runs/21_release30_layout.rst` |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which one runs each step |
 | [tb/pending](tb/pending) | every item not yet met, with its figure |
