@@ -79,15 +79,20 @@ foreach bterm [$block getBTerms] {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
 
+    # a search frees the paths of the one before, so each is read at once
     set path [lindex [find_timing_paths -to [get_ports $port] -path_delay max -corner slow] 0]
-    set hold_path [lindex [find_timing_paths -to [get_ports $port] -path_delay min -corner fast] 0]
-    if {$path eq "" || $hold_path eq ""} {
+    if {$path eq ""} {
         puts "FAIL $port: no timed path"
         exit 1
     }
     set slack [get_property $path slack]
-    set hold [get_property $hold_path slack]
     regsub {/[^/]+$} [get_full_name [get_property $path startpoint]] {} start
+    set hold_path [lindex [find_timing_paths -to [get_ports $port] -path_delay min -corner fast] 0]
+    if {$hold_path eq ""} {
+        puts "FAIL $port: no timed hold path"
+        exit 1
+    }
+    set hold [get_property $hold_path slack]
     # the database escapes the brackets of a name, the timer does not
     set name [string map {\\ {}} [$register getName]]
     if {$start ne $name} {
