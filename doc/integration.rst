@@ -463,12 +463,12 @@ top:
   top times the block with them at 5.714 ns.
 * Pins. Ports, pin shapes and their order, the outline and the supply feed
   points are release 2.1's (the sign-off's frozen check against release
-  2.1's final DEF). @LEF_NOTE@
+  2.1's final DEF). The LEF abstract of release 3.0 is not yet written (`make handoff` not run on it).
 * Function. Release 2.1's, with the register map and the ID (revision 2);
   latency 16 cycles and one window a cycle. The interface gives the range
   of verdicts around a CTRL write at 5.714 ns.
 * Supply. The block holds its static drop within 1% (12 mV) from the feed
-  points (section Supply), @IR_NOTE@, and its workload power is @POWER@ mW
+  points (section Supply), at 0.120% (1.45 mV) in the working build of commit 7ab628f, and its workload power is 77.31 mW
   at the typical corner.
 
 Not checked at block level

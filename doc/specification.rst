@@ -2276,9 +2276,16 @@ for each pin, and exits with an error on any shortfall. On release 2.1's
 final layout (``make clocks-advance-bad-caught``) every one of the 13 read
 clock pins fails, at 0.482 to 0.575 ns against 0.863 to 0.978 ns.
 
-The figures rest on release 2.1's wires, slews and capture latencies, and
-``make sram-read SRAM_READ_LAYOUT=DIR`` followed by ``make sram-advance``
-gives them for another routed layout. Clock to DOUT is read at the whole
+The figures above rest on release 2.1's wires, slews and capture
+latencies, and ``make sram-read SRAM_READ_LAYOUT=DIR`` followed by ``make
+sram-advance`` gives them for another routed layout. ``flow/sram_advance.txt``
+now holds those of release 3.0's final layout, whose SRAM clock branch
+starts at the ``clk`` port, the common point of both sides: 0.902 ns for the
+table macros, 0.992 ns for the pending buffer and 1.027 ns for the two-port
+macros, against which the clock check holds each pin. Every SRAM read clock
+pin of that layout stands 1.08 to 1.28 ns ahead of its earliest capture
+register, and the worst read path has 0.246 ns of slack with the flow's
+extraction. Clock to DOUT is read at the whole
 DOUT net capacitance, where the timer drives an effective capacitance, so
 it comes out up to 6 ps above the timer's.
 

@@ -47,8 +47,10 @@ Run   Change                                                       First GR  Flo
 21b   the power levers; back-end channels 140 and 100 um           167       -0.045     not run       not run      not run
 21c   strip spare clock buffer; trunk of drive-16 repeaters,       154       -0.075     -0.066        met          not run
       1.10 ns ahead of the mean
-21d   1.15 ns ahead of the earliest capture register; east margin  222       +0.074     met           met          see below
+21d   1.15 ns ahead of the earliest capture register; east margin  222       +0.074     +0.073        +0.032       77.74
       closed to signal wires
+21e   1.25 ns ahead; strip clock buffers raised while estimated    233       +0.246     +0.244        +0.026       77.31
+      later than 0.10 ns before the mean
 ===== ============================================================ ========= ========== ============= ============ =========
 
 The first global route's overflow is in tracks over the adjusted capacity,
@@ -123,8 +125,46 @@ round, while the net above has room. A latency on the buffers' inputs for
 the tree builder was also tried: it built chains of nine ``sg13g2_buf_2`` on
 their branches, which the hold stage then padded, and was not kept.
 
+Closure
+-------
+
+Run 21e is the head's layout (working build of commit 7ab628f). Its whole
+sign-off with ``--record`` gave SIGNOFF OPEN, 29 checks passed and the
+faults check open on the one fault that ``tb/pending`` lists::
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  goals        6 of 6 items passed
+   OPEN  faults       6 of 7 items passed
+   SIGNOFF OPEN rag_guard (not signed off): 29 passed; open: faults; not applicable: lock, rebuilt, levels, record
+
+============================= ================ =================
+Figure                        Release 2.1      Release 3.0 (21e)
+============================= ================ =================
+period                        6.45 ns          5.714 ns
+setup, slow corner            +0.328 ns        +0.244 ns
+hold, fast corner             +0.029 ns        +0.026 ns
+workload power, typical       79.77 mW         77.31 mW
+synthesized cells             54,406           59,167
+cell area                     1,749,532 um2    1,809,833 um2
+clock slew, typical           129.6 ps         84.8 ps
+register skew, slow           1.325 ns         0.590 ns
+static drop                   1.02 mV          1.45 mV
+============================= ================ =================
+
+With the power levers the layout draws 77.31 mW, 7.22 mW under the goal
+and 9.53 mW under run 21a, which had the same function without them; the
+levers' estimate was 10.3 mW. Every SRAM read clock pin stands 1.08 to 1.28
+ns ahead of its earliest capture register. The strip spare flip-flops
+arrive 2.065 to 2.570 ns at the slow corner, against 1.980 to 2.552 ns for
+the other registers, 18 ps past the latest. Hold buffers take 0.18% of the
+cell area. The first global route ends 233 tracks over.
+
 Not checked
 -----------
+
+The hand-off views of release 3.0 were not written, and no clean checkout
+ran its release sign-off.
 
 The density of the window store was not judged apart from the whole
 placement: every run placed and legalized at 66 to 68% utilization.

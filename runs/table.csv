@@ -53,3 +53,4 @@ run,record,stage reached,placed setup WNS ns,flow setup WNS ns,flow setup TNS ns
 21b,21_release30_layout,gds (hold),,-0.045,-0.160,0.034,167,636,0,,,not run,not run,power levers; back-end channels 140 and 100 um
 21c,21_release30_layout,sign-off (part),,-0.075,-0.265,0.033,154,,0,,,-0.066,met,strip spare clock buffers; trunk of drive-16 repeaters; branch 1.10 ns ahead of the mean
 21d,21_release30_layout,sign-off,,0.074,0,0.032,222,,0,1809597,,0.073,0.032,branch 1.15 ns ahead of the earliest capture register; east margin closed to signal wires; 77.74 mW
+21e,21_release30_layout,sign-off,,0.246,0,0.031,233,,0,1809833,0.18%,0.244,0.026,strip spare clock buffers raised while estimated later than 0.10 ns before the mean; branch 1.25 ns ahead of the earliest capture register; 77.31 mW

@@ -33,7 +33,21 @@ port, aimed 1.25 ns ahead of each channel's earliest capture register.
 Releases 2.0 and 2.1 build from their commit (`make release-2.1`), as 1.0
 and 1.1 do from theirs.
 
-@STATUS_RUN@
+Release 3.0 is not yet marked: no clean checkout has run `make signoff
+SIGNOFF_FLAGS=--release` on it. Its working build (commit 7ab628f, the
+layout of run 21e) ran the whole sign-off with `--record`: SIGNOFF OPEN,
+29 checks passed, the faults check open on the one fault that `tb/pending`
+lists (the bench misses the monitor bit read three cycles late; the
+lockstep catches it), lock, rebuilt and levels not applicable, and the
+figures recorded in `runs/signoff.csv`. Setup is met by +0.244 ns at the
+slow corner and hold by +0.026 ns at the fast one, in both modes, with no
+exception added; workload power 77.31 mW against the goal of 84.53 mW. The
+own checks passed on it: scan shift through 17 chains, the four-state
+reset check, the lockstep with release 2.1's RTL, hold buffers 0.18% of
+cell area, spare cells, the SRAM clock advance and the verdict register
+distances (Run record, Release 3.0 layout; `runs/21_signoff_excerpt.txt`).
+`make check` on a clean clone of commit 7ab628f with an empty `HOME`
+passed 31 steps in 835 seconds.
 
 | Release | Commit | Build files equal to | Databases |
 |---|---|---|---|
@@ -41,28 +55,28 @@ and 1.1 do from theirs.
 | 1.1 | 5bf0f6b | c88cc78 | the two of 1.0 and the RA flag policy ECO |
 | 2.0 | 883376b | 676b614 | the power respin on the updated kit |
 | 2.1 | 1ba8d73 | cf346be | release 2.0 and its monitor mode ECO |
-| 3.0 | @R30_COMMIT@ | @R30_BUILD@ | the 175 MHz layout of the release 2.1 function |
+| 3.0 | not marked | (working build 7ab628f) | the 175 MHz layout of the release 2.1 function |
 
 | Work | State |
 |---|---|
 | Release 2.1 sources folded into rtl/, model/, tb/, design.json and the interface; locked bench and limits at 5.714 ns | done; the lock comparison passes in the working folder |
-| Releases 2.0 and 2.1 from their commit (`make release-2.1`) | @REL21_STATE@ |
+| Releases 2.0 and 2.1 from their commit (`make release-2.1`) | a clean checkout of commit b2de23b ran `make release-2.1` in 94 minutes: SIGNOFF PASS for releases 2.0 and 2.1 (30 checks each) and every own check (`runs/22_release21_rerun_excerpt.txt`) |
 | Lockstep with release 2.1's RTL | passes over 600,000 cycles (resets of each domain alone, APB traffic, one-bit CTRL writes of both bits, 33 shift stretches); fails on the bad case |
 | Baselines | release 2.1 at 5.714 ns: 167 failing endpoints, 163 of them SRAM reads, worst -0.407 ns; power 84.53 mW (run 20a), the goal |
 | SRAM clock advance (G3) | derived per macro type; SRAM clock branch; the clock check fails a pin below its type's figure (seen on release 2.1's layout) |
 | Power levers (G1) | hold entries behind gates, table reads only where used, three-entry window store: estimated 10.3 mW; the faster layout alone cost 2.31 mW (run 21a) |
 | Timing at 5.714 ns | met at every corner in both modes, no exception added, latency 16 |
 | Ports (G4) | budgets in ns kept; no verdict register moved; the distance check fails on setup or hold, not on distance |
-| Global route from the floorplan | 1,021 tracks over on the first pass to @GRT@; not 0 (`tb/pending`) |
-| Strip spare flip-flops' clock | a clock buffer beside each; @SPARE_CLOCK@ |
-| Spare AND2, MUX2, inverter within 300 um | @SPARE_REACH@ |
+| Global route from the floorplan | 1,021 tracks over on the first pass to 233 tracks; not 0 (`tb/pending`) |
+| Strip spare flip-flops' clock | a clock buffer beside each; the flip-flops arrive 2.065 to 2.570 ns at the slow corner, against 1.980 to 2.552 ns for the other registers (18 ps past the latest), register skew 0.590 ns (1.325 ns in release 2.0) |
+| Spare AND2, MUX2, inverter within 300 um | every cell within 146.4 um (AND2), 151.9 um (MUX2) and 149.9 um (inverter) of an unused one; the spare cell check fails past 300 um |
 | Monitor faults as sign-off faults | six committed; the bench catches five, the lockstep the sixth (`tb/pending`) |
 | IR drop share (G5) | 1% for the block, stated in the specification and integration notes |
-| Sign-off, views | @SIGNOFF_STATE@ |
+| Sign-off, views | whole sign-off of the working build: SIGNOFF OPEN, only the listed fault open; the release run and `make handoff` of release 3.0 not run |
 
 Open:
 
-- The first global route ends @GRT@ over the adjusted capacity on edges
+- The first global route ends 233 tracks over the adjusted capacity on edges
   that all have free tracks (aim 0); the detailed router ends with no
   violation. Three floorplan changes took it from 1,021 tracks.
 - The bench misses the monitor fault that reads the bit three cycles late
@@ -80,27 +94,27 @@ release 2.0 figures from its release run (the clean checkout of commit
 release run (the clean checkout of commit cf346be,
 `runs/19_release21_excerpt.txt`), whose databases equal those of the
 working build's whole sign-off (`runs/17_signoff_excerpt.txt`), and release
-3.0 figures from @R30_SOURCE@.
+3.0 figures from the working build's whole sign-off of commit 7ab628f (`runs/21_signoff_excerpt.txt`).
 
 | Target | Required | Frozen layout | ECO database | Release 1.1 database | Release 2.0 database | Release 2.1 database | Release 3.0 database |
 |---|---|---|---|---|---|---|---|
-| Core clock | 175 MHz (5.714 ns) from release 3.0, 155 MHz (6.45 ns) before; setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | met: +0.156 ns | met: +0.100 ns | met: +0.328 ns | met: +0.328 ns | met: +@SETUP@ ns |
-| Hold | slow and fast corners, 50 ps uncertainty | met: +0.021 ns (fast) | met: +0.023 ns (fast) | met: +0.024 ns (fast) | met: +0.029 ns (fast) | met: +0.029 ns (fast) | met: +@HOLD@ ns (fast) |
-| APB clock, scan shift | 50 MHz, 25 MHz | met in modes func and shift, every corner | met | met | met | met; `scan_en` also timed in mode shift against the tester's protocol (setup +5.722 ns) | met; `scan_en` timed in mode shift against the tester's protocol (setup +@SHIFT@ ns) |
+| Core clock | 175 MHz (5.714 ns) from release 3.0, 155 MHz (6.45 ns) before; setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | met: +0.156 ns | met: +0.100 ns | met: +0.328 ns | met: +0.328 ns | met: +0.244 ns |
+| Hold | slow and fast corners, 50 ps uncertainty | met: +0.021 ns (fast) | met: +0.023 ns (fast) | met: +0.024 ns (fast) | met: +0.029 ns (fast) | met: +0.029 ns (fast) | met: +0.026 ns (fast) |
+| APB clock, scan shift | 50 MHz, 25 MHz | met in modes func and shift, every corner | met | met | met | met; `scan_en` also timed in mode shift against the tester's protocol (setup +5.722 ns) | met; `scan_en` timed in mode shift against the tester's protocol (setup +5.541 ns) |
 | Throughput | one window a cycle, 175 Mpps from release 3.0, 155 Mpps before | 155.04 Mpps (bench workload run) | same RTL, netlist equivalent | 155.04 Mpps, also with flag policies set | 155.04 Mpps (bench workload run) | 155.04 Mpps (patched bench), also with monitor set | 175.01 Mpps (bench workload run), also with monitor set |
 | Verdict latency | fixed, at most 17 cycles | 16 cycles for every verdict, continuations included | same | same | 16 cycles for every verdict | 16 cycles for every verdict | 16 cycles for every verdict |
-| Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation | same netlist | 53,580 cells in the reference netlist (the patch adds 185) | 54,395 cells synthesized (the clock gates add about 600); 1,447 spare cells not counted | release 2.0's cells; 11 spare cells wired, none added | @SYNTH@ cells synthesized (the power levers add about 4,600); spare cells not counted |
+| Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation | same netlist | 53,580 cells in the reference netlist (the patch adds 185) | 54,395 cells synthesized (the clock gates add about 600); 1,447 spare cells not counted | release 2.0's cells; 11 spare cells wired, none added | 59,167 cells synthesized (the power levers add about 4,600); spare cells not counted |
 | Outline | 1.3 tall to wide, 62% starting utilization, at most 4,459,000 um2 | 1851.84 x 2407.86 um, 4,458,971 um2 | kept | kept | release 1.1's, kept; 63.2% starting utilization in it | release 2.0's, kept (frozen check) | release 2.1's, kept (frozen check) |
-| Static IR drop | 1% per rail from release 3.0 (the block's share of 2%), 2% before | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW | 0.171% (2.05 mV) at 95.61 mW | 0.085% (1.02 mV) at 79.77 mW | 0.085% (1.02 mV) at 79.77 mW | @IR@ |
-| Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% | worst 34.5% | worst 38.9% (Metal1) | worst 38.9% (Metal1) | @GRID@ |
-| Hold buffers | under 2% of cell area | 1.91% | 1.64% | 1.63% | met: 0.51% (964 buffers; aim 1.0%) | met: 0.51%; no spare used for hold | @HOLDSHARE@ |
-| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps | met; 90.1 ps | met; 132.6 ps | met; 129.6 ps | met; @SLEW@ ps |
+| Static IR drop | 1% per rail from release 3.0 (the block's share of 2%), 2% before | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW | 0.171% (2.05 mV) at 95.61 mW | 0.085% (1.02 mV) at 79.77 mW | 0.085% (1.02 mV) at 79.77 mW | 0.120% (1.45 mV) at 77.31 mW |
+| Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% | worst 34.5% | worst 38.9% (Metal1) | worst 38.9% (Metal1) | met: worst 48.5% of the limit (Metal1) |
+| Hold buffers | under 2% of cell area | 1.91% | 1.64% | 1.63% | met: 0.51% (964 buffers; aim 1.0%) | met: 0.51%; no spare used for hold | met: 0.18% (aim 1.0%) |
+| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps | met; 90.1 ps | met; 132.6 ps | met; 129.6 ps | met; 84.8 ps |
 | Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required | as required | as required | as required | as required | as required |
 | DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) | same | same | same | same | same |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | 100% lines, 98.6% branches; 30 of 30 and 18 of 20 caught (bars 26 and 14); a bench patch catches one survivor, the other leaves the age of a freed entry, which no output reads | 100% lines, 98.6% branches on the patched RTL; 30 of 30 and 19 of 20 caught | 100% lines, 98.6% branches; 30 of 30 and 19 of 20 caught |
 | Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (equivalence checking and sign-off's equiv) | none; equal to the patched RTL and to its reference netlist (equivalence checking and sign-off's equiv) | none; equal to the head's RTL (CI); lockstep with release 1.1's RTL | none; equal to the patched RTL (equivalence checking) and to its reference netlist (sign-off's equiv) | none; equal to the RTL (equivalence checking and sign-off's equiv); lockstep with release 2.1's RTL |
-| Workload power | release 3.0: at most 84.53 mW (release 2.1's layout at 5.714 ns, same run and corner) under the ceiling of 90.0 mW; release 2.0: at most 86.0 mW | 93.07 mW | 95.27 mW | 95.61 mW | met: 79.77 mW | met: 79.77 mW | met: @POWER@ mW |
-| Spare cells | about 75 groups, every cell within about 140 um; from release 3.0 an unused AND2, MUX2 and inverter within 300 um | | | | 73 groups and 52 strip groups, 1.46% of cell area at placement; worst cell 132.6 um | 11 used in 5 groups; 68 full and 52 strip groups whole; every cell within 132.6 um of an unused spare | @SPARE@ |
+| Workload power | release 3.0: at most 84.53 mW (release 2.1's layout at 5.714 ns, same run and corner) under the ceiling of 90.0 mW; release 2.0: at most 86.0 mW | 93.07 mW | 95.27 mW | 95.61 mW | met: 79.77 mW | met: 79.77 mW | met: 77.31 mW |
+| Spare cells | about 75 groups, every cell within about 140 um; from release 3.0 an unused AND2, MUX2 and inverter within 300 um | | | | 73 groups and 52 strip groups, 1.46% of cell area at placement; worst cell 132.6 um | 11 used in 5 groups; 68 full and 52 strip groups whole; every cell within 132.6 um of an unused spare | 73 groups and 52 strip groups, each strip group with an AND2, MUX2 and inverter; every cell within 132.3 um of a spare and within 152 um of an unused AND2, MUX2 and inverter |
 | Unchanged part | outside the listed edits, the kit-update ECO netlist | | | structural comparison passes: 209 cells added, 20 pins moved as listed, no cell moved or resized | ports, pins, pin order and outline as release 1.1 (frozen check) | base layers, clock tree, ports, pins, pin order and outline as release 2.0 (frozen check); Metal1 to Metal5 and Via1 to Via4 change | ports, pins, pin order and outline as release 2.1 (frozen check) |
 
 ## Release 2.1
@@ -320,7 +334,7 @@ clock figures of the final layout with the SRAM clock advance check; the
 verdict register distances; the scan shift simulation through all 17
 chains, which also fails on a flip-flop off every chain; the four-state
 reset check; and each own check's rejection of its bad input. The function
-checks run beside the layout chain (6 and 8 threads). @CI_TIME@
+checks run beside the layout chain (6 and 8 threads). `make check` on a clean clone of commit 7ab628f with an empty `HOME` passed 31 steps in 835 seconds, 13.9 minutes, within the aim of 30 minutes.
 
 | Target | What it does |
 |---|---|
