@@ -2305,14 +2305,14 @@ clock port:
   channel mouths, each channel buffer driven from the trunk segment beside
   it;
 * delay pads (``sg13g2_buf_2``) in front of each channel buffer, so that
-  the channel's SRAM clock pins arrive ``SRAM_CLOCK_ADVANCE`` (1.15 ns)
+  the channel's SRAM clock pins arrive ``SRAM_CLOCK_ADVANCE`` (1.25 ns)
   ahead of the earliest register that captures their read data, at the
   slow corner with the placement's wire estimates.
 
 The pads are set in up to three rounds, each from the delay that the
 round before measured, and each channel is aimed separately, since the
 trunk reaches the back end last. Every cell of the branch is kept from
-timing repair. The figure of 1.15 ns stands above the advance that each
+timing repair. The figure of 1.25 ns stands above the advance that each
 macro type needs (subsection SRAM clock advance at 5.714 ns), since the
 capture registers' arrivals and the wires move between the tree stage and
 the final extraction. More advance shortens the SRAM input paths and
