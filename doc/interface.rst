@@ -27,8 +27,10 @@ hdr_tag        10    for a continuation, the tag that its hold verdict returned
 ============== ===== ==================================================================
 
 A first window starts at L3 byte 0. A continuation starts at the L3 offset
-that the hold verdict gave in ``vd_resume``. Bytes past the end of the packet
-are ignored. All inputs are sampled on the rising edge of ``clk`` and are
+that the hold verdict gave in ``vd_resume``. The RA checks and the option
+walk ignore bytes past the end of the packet. The header walk and the class
+do not consult *E*, so headers that lie past it are walked from the window's
+bytes. All inputs are sampled on the rising edge of ``clk`` and are
 registered at the port.
 
 Verdict (east edge, ``clk``)
@@ -119,7 +121,9 @@ Any other value is the upper-layer protocol. A seventh extension header is a
 chain error, wherever it starts, since the sixth header's next-header field
 already names it. Every header starts at a multiple of 8 bytes. The packet end *E*
 is 40 plus the payload length (bytes 4 and 5), or 4,095 when the payload
-length is 0, and every length is saturated at 4,095. The window covers L3
+length is 0. *E* is saturated at 4,095, and an option's end is compared with
+*E* as it is, so an option that ends beyond *E* is MALFORMED even where its end
+is above 4,095. The window covers L3
 bytes *B* to *B* + 127, where *B* is 0 for a first window and the resume
 offset for a continuation.
 
@@ -176,6 +180,8 @@ non-first fragment        the recorded verdict of its first fragment, else pass
 other                     pass
 ========================= ======================================================================
 
+A chain error is dropped with CHAIN whatever CTRL.enable is.
+
 An RA is MALFORMED when its code (byte 1) is not 0, when *E* is less than the
 ICMPv6 offset plus 16, or when an option checked in this window has length 0,
 ends beyond *E*, or is a prefix-information option (type 3) whose length is
@@ -185,8 +191,9 @@ length *L* of at most 64, has *L* no longer than the option's prefix length
 and equals the option's prefix (bytes 16 to 23) in its first *L* bits.
 
 A packet whose lookup was displaced by a table access (see `Table access`_)
-is dropped with BUSY whatever its class; only guarded packets and IPv6
-packets with an open walk make lookups.
+is dropped with BUSY whatever its class. Lookups are made by windows that
+reach a guarded class, by option continuations, and by IPv6 first windows
+whose walk is open.
 
 RA options and holds
 ~~~~~~~~~~~~~~~~~~~~
@@ -204,8 +211,12 @@ The option walk goes from the first option; for each slot, in order:
 After *N* slots, an option still starting before *E* is an overrun too. An RA
 with an overrun that has failed no check gets a hold verdict with reason
 HOLD_OPTIONS and ``vd_resume`` at the L3 offset of the first unchecked option.
-Its continuation checks DISABLED and then only its own window's options, by
-the same walk, starting at window byte 0; it may be held again.
+Its continuation checks BUSY, DISABLED and then only its own window's
+options, by the same walk, starting at window byte 0; it may be held again.
+
+A continuation is checked and counted with its own ``hdr_port`` and
+``hdr_profile``, apart from the source table result, which a chain
+continuation takes from its first window's lookup.
 
 A packet with an open walk that has failed no check gets a hold with reason
 HOLD_CHAIN and ``vd_resume`` at the L3 offset of the header that was not
@@ -369,7 +380,9 @@ entry has generation 1. A continuation frees its entry when its window
 enters (edge 1), so a tag is good for one continuation. Ageing frees an
 entry that waits too long: a tick occurs every AGE cycles, and an entry is
 freed at the third tick after its allocation, so it lives between 2 x AGE and
-3 x AGE cycles. AGE = 0 stops ageing. Holds write their entries through a
+3 x AGE cycles. AGE = 0 stops ageing. A new AGE applies from the next cycle:
+the next tick comes AGE cycles after the last one, or in the next cycle if
+that time has already passed. Holds write their entries through a
 two-entry queue that drains in cycles with no continuation. A continuation
 whose entry is still queued reads it from the queue, including one that
 arrives in the first cycle after its hold verdict.
@@ -552,7 +565,9 @@ way is completed, never cut short. ``clk`` must run while ``rst_n`` is low.
 Windows sampled before the third rising edge of ``clk`` after ``rst_n``
 rises are ignored; the window at that edge is taken. Windows in the pipeline
 when reset takes effect get no verdict. The source and prefix tables keep
-their contents.
+their contents. A core reset stops a table clear under way. Every row is left
+whole, the rows already cleared stay cleared, the others keep their contents,
+and STATUS[0] reads 0.
 
 An APB transfer whose access phase begins while the core is in reset, as seen
 through a two-stage synchronizer in ``pclk``, completes at once with

@@ -426,8 +426,8 @@ inputs:
 * MALFORMED from the RA header check in S6, the option walk in S8 and the
   slots in S10. PREFIX from the slots.
 
-An option continuation checks only DISABLED, MALFORMED (its own options) and
-PREFIX. A packet that fails nothing and has an overrun or an open walk is
+An option continuation checks only BUSY, DISABLED, MALFORMED (its own options)
+and PREFIX. A packet that fails nothing and has an overrun or an open walk is
 held, unless it is a chain continuation with an open walk (CHAIN) or its
 resume offset is above 2,047 (PENDING). A hold that finds no free entry or a
 full write queue in S14 becomes a PENDING drop.
