@@ -26,7 +26,7 @@ SPARE_USED =
 .PHONY: spare-cells spare-cells-bad spare-cells-bad-caught spare-cells-strip-bad spare-cells-strip-bad-caught
 .PHONY: spare-cells-used-bad spare-cells-used-bad-caught
 
-own-checks: scan-shift xprop lockstep hold-share grid-current spare-cells sram-clock-advance verdict-distance
+own-checks: scan-shift xprop lockstep apb-answer hold-share grid-current spare-cells sram-clock-advance verdict-distance
 
 # the SRAM clock advance and the verdict register distances on sign-off's
 # extraction of the head's database
@@ -40,7 +40,7 @@ verdict-distance:
 	$(MAKE) --no-print-directory port-distance PORT_SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
 	    PORT_SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 
-own-checks-bad: scan-shift-bad-caught xprop-bad-caught lockstep-bad-caught hold-share-bad-caught grid-current-bad-caught spare-cells-bad-caught \
+own-checks-bad: scan-shift-bad-caught xprop-bad-caught lockstep-bad-caught apb-answer-bad-caught hold-share-bad-caught grid-current-bad-caught spare-cells-bad-caught \
     port-distance-bad-caught
 
 # scan shift through every chain of a layout netlist
@@ -105,6 +105,50 @@ xprop-bad-caught:
 	grep -q "apb_ready is" $(CHECKS_WORK)/xprop_bad.log
 	grep "XPROP FAIL" $(CHECKS_WORK)/xprop_bad.log
 	@echo "the four-state check fails on tests/cases/bad_apb_reset.sed, as it must"
+
+# APB read answers against a core reset between the core's acknowledge and the
+# pclk half's load, over phases of the two clocks
+APB_ANSWER_WORK = $(CHECKS_WORK)/apb_answer
+
+.PHONY: apb-answer check-apb-answer
+
+APB_ANSWER_BAD = $(CHECKS_WORK)/apb_answer_bad
+
+# APB_ANSWER_RUN WORK RTL...
+define APB_ANSWER_RUN
+mkdir -p $(1)
+printf '%s\n' $(XPROP_MODELS) $(2) checks/apb_answer_tb.sv > $(1)/files.f
+start=$$(date +%s); \
+    $(call xprop_sim,$(1)/files.f,apb_answer_tb) > $(1)/apb_answer.log 2>&1; status=$$?; \
+    grep -v "warning: .* has no time unit" $(1)/apb_answer.log | tail -25; \
+    echo "apb answer run: $$(( $$(date +%s) - start )) s, exit $$status"; \
+    last=$$(grep -v "warning: .* has no time unit" $(1)/apb_answer.log | grep -v '^\s*$$' | tail -n 1); \
+    test $$status -eq 0 && test "$$last" = "APB ANSWER PASS"
+endef
+
+.PHONY: apb-answer-bad apb-answer-bad-caught check-apb-answer-bad
+
+apb-answer:
+	$(call APB_ANSWER_RUN,$(APB_ANSWER_WORK),$(XPROP_RTL))
+
+# bad input: the APB slave of commit dbc0c20, whose core reset cleared the
+# acknowledge and let the answer registers be written again
+apb-answer-bad:
+	mkdir -p $(APB_ANSWER_BAD)
+	git show dbc0c20:rtl/rag_apb.v > $(APB_ANSWER_BAD)/rag_apb.v
+	! cmp -s rtl/rag_apb.v $(APB_ANSWER_BAD)/rag_apb.v
+	$(call APB_ANSWER_RUN,$(APB_ANSWER_BAD),$(filter-out rtl/rag_apb.v,$(XPROP_RTL)) $(APB_ANSWER_BAD)/rag_apb.v)
+
+apb-answer-bad-caught:
+	mkdir -p $(CHECKS_WORK)
+	! $(CHECKS_MAKE) apb-answer-bad > $(CHECKS_WORK)/apb_answer_bad.log 2>&1
+	grep "^APB ANSWER FAIL" $(CHECKS_WORK)/apb_answer_bad.log
+	grep -q "^FAIL phase .* became 00000000/1 at .* before the pclk half loaded them" $(CHECKS_WORK)/apb_answer_bad.log
+	@echo "the APB answer check fails on the slave of commit dbc0c20, as it must"
+
+check-apb-answer: apb-answer
+
+check-apb-answer-bad: apb-answer-bad-caught
 
 # the head's RTL against release 2.1's RTL, output by output at every clock edge
 # Release 2.1's RTL is rtl/ of commit f958add, where its patches were folded

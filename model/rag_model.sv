@@ -365,6 +365,7 @@ package rag_model_pkg;
     bit pend_used[64];
     bit [3:0] pend_generation[64];
     longint pend_allocated[64];
+    rag_config before_reset;
     longint pend_freed[64];
     int pend_age[64];
     hold_state_t pend_state[64];
@@ -589,19 +590,21 @@ package rag_model_pkg;
           return;
         end
         length = window_byte(w, base, offset + 1) * 8;
-        if (length == 0 || offset + length > packet_end) begin
+        option_type = window_byte(w, base, offset);
+        if (length == 0 || offset + length > packet_end || (option_type == 3 && length != 32)) begin
           malformed = 1;
           return;
         end
-        if (offset + length > base + 128) begin
-          overrun = 1;
-          resume = offset;
-          return;
-        end
-        option_type = window_byte(w, base, offset);
+
+        // only a prefix option is read, so any other option may end past the window
         if (option_type == 3) begin
+          if (offset + length > base + 128) begin
+            overrun = 1;
+            resume = offset;
+            return;
+          end
           prefix_length = window_byte(w, base, offset + 2);
-          if (length != 32 || prefix_length > 128) begin
+          if (prefix_length > 128) begin
             malformed = 1;
             return;
           end
@@ -1567,7 +1570,9 @@ package rag_model_pkg;
     endfunction
 
     // read data
-    function void apb_read_check(bit [15:0] address, bit [31:0] data, longint setup, longint done, bit check_pending);
+    // a read that the core answered before a core reset returns the registers of before it
+    function void apb_read_check(bit [15:0] address, bit [31:0] data, longint setup, longint done, bit check_pending,
+                                 bit reset_overlap = 0);
       bit [15:0] a;
       rag_config c;
       bit known;
@@ -1576,6 +1581,8 @@ package rag_model_pkg;
       int maybe;
       a = {address[15:2], 2'b00};
       c = latest();
+      if (reset_overlap && before_reset != null && (a == A_CTRL || a == A_AGE || (a >= A_ROLE0 && a <= A_ROLE0 + 12)))
+        if (data === register_word(before_reset, a)) return;
       if (a == A_ID) begin
         if (data !== ID_BASE + 16 * ID_REVISION + slots)
           fail($sformatf("ID read %08h, expected %08h", data, ID_BASE + 16 * ID_REVISION + slots));
@@ -1638,8 +1645,18 @@ package rag_model_pkg;
     endfunction
 
     // core reset
+    function bit [31:0] register_word(rag_config c, bit [15:0] a);
+      bit [31:0] word;
+      word = 0;
+      if (a == A_CTRL) word = {30'h0, c.monitor, c.enable};
+      else if (a == A_AGE) word = {16'h0, c.age};
+      else for (int j = 0; j < 16; j++) word[2*j +: 2] = c.role[(a - A_ROLE0) * 4 + j];
+      return word;
+    endfunction
+
     function void reset_core(longint cycle);
       rag_config c;
+      before_reset = latest();
       clear_state();
       c = latest().copy();
       c.reset_registers();

@@ -36,7 +36,7 @@ started=$SECONDS
 if [ -n "${CHECK_STEPS:-}" ]; then
     run_steps $CHECK_STEPS
 else
-    run_steps function bench-runs bench-runs-bad bench-valid-bad lockstep lockstep-bad &
+    run_steps function bench-runs bench-runs-bad bench-valid-bad lockstep lockstep-bad apb-answer apb-answer-bad &
     function_lane=$!
 
     run_steps kit kit-bad synth equiv-synth flow flow-bad floorplan-check floorplan-check-bad

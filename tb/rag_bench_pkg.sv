@@ -554,7 +554,7 @@ package rag_bench_pkg;
         end
       end
       if (write && !slverr && {address[15:2], 2'b00} == A_CMD && wdata[1]) model.counter_clear(setup_cycle, done_cycle);
-      if (!write && !slverr) model.apb_read_check(address, rdata, setup_cycle, done_cycle, quiet);
+      if (!write && !slverr) model.apb_read_check(address, rdata, setup_cycle, done_cycle, quiet, overlap);
     endtask
 
     task apb_write_word(bit [15:0] address, bit [31:0] data);

@@ -1231,22 +1231,65 @@ package rag_tests_pkg;
       expect_item(item_of(p, PORT_ROUTER, 1, "option past the end and the window"), DROP, R_MALFORMED);
       options = options_standard(1);
       append(options, opt_raw(24, 10, 80));
-      expect_item(item_of(ra_packet(link_local(IID_ROUTER1), options), PORT_ROUTER, 1, "option past the window"), HOLD, R_HOLD_OPTIONS, 104);
+      expect_item(item_of(ra_packet(link_local(IID_ROUTER1), options), PORT_ROUTER, 1, "option past the window"), PASS, R_OK);
+      append(options, opt_mtu(1500));
+      a = item_of(ra_packet(link_local(IID_ROUTER1), options), PORT_ROUTER, 1, "option past the window and one more");
+      expect_item(a, HOLD, R_HOLD_OPTIONS, 184);
+      continue_item(a, PASS, R_OK, -1, b);
       options = options_standard(0);
       append(options, opt_raw(25, 3, 24));
       append(options, opt_raw(24, 2, 16));
       expect_item(item_of(ra_packet(link_local(IID_ROUTER1), options), PORT_ROUTER, 1, "unknown options"), PASS, R_OK);
 
-      // an option longer than a window is held again at the same offset
+      // options other than prefix information are passed unread past the window, so one
+      // longer than a window moves the walk to its end
       options = options_standard(0);
       append(options, opt_raw(24, 20, 160));
-      a = item_of(ra_packet(link_local(IID_ROUTER1), options), PORT_ROUTER, 1, "option longer than a window");
-      expect_item(a, HOLD, R_HOLD_OPTIONS, 72);
-      continue_item(a, HOLD, R_HOLD_OPTIONS, 72, b);
+      expect_item(item_of(ra_packet(link_local(IID_ROUTER1), options), PORT_ROUTER, 1, "option longer than a window"), PASS, R_OK);
+      append(options, opt_raw(24, 20, 160));
+      append(options, opt_mtu(1500));
+      a = item_of(ra_packet(link_local(IID_ROUTER1), options), PORT_ROUTER, 1, "two options longer than a window");
+      expect_item(a, HOLD, R_HOLD_OPTIONS, 232);
+      continue_item(a, HOLD, R_HOLD_OPTIONS, 392, b);
       c = b.continuation();
-      c.label = "option longer than a window, abandoned";
+      c.label = "two options longer than a window, abandoned";
       c.tag = {6'd62, 4'd0};
       expect_item(c, DROP, R_TAG);
+      continue_item(b, PASS, R_OK, -1, c);
+
+      // rdnss options ahead of a prefix, in row 8 with one /64 and policy 0
+      set_entry(8, 0, 64'h2001_0db8_0c0c_0001, 64, 1, IID_ROUTER1, KIND_ROUTER, 1);
+      options = opt_source_link(48'h0211_2233_4401);
+      append(options, opt_rdnss(8));
+      append(options, opt_prefix(64, {64'h2001_0db8_0c0c_0001, 64'h0}));
+      p = ra_packet(link_local(IID_ROUTER1), options);
+      if (p.data.size() != 232) fail($sformatf("rdnss ra of %0d bytes, expected 232", p.data.size()));
+      a = item_of(p, PORT_ROUTER, 8, "rdnss of eight servers ahead of a prefix");
+      expect_item(a, HOLD, R_HOLD_OPTIONS, 200);
+      continue_item(a, PASS, R_OK, -1, b);
+      options = opt_source_link(48'h0211_2233_4401);
+      append(options, opt_rdnss(5));
+      expect_item(item_of(ra_packet(link_local(IID_ROUTER1), options), PORT_ROUTER, 8, "rdnss of five servers last"), PASS, R_OK);
+      append(options, opt_prefix(64, {64'h2001_0db8_0c0c_0001, 64'h0}));
+      a = item_of(ra_packet(link_local(IID_ROUTER1), options), PORT_ROUTER, 8, "rdnss of five servers ahead of a prefix");
+      expect_item(a, HOLD, R_HOLD_OPTIONS, 152);
+      continue_item(a, PASS, R_OK, -1, b);
+      options = options_standard(1, 64'h2001_0db8_0c0c_0001);
+      append(options, opt_prefix(64, {64'h2001_0db8_0c0c_0001, 64'h0}, 5));
+      expect_item(item_of(ra_packet(link_local(IID_ROUTER1), options), PORT_ROUTER, 8, "prefix option of length 5 across the window end"),
+                  DROP, R_MALFORMED);
+
+      // a long option that moves the walk to 2,040 or to 2,048
+      for (int units = 247; units <= 248; units++) begin
+        options = opt_source_link(48'h0211_2233_4401);
+        append(options, opt_raw(24, units, 8 * units));
+        append(options, opt_mtu(1500));
+        a = item_of(ra_packet(link_local(IID_ROUTER1), options), PORT_ROUTER, 8, $sformatf("option of %0d units", units));
+        if (units == 247) begin
+          expect_item(a, HOLD, R_HOLD_OPTIONS, 2040);
+          continue_item(a, PASS, R_OK, -1, b);
+        end else expect_item(a, DROP, R_PENDING);
+      end
 
       // payload length 0 takes the packet end as 4095
       options.delete();
@@ -1518,7 +1561,7 @@ package rag_tests_pkg;
         send(a);
       end
       flush();
-      check_reasons('{R_OK, R_HOLD_OPTIONS, R_MALFORMED, R_PREFIX, R_TAG, R_SOURCE});
+      check_reasons('{R_OK, R_HOLD_OPTIONS, R_MALFORMED, R_PREFIX, R_TAG, R_SOURCE, R_PENDING});
     endtask
 
     // fragments
@@ -2050,6 +2093,62 @@ package rag_tests_pkg;
           fail($sformatf("queued hold %0d continued at once did not pass", i));
       end
       read_status_in_use(0);
+
+      // A first fragment whose chain hold finds no free entry is dropped PENDING and records
+      // that drop. Its later fragments go to other ports, so that each counter shows one drop.
+      apb_write_word(A_AGE, 32'd0);
+      holds.delete();
+      for (int i = 0; i < 64; i++) begin
+        a = item_of(chain_packet({64'h2001_0db8_0003_0000, 64'h100 + i}, {64'h2001_0db8_0004_0000, 64'h9}, 64, '{NH_HOP_BY_HOP},
+                                 '{168}, NH_UDP, udp_header(1000 + i, 2000, 48), i), PORT_ROUTER, 1,
+                    $sformatf("open walk %0d", i), HOLD, R_HOLD_CHAIN, 208);
+        send(a);
+        holds.push_back(a);
+        send_idle(3);
+      end
+      flush();
+      read_status_in_use(64);
+      for (int round = 0; round < 2; round++) begin
+        bit [31:0] identification;
+        rag_packet p;
+        identification = 32'h5e00_0001 + round;
+        p = new(21 + round);
+        p.start_ipv6(link_local(IID_DHCP6), DHCP6_CLIENT, 255);
+        p.add_header(NH_FRAGMENT, ext_fragment(0, 1, identification));
+        p.add_header(NH_DEST_OPTIONS, ext_generic(round == 0 ? 168 : 2048));
+        p.add_upper(NH_UDP, dhcp6_bytes());
+        p.finish_ipv6();
+        send(item_of(p, PORT_SERVER, 1, round == 0 ? "first fragment with no free entry" : "first fragment resuming at 2096",
+                     DROP, R_PENDING));
+        a = later_fragment6(link_local(IID_DHCP6), DHCP6_CLIENT, identification, PORT_NONE, "later fragment right behind it", 100);
+        a.expect_verdict = DROP;
+        a.expect_reason = R_PENDING;
+        send(a);
+        send_idle(12);
+        a = later_fragment6(link_local(IID_DHCP6), DHCP6_CLIENT, identification, PORT_NONE2, "later fragment 14 cycles behind", 100);
+        a.expect_verdict = DROP;
+        a.expect_reason = R_PENDING;
+        send(a);
+        flush();
+        idle(40);
+        read_counter_value(128 + PORT_SERVER, round + 1);
+        read_counter_value(128 + PORT_NONE, round + 1);
+        read_counter_value(128 + PORT_NONE2, round + 1);
+        if (round == 0) begin
+          read_status_in_use(64);
+          foreach (holds[i]) begin
+            c = holds[i].continuation();
+            c.label = "continuation of an open walk";
+            c.expect_verdict = PASS;
+            c.expect_reason = R_OK;
+            send(c);
+            send_idle(1);
+          end
+          flush();
+          read_status_in_use(0);
+        end
+      end
+      apb_write_word(A_AGE, 32'd4096);
       check_reasons('{R_OK, R_HOLD_OPTIONS, R_TAG, R_PENDING});
     endtask
 
@@ -2807,18 +2906,18 @@ package rag_tests_pkg;
       options = opt_source_link(48'h0211_2233_4401);
       append(options, opt_mtu(1500));
       append(options, opt_prefix(64, {PREFIX_DOC, 64'h0}));
-      for (int i = 0; i < 5; i++) append(options, opt_flag_bait(4));
+      for (int i = 0; i < 6; i++) append(options, opt_flag_bait(4));
       a = item_of(ra_packet(link_local(IID_ROUTER1), options, 255, 0, 0, preference(3)), PORT_ROUTER, PROFILE_FLAGS,
                   "passing ra held twice before windows of flag bait");
-      expect_item(a, HOLD, R_HOLD_OPTIONS, 104);
-      continue_item(a, HOLD, R_HOLD_OPTIONS, 232, b);
+      expect_item(a, HOLD, R_HOLD_OPTIONS, 136);
+      continue_item(a, HOLD, R_HOLD_OPTIONS, 264, b);
       continue_item(b, PASS, R_OK, -1, c);
       set_policy(PROFILE_FLAGS, 4'b0000);
       a = item_of(ra_packet(link_local(IID_ROUTER1), options, 255, 0, 1, FLAG_M | FLAG_O | preference(1)), PORT_ROUTER,
                   PROFILE_FLAGS, "ra with M, O and high preference held under policy 0");
-      expect_item(a, HOLD, R_HOLD_OPTIONS, 104);
+      expect_item(a, HOLD, R_HOLD_OPTIONS, 136);
       set_policy(PROFILE_FLAGS, 4'b1101);
-      continue_item(a, HOLD, R_HOLD_OPTIONS, 232, b);
+      continue_item(a, HOLD, R_HOLD_OPTIONS, 264, b);
       continue_item(b, PASS, R_OK, -1, c);
       items.delete();
       for (int i = 0; i < 16; i++) begin

@@ -139,6 +139,17 @@ package rag_packet_pkg;
     return b;
   endfunction
 
+  // recursive dns servers, 2001:db8::53 upwards
+  function automatic bytes_t opt_rdnss(int servers);
+    bytes_t b;
+    b.push_back(25);
+    b.push_back(1 + 2 * servers);
+    put16(b, 0);
+    put32(b, 32'd3600);
+    for (int i = 0; i < servers; i++) put128(b, 128'h2001_0db8_0000_0000_0000_0000_0000_0053 + i);
+    return b;
+  endfunction
+
   function automatic bytes_t opt_prefix(int prefix_length, bit [127:0] prefix, int length_units = 4);
     bytes_t b;
     b.push_back(3);
