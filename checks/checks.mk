@@ -152,14 +152,17 @@ check-apb-answer-bad: apb-answer-bad-caught
 
 # the head's RTL against release 2.1's RTL, output by output at every clock edge
 # Release 2.1's RTL is rtl/ of commit f958add, where its patches were folded
-# in. Every module of that rtl/ is taken with a suffix on every module name,
-# so that both elaborate in one simulation. The SRAM wrappers of both copies
-# share the macro models.
+# in, with the repairs of the option walk, the fragment record of a failed
+# hold and the APB answer across a core reset applied (lockstep_repairs.patch),
+# since those change outputs on purpose. Every module is taken with a suffix
+# on every module name, so that both elaborate in one simulation. The SRAM
+# wrappers of both copies share the macro models.
 LOCKSTEP_WORK = $(CHECKS_WORK)/lockstep
 LOCKSTEP_BAD = $(CHECKS_WORK)/lockstep_bad
 LOCKSTEP_RELEASE = f958add
 LOCKSTEP_SUFFIX = _r21
 LOCKSTEP_CYCLES = 600000
+LOCKSTEP_REPAIRS = checks/lockstep_repairs.patch
 
 # LOCKSTEP_RUN WORK RTL...
 define LOCKSTEP_RUN
@@ -168,11 +171,16 @@ mkdir -p $(1)/release21
 modules=$$(git ls-tree --name-only $(LOCKSTEP_RELEASE) rtl/ | sed -n 's|^rtl/\(.*\)\.v$$|\1|p'); \
     test -n "$$modules" || { echo "no modules in rtl/ of commit $(LOCKSTEP_RELEASE)"; exit 1; }; \
     rename=$$(for module in $$modules; do printf ' -e s/\\<%s\\>/%s$(LOCKSTEP_SUFFIX)/g' $$module $$module; done); \
+    mkdir -p $(1)/release21/rtl; \
     for module in $$modules; do \
-        git show $(LOCKSTEP_RELEASE):rtl/$$module.v | sed $$rename > $(1)/release21/$${module}$(LOCKSTEP_SUFFIX).v || exit 1; \
+        git show $(LOCKSTEP_RELEASE):rtl/$$module.v > $(1)/release21/rtl/$$module.v || exit 1; \
+    done; \
+    patch -p1 -s -d $(1)/release21 < $(LOCKSTEP_REPAIRS) || { echo "the repairs do not apply to rtl/ of commit $(LOCKSTEP_RELEASE)"; exit 1; }; \
+    for module in $$modules; do \
+        sed $$rename $(1)/release21/rtl/$$module.v > $(1)/release21/$${module}$(LOCKSTEP_SUFFIX).v || exit 1; \
         grep -q "^module $${module}$(LOCKSTEP_SUFFIX)\b" $(1)/release21/$${module}$(LOCKSTEP_SUFFIX).v || exit 1; \
     done; \
-    echo "release 2.1: $$(echo $$modules | wc -w) modules from rtl/ of commit $(LOCKSTEP_RELEASE)"
+    echo "release 2.1: $$(echo $$modules | wc -w) modules from rtl/ of commit $(LOCKSTEP_RELEASE), repairs applied"
 printf '%s\n' $(XPROP_MODELS) $(1)/release21/*.v $(2) tb/rag_packet_pkg.sv checks/lockstep_tb.sv > $(1)/files.f
 start=$$(date +%s); \
     $(call lockstep_sim,$(1)/files.f,lockstep_tb,$(CHECKS_THREADS)) +cycles=$(LOCKSTEP_CYCLES) > $(1)/lockstep.log 2>&1; \
@@ -196,7 +204,7 @@ lockstep-bad-caught:
 	mkdir -p $(CHECKS_WORK)
 	! $(CHECKS_MAKE) lockstep-bad > $(CHECKS_WORK)/lockstep_bad.log 2>&1
 	grep "^FAIL\|^LOCKSTEP" $(CHECKS_WORK)/lockstep_bad.log
-	grep -q "^FAIL vd_tag at 13813.596 ns after clk rise, clk cycle 2418: release 2.1 5, head 23" \
+	grep -q "^FAIL vd_tag at 13813.596 ns after clk rise, clk cycle 2418: release 2.1 5, head 15" \
 	    $(CHECKS_WORK)/lockstep_bad.log
 	grep -q "^LOCKSTEP FAIL: " $(CHECKS_WORK)/lockstep_bad.log
 	@echo "the lockstep check fails on tests/cases/lockstep_no_ageing.sed, as it must"

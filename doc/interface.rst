@@ -183,12 +183,13 @@ other                     pass
 A chain error is dropped with CHAIN whatever CTRL.enable is.
 
 An RA is MALFORMED when its code (byte 1) is not 0, when *E* is less than the
-ICMPv6 offset plus 16, or when an option checked in this window has length 0,
-ends beyond *E*, or is a prefix-information option (type 3) whose length is
-not 4 or whose prefix length (byte 2) is above 128. A prefix-information
-option fails PREFIX unless some valid entry of the profile's prefix row, with
-length *L* of at most 64, has *L* no longer than the option's prefix length
-and equals the option's prefix (bytes 16 to 23) in its first *L* bits.
+ICMPv6 offset plus 16, or when the option walk of this window (see `RA options
+and holds`_) meets an option of length 0, an option that ends beyond *E*, or a
+prefix-information option (type 3) whose length is not 4. A prefix-information
+option that a slot checks is MALFORMED when its prefix length (byte 2) is
+above 128, and fails PREFIX unless some valid entry of the profile's prefix
+row, with length *L* of at most 64, has *L* no longer than the option's prefix
+length and equals the option's prefix (bytes 16 to 23) in its first *L* bits.
 
 A packet whose lookup was displaced by a table access (see `Table access`_)
 is dropped with BUSY whatever its class. Lookups are made by windows that
@@ -204,15 +205,24 @@ The option walk goes from the first option; for each slot, in order:
 
 1. If the option starts at or beyond *E*, every option has been checked.
 2. If it starts at or beyond *B* + 128, the window has run out (overrun).
-3. If its length byte (byte 1) is 0, or it ends beyond *E*, the RA is MALFORMED.
-4. If it ends beyond *B* + 128, the window has run out (overrun).
+3. If its length byte (byte 1) is 0, it ends beyond *E*, or it is a
+   prefix-information option (type 3) whose length is not 4, the RA is
+   MALFORMED.
+4. If it is a prefix-information option that ends beyond *B* + 128, the window
+   has run out (overrun).
 5. Otherwise the slot checks it and the walk moves to the next option.
+
+A slot reads the body of a prefix-information option only, so any other
+option that ends beyond *B* + 128 takes its slot unread, and the walk moves on
+to its end.
 
 After *N* slots, an option still starting before *E* is an overrun too. An RA
 with an overrun that has failed no check gets a hold verdict with reason
 HOLD_OPTIONS and ``vd_resume`` at the L3 offset of the first unchecked option.
 Its continuation checks BUSY, DISABLED and then only its own window's
 options, by the same walk, starting at window byte 0; it may be held again.
+Its first option is either checked or ends the RA, so an RA is held at most
+once for each of its options.
 
 A continuation is checked and counted with its own ``hdr_port`` and
 ``hdr_profile``, apart from the source table result, which a chain
@@ -571,9 +581,13 @@ and STATUS[0] reads 0.
 
 An APB transfer whose access phase begins while the core is in reset, as seen
 through a two-stage synchronizer in ``pclk``, completes at once with
-``apb_slverr`` and has no effect. A transfer already handed to the core when
-the reset arrives completes with ``apb_slverr``; whether its write took effect
-is free.
+``apb_slverr`` and has no effect. A transfer that the core has taken but not
+yet answered when the reset arrives completes with ``apb_slverr``, and whether
+its write took effect is free. One that the core has answered completes with
+that answer (its read data, or its write done, with ``apb_slverr`` low) when
+the acknowledge reaches ``pclk`` before the reset does, and otherwise with
+``apb_slverr`` (a write has then taken effect). The reset never changes an
+answer already given, so a read returns its own data or an error.
 
 ``presetn`` resets the APB slave in ``pclk`` (asserted at once, released
 through two ``pclk`` stages) and, synchronized into ``clk``, the core half of

@@ -113,14 +113,15 @@ to S9, the last stage that reads it.
      - Policy: verdict, reason, counter class, fragment record or lookup, hold
        entry and resume offset.
    * - S12
-     - Fragment ways sample. A record writes port B of one way, a lookup reads
-       port A of both.
+     - Pending entry allocated for a hold and queued. Fragment ways sample. A
+       record writes port B of one way, a lookup reads port A of both, and a
+       first fragment whose hold found no entry records its PENDING drop.
    * - S13
      - Fragment read data registered.
    * - S14
      - Fragment tag compare and select, with write-through of the record made
-       at the previous edge. Pending entry allocated for a hold and queued.
-       Final verdict, tag and resume offset. Counter request registered.
+       at the previous edge. Final verdict, tag and resume offset. Counter
+       request registered.
    * - S15
      - Verdict carried. Counter read address registered.
    * - S16
@@ -185,10 +186,12 @@ window then in S2.
      - policy, back end
      - ``s11_valid``, ``s11_verdict``, ``s11_reason``, ``s11_class``,
        fragment record and lookup fields, ``s11_hold_entry``, ``s11_resume``
+   * - S12
+     - ``rag_pending``, ``rag_fragtrack`` and top
+     - ``c12_alloc_ok``, ``c12_tag``
    * - S14
-     - ``rag_fragtrack`` and ``rag_pending``, top
-     - ``c14_hit``, ``c14_drop``, ``c14_reason``, ``c14_alloc_ok``,
-       ``c14_tag``
+     - ``rag_fragtrack``, top
+     - ``c14_hit``, ``c14_drop``, ``c14_reason``
    * - edge 14
      - top, ``rag_counters``
      - ``s14_count``, ``s14_count_addr``
@@ -249,7 +252,7 @@ Units
      - S12 to S14
      - Fragment ways, valid and round-robin bits, write-through select
    * - ``rag_pending``
-     - S0 to S2, S14
+     - S0 to S2, S12
      - Pending buffer, tag check and claim, allocation, ageing, write queue,
        resume base flip-flops
    * - ``rag_counters``
@@ -430,7 +433,8 @@ An option continuation checks only BUSY, DISABLED, MALFORMED (its own options)
 and PREFIX. A packet that fails nothing and has an overrun or an open walk is
 held, unless it is a chain continuation with an open walk (CHAIN) or its
 resume offset is above 2,047 (PENDING). A hold that finds no free entry or a
-full write queue in S14 becomes a PENDING drop.
+full write queue in S12 becomes a PENDING drop, which a first fragment records
+in the same stage.
 
 Changes after the second review
 -------------------------------
@@ -507,7 +511,8 @@ reset inputs, to one core period with no hold check.
    * - ``rst_n``
      - Pipeline, pending entries and queue, fragment valid and round-robin
        bits, counter valid bits, port roles, ``CTRL``, ``AGE``, table
-       arbitration, core half of the crossing
+       arbitration, core half of the crossing apart from its acknowledge
+       and idle flags
      - two ``clk`` stages
      - two ``clk`` stages
    * - ``presetn``, ``pclk`` half
@@ -515,7 +520,8 @@ reset inputs, to one core period with no hold check.
      - at once
      - two ``pclk`` stages
    * - ``presetn``, core half
-     - Core half of the crossing, apart from its in-flight flag
+     - Core half of the crossing: request synchronizer, acknowledge and
+       idle flags
      - two ``clk`` stages
      - two ``clk`` stages
 
@@ -526,7 +532,9 @@ and ``AGE`` return to their reset values. The source and prefix tables keep
 their contents. Because the assertion is synchronized, the core enters reset
 on a clock edge, and a table write under way completes. ``clk`` must run
 while ``rst_n`` is low. The APB slave is not reset, and the core's in-reset
-state reaches it through a two-stage synchronizer in ``pclk``.
+state reaches it through a two-stage synchronizer in ``pclk``. The core half
+keeps its acknowledge, read data and error through a core reset, so an answer
+already given stays unchanged until the slave has taken it.
 
 An APB reset alone (``presetn``) resets the slave at once and, synchronized
 into ``clk``, the core half of the crossing. A table access that the core half
@@ -542,8 +550,11 @@ No port accepts a transfer while the logic behind it is in reset:
   edge of ``clk`` after ``rst_n`` rises. The window sampled at that edge is
   taken.
 * An APB access phase that begins while the core is seen in reset completes
-  at once with ``apb_slverr`` and no effect. A transfer already handed to the
-  core when the reset arrives completes with ``apb_slverr``.
+  at once with ``apb_slverr`` and no effect. A transfer that the core has
+  not answered when the reset arrives completes with ``apb_slverr``. One that
+  it has answered completes with that answer, or with ``apb_slverr`` when the
+  slave sees the reset before the acknowledge, so a read returns its own data
+  or an error.
 * While ``presetn`` is low the slave is in reset and completes no transfer.
   After ``presetn`` rises, ``apb_ready`` stays low until the core half is
   idle, so the first transfer waits and then completes normally.
@@ -1438,7 +1449,7 @@ synthesis the gates, their enables and four ``reset_done`` flip-flops add
        (``g_entry[n]``)
      - 18
      - 64
-     - ``c14_alloc[n]``, or a continuation read of index ``n``
+     - ``c12_alloc[n]``, or a continuation read of index ``n``
        (``c1_read`` and ``s0_index`` equal to ``n``), or ``age_tick`` while
        ``valid``. These are the conditions of allocation, claim and ageing.
        A claim needs the generation compare as well, which is too deep to
@@ -1486,7 +1497,7 @@ synthesis the gates, their enables and four ``reset_done`` flip-flops add
      - ``launch``, their only write
 
 Every enable is built from registers with a few gates of decode. The one
-exception is ``c14_alloc``, the decoded lowest free entry, which already
+exception is ``c12_alloc``, the decoded lowest free entry, which already
 drives the entries' load multiplexers and is used as it is. The enables of
 ``held_*`` come from the APB input ports, whose 9 ns input delay leaves about
 half of the ``pclk`` period.
@@ -2406,15 +2417,15 @@ by 1.040, since the window share falls from 31.5% to 29.0%.
 ===== ============================================ ========== ==============================================
 Lever Change                                       Saving, mW Basis
 ===== ============================================ ========== ==============================================
-5     ``s12_hold_entry`` and ``s13_hold_entry``    0.9        128 x (7.37 - 1.0) uW x 1.129, less two gates
-      (128 flip-flops) loaded only for a hold                 of 4 uW
+5     ``s12_hold_entry`` and ``s13_hold_entry``    1.1        128 x 7.37 uW x 1.129
+      (128 flip-flops) left out
 7     table macros read only where the lookup's    1.8        2,462 of 12,051 table reads left out, at
       result is used                                          49.32 pJ each, over 68.26 us
 3     the S3 to S5 window copies replaced by a     7.6        (11.68 + 2.64) mW x (1 - 1,058 / 3,048), less
       three-entry store read in place                         2.0 mW for the read selects and the idle
                                                               entries' D pins, x 1.040, less three gates
                                                               and the 3 flip-flops of ``store_next``
-total                                              10.3
+total                                              10.5
 ===== ============================================ ========== ==============================================
 
 Lever 7's read counts come from a simulation of the testbench's workload
@@ -2428,15 +2439,9 @@ of the levers has been measured on a layout.
 Hold entries
 ^^^^^^^^^^^^
 
-``s12_hold_entry`` and ``s13_hold_entry`` were plain registers on the
-ungated clock. Each now has its own ``rag_clock_gate``, with the test enable
-on ``scan_en``, opened when the stage ahead holds a valid window with a hold
-verdict (S11 for ``s12_hold_entry``, S12 for ``s13_hold_entry``). Between
-holds an entry keeps the last hold's value. The pending buffer reads
-``s13_hold_entry`` only when it queues an allocation, which needs a valid
-hold in S13, and that window loaded the entry at the edge before from the
-``s12_hold_entry`` that it had loaded in S12. No output depends on an entry
-left from an earlier hold.
+The pending buffer allocates in S12 and queues ``s11_hold_entry`` as it
+stands, so the hold entry is not carried through S12 and S13. The 128
+flip-flops that carried it are gone, with their two clock gates.
 
 Table reads
 ^^^^^^^^^^^

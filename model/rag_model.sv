@@ -5,7 +5,7 @@ package rag_model_pkg;
   localparam int LATENCY = 16;
 
   // a hold takes its pending entry and enters the write queue this many cycles after its window
-  localparam int ALLOC_EDGE = 14;
+  localparam int ALLOC_EDGE = 12;
 
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 

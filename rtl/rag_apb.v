@@ -114,23 +114,25 @@ module rag_apb (
         if (!core_rst_n) begin
             refuse    <= 1'b1;
             in_flight <= 1'b0;
-            ack       <= 1'b0;
             req_valid <= 1'b0;
         end else begin
             refuse    <= refuse & request_seen;
             in_flight <= take | (in_flight & ~req_done);
-            ack       <= answer | (ack & request_seen);
             req_valid <= take;
         end
     end
 
-    // idle survives a core reset and is cleared by the apb reset, so a transfer taken
-    // before presetn holds off the next one until the core has finished it
+    // idle and the acknowledge survive a core reset and are cleared by the apb reset,
+    // so a transfer taken before presetn holds off the next one until the core has
+    // finished it, and an answer stays unchanged until the pclk half has taken it
     always @(posedge clk or negedge apb_core_rst_n) begin
-        if (!apb_core_rst_n)
+        if (!apb_core_rst_n) begin
             idle <= 1'b0;
-        else
+            ack  <= 1'b0;
+        end else begin
             idle <= ~request_seen & (~in_flight | req_done);
+            ack  <= answer | (ack & request_seen);
+        end
     end
 
     wire take_clk;

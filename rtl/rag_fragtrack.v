@@ -11,6 +11,7 @@ module rag_fragtrack (
     input  wire [23:0] s11_frag_tag,
     input  wire        s11_drop,
     input  wire [3:0]  s11_reason,
+    input  wire        c12_held,
 
     output wire        c14_hit,
     output wire        c14_drop,
@@ -21,8 +22,9 @@ module rag_fragtrack (
     wire [255:0] way1_valid;
     wire [255:0] round_robin;
 
-    // s12 requests; a packet never records and looks up at once
-    wire         c12_record = s11_valid & s11_frag_record;
+    // s12 requests; a packet never records and looks up at once, and a
+    // first fragment whose hold took a pending entry records nothing yet
+    wire         c12_record = s11_valid & s11_frag_record & ~c12_held;
     wire         c12_lookup = s11_valid & s11_frag_lookup & ~s11_frag_record;
     wire         c12_way = round_robin[s11_frag_set];
     wire [31:0]  c12_word = {s11_frag_tag, s11_drop, s11_reason, 3'd0};

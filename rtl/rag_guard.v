@@ -589,11 +589,17 @@ module rag_guard #(
     );
 
     // back end, S12 to S16
+    localparam [1:0] PASS = 2'd0;
+    localparam [1:0] DROP = 2'd1;
+    localparam [1:0] HOLD = 2'd2;
+    localparam [3:0] REASON_OK      = 4'd0;
+    localparam [3:0] REASON_PENDING = 4'd12;
+
     wire        c14_frag_hit;
     wire        c14_frag_drop;
     wire [3:0]  c14_frag_reason;
-    wire        c14_alloc_ok;
-    wire [9:0]  c14_tag;
+    wire        c12_alloc_ok;
+    wire [9:0]  c12_tag;
 
     reg         s12_valid;
     reg  [15:0] s12_handle;
@@ -602,8 +608,9 @@ module rag_guard #(
     reg  [3:0]  s12_reason;
     reg  [1:0]  s12_class;
     reg         s12_frag_lookup;
-    reg  [63:0] s12_hold_entry;
     reg  [10:0] s12_resume;
+    reg         s12_alloc_ok;
+    reg  [9:0]  s12_tag;
 
     reg         s13_valid;
     reg  [15:0] s13_handle;
@@ -612,8 +619,9 @@ module rag_guard #(
     reg  [3:0]  s13_reason;
     reg  [1:0]  s13_class;
     reg         s13_frag_lookup;
-    reg  [63:0] s13_hold_entry;
     reg  [10:0] s13_resume;
+    reg         s13_alloc_ok;
+    reg  [9:0]  s13_tag;
 
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -633,6 +641,8 @@ module rag_guard #(
         s12_class       <= s11_class;
         s12_frag_lookup <= s11_frag_lookup;
         s12_resume      <= s11_resume;
+        s12_alloc_ok    <= c12_alloc_ok;
+        s12_tag         <= c12_tag;
 
         s13_handle      <= s12_handle;
         s13_port        <= s12_port;
@@ -641,33 +651,12 @@ module rag_guard #(
         s13_class       <= s12_class;
         s13_frag_lookup <= s12_frag_lookup;
         s13_resume      <= s12_resume;
+        s13_alloc_ok    <= s12_alloc_ok;
+        s13_tag         <= s12_tag;
     end
 
-    // hold entries, loaded only for a hold
-    // An entry keeps the last hold's value between holds. The pending buffer reads it only on
-    // an allocation, which needs a hold in S13.
-    wire s12_hold_gclk;
-    wire s13_hold_gclk;
-
-    rag_clock_gate u_s12_hold_gate (
-        .clk     (clk),
-        .enable  (s11_valid & (s11_verdict == 2'd2)),
-        .scan_en (scan_en),
-        .gclk    (s12_hold_gclk)
-    );
-
-    rag_clock_gate u_s13_hold_gate (
-        .clk     (clk),
-        .enable  (s12_valid & (s12_verdict == 2'd2)),
-        .scan_en (scan_en),
-        .gclk    (s13_hold_gclk)
-    );
-
-    always @(posedge s12_hold_gclk)
-        s12_hold_entry <= s11_hold_entry;
-
-    always @(posedge s13_hold_gclk)
-        s13_hold_entry <= s12_hold_entry;
+    // a hold takes its pending entry in S12, before its first fragment record
+    wire s11_hold = s11_valid & (s11_verdict == HOLD);
 
     rag_fragtrack u_fragtrack (
         .clk             (clk),
@@ -679,14 +668,13 @@ module rag_guard #(
         .s11_frag_lookup (s11_frag_lookup),
         .s11_frag_set    (s11_frag_set),
         .s11_frag_tag    (s11_frag_tag),
-        .s11_drop        (s11_verdict == 2'd1),
-        .s11_reason      (s11_reason),
+        .s11_drop        ((s11_verdict == DROP) | s11_hold),
+        .s11_reason      (s11_hold ? REASON_PENDING : s11_reason),
+        .c12_held        (c12_alloc_ok),
         .c14_hit         (c14_frag_hit),
         .c14_drop        (c14_frag_drop),
         .c14_reason      (c14_frag_reason)
     );
-
-    wire s13_hold = s13_valid & (s13_verdict == 2'd2);
 
     rag_pending u_pending (
         .clk            (clk),
@@ -699,21 +687,16 @@ module rag_guard #(
         .p2_tag_ok      (p2_tag_ok),
         .p2_entry       (p2_entry),
         .p2_base        (p2_base),
-        .s13_hold       (s13_hold),
-        .s13_hold_entry (s13_hold_entry),
-        .s13_resume     (s13_resume),
-        .c14_alloc_ok   (c14_alloc_ok),
-        .c14_tag        (c14_tag),
+        .s11_hold       (s11_hold),
+        .s11_hold_entry (s11_hold_entry),
+        .s11_resume     (s11_resume),
+        .c12_alloc_ok   (c12_alloc_ok),
+        .c12_tag        (c12_tag),
         .cfg_age        (cfg_age),
         .pend_in_use    (pend_in_use)
     );
 
     // final verdict, S14
-    localparam [1:0] PASS = 2'd0;
-    localparam [1:0] DROP = 2'd1;
-    localparam [1:0] HOLD = 2'd2;
-    localparam [3:0] REASON_OK      = 4'd0;
-    localparam [3:0] REASON_PENDING = 4'd12;
 
     reg  [1:0]  c14_verdict;
     reg  [3:0]  c14_reason;
@@ -733,8 +716,8 @@ module rag_guard #(
             c14_reason  = c14_frag_hit ? c14_frag_reason : REASON_OK;
             c14_class   = 2'd2;
         end else if (s13_verdict == HOLD) begin
-            if (c14_alloc_ok) begin
-                c14_out_tag    = c14_tag;
+            if (s13_alloc_ok) begin
+                c14_out_tag    = s13_tag;
                 c14_out_resume = s13_resume;
             end else begin
                 c14_verdict = DROP;

@@ -65,6 +65,7 @@ module rag_optwalk #(
     wire [15:0]   c7_ok;
     wire [15:0]   c7_bad;
     wire [16:0]   c7_live;
+    wire [15:0]   c7_exit_live;
     wire [16*5*JUMPS-1:0] c7_jump;
 
     genvar q;
@@ -73,20 +74,27 @@ module rag_optwalk #(
         for (q = 0; q < 16; q = q + 1) begin : g_row
             localparam [8:0] ROW = q;
 
+            wire [7:0]  kind   = s6_window[1023-64*q -: 8];
             wire [7:0]  length = s6_window[1015-64*q -: 8];
             wire [8:0]  reach  = {1'b0, length} + ROW;
             wire        done   = c7_ended | ({ROW, 3'b000} >= c7_remaining[11:0]);
             wire        beyond = {reach, 3'b000} > c7_remaining[11:0];
             wire        empty  = (length == 8'd0);
             wire        fits   = (reach <= 9'd16);
+            wire        prefix = (kind == 8'd3);
+            wire        pass   = ~fits & ~prefix;
 
             assign c7_live[q] = ~done;
-            assign c7_bad[q]  = ~done & (empty | beyond);
-            assign c7_ok[q]   = ~done & ~empty & ~beyond & fits;
+            assign c7_bad[q]  = ~done & (empty | beyond | (prefix & (length != 8'd4)));
+            assign c7_ok[q]   = ~done & ~empty & ~beyond & (fits | pass);
+
+            // an option that runs past the window is passed unread unless it
+            // is a prefix option, so a continuation always moves on
+            assign c7_exit_live[q] = ~c7_ended & ({reach, 3'b000} < c7_remaining[11:0]);
 
             // the jump ignores E, which keeps the subtraction off the table
             // path, and the status flags end the walk in S8
-            assign c7_jump[5*q +: 5] = (~empty & fits) ? reach[4:0] : ROW[4:0];
+            assign c7_jump[5*q +: 5] = (~empty & fits) ? reach[4:0] : (~empty & pass) ? 5'd16 : ROW[4:0];
         end
 
         // jumps over j options from two shorter jumps
@@ -105,13 +113,15 @@ module rag_optwalk #(
     wire [5:0] c7_far_position = c7_far ? s6_opt_pos : 6'd16;
     wire [4:0] c7_start        = c7_far ? 5'd16 : {1'b0, s6_opt_pos[3:0]};
 
-    assign c7_live[16] = ~c7_ended & ({3'b000, c7_far_position, 3'b000} < c7_remaining[11:0]);
+    assign c7_live[16] = c7_far & ~c7_ended & ({3'b000, c7_far_position, 3'b000} < c7_remaining[11:0]);
 
     reg                    s7_active;
     reg [16*5*JUMPS-1:0]   s7_jump;
     reg [15:0]             s7_ok;
     reg [15:0]             s7_bad;
     reg [16:0]             s7_live;
+    reg [15:0]             s7_exit_live;
+    wire [127:0]           s7_length;
     reg [4:0]              s7_start;
     reg [5:0]              s7_far_position;
     reg [10:0]             s7_base;
@@ -129,6 +139,7 @@ module rag_optwalk #(
         s7_ok           <= c7_ok;
         s7_bad          <= c7_bad;
         s7_live         <= c7_live;
+        s7_exit_live    <= c7_exit_live;
         s7_start        <= c7_start;
         s7_far_position <= c7_far_position;
         s7_base         <= s6_base;
@@ -156,22 +167,54 @@ module rag_optwalk #(
             assign c8_at[17*k +: 17] = decode(c8_position[5*k +: 5]);
         end
 
-        // after the first failed position every later one fails too, as a
-        // zero length or a spill jumps to itself and an end beyond E jumps
-        // to a start beyond E
+        // a zero length or a prefix option that spills jumps to itself, and
+        // a failed position makes the RA malformed whatever follows it
         for (k = 0; k < N; k = k + 1) begin : g_slot
             assign c8_ok[k]  = |(c8_at[17*k +: 17] & {1'b0, s7_ok});
             assign c8_bad[k] = |(c8_at[17*k +: 17] & {1'b0, s7_bad});
         end
     endgenerate
 
-    wire c8_malformed = |c8_bad;
-    wire c8_overrun   = |(c8_at[17*N +: 17] & s7_live) & ~c8_malformed;
+    // the checked option that leaves the window, and where the walk goes on
+    wire [159:0] c8_row_high;
 
-    // an overrun resumes at the last position reached
+    generate
+        for (q = 0; q < 16; q = q + 1) begin : g_exit
+            localparam [9:0] ROW = q;
+
+            assign c8_row_high[10*q +: 10] = {2'b00, s7_base[10:3]} + {2'b00, s7_length[8*q +: 8]} + ROW;
+        end
+    endgenerate
+
+    reg [15:0] c8_exit;
+    reg [9:0]  c8_exit_high;
+
+    integer row;
+    integer step;
+    always @(*) begin
+        c8_exit_high = 10'd0;
+        for (row = 0; row < 16; row = row + 1) begin
+            c8_exit[row] = 1'b0;
+            for (step = 0; step < N; step = step + 1)
+                c8_exit[row] = c8_exit[row] | c8_at[17*step+row];
+            c8_exit[row] = c8_exit[row] & s7_jump[5*row+4];
+            c8_exit_high = c8_exit_high | ({10{c8_exit[row]}} & c8_row_high[10*row +: 10]);
+        end
+    end
+
+    wire c8_malformed = |c8_bad;
+    wire c8_exit_live = |(c8_exit & s7_exit_live);
+    wire c8_overrun   = (|(c8_at[17*N +: 16] & s7_live[15:0]) | (c8_at[17*N+16] & (s7_live[16] | c8_exit_live))) & ~c8_malformed;
+
+    // an overrun resumes at the last position reached, or past the option
+    // that left the window; beyond 4,095 it saturates, which is a PENDING drop
     wire [4:0] c8_last            = c8_position[5*N +: 5];
+    wire       c8_left            = c8_last[4] & ~s7_start[4];
     wire [5:0] c8_resume_position = c8_last[4] ? s7_far_position : {2'b00, c8_last[3:0]};
-    wire [8:0] c8_resume_high     = {1'b0, s7_base[10:3]} + {3'b000, c8_resume_position};
+    wire [9:0] c8_last_high       = {2'b00, s7_base[10:3]} + {4'b0000, c8_resume_position};
+    wire [9:0] c8_high            = c8_left ? c8_exit_high : c8_last_high;
+    wire [8:0] c8_resume_high     = c8_high[9] ? 9'h1ff : c8_high[8:0];
+    wire [2:0] c8_resume_low      = c8_high[9] ? 3'h7 : s7_base[2:0];
 
     reg  [4*N-1:0] c8_slot_pos;
 
@@ -202,7 +245,7 @@ module rag_optwalk #(
 
     always @(posedge gclk8) begin
         s8_slot_pos   <= c8_slot_pos;
-        s8_opt_resume <= {c8_resume_high, s7_base[2:0]};
+        s8_opt_resume <= {c8_resume_high, c8_resume_low};
     end
 
     // window carry, with bytes 3 to 7 only at positions 2 to 14 (the
@@ -214,6 +257,8 @@ module rag_optwalk #(
 
             always @(posedge gclk7)
                 s7_head <= s6_window[1023-64*q -: 24];
+
+            assign s7_length[8*q +: 8] = s7_head[15:8];
 
             always @(posedge gclk8)
                 s8_head <= s7_head;

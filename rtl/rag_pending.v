@@ -11,11 +11,11 @@ module rag_pending (
     output reg  [63:0] p2_entry,
     output reg  [10:0] p2_base,
 
-    input  wire        s13_hold,
-    input  wire [63:0] s13_hold_entry,
-    input  wire [10:0] s13_resume,
-    output wire        c14_alloc_ok,
-    output wire [9:0]  c14_tag,
+    input  wire        s11_hold,
+    input  wire [63:0] s11_hold_entry,
+    input  wire [10:0] s11_resume,
+    output wire        c12_alloc_ok,
+    output wire [9:0]  c12_tag,
 
     input  wire [15:0] cfg_age,
     output reg  [6:0]  pend_in_use
@@ -56,9 +56,9 @@ module rag_pending (
     wire         c1_bypass_slot = (c1_match0 & c1_match1) ? ~queue_head : c1_match1;
 
     // lowest free entry, with its generation
-    wire         c14_any_free;
-    wire [5:0]   c14_index;
-    wire [3:0]   c14_old_generation;
+    wire         c12_any_free;
+    wire [5:0]   c12_index;
+    wire [3:0]   c12_old_generation;
 
     genvar level;
     genvar node;
@@ -89,18 +89,18 @@ module rag_pending (
         end
     endgenerate
 
-    assign c14_any_free       = g_level[6].free[0];
-    assign c14_index          = g_level[6].index;
-    assign c14_old_generation = g_level[6].generation;
+    assign c12_any_free       = g_level[6].free[0];
+    assign c12_index          = g_level[6].index;
+    assign c12_old_generation = g_level[6].generation;
 
     // allocation
     wire         queue_full = &slot_valid;
-    wire [3:0]   c14_generation = c14_old_generation + 4'd1;
-    wire [63:0]  c14_alloc = {63'd0, c14_alloc_ok} << c14_index;
-    wire         c14_slot = slot_valid[queue_head] ? ~queue_head : queue_head;
+    wire [3:0]   c12_generation = c12_old_generation + 4'd1;
+    wire [63:0]  c12_alloc = {63'd0, c12_alloc_ok} << c12_index;
+    wire         c12_slot = slot_valid[queue_head] ? ~queue_head : queue_head;
 
-    assign c14_alloc_ok = s13_hold & c14_any_free & ~queue_full;
-    assign c14_tag      = {c14_index, c14_generation};
+    assign c12_alloc_ok = s11_hold & c12_any_free & ~queue_full;
+    assign c12_tag      = {c12_index, c12_generation};
 
     // ageing tick, registered to keep the compare off the entry update
     reg  [15:0]  age_count;
@@ -145,7 +145,7 @@ module rag_pending (
             reg  [3:0]  generation;
             reg  [1:0]  age;
             reg  [10:0] base;
-            wire        enable = c14_alloc[entry] | (c1_read & (s0_index == entry)) | (age_tick & valid) | ~reset_done;
+            wire        enable = c12_alloc[entry] | (c1_read & (s0_index == entry)) | (age_tick & valid) | ~reset_done;
             wire        entry_clk;
 
             rag_clock_gate u_entry_gate (
@@ -161,9 +161,9 @@ module rag_pending (
                     generation <= 4'd0;
                     age        <= 2'd0;
                 end else begin
-                    if (c14_alloc[entry]) begin
+                    if (c12_alloc[entry]) begin
                         valid      <= 1'b1;
-                        generation <= c14_generation;
+                        generation <= c12_generation;
                         age        <= 2'd0;
                     end else if (c1_claim[entry]) begin
                         valid <= 1'b0;
@@ -179,8 +179,8 @@ module rag_pending (
             end
 
             always @(posedge entry_clk) begin
-                if (c14_alloc[entry]) begin
-                    base <= s13_resume;
+                if (c12_alloc[entry]) begin
+                    base <= s11_resume;
                 end
             end
 
@@ -192,8 +192,8 @@ module rag_pending (
 
     // write queue, drained in cycles without a continuation read
     wire         queue_write = ~c1_read & (|slot_valid);
-    wire         enqueue0 = c14_alloc_ok & ~c14_slot;
-    wire         enqueue1 = c14_alloc_ok & c14_slot;
+    wire         enqueue0 = c12_alloc_ok & ~c12_slot;
+    wire         enqueue1 = c12_alloc_ok & c12_slot;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -234,13 +234,13 @@ module rag_pending (
     );
 
     always @(posedge slot0_clk) begin
-        slot0_index <= c14_index;
-        slot0_entry <= s13_hold_entry;
+        slot0_index <= c12_index;
+        slot0_entry <= s11_hold_entry;
     end
 
     always @(posedge slot1_clk) begin
-        slot1_index <= c14_index;
-        slot1_entry <= s13_hold_entry;
+        slot1_index <= c12_index;
+        slot1_entry <= s11_hold_entry;
     end
 
     // entry memory

@@ -560,7 +560,7 @@ module rag_policy #(
             s11_verdict     <= c11_verdict;
             s11_reason      <= c11_reason;
             s11_class       <= c11_class;
-            s11_frag_record <= s10_valid & s10_record & (c11_verdict != HOLD);
+            s11_frag_record <= s10_valid & s10_record;
             s11_frag_lookup <= s10_valid & s10_frag_lookup;
         end
     end
