@@ -605,8 +605,9 @@ Rows H1 to H4 are the project's own findings on the way to release 3.0.
      - minor
      - The advance of each macro type derived from its Liberty at the
        layout's slew and load (0.863 to 0.978 ns on release 2.1's wires);
-       the SRAM clock pins on a branch of their own aimed 1.25 ns ahead of
-       their earliest capture register.
+       the SRAM clock pins on a branch of their own aimed 1.60 ns ahead of
+       their earliest capture register on the tree's estimates (1.29 to
+       1.61 ns on the routed layout).
      - ``make clocks-signoff`` (each pin against its type's figure, seen
        failing on release 2.1's layout); sign-off's slack on the read paths
    * - G4

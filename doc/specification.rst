@@ -631,6 +631,10 @@ SRAM read path
 
 Every SRAM's read data is registered with no logic in front of the register,
 apart from the pending buffer's select between the macro and its write queue.
+After global placement each capture register is put in the pin strip in
+front of its DOUT pin (``flow/capture_flops.tcl``), the pending buffer's
+with its select in the rows behind it. A register that placement has
+already put behind inverters alone stays where it is.
 The read path is therefore clock to DOUT, the wire to the capture flop and its
 setup, within 6.45 - 0.19 = 6.26 ns. The table takes clock to DOUT from the
 slow Liberty (1.08 V, 125 C) for a clock slew of 0.19 to 0.35 ns at the macro
@@ -2316,18 +2320,22 @@ clock port:
   channel mouths, each channel buffer driven from the trunk segment beside
   it;
 * delay pads (``sg13g2_buf_2``) in front of each channel buffer, so that
-  the channel's SRAM clock pins arrive ``SRAM_CLOCK_ADVANCE`` (1.25 ns)
+  the channel's SRAM clock pins arrive ``SRAM_CLOCK_ADVANCE`` (1.60 ns)
   ahead of the earliest register that captures their read data, at the
   slow corner with the placement's wire estimates.
 
 The pads are set in up to three rounds, each from the delay that the
 round before measured, and each channel is aimed separately, since the
 trunk reaches the back end last. Every cell of the branch is kept from
-timing repair. The figure of 1.25 ns stands above the advance that each
+timing repair. The figure of 1.60 ns stands above the advance that each
 macro type needs (subsection SRAM clock advance at 5.714 ns), since the
 capture registers' arrivals and the wires move between the tree stage and
-the final extraction. More advance shortens the SRAM input paths and
-lengthens the read data's hold, which only gains.
+the final extraction. The routed capture registers of the prefix banks
+come 0.39 to 0.46 ns earlier than the tree's estimates, and those of the
+other macros 0.15 to 0.25 ns (Run record, RTL repairs and their layout),
+so the final layout has 1.29 to 1.61 ns over the earliest capture
+register. More advance shortens the SRAM input paths and lengthens the
+read data's hold, which only gains.
 
 Floorplan and global routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

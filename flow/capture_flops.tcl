@@ -12,6 +12,7 @@ foreach inst [$block getInsts] {
     }
 }
 set moved 0
+set selected 0
 set pins 0
 foreach inst $macros {
     set box [$inst getBBox]
@@ -31,7 +32,37 @@ foreach inst $macros {
             lappend buffers [$load getInst]
             set driver [[$load getInst] findITerm X]
         }
-        if {[llength $loads] != 1 || [[$load getMTerm] getName] ne "D"} {
+        # The pending buffer's register takes a select in front of it, which
+        # stands between the pin and the flop with any inverters that
+        # placement put on the way. Flops behind inverters alone stay where
+        # they are: moving them too took the first global route from 220 to
+        # 992 tracks over the adjusted capacity.
+        set gates {}
+        set select 0
+        while {[llength $loads] == 1 && [llength $gates] < 4 && ![llength $buffers]} {
+            set gate [$load getInst]
+            set outputs {}
+            set inputs 0
+            foreach term [$gate getITerms] {
+                if {[$term isOutputSignal]} {
+                    lappend outputs $term
+                } elseif {[$term isInputSignal]} {
+                    incr inputs
+                }
+            }
+            if {[[$load getMTerm] getName] eq "D" || [[$gate getMaster] isSequential]
+                || [llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+                break
+            }
+            if {$inputs > 1} {
+                set select 1
+            }
+            set output [lindex $outputs 0]
+            lappend gates $gate
+            set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+            set load [lindex $loads 0]
+        }
+        if {[llength $loads] != 1 || [[$load getMTerm] getName] ne "D" || ([llength $gates] && !$select)} {
             continue
         }
         set flop [$load getInst]
@@ -53,7 +84,16 @@ foreach inst $macros {
             set y [expr {[$box yMax] + $halo}]
         }
         $flop setLocation $x $y
+        set step [[$flop getMaster] getHeight]
+        if {[$inst getOrient] eq "R0"} {
+            set step [expr {-$step}]
+        }
+        foreach gate [lreverse $gates] {
+            set y [expr {$y + $step}]
+            $gate setLocation $x $y
+        }
         incr moved
+        incr selected [llength $gates]
     }
 }
-puts "capture flops: $moved of $pins SRAM outputs in front of their pins"
+puts "capture flops: $moved of $pins SRAM outputs in front of their pins, $selected select gates with them"

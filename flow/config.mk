@@ -117,8 +117,11 @@ export CTS_CLUSTER_SIZE = 8
 # The SRAM clock pins arrive ahead of the earliest register that captures
 # their read data at the slow corner, on a branch of their own from the clock
 # port (the specification's SRAM clock advance gives the least figure of each
-# macro type).
-export SRAM_CLOCK_ADVANCE = 1.25
+# macro type). The branch is aimed on the tree's placement estimates, and
+# the routed capture registers of the prefix banks come 0.39 to 0.46 ns
+# earlier than those estimates, the others 0.15 to 0.25 ns (run 23d), so the
+# aim is that much above the 1.15 to 1.25 ns wanted.
+export SRAM_CLOCK_ADVANCE = 1.60
 export SRAM_CLOCK_ROOT_CELL = sg13g2_buf_16
 export SRAM_CLOCK_TRUNK_CELL = sg13g2_buf_16
 export SRAM_CLOCK_TRUNK_STEP = 400

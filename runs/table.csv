@@ -54,3 +54,8 @@ run,record,stage reached,placed setup WNS ns,flow setup WNS ns,flow setup TNS ns
 21c,21_release30_layout,sign-off (part),,-0.075,-0.265,0.033,154,,0,,,-0.066,met,strip spare clock buffers; trunk of drive-16 repeaters; branch 1.10 ns ahead of the mean
 21d,21_release30_layout,sign-off,,0.074,0,0.032,222,,0,1809597,,0.073,0.032,branch 1.15 ns ahead of the earliest capture register; east margin closed to signal wires; 77.74 mW
 21e,21_release30_layout,sign-off,,0.246,0,0.031,233,,0,1809833,0.18%,0.244,0.026,strip spare clock buffers raised while estimated later than 0.10 ns before the mean; branch 1.25 ns ahead of the earliest capture register; 77.31 mW
+23a,23_rtl_repairs,gds,,-0.34,-4.65,,206,,0,,,not run,not run,repaired RTL with the flow of run 21e; 55 SRAM read endpoints fail on the sign-off extraction (worst -0.343 ns)
+23b,23_rtl_repairs,gds,,0.30,0,,992,,0,,,not run,not run,SRAM advance aimed 1.45 ns; capture flops followed through two gates of any kind (658 of 832 moved)
+23c,23_rtl_repairs,gds,,-0.04,,,220,,0,,,not run,not run,aim 1.45 ns; capture flops followed only through two-input gates (401 moved)
+23d,23_rtl_repairs,gds,,0.05,0,,198,,0,,,not run,not run,aim 1.45 ns; capture flops followed through up to four gates that include a select (441 moved)
+23e,23_rtl_repairs,gds,,0.31,0,,172,,0,,,pending,pending,aim 1.60 ns as 23d
