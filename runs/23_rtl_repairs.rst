@@ -113,3 +113,33 @@ In run 23e the worst paths on the flow's extraction are SRAM reads at
 resume logic of the option walk (``s7_start`` to ``s8_opt_resume``) at
 +0.341 ns. The slow-corner register arrivals span 2.136 to 2.973 ns, with
 the strip spare flip-flops at 2.136 to 2.689 ns, inside that span.
+
+Sign-off
+--------
+
+The working build of commit 4e75b03 (run 23e) ran ``make signoff
+SIGNOFF_FLAGS=--record`` in 69.6 minutes: SIGNOFF OPEN with 29 checks
+passed and only the listed monitor fault open, and every own check passed
+(``runs/23_signoff_excerpt.txt``).
+
+================================ ============== ==============
+Figure                           Run 21e        Run 23e
+================================ ============== ==============
+Setup, slow corner               +0.244 ns      +0.307 ns
+Hold, fast corner                +0.026 ns      +0.037 ns
+Workload power                   77.31 mW       80.16 mW
+Clock power                      not taken      21.50 mW
+Static IR drop                   0.120%         0.095%
+Clock slew at the clock pins     84.8 ps        138.3 ps
+Register skew, slow corner       0.590 ns       0.83 ns
+Hold buffers                     0.18%          0.75%
+Synthesized cells                59,167         61,149
+Cell area                        1,809,833 um2  1,842,977 um2
+First global route overflow      233 tracks     172 tracks
+================================ ============== ==============
+
+Power rose by 2.85 mW, within the goal of 84.53 mW. Together with the
+larger skew, slew and hold share, it follows the deeper clock tree
+described above; the repairs' own logic is small (about 2,000 cells in the
+option walk, less the 128 hold-entry flip-flops).
+

@@ -2,20 +2,20 @@ name,figure,value
 rag_guard,bench_latency_max_cycles,16
 rag_guard,bench_latency_min_cycles,16
 rag_guard,bench_verdict_mpps,175.01
-rag_guard,cell_area_um2,1.80983e+06
+rag_guard,cell_area_um2,1.84298e+06
 rag_guard,core_area_um2,4.36889e+06
 rag_guard,die_area_um2,4.45897e+06
-rag_guard,excepted_endpoints,39358
+rag_guard,excepted_endpoints,39174
 rag_guard,exceptions,11
-rag_guard,hold_slack_ns,0.026369
+rag_guard,hold_slack_ns,0.036644
 rag_guard,latency_spread_cycles,0
 rag_guard,max_delays_ns,45.714
 rag_guard,period_ns,5.714
-rag_guard,power_mw,77.3116
-rag_guard,setup_slack_ns,0.243953
-rag_guard,synth_cells,59167
-rag_guard,timed_endpoints,92303
-rag_guard,wire_length_um,7.66262e+06
+rag_guard,power_mw,80.16
+rag_guard,setup_slack_ns,0.306826
+rag_guard,synth_cells,61149
+rag_guard,timed_endpoints,91841
+rag_guard,wire_length_um,7.60558e+06
 rag_guard_eco,bench_latency_max_cycles,16
 rag_guard_eco,bench_latency_min_cycles,16
 rag_guard_eco,bench_verdict_mpps,155.04

@@ -58,4 +58,4 @@ run,record,stage reached,placed setup WNS ns,flow setup WNS ns,flow setup TNS ns
 23b,23_rtl_repairs,gds,,0.30,0,,992,,0,,,not run,not run,SRAM advance aimed 1.45 ns; capture flops followed through two gates of any kind (658 of 832 moved)
 23c,23_rtl_repairs,gds,,-0.04,,,220,,0,,,not run,not run,aim 1.45 ns; capture flops followed only through two-input gates (401 moved)
 23d,23_rtl_repairs,gds,,0.05,0,,198,,0,,,not run,not run,aim 1.45 ns; capture flops followed through up to four gates that include a select (441 moved)
-23e,23_rtl_repairs,gds,,0.31,0,,172,,0,,,pending,pending,aim 1.60 ns as 23d
+23e,23_rtl_repairs,sign-off,,0.31,0,,172,,0,1842977,0.75%,0.307,0.037,aim 1.60 ns as 23d; 80.16 mW

@@ -11,10 +11,11 @@ macros: at 155 MHz for the switch with 48 x 1 GbE and four 10 GbE uplinks
 (releases 1.0 to 2.1), and at 175 MHz for a derivative with six 10 GbE
 uplinks (release 3.0, the head).
 
-![layout](runs/21_layout.png)
+![layout](runs/23_layout.png)
 
-The picture is the release 3.0 layout (Run record, Release 3.0 layout),
-drawn by `make picture`: the nine table SRAMs in face-to-face pairs down
+The picture is the release 3.0 layout of run 23e (Run record, RTL repairs
+and their layout), drawn by `make picture`: the nine table SRAMs in
+face-to-face pairs down
 the north-east, with their pin channels opening to the west and their
 blocked middles black, the pending buffer, counter and fragment SRAMs in
 the south-east, and the window logic in the west. The 1,067 window pins
@@ -26,28 +27,34 @@ edge, all where release 2.1 has them.
 
 The head builds release 3.0 (`make hold`): the release 2.1 function, with
 its monitor mode, at 5.714 ns on the updated kit, in release 2.1's outline
-and pins (Specification, section Release 3.0: 175 MHz speed grade). Its
-sources hold release 2.1's patches, folded in, and three power levers in
-the RTL. The SRAM clock pins have a branch of their own from the clock
-port, aimed 1.25 ns ahead of each channel's earliest capture register.
-Releases 2.0 and 2.1 build from their commit (`make release-2.1`), as 1.0
-and 1.1 do from theirs.
+and pins (Specification, section Release 3.0: 175 MHz speed grade), with
+three repairs of its RTL. An RA option longer than a window is passed
+unread unless it is a prefix-information option, so every continuation
+checks at least one option or ends the RA; a first fragment whose hold
+finds no pending entry records its PENDING drop; and a core reset no
+longer rewrites an APB answer that the pclk half is taking (Interface,
+sections RA options and holds, Fragments and Resets). Each repair has a
+test that failed on the RTL before it (Run record, RTL repairs and their
+layout). The repaired RTL was laid out anew (run 23e). Releases 2.0 and 2.1
+build from their commit (`make release-2.1`), as 1.0 and 1.1 do from
+theirs.
 
 Release 3.0 is not yet marked: no clean checkout has run `make signoff
-SIGNOFF_FLAGS=--release` on it. Its working build (commit 7ab628f, the
-layout of run 21e) ran the whole sign-off with `--record`: SIGNOFF OPEN,
+SIGNOFF_FLAGS=--release` on it. The working build of commit 4e75b03 (the
+layout of run 23e) ran the whole sign-off with `--record`: SIGNOFF OPEN,
 29 checks passed, the faults check open on the one fault that `tb/pending`
 lists (the bench misses the monitor bit read three cycles late; the
-lockstep catches it), lock, rebuilt and levels not applicable, and the
-figures recorded in `runs/signoff.csv`. Setup is met by +0.244 ns at the
-slow corner and hold by +0.026 ns at the fast one, in both modes, with no
-exception added; workload power 77.31 mW against the goal of 84.53 mW. The
-own checks passed on it: scan shift through 17 chains, the four-state
-reset check, the lockstep with release 2.1's RTL, hold buffers 0.18% of
-cell area, spare cells, the SRAM clock advance and the verdict register
-distances (Run record, Release 3.0 layout; `runs/21_signoff_excerpt.txt`).
-`make check` on a clean clone of commit 7ab628f with an empty `HOME`
-passed 31 steps in 835 seconds.
+lockstep catches it), rebuilt, levels and record not applicable, and the
+figures recorded in `runs/signoff.csv`. The lock is compared only beside
+the locked copy; in the working folder the function checks of the same
+sources passed it. Setup is met by +0.307 ns at the slow corner and hold
+by +0.037 ns at the fast one, in both modes, with no exception added;
+workload power is 80.16 mW against the goal of 84.53 mW. The own checks
+passed on it: scan shift through 17 chains, the four-state reset check,
+the lockstep with release 2.1's RTL, the APB answer check, hold buffers
+0.75% of cell area, grid current (worst 55.5% of the limit), spare cells,
+the SRAM clock advance and the verdict register distances
+(`runs/23_signoff_excerpt.txt`). CI_LINE
 
 | Release | Commit | Build files equal to | Databases |
 |---|---|---|---|
@@ -55,34 +62,39 @@ passed 31 steps in 835 seconds.
 | 1.1 | 5bf0f6b | c88cc78 | the two of 1.0 and the RA flag policy ECO |
 | 2.0 | 883376b | 676b614 | the power respin on the updated kit |
 | 2.1 | 1ba8d73 | cf346be | release 2.0 and its monitor mode ECO |
-| 3.0 | not marked | (working build 7ab628f) | the 175 MHz layout of the release 2.1 function |
+| 3.0 | not marked | (working build 4e75b03) | the 175 MHz layout of the release 2.1 function with the three RTL repairs |
 
 | Work | State |
 |---|---|
-| Release 2.1 sources folded into rtl/, model/, tb/, design.json and the interface; locked bench and limits at 5.714 ns | done; the lock comparison passes in the working folder |
-| Releases 2.0 and 2.1 from their commit (`make release-2.1`) | a clean checkout of commit b2de23b ran `make release-2.1` in 94 minutes: SIGNOFF PASS for releases 2.0 and 2.1 (30 checks each) and every own check (`runs/22_release21_rerun_excerpt.txt`) |
-| Lockstep with release 2.1's RTL | passes over 600,000 cycles (resets of each domain alone, APB traffic, one-bit CTRL writes of both bits, 33 shift stretches); fails on the bad case |
+| RTL repairs: long RA options, the record of a first fragment whose hold fails, the APB answer across a core reset | done; each test failed on the RTL of 78b5c21 and passes now; the bench's twelve runs, coverage and mutants pass; laid out in run 23e |
+| Release 2.1 sources folded into rtl/, model/, tb/, design.json and the interface; limits at 5.714 ns | done; the lock comparison passes in the working folder |
+| Releases 2.0 and 2.1 from their commit (`make release-2.1`) | a clean checkout of commit b2de23b ran `make release-2.1` in 94 minutes: SIGNOFF PASS for releases 2.0 and 2.1 (30 checks each) and every own check (`runs/22_release21_rerun_excerpt.txt`); on this machine `make release-build-2.1` rebuilt release 2.1's DEF equal by content (md5 26483a13...) |
+| Lockstep with release 2.1's RTL | release 2.1's RTL with the same three repairs applied; passes over 600,000 cycles (resets of each domain alone, APB traffic, one-bit CTRL writes of both bits, 33 shift stretches); fails on the bad case |
 | Baselines | release 2.1 at 5.714 ns: 167 failing endpoints, 163 of them SRAM reads, worst -0.407 ns; power 84.53 mW (run 20a), the goal |
-| SRAM clock advance (G3) | derived per macro type; SRAM clock branch; the clock check fails a pin below its type's figure (seen on release 2.1's layout) |
-| Power levers (G1) | hold entries behind gates, table reads only where used, three-entry window store: estimated 10.3 mW; the faster layout alone cost 2.31 mW (run 21a) |
+| SRAM clock advance (G3) | derived per macro type; SRAM clock branch aimed 1.60 ns ahead of each channel's earliest capture register on the tree's estimates; the clock check fails a pin below its type's figure (seen on release 2.1's layout) |
+| Power levers (G1) | table reads only where used, three-entry window store, and the S12 and S13 hold entries left out since the pending buffer allocates in S12: estimated 10.5 mW; the faster layout alone cost 2.31 mW (run 21a) |
 | Timing at 5.714 ns | met at every corner in both modes, no exception added, latency 16 |
 | Ports (G4) | budgets in ns kept; no verdict register moved; the distance check fails on setup or hold, not on distance |
-| Global route from the floorplan | 1,021 tracks over on the first pass to 233 tracks; not 0 (`tb/pending`) |
-| Strip spare flip-flops' clock | a clock buffer beside each; the flip-flops arrive 2.065 to 2.570 ns at the slow corner, against 1.980 to 2.552 ns for the other registers (18 ps past the latest), register skew 0.590 ns (1.325 ns in release 2.0) |
-| Spare AND2, MUX2, inverter within 300 um | every cell within 146.4 um (AND2), 151.9 um (MUX2) and 149.9 um (inverter) of an unused one; the spare cell check fails past 300 um |
+| Global route from the floorplan | 1,021 tracks over on release 3.0's first pass, 172 tracks in run 23e; not 0 (`tb/pending`) |
+| Strip spare flip-flops' clock | a clock buffer beside each; the flip-flops arrive 2.133 to 2.682 ns at the slow corner, inside the 2.290 to 2.962 ns of the other registers; register skew 0.83 ns (0.590 ns in run 21e, 1.325 ns in release 2.0) |
+| Spare AND2, MUX2, inverter within 300 um | every cell within 148.1 um (AND2), 151.4 um (MUX2) and 152.1 um (inverter) of an unused one; the spare cell check fails past 300 um |
 | Monitor faults as sign-off faults | six committed; the bench catches five, the lockstep the sixth (`tb/pending`) |
 | IR drop share (G5) | 1% for the block, stated in the specification and integration notes |
 | Sign-off, views | whole sign-off of the working build: SIGNOFF OPEN, only the listed fault open; the release run and `make handoff` of release 3.0 not run |
 
 Open:
 
-- The first global route ends 233 tracks over the adjusted capacity on edges
-  that all have free tracks (aim 0); the detailed router ends with no
-  violation. Three floorplan changes took it from 1,021 tracks.
+- The first global route ends 172 tracks over the adjusted capacity on
+  edges that all have free tracks (aim 0); the detailed router ends with no
+  violation.
 - The bench misses the monitor fault that reads the bit three cycles late
   at 5.714 ns; the lockstep catches it.
 - Sign-off's RTL comparison leaves six compare points of the pending
   entries' count to random simulation, as in releases 1.1 and 2.1.
+- The repaired netlist's clock tree has 21 levels and 2.39 to 2.83 ns of
+  latency at the tree stage, against 20 levels and 2.08 to 2.53 ns for run
+  21e's; why the tree builder pads to a later mean on this placement was
+  not found.
 
 ## Targets and results
 
@@ -94,27 +106,28 @@ release 2.0 figures from its release run (the clean checkout of commit
 release run (the clean checkout of commit cf346be,
 `runs/19_release21_excerpt.txt`), whose databases equal those of the
 working build's whole sign-off (`runs/17_signoff_excerpt.txt`), and release
-3.0 figures from the working build's whole sign-off of commit 7ab628f (`runs/21_signoff_excerpt.txt`).
+3.0 figures from the working build's whole sign-off of commit 4e75b03
+(`runs/23_signoff_excerpt.txt`).
 
 | Target | Required | Frozen layout | ECO database | Release 1.1 database | Release 2.0 database | Release 2.1 database | Release 3.0 database |
 |---|---|---|---|---|---|---|---|
-| Core clock | 175 MHz (5.714 ns) from release 3.0, 155 MHz (6.45 ns) before; setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | met: +0.156 ns | met: +0.100 ns | met: +0.328 ns | met: +0.328 ns | met: +0.244 ns |
-| Hold | slow and fast corners, 50 ps uncertainty | met: +0.021 ns (fast) | met: +0.023 ns (fast) | met: +0.024 ns (fast) | met: +0.029 ns (fast) | met: +0.029 ns (fast) | met: +0.026 ns (fast) |
-| APB clock, scan shift | 50 MHz, 25 MHz | met in modes func and shift, every corner | met | met | met | met; `scan_en` also timed in mode shift against the tester's protocol (setup +5.722 ns) | met; `scan_en` timed in mode shift against the tester's protocol (setup +5.541 ns) |
+| Core clock | 175 MHz (5.714 ns) from release 3.0, 155 MHz (6.45 ns) before; setup at slow 1.08 V 125 C with 5% OCV and 0.19 ns uncertainty | met: +0.294 ns | met: +0.156 ns | met: +0.100 ns | met: +0.328 ns | met: +0.328 ns | met: +0.307 ns |
+| Hold | slow and fast corners, 50 ps uncertainty | met: +0.021 ns (fast) | met: +0.023 ns (fast) | met: +0.024 ns (fast) | met: +0.029 ns (fast) | met: +0.029 ns (fast) | met: +0.037 ns (fast) |
+| APB clock, scan shift | 50 MHz, 25 MHz | met in modes func and shift, every corner | met | met | met | met; `scan_en` also timed in mode shift against the tester's protocol (setup +5.722 ns) | met; `scan_en` timed in mode shift against the tester's protocol (setup +5.279 ns) |
 | Throughput | one window a cycle, 175 Mpps from release 3.0, 155 Mpps before | 155.04 Mpps (bench workload run) | same RTL, netlist equivalent | 155.04 Mpps, also with flag policies set | 155.04 Mpps (bench workload run) | 155.04 Mpps (patched bench), also with monitor set | 175.01 Mpps (bench workload run), also with monitor set |
 | Verdict latency | fixed, at most 17 cycles | 16 cycles for every verdict, continuations included | same | same | 16 cycles for every verdict | 16 cycles for every verdict | 16 cycles for every verdict |
-| Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation | same netlist | 53,580 cells in the reference netlist (the patch adds 185) | 54,395 cells synthesized (the clock gates add about 600); 1,447 spare cells not counted | release 2.0's cells; 11 spare cells wired, none added | 59,167 cells synthesized (the power levers add about 4,600); spare cells not counted |
+| Size | about 105,000 cells (estimate), 13 SRAMs; ceiling 210,000 | 53,395 cells synthesized at OPTION_SLOTS = 8 (the top of the range), 13 SRAMs; see the specification, section Operation | same netlist | 53,580 cells in the reference netlist (the patch adds 185) | 54,395 cells synthesized (the clock gates add about 600); 1,447 spare cells not counted | release 2.0's cells; 11 spare cells wired, none added | 61,149 cells synthesized (the power levers add about 4,600 and the repaired option walk about 2,000); spare cells not counted |
 | Outline | 1.3 tall to wide, 62% starting utilization, at most 4,459,000 um2 | 1851.84 x 2407.86 um, 4,458,971 um2 | kept | kept | release 1.1's, kept; 63.2% starting utilization in it | release 2.0's, kept (frozen check) | release 2.1's, kept (frozen check) |
-| Static IR drop | 1% per rail from release 3.0 (the block's share of 2%), 2% before | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW | 0.171% (2.05 mV) at 95.61 mW | 0.085% (1.02 mV) at 79.77 mW | 0.085% (1.02 mV) at 79.77 mW | 0.120% (1.45 mV) at 77.31 mW |
-| Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% | worst 34.5% | worst 38.9% (Metal1) | worst 38.9% (Metal1) | met: worst 48.5% of the limit (Metal1) |
-| Hold buffers | under 2% of cell area | 1.91% | 1.64% | 1.63% | met: 0.51% (964 buffers; aim 1.0%) | met: 0.51%; no spare used for hold | met: 0.18% (aim 1.0%) |
-| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps | met; 90.1 ps | met; 132.6 ps | met; 129.6 ps | met; 84.8 ps |
+| Static IR drop | 1% per rail from release 3.0 (the block's share of 2%), 2% before | 0.119% (1.43 mV), from the chip's TopMetal2 feed points, at 93.07 mW | 0.171% (2.05 mV) at 95.27 mW | 0.171% (2.05 mV) at 95.61 mW | 0.085% (1.02 mV) at 79.77 mW | 0.085% (1.02 mV) at 79.77 mW | 0.095% (1.14 mV) at 80.16 mW |
+| Grid current | the kit's DC limits | worst 34% of the limit | worst 34.5% | worst 34.5% | worst 38.9% (Metal1) | worst 38.9% (Metal1) | met: worst 55.5% of the limit (Metal1) |
+| Hold buffers | under 2% of cell area | 1.91% | 1.64% | 1.63% | met: 0.51% (964 buffers; aim 1.0%) | met: 0.51%; no spare used for hold | met: 0.75% (1,501 buffers; aim 1.0%) |
+| Electrical, clock slew | Liberty limits, 150 ps at clock pins (typical) | met; 61.9 ps | met; 83.5 ps | met; 90.1 ps | met; 132.6 ps | met; 129.6 ps | met; 138.3 ps |
 | Routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | as required | as required | as required | as required | as required | as required |
 | DRC, LVS | the kit's decks, no waiver | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes; the kit's extra rules not run) | same | same | same | same | same |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | 100% lines, 98.6% branches; 30 of 30 and 18 of 20 caught (bars 26 and 14); a bench patch catches one survivor, the other leaves the age of a freed entry, which no output reads | 100% lines, 98.6% branches on the patched RTL; 30 of 30 and 19 of 20 caught | 100% lines, 98.6% branches; 30 of 30 and 19 of 20 caught |
-| Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (equivalence checking and sign-off's equiv) | none; equal to the patched RTL and to its reference netlist (equivalence checking and sign-off's equiv) | none; equal to the head's RTL (CI); lockstep with release 1.1's RTL | none; equal to the patched RTL (equivalence checking) and to its reference netlist (sign-off's equiv) | none; equal to the RTL (equivalence checking and sign-off's equiv); lockstep with release 2.1's RTL |
-| Workload power | release 3.0: at most 84.53 mW (release 2.1's layout at 5.714 ns, same run and corner) under the ceiling of 90.0 mW; release 2.0: at most 86.0 mW | 93.07 mW | 95.27 mW | 95.61 mW | met: 79.77 mW | met: 79.77 mW | met: 77.31 mW |
-| Spare cells | about 75 groups, every cell within about 140 um; from release 3.0 an unused AND2, MUX2 and inverter within 300 um | | | | 73 groups and 52 strip groups, 1.46% of cell area at placement; worst cell 132.6 um | 11 used in 5 groups; 68 full and 52 strip groups whole; every cell within 132.6 um of an unused spare | 73 groups and 52 strip groups, each strip group with an AND2, MUX2 and inverter; every cell within 132.3 um of a spare and within 152 um of an unused AND2, MUX2 and inverter |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | same | 100.0% lines, 99.4% branches; 30 of 30 and 20 of 20 caught | 100% lines, 98.6% branches; 30 of 30 and 18 of 20 caught (bars 26 and 14); a bench patch catches one survivor, the other leaves the age of a freed entry, which no output reads | 100% lines, 98.6% branches on the patched RTL; 30 of 30 and 19 of 20 caught | 100% lines, 98.1% branches; 30 of 30 and 19 of 20 caught |
+| Banned cells, equivalence | none in the ECO; equal to the frozen netlist | | none; equivalent (equivalence checking and sign-off's equiv) | none; equal to the patched RTL and to its reference netlist (equivalence checking and sign-off's equiv) | none; equal to the head's RTL (CI); lockstep with release 1.1's RTL | none; equal to the patched RTL (equivalence checking) and to its reference netlist (sign-off's equiv) | none; equal to the RTL (equivalence checking and sign-off's equiv); lockstep with release 2.1's RTL, the same repairs applied |
+| Workload power | release 3.0: at most 84.53 mW (release 2.1's layout at 5.714 ns, same run and corner) under the ceiling of 90.0 mW; release 2.0: at most 86.0 mW | 93.07 mW | 95.27 mW | 95.61 mW | met: 79.77 mW | met: 79.77 mW | met: 80.16 mW |
+| Spare cells | about 75 groups, every cell within about 140 um; from release 3.0 an unused AND2, MUX2 and inverter within 300 um | | | | 73 groups and 52 strip groups, 1.46% of cell area at placement; worst cell 132.6 um | 11 used in 5 groups; 68 full and 52 strip groups whole; every cell within 132.6 um of an unused spare | 73 groups and 52 strip groups, each strip group with an AND2, MUX2 and inverter; every cell within 129.4 um of a spare and within 152.1 um of an unused AND2, MUX2 and inverter |
 | Unchanged part | outside the listed edits, the kit-update ECO netlist | | | structural comparison passes: 209 cells added, 20 pins moved as listed, no cell moved or resized | ports, pins, pin order and outline as release 1.1 (frozen check) | base layers, clock tree, ports, pins, pin order and outline as release 2.0 (frozen check); Metal1 to Metal5 and Via1 to Via4 change | ports, pins, pin order and outline as release 2.1 (frozen check) |
 
 ## Release 2.1
@@ -317,8 +330,10 @@ is the project's sign-off.
 design, bench, coverage and mutant checks; the comparison of the bench runs
 with release 2.1's twelve (every release 1.1 run still leads one) and its
 rejection of a dropped run; the bench's rejection of an inverted fragment
-valid bit; the lockstep simulation of release 2.1's RTL against the head's
-and its rejection of a gate without its ageing term; the kit update and its
+valid bit; the lockstep simulation of release 2.1's RTL, with the same
+repairs applied, against the head's and its rejection of a gate without its
+ageing term; the APB answer check across core resets and its rejection of
+the slave of commit dbc0c20; the kit update and its
 rejection of a bad technology LEF; synthesis and the equivalence of its
 netlist with the RTL; the layout flow through detailed routing and the flow
 check (unmatched constraints, unconstrained endpoints, macros, supplies,
@@ -352,11 +367,12 @@ checks run beside the layout chain (6 and 8 threads). `make check` on a clean cl
 | `make power-breakdown POWER_DIR=... POWER_DEF=...` | sign-off's power by group and unit |
 | `make setup` | the setup repair of release 2.1's database at 5.714 ns (run record, Release 2.1 power at 5.714 ns) |
 | `make pin-list` | the pin list, from release 1.1's final database |
-| `make bench-runs`, `make lockstep` | the bench runs against release 2.1's, and release 2.1's RTL against the head's in lockstep |
+| `make bench-runs`, `make lockstep` | the bench runs against release 2.1's, and release 2.1's RTL, with the same repairs, against the head's in lockstep |
+| `make apb-answer` | the APB read answer held from the acknowledge to the pclk half's load, over core resets at every clk cycle between them |
 | `make correlation` | the flow's slack per mode and corner beside sign-off's extraction |
 | `make picture` | the layout picture |
 | `make bench` | the testbench's twelve runs in the simulator |
-| `make own-checks` | scan shift, reset X check, lockstep with release 2.1, hold-buffer share, grid current density, spare cells, SRAM clock advance and verdict register distances on sign-off's extraction |
+| `make own-checks` | scan shift, reset X check, lockstep with release 2.1, APB answer check, hold-buffer share, grid current density, spare cells, SRAM clock advance and verdict register distances on sign-off's extraction |
 
 `build/` holds every output and is never committed.
 
@@ -369,6 +385,6 @@ checks run beside the layout chain (6 and 8 threads). `make check` on a clean cl
 | [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | the chip team's notes: outline, pins, supply feed, clocks, budgets, test, views |
 | [doc/pin_map.rst](doc/pin_map.rst) | the pin map by edge, generated from the frozen database |
-| [runs/](runs/) | the record of each run that decided something, and `table.csv` of all layout runs; release 1.1 in `runs/10_flags_eco.rst`, release 2.0 in `runs/12_power_breakdown.rst` to `runs/14_hold_and_channels.rst`, release 2.1 in `runs/17_monitor_eco.rst` and `runs/18_scan_enable.rst`, release 3.0 in `runs/20_power_baseline.rst` and `runs/21_release30_layout.rst` |
+| [runs/](runs/) | the record of each run that decided something, and `table.csv` of all layout runs; release 1.1 in `runs/10_flags_eco.rst`, release 2.0 in `runs/12_power_breakdown.rst` to `runs/14_hold_and_channels.rst`, release 2.1 in `runs/17_monitor_eco.rst` and `runs/18_scan_enable.rst`, release 3.0 in `runs/20_power_baseline.rst`, `runs/21_release30_layout.rst` and `runs/23_rtl_repairs.rst` |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which one runs each step |
 | [tb/pending](tb/pending) | every item not yet met, with its figure |
