@@ -138,8 +138,8 @@ Cell area                        1,809,833 um2  1,842,977 um2
 First global route overflow      233 tracks     172 tracks
 ================================ ============== ==============
 
-Power rose by 2.85 mW, within the goal of 84.53 mW. Together with the
-larger skew, slew and hold share, it follows the deeper clock tree
-described above; the repairs' own logic is small (about 2,000 cells in the
-option walk, less the 128 hold-entry flip-flops).
+Power rose by 2.85 mW, within the goal of 84.53 mW. Its breakdown was not
+taken. The repairs' own logic is small (about 2,000 cells in the option
+walk, less the 128 hold-entry flip-flops), and the deeper clock tree, with
+its larger skew, slew and hold share, is the likelier part of the rise.
 
