@@ -54,7 +54,9 @@ passed on it: scan shift through 17 chains, the four-state reset check,
 the lockstep with release 2.1's RTL, the APB answer check, hold buffers
 0.75% of cell area, grid current (worst 55.5% of the limit), spare cells,
 the SRAM clock advance and the verdict register distances
-(`runs/23_signoff_excerpt.txt`). CI_LINE
+(`runs/23_signoff_excerpt.txt`). `.ci/run` on a clean clone of commit
+683bdf7 with an empty `HOME` passed `make check`, 33 steps, in 1,806
+seconds (30.1 minutes).
 
 | Release | Commit | Build files equal to | Databases |
 |---|---|---|---|
@@ -349,7 +351,7 @@ clock figures of the final layout with the SRAM clock advance check; the
 verdict register distances; the scan shift simulation through all 17
 chains, which also fails on a flip-flop off every chain; the four-state
 reset check; and each own check's rejection of its bad input. The function
-checks run beside the layout chain (6 and 8 threads). `make check` on a clean clone of commit 7ab628f with an empty `HOME` passed 31 steps in 835 seconds, 13.9 minutes, within the aim of 30 minutes.
+checks run beside the layout chain (6 and 8 threads). `.ci/run` on a clean clone of commit 683bdf7 with an empty `HOME` passed `make check`, 33 steps, in 1,806 seconds (30.1 minutes), just over the aim of 30 minutes; the layout flow step took 465 s and the last own checks' rejections 595 s.
 
 | Target | What it does |
 |---|---|
