@@ -449,9 +449,9 @@ Release 2.1 is a metal-only ECO of release 2.0. For the chip top:
 Release 3.0
 -----------
 
-Release 3.0 is a new layout of the release 2.1 function at 175 MHz for the
-derivative with six 10 GbE uplinks, in release 2.1's slot. For the chip
-top:
+Release 3.0 is a new layout at 175 MHz of the release 2.1 function with
+three repairs (item Function), for the derivative with six 10 GbE uplinks,
+in release 2.1's slot. For the chip top:
 
 * Clock. ``clk`` runs at 5.714 ns. ``pclk`` (20 ns), the scan shift clock
   (40 ns), the uncertainties, corners and OCV are unchanged, and so are the
@@ -464,12 +464,19 @@ top:
 * Pins. Ports, pin shapes and their order, the outline and the supply feed
   points are release 2.1's (the sign-off's frozen check against release
   2.1's final DEF). The LEF abstract of release 3.0 is not yet written (`make handoff` not run on it).
-* Function. Release 2.1's, with the register map and the ID (revision 2);
-  latency 16 cycles and one window a cycle. The interface gives the range
-  of verdicts around a CTRL write at 5.714 ns.
+* Function. Release 2.1's, with the register map and the ID (revision 2),
+  except for three repairs seen at the ports. An RA option other than a
+  prefix-information option that runs past the window is passed unread, so
+  the RA's continuation moves on instead of being held again (Interface,
+  section RA options and holds). A first fragment whose hold becomes a
+  PENDING drop records that drop, and its later fragments take it
+  (Interface, section Fragments). A core reset no longer changes an APB
+  answer already given (Interface, section Resets). Latency 16 cycles and
+  one window a cycle. The interface gives the range of verdicts around a
+  CTRL write at 5.714 ns.
 * Supply. The block holds its static drop within 1% (12 mV) from the feed
-  points (section Supply), at 0.120% (1.45 mV) in the working build of commit 7ab628f, and its workload power is 77.31 mW
-  at the typical corner.
+  points (section Supply), at 0.095% (1.14 mV) at a workload power of
+  80.16 mW at the typical corner, in the working build of commit 4e75b03.
 
 Not checked at block level
 --------------------------

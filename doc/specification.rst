@@ -2114,10 +2114,11 @@ release 2.1, whose ID and verdicts under monitor differ by design.
 Release 3.0: 175 MHz speed grade
 --------------------------------
 
-Release 3.0 runs the release 2.1 function at 5.714 ns (175 MHz), with the
-latency of 16 cycles and one window a cycle. Its workload power may not
-exceed what release 2.1's layout draws at 5.714 ns, so the RTL carries the
-power levers below.
+Release 3.0 runs the release 2.1 function with three repairs (Interface,
+sections RA options and holds, Fragments and Resets) at 5.714 ns (175 MHz),
+with the latency of 16 cycles and one window a cycle. Its workload power may
+not exceed what release 2.1's layout draws at 5.714 ns, so the RTL carries
+the power levers below.
 
 Timing at 5.714 ns
 ~~~~~~~~~~~~~~~~~~
@@ -2413,14 +2414,15 @@ Power levers
 
 Each lever removes clock edges or macro reads whose result no later stage
 uses, and keeps its number from release 1.1's breakdown. In functional mode
-every output is the same in every cycle as with release 2.1's RTL. The
-savings are estimates for the workload run at 5.714 ns, which lasts 11,946
-cycles (68.26 us) with a window in 3,462 of them (29.0%). They take the
-per-flip-flop figures of release 1.1's power breakdown (run record Release
-1.1 power breakdown), whose run lasted 10,998 cycles at 6.45 ns (70.94 us)
-with 3,458 windows. A flip-flop clocked in every cycle scales with the clock
-rate, by 1.129, and one clocked once a window with the windows per second,
-by 1.040, since the window share falls from 31.5% to 29.0%.
+every output is the same in every cycle as with release 2.1's RTL carrying
+the same repairs. The savings are estimates for the workload run at 5.714
+ns, which lasts 11,946 cycles (68.26 us) with a window in 3,462 of them
+(29.0%). They take the per-flip-flop figures of release 1.1's power
+breakdown (run record Release 1.1 power breakdown), whose run lasted 10,998
+cycles at 6.45 ns (70.94 us) with 3,458 windows. A flip-flop clocked in
+every cycle scales with the clock rate, by 1.129, and one clocked once a
+window with the windows per second, by 1.040, since the window share falls
+from 31.5% to 29.0%.
 
 ===== ============================================ ========== ==============================================
 Lever Change                                       Saving, mW Basis
@@ -2572,26 +2574,32 @@ windows and APB transfers off from before a shift stretch until after it.
 Verification of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked testbench and reference model are release 2.1's, run at
-5.714 ns: its twelve runs pass on the RTL and on the final netlist, the
-workload run gives 175.01 Mpps and a latency of 16 cycles for every verdict,
-coverage is 100% of lines and 98.6% of branches, and the mutants are caught
-30 of 30 and 19 of 20 (the survivor leaves the age of a freed pending entry,
-which no output reads, as in releases 2.0 and 2.1). Equivalence checking
-proves the synthesized and final netlists equal to the RTL, and the sign-off
-command's own equivalence, gate-level simulation and structure checks pass.
-Its comparison of the RTL with the synthesized netlist leaves 6 of 55,136
-compare points, the pending entries' in-use count, to 20,000 random cycles
-rather than a proof, as in releases 1.1 and 2.1.
+The testbench and reference model are release 2.1's with the tests of the
+three repairs added and the model following the repaired rules. Run at 5.714
+ns in the sign-off of the working build of commit 4e75b03 (run 23e), the
+twelve runs pass on the RTL and on the final netlist, the workload run gives
+175.01 Mpps and a latency of 16 cycles for every verdict, coverage is 100%
+of lines and 98.1% of branches, and the mutants are caught 30 of 30 and 19
+of 20 (the survivor leaves the age of a freed pending entry, which no output
+reads, as in releases 2.0 and 2.1).
+
+Equivalence checking proves the synthesized and final netlists equal to the
+RTL, and the sign-off command's own equivalence, gate-level simulation and
+structure checks pass. Its comparison of the RTL with the synthesized
+netlist in run 23e's sign-off leaves 6 of 54,866 compare points, the pending
+entries' in-use count, to 20,000 random cycles rather than a proof, as in
+releases 1.1 and 2.1.
 
 The lockstep simulation (``make lockstep``) runs the RTL against release
 2.1's (every module of ``rtl/`` at commit f958add, where the release 2.1
-patches were folded in), output by output at every edge of both clocks,
-over 600,000 ``clk`` cycles with resets of each domain alone in mid-traffic
-and an access right after each, APB traffic with table loads, counter reads
-and one-bit CTRL writes that set and clear ``monitor`` and ``enable``, and
-shift stretches with the traffic held off around them (subsection Shift
-mode). It fails on the RTL with the pending entries' ageing removed.
+patches were folded in), to which the same three repairs are applied for the
+comparison (``checks/lockstep_repairs.patch``), output by output at every
+edge of both clocks, over 600,000 ``clk`` cycles with resets of each domain
+alone in mid-traffic and an access right after each, APB traffic with table
+loads, counter reads and one-bit CTRL writes that set and clear ``monitor``
+and ``enable``, and shift stretches with the traffic held off around them
+(subsection Shift mode). It fails on the RTL with the pending entries'
+ageing removed.
 
 Six faults of the monitor logic stand as sign-off faults: the gate removed,
 the monitor bit without reset, CTRL read back without bit 1, revision 1,
