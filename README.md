@@ -56,7 +56,8 @@ the lockstep with release 2.1's RTL, the APB answer check, hold buffers
 the SRAM clock advance and the verdict register distances
 (`runs/23_signoff_excerpt.txt`). `.ci/run` on a clean clone of commit
 683bdf7 with an empty `HOME` passed `make check`, 33 steps, in 1,806
-seconds (30.1 minutes).
+seconds (30.1 minutes); CI's own run of commit cac5c29 passed in 1,899
+seconds (31.6 minutes), over the 30-minute aim.
 
 | Release | Commit | Build files equal to | Databases |
 |---|---|---|---|
